@@ -1,0 +1,136 @@
+=============
+Design review
+=============
+
+Before any design work the plan was reviewed against the requirements by working concrete cases through it,
+and only faults with a failing case were kept.
+R1 to R14 come from that review, and S1 to S5 from a second reading of the plan.
+Every fix below is part of the specification, and the last column names the testbench run or the flow and
+sign-off run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 9 27 16
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1 Skid buffer too small
+     - ``tbl0_ready`` drops for one cycle while a table streams.
+       The stall reaches the bank two cycles late, one beat is overwritten in the bank output register, and the
+       port delivers 15 beats.
+     - serious
+     - Ready registered at the port and once more beside each bank, every stage before the port freezes on the
+       second copy, and three entries per port.
+     - ``backpressure``
+   * - R2 Command lost at a stalled bank
+     - A list goes to bank 1 on port 1 while ``tbl1_ready`` is still low from the last table.
+       The frozen bank misses the command, port 1 never frees, and strict order deadlocks.
+     - serious
+     - The bank's command register is never frozen.
+     - ``backpressure``
+   * - R3 Read replay at the end of a stall
+     - A long stall runs into a term broadcast.
+       A read issued again at the resume is a cycle late, and one issued in the last stall cycle can be displaced by
+       a term write.
+     - serious
+     - The macros keep reading the held address during a stall, and a write in the last stall cycle holds the
+       freeze one cycle longer.
+     - ``termstall``
+   * - R4 Band and strip short of tracks
+     - 2,248 stream wires meet at the east end of a 90 um band with about 1,980 tracks, and 1,124 wires run north in
+       a 25 um strip that also holds the port flops.
+     - serious
+     - Band about 110 um, strip about 50 um, die about 495 x 450 um, counts rechecked per layer.
+     - global route of the top
+   * - R5 Same-cycle path from ``idx_valid`` to ``qry_ready``
+     - Deciding the tie in the top leaves a pin-to-pin path of about 106 ps, less than its buffers.
+     - serious
+     - Both readys come from flops beside the west pins, and no input reaches an output in the same cycle.
+     - signoff timing in func (port budgets)
+   * - R6 Index beat between query beats
+     - ``idx_valid`` rises after query beats 0 and 1.
+       Query beats wait for the index beat, which waits for the query, and both ports stop.
+     - serious
+     - Arbitration only at query boundaries, and a started query always takes its four beats.
+     - ``arbitration``
+   * - R7 One table per 26 cycles in one bank
+     - Two lists in a row for bank 0 wait for the first table's last beat at the port before the second starts.
+     - moderate
+     - A bank is freed after its last read, every beat carries its port, and the select follows it.
+     - ``onebank``
+   * - R8 Stall path across the die
+     - From the ``tbl3`` stall flop to the farthest clock gate in ``u_bank0`` is about 660 um in one cycle.
+     - moderate
+     - The second stall register beside each bank (R1).
+     - placed timing of the top, signoff timing in func at SS
+   * - R9 Clock gates block the reset
+     - ``rst_n`` falls while ``tbl2_ready`` is low mid-table.
+       The frozen stations keep their valid flags and stale beats leave after the reset.
+     - moderate
+     - Every clock-gate enable is ORed with the unit reset.
+     - ``reset_core``
+   * - R10 Coarse distance overflow
+     - A norm of 0x7FFFFFFF with ``q·c`` = -1 wraps negative and ranks nearest.
+     - moderate
+     - ``d`` formed in 34 bits and saturated to 32.
+     - ``saturation``
+   * - R11 Ports open while the reset spreads
+     - The ports accept beats for some cycles after ``rst_n`` falls, before the units behind them are in reset.
+     - moderate
+     - Reset distribution of equal depth, and every port handshake qualified by the local reset.
+     - ``reset_core``, ``reset_both``
+   * - R12 Gated registers untimed in the flow
+     - With ``test_mode`` held high OpenSTA passes no edge through the ICGs, so the flow neither times nor repairs
+       the gated registers.
+     - moderate
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and only the sign-off modes hold them.
+     - signoff timing in func and shift
+   * - R13 Top cell estimate below its registers
+     - The top's port stages, stations, write bus and queue alone leave too few of the 14,000 planned cells for
+       its selects, repeaters and hold buffers.
+     - moderate
+     - Top planned near 20,000 cells, sizes corrected at first synthesis without padding or cutting function.
+     - first synthesis of the top
+   * - R14 Insertion delay against the port budgets
+     - A balanced tree puts 300 to 425 ps on the ``tbl`` registers, and the ``tbl`` and ``lf`` registers lie
+       500 um apart.
+     - moderate
+     - Port delays count from the mean arrival at the port registers, the tree balances those registers to each
+       other, and hold is checked at FF.
+     - signoff port skew, hold at FF
+   * - S1 Empty port stalls its bank
+     - Port 0 is empty with ``tbl0_ready`` low, and its scan engine waits for valid.
+       The registered ready freezes the bank before the first beat reaches the port, and nothing moves again.
+     - serious
+     - The stall registers port valid and not ready, so an empty port does not stall.
+     - ``emptyport``
+   * - S2 Beat sent twice after a stall
+     - A term write falls in the last stall cycle and the bank freezes one cycle longer while the station runs.
+       The station loads the same beat twice and the port delivers 17 beats.
+     - serious
+     - The bank drives ``out_valid`` low in its extra freeze cycle, so the station loads a gap.
+     - ``termstall``
+   * - S3 Scan hops untimed in shift sign-off
+     - Shift sign-off held ``test_mode`` high and every gated register lost its clock there, while ``scan_en`` low
+       disables the same hops in func.
+       A hop with too much skew is checked in neither mode.
+     - serious
+     - Shift sign-off holds ``scan_en`` high only and leaves ``test_mode`` unset, so every gated register keeps a
+       clock.
+     - signoff timing in func and shift
+   * - S4 Asynchronous reset beyond the synchronizer
+     - ``rst_n`` falls just before an edge and the distributed reset changes inside the setup window of
+       synchronous flops, clock-gate enables and port handshakes, with no timing check on that path.
+     - serious
+     - Asynchronous assertion only inside the reset synchronizer, distribution through plain flops of equal depth,
+       and both counted in the minimum reset length.
+     - ``reset_core``, ``reset_both``, signoff timing and clock-domain crossings in func
+   * - S5 Two arbitration rules
+     - One section blocked query beats while an index beat waits, which deadlocks when ``idx_valid`` rises after
+       query beat 0.
+     - moderate
+     - The rule at the probe is the only one, and a started query always takes its four beats.
+     - ``arbitration``

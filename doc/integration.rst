@@ -1,0 +1,170 @@
+=================
+Integration notes
+=================
+
+The engine is a hard block of about 495 x 450 um in ASAP7.
+The chip places 16 of them.
+Each takes queries and index data from the west, sends list-fetch requests north, streams distance tables to
+four product-quantization scan engines on the east edge, and is configured over AHB-Lite on the south edge.
+Every signal, register and transfer rule is given in "Interface", and the partition constraints in "Port budgets".
+
+
+Boundary
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 8 10 52
+
+   * - Interface
+     - Edge
+     - Clock
+     - Budget
+     - Notes
+   * - ``qry_*``
+     - west
+     - clk
+     - 40%
+     - 265 inputs and ``qry_ready``
+   * - ``idx_*``
+     - west
+     - clk
+     - 45%
+     - 273 inputs and ``idx_ready``
+   * - ``tbl0_*`` to ``tbl3_*``
+     - east
+     - clk
+     - 50%
+     - 562 outputs and a ready per port, ``tbl0`` and ``tbl1`` at the north end, ``tbl2`` and ``tbl3`` at the south
+       end
+   * - ``lf_*``
+     - north
+     - clk
+     - 40%
+     - 65 outputs and ``lf_ready``, close to the west end
+   * - AHB-Lite
+     - south
+     - hclk
+     - 50%
+     - slave only, west end of the edge
+   * - clocks, resets, scan
+     - south
+     -
+     -
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
+
+The budget is the share of the period that the chip may use outside the engine, on inputs and outputs alike.
+It counts from the mean clock arrival at the engine's port registers, so the chip's clock tree must bring ``clk``
+to the engine's clock pin with the insertion delay that its timing view gives.
+Inputs are timed with a ``BUFx4`` driver and outputs with a 4 fF load, and hold with a minimum external delay of
+zero.
+
+Every ready and valid output comes from a register and no input reaches an output in the same cycle.
+The engine adds no combinational path between the blocks around it.
+A scan engine may wait for ``tblN_valid`` before it raises ``tblN_ready``, and it must accept gaps between the
+beats of a table.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Pin
+     - What the chip must provide
+   * - ``clk``
+     - 1.1 GHz (909 ps) in functional use, 100 MHz in scan shift
+   * - ``hclk``
+     - 400 MHz, asynchronous to ``clk``, the clock of the AHB-Lite bus that reaches the engine, 100 MHz in scan
+       shift
+   * - ``rst_n``
+     - active low, asserted asynchronously for at least 16 ``clk`` cycles
+   * - ``hresetn``
+     - active low, the reset of the AHB-Lite bus, asserted for at least 8 ``hclk`` cycles
+
+Both clocks must run while either reset is asserted, because the engine's flops reset synchronously and each
+domain must see the other's reset through its synchronizers.
+The resets may be asserted and released in any order.
+The minimum lengths are derived in the specification (section "Resets").
+
+After a core reset ``CTRL.ENABLE`` is 0, and software must write ``CTRL`` (``ENABLE`` and ``ENGINE_ID``) before any
+query or index beat is taken.
+``ENGINE_ID`` gives each of the 16 engines its number, which every list-fetch request carries.
+The index memories keep their contents through a reset, but a load that the reset cut must be repeated.
+A table cut by a core reset does not show its last beat, and the scan engine must drop it.
+
+``hreadyout`` is low while the AHB slave is in reset, including the two or three ``hclk`` cycles after ``hresetn``
+rises.
+We chose that over the usual high value so that a transfer started at once after the reset is held and then served,
+instead of being answered by a slave that has not seen it.
+A bus with several slaves can see one short stall after reset because of it.
+
+
+Scan
+====
+
+``scan_en`` and ``test_mode`` must be low in functional use.
+For scan shift both are high, ``test_mode`` opens every clock gate, and ``clk`` and ``hclk`` run at 100 MHz.
+
+The engine has 24 chains, four in each partition and four in the top.
+Each chain keeps to one clock domain.
+Chains are stitched after placement, and their lengths and order come with the final netlist.
+
+
+Power
+=====
+
+The partitions carry their own grids up to M6.
+The top carries a mesh on M8 and M9, which the chip feeds at the bump points above the engine.
+The engine's share of the static IR-drop limit is 3% per rail (2% for the top mesh and 1% for each partition),
+measured from those feed points, so the chip grid above them must be budgeted on its own.
+For the analysis each 256x128 or 64x256 macro is taken at 3.5 mW and each 256x64 or 256x32 macro at 2 mW.
+
+The engine routes signals on M1 to M7 and keeps M8 and M9 for power.
+
+
+Hand-off views
+==============
+
+The Makefile builds every view of every level from a clean checkout, the partitions first because the top reads
+their abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - View
+     - Contents
+   * - GDS
+     - final layout of ``ivf_probe``, ``ivf_bank`` and ``ivf_engine``
+   * - LEF
+     - abstract of each level, with pins, obstructions and the power pins on its top layer
+   * - Liberty
+     - timing model of each level at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF)
+   * - netlist
+     - final Verilog netlist of each level, scan chains included
+   * - SPEF
+     - extracted parasitics of each level
+   * - SDC
+     - constraints of each level for the modes ``func`` and ``shift``
+
+For now the Makefile runs to placement and writes the LEF and the two Liberty views of each
+partition.
+GDS, the final netlists and SPEF follow from routing, which is not built yet.
+
+
+Status
+======
+
+The design is at its trial-netlist stage.
+Nothing in it is signed off yet, and the views above are not final:
+
+* the RTL, the testbench and the flow are still being completed, and no level has been routed
+* timing, IR drop, DRC and LVS have not been run on a final layout at any level
+* the sizes in the specification are plan estimates, to be corrected at first synthesis
+* the SRAM macros are the kit's abstract models with typical-only timing, and every timing figure that rests on
+  them, derate included, is an estimate
+
+Figures measured so far, and what failed or was not run, are kept with the runs.

@@ -1,0 +1,576 @@
+=========
+Interface
+=========
+
+The engine ``ivf_engine`` takes queries and index data on its west edge, sends list-fetch requests north and
+streams distance tables east to four scan engines.
+It is configured over AHB-Lite on its south edge.
+Every port except AHB-Lite is synchronous to ``clk`` (909 ps).
+The AHB-Lite port is synchronous to ``hclk`` (2.5 ns), which is asynchronous to ``clk``.
+
+
+Ports
+=====
+
+The budget is the external part of the path, as a share of the period of the port's clock.
+It is the input delay of an input or the output delay of an output.
+It counts from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 7 7 7 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     -
+     - core clock, 909 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - south
+     -
+     - core reset, active low, asynchronous, at least 16 ``clk`` cycles
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     -
+     - fabric clock, 2.5 ns
+   * - ``hresetn``
+     - in
+     - 1
+     - none
+     - south
+     -
+     - fabric reset, active low, asynchronous, at least 8 ``hclk`` cycles
+   * - ``qry_data``
+     - in
+     - 256
+     - clk
+     - west
+     - 40%
+     - one query beat, dimension ``32k+i`` of beat ``k`` in bits ``[8i+7:8i]``
+   * - ``qry_tag``
+     - in
+     - 8
+     - clk
+     - west
+     - 40%
+     - query tag, the same on all four beats of a query
+   * - ``qry_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - 40%
+     - query beat offered
+   * - ``qry_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - 40%
+     - query beat taken
+   * - ``idx_data``
+     - in
+     - 256
+     - clk
+     - west
+     - 45%
+     - one index beat
+   * - ``idx_addr``
+     - in
+     - 16
+     - clk
+     - west
+     - 45%
+     - index address, see `Index address map`_
+   * - ``idx_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - 45%
+     - index beat offered
+   * - ``idx_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - 45%
+     - index beat taken
+   * - ``tblN_data``
+     - out
+     - 512
+     - clk
+     - east
+     - 50%
+     - one table beat, N = 0 to 3
+   * - ``tblN_tag``
+     - out
+     - 16
+     - clk
+     - east
+     - 50%
+     - ``{query tag, 1'b0, list}``
+   * - ``tblN_dist``
+     - out
+     - 32
+     - clk
+     - east
+     - 50%
+     - coarse distance ``d`` of the list
+   * - ``tblN_last``
+     - out
+     - 1
+     - clk
+     - east
+     - 50%
+     - high on beat 15
+   * - ``tblN_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - 50%
+     - beat offered
+   * - ``tblN_ready``
+     - in
+     - 1
+     - clk
+     - east
+     - 50%
+     - beat taken by scan engine N
+   * - ``lf_data``
+     - out
+     - 64
+     - clk
+     - north
+     - 40%
+     - list-fetch request, see `List-fetch request`_
+   * - ``lf_valid``
+     - out
+     - 1
+     - clk
+     - north
+     - 40%
+     - request offered
+   * - ``lf_ready``
+     - in
+     - 1
+     - clk
+     - north
+     - 40%
+     - request taken
+   * - ``hsel``
+     - in
+     - 1
+     - hclk
+     - south
+     - 50%
+     - slave select
+   * - ``haddr``
+     - in
+     - 12
+     - hclk
+     - south
+     - 50%
+     - byte address
+   * - ``htrans``
+     - in
+     - 2
+     - hclk
+     - south
+     - 50%
+     - transfer type
+   * - ``hwrite``
+     - in
+     - 1
+     - hclk
+     - south
+     - 50%
+     - write when high
+   * - ``hsize``
+     - in
+     - 3
+     - hclk
+     - south
+     - 50%
+     - transfer size, only 2 (word) is served
+   * - ``hwdata``
+     - in
+     - 32
+     - hclk
+     - south
+     - 50%
+     - write data
+   * - ``hready``
+     - in
+     - 1
+     - hclk
+     - south
+     - 50%
+     - bus ready
+   * - ``hreadyout``
+     - out
+     - 1
+     - hclk
+     - south
+     - 50%
+     - slave ready
+   * - ``hresp``
+     - out
+     - 1
+     - hclk
+     - south
+     - 50%
+     - 0 OKAY, 1 ERROR
+   * - ``hrdata``
+     - out
+     - 32
+     - hclk
+     - south
+     - 50%
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     -
+     - scan shift enable, low in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - south
+     -
+     - forces every clock gate open, low in functional use
+   * - ``scan_in``
+     - in
+     - 24
+     -
+     - south
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 24
+     -
+     - south
+     -
+     - scan chain outputs
+
+The ports are declared in the order of the table.
+
+
+Valid and ready
+===============
+
+The ``qry``, ``idx``, ``tblN`` and ``lf`` ports follow one rule:
+
+* a transfer happens at the rising edge of ``clk`` that ends a cycle in which valid and ready are both high
+* once valid is high it stays high, with its data unchanged, until the transfer
+* a sender does not wait for ready before it raises valid
+* a receiver may wait for valid before it raises ready
+
+The engine obeys this on ``tblN`` and ``lf``, and it relies on it on ``qry`` and ``idx``.
+Every ready and valid output of the engine comes from a register, and no input reaches an output in the same cycle.
+``qry_ready`` and ``idx_ready`` may rise before or after the matching valid.
+While the logic behind a port is in reset, its ready or valid output is low.
+A reset is the only case in which an engine valid falls without a transfer.
+
+A query is four beats in order (``k`` = 0 to 3).
+A table is 16 beats in order (``w`` = 0 to 15) on one port, and ``tblN_valid`` may be low between its beats.
+Tables on one port do not interleave, and tables on different ports are independent of each other.
+
+
+List-fetch request
+==================
+
+The engine offers one request per result, in strict order: the queries in the order of acceptance, and the 16
+results of a query nearest first.
+The scan port of a request is the lowest-numbered port that is free when the request is offered.
+A port becomes free when the last beat of its table transfers.
+The table of a request leaves on the port named in the request, after the request's handshake.
+Its first beat follows with the latency given in the specification (section "Latency").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``lf_data`` bits
+     - Contents
+   * - ``[6:0]``
+     - list
+   * - ``[7]``
+     - 0
+   * - ``[15:8]``
+     - query tag
+   * - ``[17:16]``
+     - scan port
+   * - ``[19:18]``
+     - 0
+   * - ``[23:20]``
+     - ``CTRL.ENGINE_ID`` when the request was offered
+   * - ``[63:24]``
+     - 0
+
+
+Table beat
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Signal
+     - Contents
+   * - ``tblN_data``
+     - beat ``w`` of the table of list ``l``, entries ``32w`` to ``32w+31``, entry ``e`` in bits
+       ``[16(e mod 32)+15 : 16(e mod 32)]`` as ``sat16(X(l,e) + Q(e))``
+   * - ``tblN_tag``
+     - ``[15:8]`` query tag, ``[7]`` 0, ``[6:0]`` list
+   * - ``tblN_dist``
+     - ``d(l)``, saturated to 32-bit signed, the same on every beat
+   * - ``tblN_last``
+     - high on beat 15 only
+
+The arithmetic is given in the specification (section "Arithmetic and number formats").
+
+
+Index address map
+=================
+
+Every index beat is 256 bits at one address.
+Bits of ``idx_addr`` that are not named below are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 28 50
+
+   * - ``[15:14]``
+     - Region
+     - Fields
+     - Beat contents
+   * - 0
+     - centroid
+     - ``[8:2]`` list ``l``, ``[1:0]`` beat ``k``
+     - dimensions ``32k`` to ``32k+31`` of ``c(l)``, dimension ``32k+i`` in bits ``[8i+7:8i]``
+   * - 1
+     - norm
+     - ``[3:0]`` group ``g``
+     - norms of lists ``8g`` to ``8g+7``, list ``8g+i`` in bits ``[32i+31:32i]``, unsigned
+   * - 2
+     - codebook
+     - ``[5:1]`` subspace ``m``, ``[0]`` half ``h``
+     - codewords ``8h`` to ``8h+7`` of ``m``, dimension ``i`` of codeword ``8h+n`` in bits ``[32n+8i+7:32n+8i]``
+   * - 3
+     - cross term
+     - ``[11:5]`` list ``l``, ``[4:1]`` table beat ``w``, ``[0]`` half ``h``
+     - entries ``32w+16h`` to ``32w+16h+15`` of ``X(l,·)``, entry ``32w+16h+n`` in bits ``[16n+15:16n]``
+
+A cross-term word is sent as two beats.
+The half-0 beat is held and writes nothing by itself.
+The next half-1 beat writes the 512-bit word {half 1, held half 0} to table beat ``w`` of list ``l`` in bank
+``l[6:5]``.
+The half-1 beat must therefore be the next cross-term beat after its half 0.
+A beat for the probe's own memories may take several cycles, and ``idx_ready`` stays low meanwhile.
+Every table of a query whose first beat is accepted after an index beat uses the data of that beat.
+
+
+AHB-Lite registers
+==================
+
+Only word accesses (``hsize`` = 2) are served.
+A transfer is sampled when ``hsel``, ``htrans[1]`` and ``hready`` are high.
+An unmapped address or another size gets a two-cycle ERROR response.
+A write to a read-only register, or to a bit that reads 0, is ignored with OKAY.
+An access to a core register crosses into ``clk`` and back, and takes wait states (``hreadyout`` low).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 10 14 42
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset value
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - fabric
+     - 0x4956_4601
+     - constant
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - core
+     - 0x0000_0000
+     - see below
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - core
+     - 0x0000_0003
+     - see below
+   * - 0x010
+     - ``QUERY_COUNT``
+     - RO
+     - core
+     - 0
+     - queries accepted, counted at the last query beat
+   * - 0x014
+     - ``TABLE_COUNT``
+     - RO
+     - core
+     - 0
+     - tables delivered, counted at the transfer of each last beat, once per table also when two ports finish
+       together
+   * - 0x018
+     - ``INDEX_COUNT``
+     - RO
+     - core
+     - 0
+     - index beats accepted, both halves of a cross-term word counting
+   * - 0x01C
+     - ``STALL_COUNT``
+     - RO
+     - core
+     - 0
+     - cycles in which at least one table port holds valid with ready low
+
+Every other address in 0x000 to 0xFFC is unmapped.
+The counters are 32 bits wide and wrap.
+Core registers take their reset values on a core reset only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 56
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - ``CTRL[0]``
+     - ``ENABLE``
+     - 0
+     - while 0, no new work is accepted (see `Where requests meet`_)
+   * - ``CTRL[7:4]``
+     - ``ENGINE_ID``
+     - 0
+     - copied into ``lf_data[23:20]``
+   * - ``STATUS[0]``
+     - ``IDLE``
+     - 1
+     - the probe is idle, the queue is empty and no requested table is still to be delivered
+   * - ``STATUS[1]``
+     - ``QUEUE_EMPTY``
+     - 1
+     - the request queue is empty
+   * - ``STATUS[13:8]``
+     - ``QUEUE_LEVEL``
+     - 0
+     - requests in the queue, 0 to 32
+
+A write to ``CTRL`` acts on the ports no later than two ``clk`` cycles after the access completes on the bus.
+A read of a core register returns its value when the core serves the request.
+
+
+Resets at the ports
+===================
+
+``rst_n`` and ``hresetn`` may be asserted at any time and in any order.
+The core units enter reset on the third or fourth ``clk`` edge after ``rst_n`` falls, and leave it on the fifth
+or sixth edge after ``rst_n`` rises.
+Transfers completed before the units enter reset count as done, and their work is then dropped.
+From the cycle in which the units enter reset, ``qry_ready``, ``idx_ready``, ``lf_valid`` and every ``tblN_valid``
+are low.
+After the reset ``qry_ready``, ``idx_ready`` and ``lf_valid`` cannot rise before ``CTRL.ENABLE`` is set again.
+A table that was cut by the reset does not show its last beat.
+
+The AHB slave leaves reset on the second or third ``hclk`` edge after ``hresetn`` rises.
+Its ``hreadyout`` is low while it is in reset, unlike the usual AHB-Lite reset value, so that a transfer started
+in the first cycle after ``hresetn`` rises is held by the bus and then served normally.
+
+The fabric learns of a core reset through a two-flop synchronizer.
+A core register access gets ERROR while the core is in reset, and may still get ERROR until four ``hclk`` cycles
+after the core units leave reset.
+``ID`` reads normally during a core reset.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Index beat against a query
+     - Index loads and queries exclude each other, and the choice is made only at query boundaries.
+       Once the first beat of a query is accepted, its other three beats are always taken.
+       An index beat is accepted only when no query is in flight, from the first query beat until its results are
+       in the queue.
+       No new query starts while an index beat waits.
+       ``qry_ready`` and ``idx_ready`` are never high in the same cycle.
+   * - Index beat and first query beat in the same cycle
+     - At a query boundary the index beat wins.
+       From the cycle after the engine sees ``idx_valid`` high, ``qry_ready`` stays low until that index beat is
+       accepted.
+       A query beat taken in the cycle in which ``idx_valid`` rises (``qry_ready`` already high) starts its query,
+       and the index beat follows after the query.
+   * - Term or cross-term write against a table read in the same bank
+     - The write takes the bank's macros for that cycle, the read skips it, and the table stream shows a gap of
+       one cycle.
+       The table arrives whole and in order.
+   * - Term write during a stall
+     - The write takes the read that the stall holds.
+       The table arrives whole and in order.
+   * - Term write in the last stall cycle
+     - The bank freezes one more cycle with its output invalid.
+       The table arrives whole and in order, one cycle later, with no beat repeated.
+   * - Two tables for one port
+     - Never.
+       A port serves one table at a time, and the next request for it is offered only after the last beat of the
+       current table has transferred.
+   * - Two tables for one bank
+     - The second command waits in the bank's command register.
+       The bank starts it right after the last read of the first, and each table leaves in order on its own port.
+   * - Cross-term write to a list whose table is being read
+     - The order is free per word.
+       Each beat carries its word as read at that time.
+       A beat read before the write carries the old word, and one read after it the new word.
+   * - Query-term write to a slot still being read
+     - Never.
+       The probe writes a slot only after every table of the query that last used it has been read.
+   * - AHB access during a core reset
+     - ERROR for every core register, including an access already waiting when the reset arrives.
+       It does not hang.
+   * - AHB access during a fabric reset
+     - None is possible, because the bus is in reset with the slave.
+   * - ``CTRL.ENABLE`` cleared while work is in flight
+     - Work already accepted completes.
+       A query whose first beat was taken still takes its other three beats, and an index beat being written is
+       written.
+       The probe finishes the queries it holds and moves their results to the queue.
+       A request already on ``lf`` stays until it is taken, and every table already requested is delivered.
+       Then ``qry_ready`` and ``idx_ready`` stay low, and no new request is offered until ``ENABLE`` is set again.
+   * - ``CTRL.ENGINE_ID`` written while a request is offered
+     - The offered request keeps the value it had.
+       The next request carries the new value.
