@@ -50,10 +50,10 @@ def used_modules(top, files):
             continue
         seen.add(name)
         order.append(name)
-        text = re.sub(r"//.*|/\*.*?\*/", "", files[name].read_text(), flags=re.S)
-        for child in re.findall(r"^\s*(\w+)\s*(?:#\s*\(.*?\)\s*)?(\w+)\s*\(", text, re.M | re.S):
-            if child[0] in files and child[0] != name:
-                todo.append(child[0])
+        text = re.sub(r"/\*.*?\*/", "", re.sub(r"//[^\n]*", "", files[name].read_text()), flags=re.S)
+        for child in files:
+            if child != name and re.search(rf"^\s*{child}\s*(#|\w+\s*\()", text, re.M):
+                todo.append(child)
     return order
 
 
@@ -85,9 +85,9 @@ def design(level, files):
         "bench": bench,
         "spec": "doc/specification.rst",
         "model": "model/ivf_model.py",
-        "macros": macros_of(everything if level == "ivf_engine" else modules, files),
+        "macros": macros_of(modules, files) + (["ivf_bank", "ivf_probe"] if level == "ivf_engine" else []),
         "platform": "asap7",
-        "flow": {"config": "flow/" + level + "/config.tcl", "sdc": ["constraints/" + level + ".sdc"]},
+        "flow": {"config": "flow/" + level + "/config.mk", "sdc": ["constraints/" + level + ".sdc"]},
         "goal": {"figure": "bench_query_cycles", "claimed": None} if level == "ivf_engine" else None,
         "lineage": {"kind": "own", "documents": []},
     }

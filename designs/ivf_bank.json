@@ -1,0 +1,97 @@
+{
+  "top": "ivf_bank",
+  "files": [
+    "rtl/ivf_bank.sv",
+    "rtl/ivf_bank_lanes.sv",
+    "rtl/ivf_bank_memory.sv",
+    "rtl/ivf_bank_output.sv",
+    "rtl/ivf_bank_sequencer.sv",
+    "rtl/ivf_clock_gate.sv",
+    "rtl/ivf_ram_256x128.sv",
+    "rtl/ivf_ram_64x256.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "ivf_engine_tb",
+    "files": [
+      "rtl/ivf_ahb_crossing.sv",
+      "rtl/ivf_ahb_slave.sv",
+      "rtl/ivf_command_station.sv",
+      "rtl/ivf_counters.sv",
+      "rtl/ivf_engine.sv",
+      "rtl/ivf_port_stage.sv",
+      "rtl/ivf_probe.sv",
+      "rtl/ivf_probe_dot.sv",
+      "rtl/ivf_probe_index.sv",
+      "rtl/ivf_probe_intake.sv",
+      "rtl/ivf_probe_rank.sv",
+      "rtl/ivf_probe_result.sv",
+      "rtl/ivf_probe_terms.sv",
+      "rtl/ivf_ram_256x32.sv",
+      "rtl/ivf_ram_256x64.sv",
+      "rtl/ivf_request_queue.sv",
+      "rtl/ivf_reset_sync.sv",
+      "rtl/ivf_reset_tree.sv",
+      "rtl/ivf_scheduler.sv",
+      "rtl/ivf_slot_tracker.sv",
+      "rtl/ivf_stall_copy.sv",
+      "rtl/ivf_stream_station.sv",
+      "rtl/ivf_sync.sv",
+      "rtl/ivf_write_bus.sv",
+      "tb/ivf_tb_pkg.sv",
+      "tb/ivf_engine_tb.sv",
+      "tb/ivf_tb_ahb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=latency +case=latency",
+      "+test=backpressure +case=small +seed=1",
+      "+test=onebank +case=onebank",
+      "+test=arbitration +case=small",
+      "+test=saturation +case=saturation",
+      "+test=emptyport +case=small",
+      "+test=termstall +case=small",
+      "+test=ahb +case=small",
+      "+test=reset_core +case=small +seed=2",
+      "+test=reset_fabric +case=small +seed=3",
+      "+test=reset_both +case=small +seed=4"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ivf_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ivf_bank/config.mk",
+    "sdc": [
+      "constraints/ivf_bank.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
