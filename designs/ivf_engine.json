@@ -14,9 +14,12 @@
     "rtl/ivf_engine.sv",
     "rtl/ivf_port_stage.sv",
     "rtl/ivf_probe.sv",
+    "rtl/ivf_probe_compress.sv",
+    "rtl/ivf_probe_csa.sv",
     "rtl/ivf_probe_dot.sv",
     "rtl/ivf_probe_index.sv",
     "rtl/ivf_probe_intake.sv",
+    "rtl/ivf_probe_multiply.sv",
     "rtl/ivf_probe_rank.sv",
     "rtl/ivf_probe_result.sv",
     "rtl/ivf_probe_terms.sv",

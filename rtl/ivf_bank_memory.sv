@@ -1,0 +1,66 @@
+// Cross-term and query-term memories of one table bank.
+module ivf_bank_memory (
+  input  logic              clk,
+
+  input  logic              read_enable,
+  input  logic              read_group,
+  input  logic [7:0]        read_cross_addr,
+  input  logic [5:0]        read_query_addr,
+
+  input  logic              wr_en,
+  input  logic              wr_kind,
+  input  logic [8:0]        wr_addr,
+  input  logic [511:0]      wr_data,
+
+  output logic [1:0][511:0] cross_data,
+  output logic [511:0]      query_data
+);
+
+  // PORT SELECT
+  // A write of either kind takes every macro of the bank for its cycle.
+  logic [1:0] cross_enable;
+  logic [7:0] cross_addr;
+  logic       query_enable;
+  logic [5:0] query_addr;
+
+  assign cross_enable[0] = wr_en ? ~wr_kind & ~wr_addr[8] : read_enable & ~read_group;
+  assign cross_enable[1] = wr_en ? ~wr_kind & wr_addr[8] : read_enable & read_group;
+
+  assign cross_addr = wr_en ? wr_addr[7:0] : read_cross_addr;
+  assign query_enable = wr_en ? wr_kind : read_enable;
+  assign query_addr = wr_en ? wr_addr[5:0] : read_query_addr;
+
+  // CROSS TERMS
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    for (genvar m = 0; m < 4; m++) begin : g_macro
+      ivf_ram_256x128 u_ram (
+        .clk   (clk),
+        .ce    (cross_enable[g]),
+        .we    (wr_en),
+        .addr  (cross_addr),
+        .wdata (wr_data[128*m +: 128]),
+        .rdata (cross_data[g][128*m +: 128])
+      );
+    end
+  end
+
+  // QUERY TERMS
+  for (genvar m = 0; m < 2; m++) begin : g_query
+    ivf_ram_64x256 u_ram (
+      .clk   (clk),
+      .ce    (query_enable),
+      .we    (wr_en),
+      .addr  (query_addr),
+      .wdata (wr_data[256*m +: 256]),
+      .rdata (query_data[256*m +: 256])
+    );
+  end
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (wr_en && wr_kind) begin
+      assert (wr_addr[8:6] == 3'b000);
+    end
+  end
+
+endmodule

@@ -1,0 +1,59 @@
+// Band register of one bank's table stream, frozen with the bank.
+module ivf_stream_station (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_mode,
+  input  logic         freeze,          // the bank's second stall copy
+  input  logic         in_valid,
+  input  logic         in_last,
+  input  logic [1:0]   in_port,
+  input  logic [15:0]  in_tag,
+  input  logic [31:0]  in_dist,
+  input  logic [511:0] in_data,
+  output logic [3:0]   out_target,      // valid, one-hot by scan port
+  output logic         out_last,
+  output logic [15:0]  out_tag,
+  output logic [31:0]  out_dist,
+  output logic [511:0] out_data
+);
+
+  logic rst_q;
+  logic gclk;
+  logic [3:0] target_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
+  // FREEZE
+  // The reset opens the gate, so a station frozen by a stall still clears.
+  ivf_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (~freeze | rst_q),
+    .test_mode (test_mode),
+    .gclk      (gclk)
+  );
+
+  // STATION
+  always_ff @(posedge gclk) begin
+    if (rst_q) begin
+      target_q <= 4'b0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        target_q[p] <= in_valid & (in_port == 2'(p));
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (in_valid) begin
+      out_last <= in_last;
+      out_tag <= in_tag;
+      out_dist <= in_dist;
+      out_data <= in_data;
+    end
+  end
+
+  assign out_target = target_q & ~{4{rst_q}};
+
+endmodule
