@@ -55,7 +55,7 @@ for step in flow_ivf_bank synth_ivf_probe synth_ivf_engine; do
 done
 
 # EARLY SIGN-OFF OF CONSTRAINTS AND TAPS
-early_ivf_bank=build/ivf_bank/3_1_place_gp.odb
+early_ivf_bank=build/ivf_bank/3_1_global_place.odb
 early_ivf_probe=build/ivf_probe/1_synth.v
 early_ivf_engine=build/ivf_engine/1_synth.v
 for level in ivf_bank ivf_probe ivf_engine; do

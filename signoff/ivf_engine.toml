@@ -43,8 +43,41 @@ sdc = ["constraints/ivf_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/ivf_engine_shift.sdc"]
 
+[[timing.port]]
+name = ["qry_*", "lf_*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["idx_*"]
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["tbl0_*", "tbl1_*", "tbl2_*", "tbl3_*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hresp", "hrdata"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+input_pct = [0, 5]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"

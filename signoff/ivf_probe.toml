@@ -26,8 +26,48 @@ sdc = ["constraints/ivf_probe_func.sdc"]
 name = "shift"
 sdc = ["constraints/ivf_probe_shift.sdc"]
 
+[[timing.port]]
+name = ["rst", "queue_room", "slot_free"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["enable"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["qry_data", "qry_tag", "qry_valid", "qry_ready"]
+input_pct = [0, 46]
+output_pct = [0, 46]
+
+[[timing.port]]
+name = ["idx_data", "idx_addr", "idx_valid", "idx_ready"]
+input_pct = [0, 51]
+output_pct = [0, 51]
+
+[[timing.port]]
+name = ["res_valid", "res_list", "res_dist", "res_tag", "res_slot", "busy"]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = ["wr_en", "wr_kind", "wr_addr", "wr_data"]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"

@@ -1,0 +1,338 @@
+============
+Port budgets
+============
+
+Each level is timed on its own, so every path that crosses a level boundary is split into an outside part and
+an inside part.
+The budget of a port is the outside part, written as the port's input or output delay in the level's SDC and
+given as a share of the period of the port's clock.
+It counts from the mean clock arrival at the level's registers, so clock insertion delay is charged to neither
+side.
+A boundary path of ``clk`` has 909 - 30 = 879 ps in all, and whatever the outside does not take is left to the
+inside.
+The engine's budgets are the specification's.
+We derived the partitions' budgets below from the floorplan, and the constraints in ``constraints/`` hold both.
+
+
+Figures
+=======
+
+The cell figures were read from the kit's Liberty at SS (0.63 V, 100 C) with OpenSTA, at small loads.
+The wire figures assume buffered routes.
+We timed a chain of repeaters on the flow's layer RC at SS and got about 650 ps/mm on M4 with a ``BUFx12f``
+every 100 to 150 um, about 490 ps/mm on M6 with one every 150 to 200 um, and about 1 ns/mm with ``BUFx4``.
+With the 5% derate and some detour we take the rounded figures in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Figure
+     - Value
+     - Used for
+   * - Register clock to output (``SDFHx1``)
+     - 80 ps
+     - every launching register
+   * - Register setup (``SDFHx1``, D)
+     - 45 ps
+     - every capturing register
+   * - Clock gate enable setup (``ICGx1``)
+     - 55 ps
+     - the bank's stall
+   * - SRAM data setup, with 10% derate
+     - 55 ps
+     - write data into the bank's macros
+   * - Port buffer
+     - 45 ps
+     - each port at each level
+   * - One gate of logic
+     - 25 ps
+     - decoding and control
+   * - Wire on M2 to M5, repeated
+     - 0.70 ps/um
+     - inside the partitions and across the band
+   * - Wire on M6 and M7, repeated
+     - 0.55 ps/um
+     - long routes of the engine
+
+The distances come from the floorplan: the die is about 495 x 450 um, the band about 110 um high and the east
+strip about 50 um wide.
+A bank is 175 x 167 um with every pin on its south edge, next to the band, and the probe is 75 x 220 um with its
+query and index pins on the west edge and its other pins on the east edge.
+
+
+Bank
+====
+
+Margins are the budget less the outside need, and the rest of the 879 ps less the inside need.
+Every bank output comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 27 7 27 7 9
+
+   * - Ports
+     - Dir
+     - Outside path
+     - Need (ps)
+     - Inside path
+     - Need (ps)
+     - Budget, margins
+   * - ``cmd_*``
+     - in
+     - command station in the band, 110 um
+     - 160
+     - port buffer, 100 um, six gates to the read address register
+     - 310
+     - 35%, 158 / 251
+   * - ``wr_*``
+     - in
+     - one write-bus register for all four banks, 350 um on M6 and two buffers of fan-out
+     - 333
+     - port buffer, ``wr_en`` through a fan-out tree and three gates to the address of all ten macros, 170 um,
+       SRAM setup
+     - 470
+     - 40%, 31 / 45
+   * - ``stall``
+     - in
+     - second stall copy beside the bank, 50 um and a buffer
+     - 155
+     - port buffer, two gates, a tree to every clock gate over 175 um, enable setup, gate clock 40 ps early
+     - 390
+     - 25%, 72 / 262
+   * - ``rst``
+     - in
+     - second reset stage, 150 um
+     - 185
+     - port buffer, 100 um to the ``rst_q`` flops
+     - 160
+     - 40%, 179 / 355
+   * - ``out_*``
+     - out
+     - 110 um to the stream station
+     - 122
+     - output register, 50 um, port buffer
+     - 160
+     - 50%, 333 / 264
+   * - ``cmd_taken``, ``read_done*``
+     - out
+     - 350 um on M6 to the scheduler, five gates of slot and busy logic
+     - 363
+     - register, 50 um, port buffer
+     - 160
+     - 55%, 137 / 219
+   * - ``scan_en``, ``test_mode``
+     - in
+     - the engine's 5%, its port buffer, 300 um on M6
+     - 255
+     - port buffer, a buffer tree to every SE pin (6,100 in the probe), SE setup
+     - 515
+     - 30%, 18 / 91
+   * - ``scan_in``
+     - in
+     - the engine's 20%, its port buffer, 300 um on M6
+     - 392
+     - port buffer, 100 um to the first flop of a chain
+     - 160
+     - 50%, 63 / 264
+   * - ``scan_out``
+     - out
+     - 300 um on M6, the engine's port buffer and 20%
+     - 392
+     - last flop of a chain, up to 250 um, port buffer
+     - 300
+     - 50%, 63 / 124
+
+The stall's clock gates see the clock ahead of the registers that they feed, so the stall has the smallest
+budget, which its register beside the bank's pins can meet.
+
+The write bus is tight on both sides.
+At the bank's first global placement (estimated wires, ideal clock) ``wr_en`` reached the macro address pins
+414 ps after the pin, 6 ps inside the limit at a budget of 45%, so the budget went down to 40%, which leaves
+51 ps there.
+The engine's side can gain most by registering ``wr_en``, ``wr_kind`` and ``wr_addr`` once for each bank, beside
+its pins, and keeping the single copy for the data.
+In the same runs ``cmd_taken`` left the bank 250 ps after the clock, and the last flop of a chain reached its
+``scan_out`` pin within 365 ps in both partitions.
+The probe's scan enable tree took 431 ps and its SE setup 84 ps, which set the enables' budget of both
+partitions.
+The enables' budgets bind only the flow at 909 ps, since sign-off holds ``scan_en`` in both modes and
+``test_mode`` in ``func``, and ``shift`` runs at 10 ns.
+
+
+Probe
+=====
+
+The query and index pins face the engine's west ports across the channel.
+Their budget is the engine's plus its port buffer and 10 um of wire (52 ps, 6% of the period), and it holds in
+both directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 27 7 27 7 9
+
+   * - Ports
+     - Dir
+     - Outside path
+     - Need (ps)
+     - Inside path
+     - Need (ps)
+     - Budget, margins
+   * - ``qry_*``
+     - in, out
+     - the engine's 40%, its port buffer, 10 um
+     - 416
+     - port buffer, 75 um, three gates and a buffer into the query buffers
+     - 248
+     - 46%, 2 / 213
+   * - ``idx_*``
+     - in, out
+     - the engine's 45%, its port buffer, 10 um
+     - 461
+     - port buffer, 75 um, five gates of index decoding
+     - 268
+     - 51%, 3 / 147
+   * - ``enable``
+     - in
+     - CTRL register in the south-west corner, 250 um on M6
+     - 258
+     - port buffer, 75 um to the register that takes it
+     - 143
+     - 50%, 197 / 281
+   * - ``rst``
+     - in
+     - second reset stage, 150 um
+     - 185
+     - port buffer, 100 um to the ``rst_q`` flops
+     - 160
+     - 40%, 179 / 355
+   * - ``queue_room``, ``slot_free``
+     - in
+     - registers in the band, 250 um on M6
+     - 258
+     - port buffer, 75 um, six gates of control
+     - 293
+     - 40%, 106 / 222
+   * - ``res_*``, ``busy``
+     - out
+     - 250 um on M6, write decoding and fan-out to 32 queue entries
+     - 343
+     - register, 75 um, port buffer
+     - 178
+     - 55%, 157 / 201
+   * - ``wr_*``
+     - out
+     - 200 um on M6 to the write-bus register
+     - 155
+     - register, 75 um, port buffer
+     - 178
+     - 45%, 254 / 292
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     -
+     - as for the bank
+     -
+     -
+     -
+     - 30% and 50%
+
+The outside margins of the query and index pins are rounding only, because the engine adds nothing to them but
+its buffer.
+
+
+Engine
+======
+
+The engine's own paths at its ports are short, since every port register stands beside its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 50 10 10
+
+   * - Ports
+     - Budget
+     - Inside path
+     - Need (ps)
+     - Margin (ps)
+   * - ``qry_*``, ``idx_*``
+     - 40%, 45%
+     - port buffer and 10 um to the probe, whose own budget covers the rest
+     - 52
+     -
+   * - ``tbl*`` outputs
+     - 50%
+     - port register in the east strip, 25 um, port buffer
+     - 143
+     - 281
+   * - ``tbl*_ready``
+     - 50%
+     - port buffer, 25 um, five gates of skid control
+     - 233
+     - 191
+   * - ``lf_*`` outputs
+     - 40%
+     - list-fetch register in the north-west corner, 20 um, port buffer
+     - 139
+     - 376
+   * - ``lf_ready``
+     - 40%
+     - port buffer, 20 um, five gates of handshake
+     - 229
+     - 286
+   * - AHB-Lite
+     - 50% of 2.5 ns
+     - port buffer, 50 um, eight gates of address decoding
+     - 330
+     - 890
+   * - ``scan_en``, ``test_mode``
+     - 5%
+     - the enables settle long before any shift or capture edge, so nearly the whole period is left to their
+       trees, and the partitions' 30% holds with 300 um inside the engine
+     -
+     -
+   * - ``scan_in``, ``scan_out``
+     - 20%
+     - set so that the partitions' 50% holds with 300 um inside the engine
+     -
+     -
+
+Chain 23 holds the flops of ``hclk``, so its scan ports count from ``hclk`` and the other chains' from ``clk``.
+``scan_en`` and ``test_mode`` reach registers of both clocks and have a delay on each.
+
+
+Resets and crossings
+====================
+
+``rst_n`` and ``hresetn`` are asynchronous and reach only the asserting flops of their reset synchronizers.
+They have no input delay, and each is bounded by ``set_max_delay -ignore_clock_latency`` to one period of its own
+clock, with the hold check removed.
+Every path between ``clk`` and ``hclk`` enters an ``ivf_sync`` first stage or is held data captured under a
+synchronized request or acknowledge.
+Those paths are bounded to one ``clk`` period in each direction, which keeps the held data settled at least one
+``clk`` period before the qualifier that needs two destination edges, and their hold check is removed.
+
+
+Modes
+=====
+
+Each level has three SDC files.
+The flow's file leaves ``scan_en`` and ``test_mode`` free, so that both the functional and the shift paths are
+repaired.
+Sign-off reads two modes, which source it and add case analysis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``clk`` 909 ps, ``hclk`` 2.5 ns
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` free
+     - ``clk`` and ``hclk`` 10 ns
+
+``test_mode`` stays free in shift because a clock gate whose test enable is held high passes no clock edge in
+OpenSTA, which would leave every gated register untimed.
+All delays are written as shares of the period, so in shift every budget scales with the 10 ns clocks.
