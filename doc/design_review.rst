@@ -5,8 +5,8 @@ Design review
 Before any design work the plan was reviewed against the requirements by working concrete cases through it,
 and only faults with a failing case were kept.
 R1 to R14 come from that review, and S1 to S5 from a second reading of the plan.
-Every fix below is part of the specification, and the last column names the testbench run or the flow and
-sign-off run that shows it.
+Every fix below is part of the specification and stands in the RTL as written there.
+The last column names the testbench run or the flow and sign-off run that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +36,8 @@ sign-off run that shows it.
        A read issued again at the resume is a cycle late, and one issued in the last stall cycle can be displaced by
        a term write.
      - serious
-     - The macros keep reading the held address during a stall, and a write in the last stall cycle holds the
-       freeze one cycle longer.
+     - The macros read again the word held in the fetch stage during a freeze, and a write in any frozen cycle
+       holds the freeze one cycle longer.
      - ``termstall``
    * - R4 Band and strip short of tracks
      - 2,248 stream wires meet at the east end of a 90 um band with about 1,980 tracks, and 1,124 wires run north in
@@ -59,7 +59,8 @@ sign-off run that shows it.
    * - R7 One table per 26 cycles in one bank
      - Two lists in a row for bank 0 wait for the first table's last beat at the port before the second starts.
      - moderate
-     - A bank is freed after its last read, every beat carries its port, and the select follows it.
+     - A bank takes its next command in the cycle of its last read, every beat carries its port, and the select
+       follows it.
      - ``onebank``
    * - R8 Stall path across the die
      - From the ``tbl3`` stall flop to the farthest clock gate in ``u_bank0`` is about 660 um in one cycle.
@@ -76,6 +77,7 @@ sign-off run that shows it.
      - A norm of 0x7FFFFFFF with ``q·c`` = -1 wraps negative and ranks nearest.
      - moderate
      - ``d`` formed in 34 bits and saturated to 32.
+       Only the upper clamp can be reached.
      - ``saturation``
    * - R11 Ports open while the reset spreads
      - The ports accept beats for some cycles after ``rst_n`` falls, before the units behind them are in reset.
@@ -93,7 +95,7 @@ sign-off run that shows it.
        its selects, repeaters and hold buffers.
      - moderate
      - Top planned near 20,000 cells, sizes corrected at first synthesis without padding or cutting function.
-     - first synthesis of the top
+     - first synthesis of the top (specification, "Planned sizes")
    * - R14 Insertion delay against the port budgets
      - A balanced tree puts 300 to 425 ps on the ``tbl`` registers, and the ``tbl`` and ``lf`` registers lie
        500 um apart.
@@ -112,6 +114,7 @@ sign-off run that shows it.
        The station loads the same beat twice and the port delivers 17 beats.
      - serious
      - The bank drives ``out_valid`` low in its extra freeze cycle, so the station loads a gap.
+       The port select takes a beat only from a station that advances.
      - ``termstall``
    * - S3 Scan hops untimed in shift sign-off
      - Shift sign-off held ``test_mode`` high and every gated register lost its clock there, while ``scan_en`` low

@@ -2,67 +2,28 @@
 Integration notes
 =================
 
-The engine is a hard block of about 495 x 450 um in ASAP7.
-The chip places 16 of them.
+The engine is a hard block in ASAP7, and the chip places 16 of them.
 Each takes queries and index data from the west, sends list-fetch requests north, streams distance tables to
 four product-quantization scan engines on the east edge, and is configured over AHB-Lite on the south edge.
-Every signal, register and transfer rule is given in "Interface", and the partition constraints in "Port budgets".
+Every signal, register, budget and transfer rule is given in "Interface", and the outline and pin positions in
+"Floorplan".
 
 
 Boundary
 ========
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 10 8 10 52
-
-   * - Interface
-     - Edge
-     - Clock
-     - Budget
-     - Notes
-   * - ``qry_*``
-     - west
-     - clk
-     - 40%
-     - 265 inputs and ``qry_ready``
-   * - ``idx_*``
-     - west
-     - clk
-     - 45%
-     - 273 inputs and ``idx_ready``
-   * - ``tbl0_*`` to ``tbl3_*``
-     - east
-     - clk
-     - 50%
-     - 562 outputs and a ready per port, ``tbl0`` and ``tbl1`` at the north end, ``tbl2`` and ``tbl3`` at the south
-       end
-   * - ``lf_*``
-     - north
-     - clk
-     - 40%
-     - 65 outputs and ``lf_ready``, close to the west end
-   * - AHB-Lite
-     - south
-     - hclk
-     - 50%
-     - slave only, west end of the edge
-   * - clocks, resets, scan
-     - south
-     -
-     -
-     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
-
-The budget is the share of the period that the chip may use outside the engine, on inputs and outputs alike.
+The budget of a port is the share of the period that the chip may use outside the engine, on inputs and outputs
+alike.
 It counts from the mean clock arrival at the engine's port registers, so the chip's clock tree must bring ``clk``
 to the engine's clock pin with the insertion delay that its timing view gives.
 Inputs are timed with a ``BUFx4`` driver and outputs with a 4 fF load, and hold with a minimum external delay of
 zero.
 
-Every ready and valid output comes from a register and no input reaches an output in the same cycle.
-The engine adds no combinational path between the blocks around it.
+Every ready and valid output comes from a register and no input reaches an output in the same cycle, so the engine
+adds no combinational path between the blocks around it.
 A scan engine may wait for ``tblN_valid`` before it raises ``tblN_ready``, and it must accept gaps between the
 beats of a table.
+The data outputs are not reset and must be read only with their valid.
 
 
 Clocks and resets
@@ -80,25 +41,25 @@ Clocks and resets
      - 400 MHz, asynchronous to ``clk``, the clock of the AHB-Lite bus that reaches the engine, 100 MHz in scan
        shift
    * - ``rst_n``
-     - active low, asserted asynchronously for at least 16 ``clk`` cycles
+     - active low, asserted asynchronously for at least its minimum length
    * - ``hresetn``
-     - active low, the reset of the AHB-Lite bus, asserted for at least 8 ``hclk`` cycles
+     - active low, the reset of the AHB-Lite bus, asserted for at least its minimum length
 
+The minimum lengths are listed with the ports in "Interface" and derived in the specification (section "Resets").
 Both clocks must run while either reset is asserted, because the engine's flops reset synchronously and each
 domain must see the other's reset through its synchronizers.
 The resets may be asserted and released in any order.
-The minimum lengths are derived in the specification (section "Resets").
 
 After a core reset ``CTRL.ENABLE`` is 0, and software must write ``CTRL`` (``ENABLE`` and ``ENGINE_ID``) before any
 query or index beat is taken.
 ``ENGINE_ID`` gives each of the 16 engines its number, which every list-fetch request carries.
+Software should expect ERROR from the core registers for a few cycles after a core reset and retry, as bounded in
+"Interface" (section "Resets at the ports").
 The index memories keep their contents through a reset, but a load that the reset cut must be repeated.
 A table cut by a core reset does not show its last beat, and the scan engine must drop it.
 
-``hreadyout`` is low while the AHB slave is in reset, including the two or three ``hclk`` cycles after ``hresetn``
-rises.
-We chose that over the usual high value so that a transfer started at once after the reset is held and then served,
-instead of being answered by a slave that has not seen it.
+``hreadyout`` is low while the AHB slave is in reset, so that a transfer started at once after the reset is held
+and then served.
 A bus with several slaves can see one short stall after reset because of it.
 
 
@@ -118,9 +79,9 @@ Power
 
 The partitions carry their own grids up to M6.
 The top carries a mesh on M8 and M9, which the chip feeds at the bump points above the engine.
-The engine's share of the static IR-drop limit is 3% per rail (2% for the top mesh and 1% for each partition),
-measured from those feed points, so the chip grid above them must be budgeted on its own.
-For the analysis each 256x128 or 64x256 macro is taken at 3.5 mW and each 256x64 or 256x32 macro at 2 mW.
+The engine's share of the static IR-drop limit, and the macro power taken for it, are given in the specification
+(section "Floorplan").
+That share is measured from the feed points, so the chip grid above them must be budgeted on its own.
 
 The engine routes signals on M1 to M7 and keeps M8 and M9 for power.
 
@@ -150,20 +111,18 @@ their abstracts.
    * - SDC
      - constraints of each level for the modes ``func`` and ``shift``
 
-For now the Makefile runs to placement and writes the LEF and the two Liberty views of each
-partition.
+For now the Makefile runs to placement and writes the LEF and the two Liberty views of each partition.
 GDS, the final netlists and SPEF follow from routing, which is not built yet.
 
 
 Status
 ======
 
-The design is at its trial-netlist stage.
-Nothing in it is signed off yet, and the views above are not final:
+Nothing in the design is signed off yet, and the views above are not final:
 
-* the RTL, the testbench and the flow are still being completed, and no level has been routed
-* timing, IR drop, DRC and LVS have not been run on a final layout at any level
-* the sizes in the specification are plan estimates, to be corrected at first synthesis
+* the RTL of every level has been through a first synthesis, whose cell counts are given in the specification
+  (section "Planned sizes")
+* no level has been routed, and timing, IR drop, DRC and LVS have not been run on a final layout at any level
 * the SRAM macros are the kit's abstract models with typical-only timing, and every timing figure that rests on
   them, derate included, is an estimate
 

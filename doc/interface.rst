@@ -288,9 +288,14 @@ The ``qry``, ``idx``, ``tblN`` and ``lf`` ports follow one rule:
 
 The engine obeys this on ``tblN`` and ``lf``, and it relies on it on ``qry`` and ``idx``.
 Every ready and valid output of the engine comes from a register, and no input reaches an output in the same cycle.
-``qry_ready`` and ``idx_ready`` may rise before or after the matching valid.
+``idx_ready`` and the ``qry_ready`` of a query's first beat rise only in the cycle after the engine sees the
+matching valid, and ``qry_ready`` then stays high for beats 1 to 3.
 While the logic behind a port is in reset, its ready or valid output is low.
 A reset is the only case in which an engine valid falls without a transfer.
+
+``tblN_valid`` and ``lf_valid`` are reset.
+``tblN_data``, ``tblN_tag``, ``tblN_dist``, ``tblN_last``, ``lf_data`` and ``hrdata`` come from data registers
+without reset, so they are unknown until first loaded and carry meaning only with their valid or a completed read.
 
 A query is four beats in order (``k`` = 0 to 3).
 A table is 16 beats in order (``w`` = 0 to 15) on one port, and ``tblN_valid`` may be low between its beats.
@@ -302,8 +307,13 @@ List-fetch request
 
 The engine offers one request per result, in strict order: the queries in the order of acceptance, and the 16
 results of a query nearest first.
-The scan port of a request is the lowest-numbered port that is free when the request is offered.
-A port becomes free when the last beat of its table transfers.
+A request is issued in the cycle before ``lf_valid`` rises, and its fields are fixed then.
+Its scan port is the lowest-numbered port that is free in that cycle.
+A port is busy from the cycle in which its request is offered to the cycle after the one in which the last beat
+of its table transfers.
+It can be chosen again from the second cycle after that transfer, so a request that names it can be offered from
+the third.
+After a handshake ``lf_valid`` is low for at least one cycle.
 The table of a request leaves on the port named in the request, after the request's handshake.
 Its first beat follows with the latency given in the specification (section "Latency").
 
@@ -324,7 +334,7 @@ Its first beat follows with the latency given in the specification (section "Lat
    * - ``[19:18]``
      - 0
    * - ``[23:20]``
-     - ``CTRL.ENGINE_ID`` when the request was offered
+     - ``CTRL.ENGINE_ID`` when the request was issued
    * - ``[63:24]``
      - 0
 
@@ -356,38 +366,44 @@ Index address map
 
 Every index beat is 256 bits at one address.
 Bits of ``idx_addr`` that are not named below are ignored.
+The last column gives the cycles from one accepted beat to the next while ``idx_valid`` stays high, because a beat
+is written one macro word a cycle and ``idx_ready`` stays low meanwhile.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 28 50
+   :widths: 8 10 24 48 10
 
    * - ``[15:14]``
      - Region
      - Fields
      - Beat contents
+     - Cycles
    * - 0
      - centroid
      - ``[8:2]`` list ``l``, ``[1:0]`` beat ``k``
      - dimensions ``32k`` to ``32k+31`` of ``c(l)``, dimension ``32k+i`` in bits ``[8i+7:8i]``
+     - 3
    * - 1
      - norm
      - ``[3:0]`` group ``g``
      - norms of lists ``8g`` to ``8g+7``, list ``8g+i`` in bits ``[32i+31:32i]``, unsigned
+     - 9
    * - 2
      - codebook
      - ``[5:1]`` subspace ``m``, ``[0]`` half ``h``
      - codewords ``8h`` to ``8h+7`` of ``m``, dimension ``i`` of codeword ``8h+n`` in bits ``[32n+8i+7:32n+8i]``
+     - 5
    * - 3
      - cross term
      - ``[11:5]`` list ``l``, ``[4:1]`` table beat ``w``, ``[0]`` half ``h``
      - entries ``32w+16h`` to ``32w+16h+15`` of ``X(l,·)``, entry ``32w+16h+n`` in bits ``[16n+15:16n]``
+     - 2
 
 A cross-term word is sent as two beats.
 The half-0 beat is held and writes nothing by itself.
 The next half-1 beat writes the 512-bit word {half 1, held half 0} to table beat ``w`` of list ``l`` in bank
 ``l[6:5]``.
 The half-1 beat must therefore be the next cross-term beat after its half 0.
-A beat for the probe's own memories may take several cycles, and ``idx_ready`` stays low meanwhile.
 Every table of a query whose first beat is accepted after an index beat uses the data of that beat.
 
 
@@ -396,8 +412,9 @@ AHB-Lite registers
 
 Only word accesses (``hsize`` = 2) are served.
 A transfer is sampled when ``hsel``, ``htrans[1]`` and ``hready`` are high.
-An unmapped address or another size gets a two-cycle ERROR response.
+An unmapped or unaligned address, or another size, gets a two-cycle ERROR response.
 A write to a read-only register, or to a bit that reads 0, is ignored with OKAY.
+``ID`` is answered with no wait state.
 An access to a core register crosses into ``clk`` and back, and takes wait states (``hreadyout`` low).
 
 .. list-table::
@@ -456,6 +473,7 @@ An access to a core register crosses into ``clk`` and back, and takes wait state
 
 Every other address in 0x000 to 0xFFC is unmapped.
 The counters are 32 bits wide and wrap.
+They count from registered copies of the port events, so each runs one cycle behind its ports with the same total.
 Core registers take their reset values on a core reset only.
 
 .. list-table::
@@ -477,7 +495,7 @@ Core registers take their reset values on a core reset only.
    * - ``STATUS[0]``
      - ``IDLE``
      - 1
-     - the probe is idle, the queue is empty and no requested table is still to be delivered
+     - the probe is not busy, the request queue is empty and no port is busy
    * - ``STATUS[1]``
      - ``QUEUE_EMPTY``
      - 1
@@ -487,8 +505,12 @@ Core registers take their reset values on a core reset only.
      - 0
      - requests in the queue, 0 to 32
 
-A write to ``CTRL`` acts on the ports no later than two ``clk`` cycles after the access completes on the bus.
-A read of a core register returns its value when the core serves the request.
+The probe is busy while it holds a query, computes, writes an index beat or holds results.
+Its busy flag is registered, so ``IDLE`` can still read 1 in the cycle after a query's first beat is accepted.
+A port is busy as given in `List-fetch request`_.
+
+A read of a core register returns its value in the cycle in which the core takes the request.
+A write to ``CTRL`` takes effect at the ports before the access completes on the bus.
 
 
 Resets at the ports
@@ -503,14 +525,20 @@ are low.
 After the reset ``qry_ready``, ``idx_ready`` and ``lf_valid`` cannot rise before ``CTRL.ENABLE`` is set again.
 A table that was cut by the reset does not show its last beat.
 
-The AHB slave leaves reset on the second or third ``hclk`` edge after ``hresetn`` rises.
-Its ``hreadyout`` is low while it is in reset, unlike the usual AHB-Lite reset value, so that a transfer started
-in the first cycle after ``hresetn`` rises is held by the bus and then served normally.
-
 The fabric learns of a core reset through a two-flop synchronizer.
-A core register access gets ERROR while the core is in reset, and may still get ERROR until four ``hclk`` cycles
-after the core units leave reset.
+A core register access whose address phase is sampled while the core is in reset, or at the first ``hclk`` edge
+after the core units leave it, gets ERROR.
+One sampled at the second edge may get either response, and one sampled at the third edge or later is served.
+Every access sampled later than six ``clk`` cycles and three ``hclk`` cycles after ``rst_n`` rises is therefore
+served.
 ``ID`` reads normally during a core reset.
+
+The AHB slave leaves reset on the second or third ``hclk`` edge after ``hresetn`` rises.
+Its ``hreadyout`` is low from the first ``hclk`` edge after ``hresetn`` falls until the slave leaves reset, unlike
+the usual AHB-Lite reset value, so that a transfer started in the first cycle after ``hresetn`` rises is held by
+the bus and then served.
+A core register access in the first three cycles after the slave leaves reset waits for its synchronizers, and is
+then served normally.
 
 
 Where requests meet
@@ -524,34 +552,31 @@ Where requests meet
      - Outcome
    * - Index beat against a query
      - Index loads and queries exclude each other, and the choice is made only at query boundaries.
-       Once the first beat of a query is accepted, its other three beats are always taken.
-       An index beat is accepted only when no query is in flight, from the first query beat until its results are
-       in the queue.
-       No new query starts while an index beat waits.
+       Once the first beat of a query is accepted, beats 1 to 3 are always taken.
+       An index beat is accepted only when the probe is idle, with no query held, no query work in progress and
+       no results waiting to enter the queue.
+       While an index beat waits, no new query is accepted.
        ``qry_ready`` and ``idx_ready`` are never high in the same cycle.
    * - Index beat and first query beat in the same cycle
-     - At a query boundary the index beat wins.
-       From the cycle after the engine sees ``idx_valid`` high, ``qry_ready`` stays low until that index beat is
-       accepted.
-       A query beat taken in the cycle in which ``idx_valid`` rises (``qry_ready`` already high) starts its query,
-       and the index beat follows after the query.
+     - At a query boundary both readys are low, and the index beat wins.
+       It is accepted when the probe is idle, and no query starts before it.
+       A first query beat taken in the cycle in which ``idx_valid`` rises (``qry_ready`` already high) starts its
+       query, and the index beat follows when the probe is idle again.
    * - Term or cross-term write against a table read in the same bank
      - The write takes the bank's macros for that cycle, the read skips it, and the table stream shows a gap of
        one cycle.
        The table arrives whole and in order.
    * - Term write during a stall
-     - The write takes the read that the stall holds.
-       The table arrives whole and in order.
-   * - Term write in the last stall cycle
-     - The bank freezes one more cycle with its output invalid.
-       The table arrives whole and in order, one cycle later, with no beat repeated.
+     - The write takes the read that the stall holds, and the bank freezes one more cycle with its output invalid.
+       The table arrives whole and in order, with no beat repeated.
    * - Two tables for one port
      - Never.
-       A port serves one table at a time, and the next request for it is offered only after the last beat of the
+       A port serves one table at a time, and the next request for it is issued only after the last beat of the
        current table has transferred.
    * - Two tables for one bank
-     - The second command waits in the bank's command register.
-       The bank starts it right after the last read of the first, and each table leaves in order on its own port.
+     - The second request is issued only after the bank has taken the first command.
+       The bank starts the second table right after the last read of the first, and each table leaves in order on
+       its own port.
    * - Cross-term write to a list whose table is being read
      - The order is free per word.
        Each beat carries its word as read at that time.
@@ -561,7 +586,9 @@ Where requests meet
        The probe writes a slot only after every table of the query that last used it has been read.
    * - AHB access during a core reset
      - ERROR for every core register, including an access already waiting when the reset arrives.
-       It does not hang.
+       An access that the core took before the reset completes with OKAY, and a read returns the value of before
+       the reset.
+       No access hangs.
    * - AHB access during a fabric reset
      - None is possible, because the bus is in reset with the slave.
    * - ``CTRL.ENABLE`` cleared while work is in flight
@@ -570,7 +597,7 @@ Where requests meet
        written.
        The probe finishes the queries it holds and moves their results to the queue.
        A request already on ``lf`` stays until it is taken, and every table already requested is delivered.
-       Then ``qry_ready`` and ``idx_ready`` stay low, and no new request is offered until ``ENABLE`` is set again.
+       Then ``qry_ready`` and ``idx_ready`` stay low, and no new request is issued until ``ENABLE`` is set again.
    * - ``CTRL.ENGINE_ID`` written while a request is offered
      - The offered request keeps the value it had.
-       The next request carries the new value.
+       The next request issued carries the new value.

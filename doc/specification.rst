@@ -14,8 +14,8 @@ We build it in ASAP7 at 1.1 GHz (909 ps) as three levels:
 * four copies of the bank partition ``ivf_bank`` (instances ``u_bank0`` to ``u_bank3``), which build the tables
 
 Bank ``b`` owns lists ``32b`` to ``32b+31``.
-The ports, registers and transfer rules seen from outside are given in "Interface", and the partition
-constraints in "Port budgets".
+What is seen at the ports and registers is given in "Interface", the partition constraints in "Port budgets" and
+the placement in "Floorplan".
 
 
 Arithmetic and number formats
@@ -29,8 +29,8 @@ Every value is two's complement unless it is called unsigned.
   Its squared norm ``norm(l)`` is loaded as a 32-bit unsigned value.
 * The coarse distance is ``d(l) = norm(l) - 2 q·c(l)``.
   The constant ``|q|²`` is left out because it does not change the order.
-  We form ``d`` in 34 bits and saturate it to a 32-bit signed value.
-  A large norm (an empty list) then ranks last instead of wrapping to the front.
+  We form ``d`` in 34 bits and saturate it to a 32-bit signed value, so a large norm (an empty list) ranks last
+  instead of wrapping to the front.
 * The probe keeps the 16 lists with the smallest ``d`` in ascending order.
   Equal distances are ordered by ascending list number.
 * The 128 dimensions form 32 subspaces ``m`` of four dimensions ``i``, with 16 codewords ``j`` each.
@@ -42,6 +42,9 @@ Every value is two's complement unless it is called unsigned.
   Beat ``w`` holds entries ``32w`` to ``32w+31``, with entry ``e`` in bits ``[16(e mod 32)+15 : 16(e mod 32)]``.
 
 ``sat16`` clamps to the range -32,768 to 32,767.
+
+Note that only the upper clamp of ``d`` can act.
+The norm is unsigned and ``|2 q·c|`` is at most 2 x 128 x 128² = 2²², so ``d`` never falls below -2²².
 
 
 Memories
@@ -100,50 +103,70 @@ Probe partition
 ===============
 
 Query intake
-   Two query buffers of 1,024 bits and an 8-bit tag each.
-   One fills from ``qry_*`` while the other is in process.
+   Two query buffers of 1,024 bits, each with its 8-bit tag and query slot, are filled in turn from ``qry_*``.
+   A buffer is released when both its dot phase and its term phase have finished reading it, so one buffer can
+   fill while the other is in process.
 
 Dot phase
-   The probe reads one 128-bit centroid word a cycle (16 dimensions of one list) into 16 INT8 multipliers, an adder
-   tree and an accumulator that closes after eight words.
-   The norm is read once per list.
+   Each cycle the probe reads one 128-bit centroid word (16 dimensions of one list) and multiplies it with the
+   matching query word in 16 INT8 lanes.
+   Products, the adder tree and the accumulator stay in carry-save form, and the accumulator closes after eight
+   words.
+   The norm is read with the last word of its list.
+   Three more stages resolve ``d`` in 34 bits and a fourth saturates it.
+   A list reaches the ranking about 11 cycles after the read address of its last word.
    A query takes 128 lists x 8 words = 1,024 cycles.
-   The datapath is pipelined in about five stages.
 
 Ranking
-   A sorted array of 16 registers takes one insertion every eight cycles, with a parallel compare and shift.
+   A sorted array of 16 registers takes one insertion every eight cycles.
+   The comparison with every entry is registered and the shift is applied a cycle later, which is safe because
+   the array changes only every eight cycles.
+   Lists arrive in ascending order and an entry with an equal distance stays ahead of the new one.
+   After the last insertion of a query the array is copied into the result buffer.
 
 Query terms
-   A separate unit of eight multipliers reads two codewords a cycle, 256 cycles for the 512 codewords.
-   It packs 32 terms into each 512-bit beat, 16 beats a query, and writes them to all four banks in slot
-   ``s`` with word address ``{s, w}``.
-   It runs in the last 256 cycles of the dot phase, so that in steady state its writes fall after the tables of
-   the query before.
+   A separate unit of eight multipliers reads one codebook word (two codewords) a cycle for 256 cycles.
+   It packs 32 terms into each 512-bit beat and writes the 16 beats of a query to all four banks at word
+   ``{s, w}`` of its slot ``s``.
+   The term phase starts with word 768 of the query's dot phase if ``slot_free[s]`` is high, and otherwise waits
+   until it rises.
+   The last beat leaves the probe about seven cycles after the dot phase ends.
 
 Results
-   At the end of the dot phase the 16 results (list, distance, query tag, slot) pass to the request queue in 16
-   consecutive cycles, nearest first.
-   They go only when the queue has room for all 16 and all 16 term beats of that query have been written.
+   The result buffer holds the 16 results of one query (list, distance, query tag, slot).
+   It hands them to the request queue in 16 consecutive cycles, nearest first, once all 16 term beats of that
+   query have left the term unit and the queue's room flag was high in the cycle before.
 
 Index load
    The probe decodes ``idx_*`` beats.
-   It writes its own memories in place and the bank memories through the bank write bus, with one enable per bank.
+   It writes its own memories in place, one macro word a cycle, and sends cross terms through the bank write bus
+   with one enable per bank.
+
+The next dot phase starts in the cycle of the last centroid read of the one before.
+It may overlap the previous query's last insertions only while the result buffer is empty, because that query's
+copy must leave the array before the first new insertion.
+The sustained rate is therefore 1,024 cycles a query against the limit of 1,150, as long as the next query waits
+in its buffer and the results drain.
+A simulation of the probe alone gives that figure.
+The testbench's ``query_cycles`` is kept with the runs.
 
 Input arbitration
-   ``qry_ready`` and ``idx_ready`` come from flops beside the west pins.
-   Index loads and queries exclude each other, and the choice is made only at query boundaries:
+-----------------
 
-   * once the first beat of a query is accepted, its other three beats are always taken
-   * an index beat is accepted only when no query is in flight
-   * no new query starts while an index beat waits
-   * an index beat wins a tie
+``qry_ready`` and ``idx_ready`` come from flops beside the west pins.
+Index loads and queries exclude each other, and the choice is made only at query boundaries:
 
-   A query is in flight from its first beat until its results have been handed to the queue.
-   This is the only arbitration rule in the engine.
-   No input port reaches an output port in the same cycle anywhere in the design.
+* each ready rises only in the cycle after its valid is seen, so both are low whenever a choice is made
+* once the first beat of a query is accepted, beats 1 to 3 are always taken
+* an index beat is accepted only when the probe is idle, with no query in a buffer, no dot, term or ranking work,
+  and no results waiting in the result buffer
+* a waiting index beat blocks a new query, and when both valids are high at a boundary the index beat wins
+* no new grant is made while ``CTRL.ENABLE`` is low
 
-The sustained rate is the 1,024 cycles of the dot phase plus a few cycles of pipeline fill between queries,
-about 1,030 cycles a query against the limit of 1,150.
+The probe registers ``ENABLE`` on entry, so a grant can still be made in the first cycle after ``CTRL.ENABLE``
+falls.
+This is the only arbitration rule in the engine.
+No input port reaches an output port in the same cycle anywhere in the design.
 
 
 Bank partition
@@ -151,65 +174,94 @@ Bank partition
 
 A command (local list, query slot, scan port, 16-bit tag, 32-bit distance) starts one table.
 The bank reads the 16 cross-term words of the list from its group and the 16 query-term words of the slot in step.
-``LANES`` saturating INT16 adders (default 32, accepted 16 or 32) form the beats.
+``LANES`` adders (default 32, accepted 16 or 32) add the cross term and the query term in 17 bits.
+The lane-sum register keeps all 17 bits of each lane, and saturation to INT16 sits in front of the output
+register.
 At 32 lanes a table takes 16 cycles.
-At 16 lanes half a word is used per cycle, two half-beat registers drive the pins, and a table takes 32 cycles.
+At 16 lanes every word is read once for each half, two half-beat registers drive the pins, and a table takes 32
+cycles, with ``out_valid`` high for one cycle in two.
 The tag, the distance and the 2-bit scan port travel with every beat.
 
 The command register is never frozen.
-A command that arrives while the read sequencer is busy or frozen waits there, and the sequencer takes it right
-after the last read of the table before.
-Back-to-back tables in one bank then follow each other without a gap.
-The bank pulses ``cmd_taken`` when the command leaves the register and ``read_done`` (with the slot) after the last
-of the 16 reads.
+A command that arrives while the read sequencer is busy or frozen waits there.
+The sequencer takes it in the cycle of the previous table's last read, so back-to-back tables in one bank follow
+each other without a gap.
+The bank pulses ``cmd_taken`` in the cycle after the command enters the sequencer.
+It pulses ``read_done``, with the slot, when the table's last word moves from the fetch stage into the read data
+registers.
+With ``cmd_valid`` at the pin in cycle ``c`` and no stall or write, that is cycle ``c+18`` at 32 lanes and
+``c+34`` at 16 lanes, and later if a freeze holds that word.
+A slot is then never freed while a frozen bank may still read it again.
 
 The write port carries 512 bits of data, a 9-bit word address, the kind (query term or cross term) and an enable.
 A write takes every macro of the bank for that cycle, the read sequence skips that cycle, and the stream shows a
 gap of one cycle.
+A write is never refused.
 
 The ``stall`` input freezes every stage of the stream in the same cycle through clock-gate enables, with no further
 register inside the bank.
-During a stall the read macros keep reading the address of the word that the frozen stages still need, and their
-output is right in the first cycle after the stall.
-A write during a stall takes that read.
-When it falls in the last stall cycle the bank holds its freeze one cycle longer by itself, and drives
-``out_valid`` low in that extra cycle so that the station ahead of it loads a gap.
+During a freeze the macros read again the word held in the fetch stage, so their output is right in the first
+cycle after it.
+A write in a frozen cycle displaces that read, so the bank holds its freeze one more cycle by itself and reads the
+word again.
+In that extra cycle ``out_valid`` is low, because the stream station is not frozen by it and must load a gap.
+The extra freeze follows any write in a frozen cycle, so ``out_valid`` can also drop for one cycle inside a stall,
+where the frozen station does not load it.
 
-Every clock-gate enable is ORed with the unit reset, so that a reset also clears frozen stages.
+Every stage is clocked through an ``ivf_clock_gate``.
+Valid bits and the sequencer state use the enable (not frozen) or reset.
+Data registers use (not frozen and valid in) or reset, so they load only with a beat and are not reset themselves.
+The reset term lets a reset clear frozen stages.
 
 
 Top
 ===
 
 Request queue
-   A synchronous FIFO of 32 entries (list, distance, query tag, slot) with fill-level flags, as in "SWISS ARMY
-   FIFO with fill level output" (Description and its flag outputs).
-   The probe sees a registered room flag, which is high while 16 more entries fit.
+   A synchronous FIFO of 32 entries of 49 bits (list, distance, query tag, slot) with one-hot pointers and
+   fill-level flags, in the manner of "SWISS ARMY FIFO with fill level output" (Description and its flag outputs).
+   Its room flag to the probe is registered and high while 16 entries are free after the hand-over in progress.
+   The flag leaves out a pop in the same cycle, so it can rise one cycle late but is never high without room.
 
 Scheduler
    Strict queue order.
-   The head request is offered on ``lf_*`` when its bank can take a command, a scan port is free, its query slot
-   holds all 16 term beats, the list-fetch register is empty and ``CTRL.ENABLE`` is set.
-   The lowest free port is taken.
-   The top marks a bank busy when it issues a command and clears the mark on ``cmd_taken``.
-   In the cycle of the ``lf`` handshake the command is launched towards the bank.
+   The head request is issued into the list-fetch register when all of these hold:
 
-Ports
-   A port becomes free when the last beat of its table transfers at the port.
-   It serves one table at a time.
+   * its bank is not busy
+   * a scan port is free, and the lowest free port is taken
+   * its query slot is full
+   * the list-fetch register is empty
+   * ``CTRL.ENABLE`` is set
 
-Crossbar
-   One 4:1 select per port, driven by the scan port that each beat carries.
-   Only one bank targets a port at a time.
+   The issue pops the queue and marks the bank and the port busy.
+   A bank stays busy until its ``cmd_taken``, and a port until its table is done (see "Interface", section
+   "List-fetch request").
+   The command register follows the list-fetch register every cycle, so ``lf_ready`` reaches only a valid flop.
+   After the ``lf`` handshake the command goes to the bank through the command station in the band.
 
-Query-term broadcast
+Band
+   Beside each bank the band holds its command station, its second stall copy and one stream station.
+   Every bank has exactly one stream station, so tables of all four banks reach the ports with the same latency.
    The bank write bus from the probe is registered once in the band and reaches all four banks in the same cycle.
 
+Crossbar and ports
+   One 4:1 select per port, driven by the scan port that each beat carries, feeds the port stage.
+   Only one bank targets a port at a time.
+
+Event counters
+   The counters take registered copies of the port events, so they run one cycle behind the ports with the same
+   totals.
+
 AHB-Lite slave
-   In the fabric domain, in the south-west corner.
-   It holds ID and reaches the core registers (CTRL, STATUS and the event counters) through a request and
-   acknowledge handshake with held data.
-   While the core is in reset, an access that needs the core domain gets an ERROR response.
+   The slave runs in the fabric domain in the south-west corner and holds ``ID``.
+   It reaches the core registers (``CTRL``, ``STATUS`` and the event counters) through a four-phase request and
+   acknowledge with held data.
+   The fabric raises ``req`` with the access held, and the core takes it, performs the write or captures the read
+   value and raises ``ack`` with the data held.
+   The fabric completes the access on ``ack`` and drops ``req``, and the core then drops ``ack``.
+   The fabric starts a new request only after it sees ``ack`` low.
+   The core takes a request only after it has seen ``req`` low since its own reset, so a request raised before a
+   core reset is never served late.
 
 
 Query slots
@@ -217,15 +269,14 @@ Query slots
 
 Each bank holds the query terms of four queries.
 A query uses slot ``s`` = its sequence number mod 4, and the first query after a core reset uses slot 0.
-The top keeps three facts per slot:
+The top tracks every slot from the band's copy of the write bus and from ``read_done``:
 
-* ``slot_free[s]`` falls when the first term beat of slot ``s`` is written
-* the slot is full after its 16th term beat, and only then may its requests be offered
+* ``slot_free[s]`` falls in the cycle after the banks write the first term beat of slot ``s``
+* the slot is full after its 16th term beat, and only then may its requests be issued
 * each ``read_done`` of slot ``s`` counts one table, and ``slot_free[s]`` rises when all 16 tables of that query
   have been read
 
-The term unit checks ``slot_free[s]`` once, at the start of the query's term phase, and waits until it is high.
-A term write therefore cannot reach a slot whose tables are still being read.
+A term write therefore cannot reach a slot whose tables may still be read.
 
 
 Latency
@@ -253,10 +304,10 @@ At ``LANES`` = 32 the path is as follows.
      - command station (drives ``cmd_valid`` at the bank pin)
      - band
    * - 3
-     - read address, loaded from the command input
+     - sequencer state, which addresses the macros
      - bank
    * - 4
-     - macro read data
+     - macro read data, with the fetch stage
      - bank
    * - 5
      - read data registers
@@ -268,17 +319,16 @@ At ``LANES`` = 32 the path is as follows.
      - bank output register (``out_valid``)
      - bank
    * - 8
-     - stream station, or its matching register for ``u_bank1`` and ``u_bank3``
+     - stream station
      - band
    * - 9
      - port register after the 4:1 select (``tblN_valid``)
      - east strip
 
-Every bank has one register between its pins and the select.
-The latency is therefore 9 cycles for all four, and the spread is zero.
+The latency is 9 cycles for all four banks, and the spread is zero.
 That leaves two cycles for stations that the farthest bank may need.
-At ``LANES`` = 16 the two half-beat registers replace the output register and complete in cycle 8, so
-``tblN_valid`` rises in cycle 10 and one spare cycle remains.
+At ``LANES`` = 16 the high half-beat register completes beat 0 in cycle 8, so ``tblN_valid`` rises in cycle 10
+and one spare cycle remains.
 A term write in the cycles of a table adds one cycle for each write.
 
 
@@ -292,7 +342,10 @@ The stall loop holds two registers:
 * copy 2, in the band beside each bank, registers the OR of copy 1 over the ports that a table of that bank with
   beats in flight targets
 
-The bank, its stream station and the select freeze on copy 2 of their bank in the same cycle.
+A port is in flight for a bank from the command station's ``cmd_valid`` until the table's last beat leaves the
+stream station.
+The bank, its stream station and the select freeze on copy 2 of their bank in the same cycle, and the select takes a
+beat only from a station that advances.
 When the port register holds a beat that is refused in cycle ``t``, copy 1 is high in ``t+1`` and copy 2 in ``t+2``,
 so the edges at the end of ``t`` and ``t+1`` still deliver two beats.
 They fill the two skid entries, and the port stage cannot overflow.
@@ -302,11 +355,8 @@ The stall is taken from a port that holds a beat, not from the ready pin alone.
 An empty port therefore does not stall its bank, and a scan engine that raises ready only after it sees valid
 still receives the first beat.
 
-The bank's extra freeze cycle after a term write in the last stall cycle shows ``out_valid`` low.
-The station loads a gap there and no beat is repeated.
-
-The long stall path from a port register to the farthest bank is cut by copy 2, which leaves a full cycle from copy
-1 to the band and a short path from copy 2 to the clock gates of its own bank.
+Copy 2 also cuts the long path from a port register to the farthest bank.
+It leaves a full cycle from copy 1 to the band and a short path from copy 2 to the clock gates of its own bank.
 
 
 Floorplan
@@ -327,57 +377,32 @@ Floorplan
       +--------+-------------------+-------------------+----+
              south: AHB-Lite, clocks, resets, scan
 
-Banks
-   About 175 x 167 um.
-   The macros take 8 x (16.72 x 84) + 2 x (33.25 x 46.8) = 14,350 um².
-   With 20,000 cells at about 0.1 um² each, cells and macros over a 56% utilization need about 29,200 um².
-   The eight cross-term macros stand in four facing pairs, and each pair's pin channel holds the read registers
-   and lanes of its entries.
-   The query-term pair lies along the pin side, and every bank pin faces the band.
-   ``u_bank2`` and ``u_bank3`` are mirrored (MX) so that all four face the band.
+The four banks face the band, ``u_bank2`` and ``u_bank3`` mirrored (MX), with every bank pin on the band side.
+The outlines, macro placement and pins are given in "Floorplan".
+The plan derived the band and the strip from the wires that they carry:
 
-Probe
-   About 75 x 220 um, two macro columns facing a central logic channel, query and index pins west and its
-   outputs east into the band.
-   Its macros take 4 x 1,404 + 702 + 351 = 6,670 um², which with 20,000 cells comes to 53 to 56% utilization.
+* West of ``u_bank1`` the band carries about 1,800 horizontal wires (two 562-bit streams, the 530-bit write bus and
+  the commands).
+  At its east end all four streams converge, 4 x 562 = 2,248 wires, which at about 22 usable tracks per um on M4
+  and M6 need a band of about 110 um.
+* The east strip, about 50 um wide, holds the 4:1 selects, the port registers and the skid entries.
+  ``tbl0`` and ``tbl1`` (1,124 wires) run north in it and on M7 over the east part of ``u_bank1``, and ``tbl2``
+  and ``tbl3`` run south.
 
-Band
-   About 110 um high.
-   West of ``u_bank1`` it carries about 1,800 horizontal wires (two 562-bit streams, the 530-bit write bus and the
-   commands).
-   At its east end all four streams converge, 4 x 562 = 2,248 wires, against 110 x 22 = 2,420 usable tracks on M4
-   and M6.
-   We recheck these counts per layer, after power vias and pin access, at the first global route of the top.
+We recheck these counts per layer, after power vias and pin access, at the first global route of the top.
+Plain channels between abutting partitions are at most 10 um.
 
-East strip
-   About 50 um wide.
-   It holds the 4:1 selects, the port registers and the skid entries.
-   ``tbl0`` and ``tbl1`` (1,124 wires) run north in it and on M7 over the east part of ``u_bank1``, and ``tbl2``
-   and ``tbl3`` run south.
+Partitions route on M1 to M6 and the top on M1 to M7.
+A top wire crosses a partition only vertically on M7, so every horizontal bus of the top runs in the band or the
+strip.
+M8 and M9 carry power.
 
-Die
-   About 495 x 450 um.
-   The width is 75 + 2 x 175 + 50 = 475 um plus two channels, and the height 2 x 167 + 110 = 444 um plus a channel.
-   Plain channels between abutting partitions are at most 10 um.
-
-Layers
-   Partitions route on M1 to M6 and the top on M1 to M7.
-   A top wire crosses a partition only vertically on M7, so every horizontal bus of the top runs in the band or the
-   strip.
-   M8 and M9 carry power.
-
-Power
-   Each partition has its own grid up to M6 with pins there.
-   The top has a mesh on M8 and M9, fed at the bump points.
-   For static IR drop we take 3.5 mW for each 256x128 or 64x256 macro and 2 mW for each 256x64 or 256x32 macro.
-   A bank then carries 35 mW of macro power and the probe 18 mW.
-   The cells add the power of the workload run.
-   The limit of 3% per rail is shared between the levels because their drops add.
-   Each partition gets 1% and the top 2%.
-
-The top's registers alone come to about 11,100 flops: four port stages of 3 x 561 bits (6,730), four stream
-stations of 562 bits (2,250), the write-bus register (530) and the queue of 32 x 49 bits (1,570).
-With the selects, repeaters and hold buffers we expect the top near 20,000 placed cells.
+Each partition has its own grid up to M6 with pins there, and the top has a mesh on M8 and M9 fed at the bump
+points.
+For static IR drop we take 3.5 mW for each 256x128 or 64x256 macro and 2 mW for each 256x64 or 256x32 macro.
+A bank then carries 35 mW of macro power and the probe 18 mW, and the cells add the power of the workload run.
+The limit of 3% per rail is shared between the levels because their drops add.
+Each partition gets 1% and the top 2%.
 
 
 Clocking
@@ -394,9 +419,9 @@ The ``tbl`` registers in the east strip and the ``lf`` registers in the NW corne
 top tree balances them to each other.
 Hold is checked at the fast corner.
 
-``hclk`` (400 MHz, asynchronous to ``clk``) clocks only the AHB slave and the fabric side of its crossings.
+``hclk`` (400 MHz, asynchronous to ``clk``) clocks only the AHB slave and the fabric side of its crossing.
 Every crossing between the domains is in that block: two-flop synchronizers (``ivf_sync``), the request and
-acknowledge handshake with held data, and the reset synchronizers.
+acknowledge with held data, and the reset synchronizers.
 
 Clock gates are ``ICGx1`` cells behind the ``ivf_clock_gate`` wrapper, with ``test_mode`` on their test enable.
 The bank stream and the top's stream stations freeze through them.
@@ -410,22 +435,25 @@ Only control state is reset (valid bits, counters, state machines, pointers and 
 
 Core reset ``rst_n``
    ``rst_n`` enters ``ivf_reset_sync``, whose two flops are the only asynchronous-assert flops of the core domain.
-   Its output is distributed through three stages of plain flops of equal depth: one at the synchronizer, one copy
-   per unit in the top, and one at every unit (inside each partition).
-   Every unit therefore enters and leaves reset on the same edge, three cycles after the synchronizer output changes.
-   Because the change comes on a clock edge, the reset is timed like any other path.
-   Every ready and valid output of a unit is the AND of a flop and its local reset.
-   No port then accepts a transfer while the logic behind it is in reset.
+   Its output is distributed through three stages of plain flops: one at the synchronizer, one copy per unit in the
+   top, and one at every unit (inside each partition).
+   Every unit therefore enters and leaves reset on the same edge, three cycles after the synchronizer output
+   changes, and the reset is timed like any other path.
+   Synthesis merges the equal copies of each stage into one flop.
+   The depth is unchanged, and the fanout of each stage is buffered like any other net.
+   Every ready and valid output of a unit is the AND of a flop and its local reset, so no port accepts a transfer
+   while the logic behind it is in reset.
 
 Fabric reset ``hresetn``
    ``hresetn`` enters its own ``ivf_reset_sync`` in the ``hclk`` domain and is used synchronously by the AHB slave.
 
-Each domain's reset state is synchronized into the other through ``ivf_sync``, so that the handshake between them
-restarts cleanly when either side is reset.
-The core state sent to the fabric is taken at the depth of the units (stage 3).
-The fabric therefore cannot see the core out of reset before its units are.
-
-The effect of each reset alone is:
+Each domain's reset state is synchronized into the other through ``ivf_sync``.
+The core state sent to the fabric is taken at the depth of the units, so the fabric cannot see the core out of
+reset before its units are.
+The fabric state sent to the core is a registered copy of the fabric reset.
+While the core sees the fabric in reset it drops ``ack`` and takes no request.
+After its own reset each side waits three edges for its synchronizers to settle before it takes part in the
+handshake.
 
 .. list-table::
    :header-rows: 1
@@ -449,38 +477,35 @@ The effect of each reset alone is:
      - Both effects together.
        The two may be released in either order.
 
-The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``hclk`` cycles for ``hresetn``.
-We count every step in series, which gives an upper bound with a little margin.
+The minimum lengths listed with the ports in "Interface" are derived as follows.
+
+Every core unit is cleared by one edge in reset, because each clock-gate enable includes the reset.
+What sets the length of ``rst_n`` is the handshake.
+An access that the core has not taken when the reset comes must end with ERROR, so the fabric must see the core
+in reset after it has seen ``ack`` low.
+The core state is low from the third or fourth ``clk`` edge after ``rst_n`` falls to the fifth or sixth edge after
+it rises, which is at least as long as ``rst_n``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 15 15
+   :widths: 70 15
 
-   * - Step of ``rst_n``
-     - ``clk`` cycles
+   * - Core state low, seen by the fabric
      - ns
-   * - reset synchronizer, two stages
-     - 2
-     - 1.8
-   * - distribution, three stages
-     - 3
-     - 2.7
-   * - one edge with every unit in reset
-     - 1
-     - 0.9
-   * - fabric synchronizer sees the core reset state (up to one ``hclk`` period of phase and two stages, 7.5 ns)
-     - 9
-     - 8.2
-   * - setup and hold window of the first fabric stage
-     - 1
-     - 0.9
-   * - total
-     - 16
-     - 14.5
+   * - phase of ``hclk`` to the first fabric edge
+     - 2.5
+   * - two synchronizer stages
+     - 5.0
+   * - one more fabric edge, because ``ack`` can be seen low one edge after the core state
+     - 2.5
+   * - setup and hold window of the first stage
+     - 0.1
+   * - total, 12 ``clk`` cycles of core state and so of ``rst_n``
+     - 10.1
 
-The fabric then ends a waiting access with ERROR and withdraws its request at its next edge (at most 2.5 ns).
-That falls inside the five cycles that the core takes to leave reset after ``rst_n`` rises, and needs no extra
-length.
+We specify 16 cycles, which leaves a margin of four.
+
+For ``hresetn`` we count every step in series, which gives an upper bound.
 
 .. list-table::
    :header-rows: 1
@@ -492,22 +517,18 @@ length.
    * - reset synchronizer, two stages
      - 2
      - 5.0
-   * - one edge with the slave in reset (request cleared)
+   * - registered fabric reset state, with ``req`` cleared
      - 1
      - 2.5
-   * - core synchronizer sees the fabric reset state and the core drops its acknowledge (phase, two stages and one
-       edge, 3.6 ns)
+   * - core synchronizer sees the fabric reset state and drops ``ack`` (phase, two stages and one edge, 3.6 ns)
      - 2
      - 5.0
-   * - the fabric acknowledge synchronizer sees the acknowledge low (phase and two stages)
+   * - the fabric's ``ack`` synchronizer sees ``ack`` low (phase and two stages)
      - 3
      - 7.5
    * - total
      - 8
      - 20.0
-
-A shorter pulse can leave one side of the handshake holding a request or an acknowledge that the other side has
-forgotten.
 
 
 Modes and scan
@@ -558,10 +579,10 @@ model, and checks the valid and ready rules on every port.
      - What it does and checks
    * - ``workload``
      - Sustained queries with random ready on the table ports.
-       Prints ``query_cycles`` (limit 1,150) and writes the activity used for power.
+       Prints ``query_cycles`` and writes the activity used for power.
    * - ``latency``
      - Ready held high, no contention.
-       Prints ``latency_cycles`` (largest over the four banks, limit 11) and ``latency_spread_cycles`` (limit 0).
+       Prints ``latency_cycles`` (largest over the four banks) and ``latency_spread_cycles``.
    * - ``backpressure``
      - Random ready, a one-cycle ready dip in mid-table, and a table issued to a port whose ready is already low.
        Every table arrives whole and in order.
@@ -569,9 +590,10 @@ model, and checks the valid and ready rules on every port.
      - Back-to-back tables in bank 0, one table per 16 cycles at 32 lanes.
    * - ``arbitration``
      - ``idx_valid`` rises after each of the four query beats and in the same cycle as a first query beat.
-       The query takes its four beats, the index beat follows at the boundary, and neither port stalls for good.
+       The query takes its four beats, the index beat follows when the probe is idle, and neither port stalls for
+       good.
    * - ``saturation``
-     - Distances that saturate at both ends, terms and cross terms that saturate INT16 both ways, and ties in ``d``.
+     - Distances that saturate high, terms and cross terms that saturate INT16 both ways, and ties in ``d``.
    * - ``emptyport``
      - Scan engines that raise ready only after they see valid.
    * - ``termstall``
@@ -601,26 +623,38 @@ Our own scripts cover what the ``signoff`` command does not:
 Planned sizes
 =============
 
-These are estimates, to be corrected at first synthesis.
-The cell count then also sets ``LANES`` within 16 to 32.
+The plan estimated the cells of each level, and the count at first synthesis sets ``LANES`` within 16 to 32.
+The top's registers alone come to about 11,100 flops: four port stages of 3 x 561 bits (6,730), four stream
+stations of 562 bits (2,250), the write-bus register (530) and the queue of 32 x 49 bits (1,570).
+With the selects, repeaters and hold buffers the plan expected the top near 20,000 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 28 18 18 18 18
 
    * - Level
-     - Cells
+     - Plan estimate
+     - First synthesis
+     - Planned now
      - Macros
-     - Outline (um)
    * - ``ivf_probe``
      - 20,000
+     - 30,634
+     - about 30,600
      - 6
-     - 75 x 220
    * - ``ivf_bank`` (each of four)
      - 20,000
+     - 7,296
+     - about 7,300
      - 10
-     - 175 x 167
    * - ``ivf_engine`` (own cells)
      - about 20,000
+     - 26,437
+     - about 26,400
      - 0
-     - die 495 x 450
+
+The first synthesis was yosys mapped to ASAP7 at SS, before placement, with the partitions as black boxes in the
+top.
+At ``LANES`` = 16 the bank came to 5,558 cells.
+We keep ``LANES`` = 32 because it comes nearest the planned 20,000.
+These are first-synthesis figures, and the runs records give the flow's own counts.
