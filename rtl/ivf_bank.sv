@@ -155,6 +155,7 @@ module ivf_bank #(
 
   // OUTPUT
   logic beat_valid;
+  logic beat_last;
 
   ivf_bank_output #(
     .LANES (LANES)
@@ -171,7 +172,7 @@ module ivf_bank #(
     .sum_dist   (sum_dist),
     .sum_data   (sum_data),
     .beat_valid (beat_valid),
-    .beat_last  (out_last),
+    .beat_last  (beat_last),
     .beat_port  (out_port),
     .beat_tag   (out_tag),
     .beat_dist  (out_dist),
@@ -182,6 +183,7 @@ module ivf_bank #(
   // The station is not frozen in the extra freeze cycle, so out_valid is held low
   // there to keep it from loading the held beat twice.
   assign out_valid = beat_valid & ~extra_q & ~rst_q;
+  assign out_last = beat_last & beat_valid;
   assign cmd_taken = taken_q & ~rst_q;
   assign read_done = done_q & ~rst_q;
   assign read_done_slot = done_slot_q;

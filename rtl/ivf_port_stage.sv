@@ -34,6 +34,7 @@ module ivf_port_stage #(
   logic [3:0][WIDTH-1:0] offered;
   logic [WIDTH-1:0] incoming;
   logic [WIDTH-1:0] port_entry;    // port register
+  logic             port_last;
   logic [WIDTH-1:0] port_next;
   logic [WIDTH-1:0] skid_entry [2];
   logic port_full;
@@ -112,7 +113,9 @@ module ivf_port_stage #(
     end
   end
 
-  assign {tbl_last, tbl_tag, tbl_dist, tbl_data} = port_entry;
+  // The last flag is qualified by the valid flag, so it is known from reset on.
+  assign {port_last, tbl_tag, tbl_dist, tbl_data} = port_entry;
+  assign tbl_last = port_last & port_full;
   assign tbl_valid = port_full & ~rst_q;
 
   // STALL AND COMPLETION

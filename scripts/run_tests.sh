@@ -66,6 +66,16 @@ for level in ivf_bank ivf_probe ivf_engine; do
   record "early_$level" "$status"
 done
 
+# FOUR-STATE RESET CHECK AND SLVT SHARE
+for level in ivf_engine ivf_probe ivf_bank; do
+  python3 scripts/fourstate.py "$level" >"$out/fourstate_$level.log" 2>&1
+  record "fourstate_$level" $?
+done
+for level in ivf_engine ivf_probe; do
+  python3 scripts/vt_share.py "build/$level/1_synth.v" >"$out/vt_share_$level.log" 2>&1
+  record "vt_share_$level" $?
+done
+
 # FLOORPLAN AND SCAN TARGETS OF THE PLACED BANK
 python3 scripts/check_floorplan.py ivf_bank >"$out/floorplan_ivf_bank.log" 2>&1
 record floorplan_ivf_bank $?
