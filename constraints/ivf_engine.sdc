@@ -68,9 +68,7 @@ set_output_delay {*}$at_hclk -max [expr {0.50 * $hclk_period}] $bus_out
 set_output_delay {*}$at_hclk -min 0 $bus_out
 
 # SCAN AND TEST
-# Chain 23 holds the fabric-domain flops, so its ports count from hclk. The enables reach registers of both
-# domains and get a delay on each clock. They settle long before any shift or capture edge, so nearly the whole
-# period is left to their trees inside the engine and the partitions.
+# Chain 23 holds the fabric-domain flops, so its ports count from hclk.
 set core_scan_in {}
 set core_scan_out {}
 for {set bit 0} {$bit < 23} {incr bit} {
@@ -88,11 +86,13 @@ set_input_delay {*}$at_hclk -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$at_hclk -max [expr {0.20 * $hclk_period}] [get_ports {scan_out[23]}]
 set_output_delay {*}$at_hclk -min 0 [get_ports {scan_out[23]}]
 
+# SCAN AND TEST ENABLES
+# scan_en and test_mode change only between shift and capture, against the 10 ns shift clocks, and are held at 0
+# in functional operation. They are bounded to half the shift period, so their trees are not built to the 909 ps
+# clock, and hold is not checked on a static input.
 set enables [get_ports {scan_en test_mode}]
-set_input_delay {*}$at_clk -max [expr {0.05 * $clk_period}] $enables
-set_input_delay {*}$at_clk -min 0 $enables
-set_input_delay {*}$at_hclk -max [expr {0.05 * $hclk_period}] $enables -add_delay
-set_input_delay {*}$at_hclk -min 0 $enables -add_delay
+set_max_delay -ignore_clock_latency -from $enables 5000
+set_false_path -hold -from $enables
 
 # RESETS
 # Both resets are asynchronous and reach only the asserting flops of their reset synchronizers. Each is bounded to

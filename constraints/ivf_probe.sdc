@@ -69,9 +69,12 @@ set_output_delay {*}$at_clk -max [expr {0.45 * $clk_period}] $write_out
 set_output_delay {*}$at_clk -min 0 $write_out
 
 # SCAN AND TEST
+# scan_en and test_mode change only between shift and capture, against the 10 ns shift clocks, and are held at 0
+# in functional operation. They are bounded to half the shift period, so their trees are not built to the 909 ps
+# clock, and hold is not checked on a static input.
 set enables [get_ports {scan_en test_mode}]
-set_input_delay {*}$at_clk -max [expr {0.30 * $clk_period}] $enables
-set_input_delay {*}$at_clk -min 0 $enables
+set_max_delay -ignore_clock_latency -from $enables 5000
+set_false_path -hold -from $enables
 
 set_input_delay {*}$at_clk -max [expr {0.50 * $clk_period}] [get_ports scan_in*]
 set_input_delay {*}$at_clk -min 0 [get_ports scan_in*]

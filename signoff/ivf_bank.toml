@@ -47,10 +47,6 @@ name = ["out_valid", "out_last", "out_port", "out_tag", "out_dist", "out_data"]
 output_pct = [0, 50]
 
 [[timing.port]]
-name = ["scan_en", "test_mode"]
-input_pct = [0, 30]
-
-[[timing.port]]
 name = ["scan_in", "scan_out"]
 input_pct = [0, 50]
 output_pct = [0, 50]

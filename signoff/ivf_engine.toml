@@ -68,10 +68,6 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 
 [[timing.port]]
-name = ["scan_en", "test_mode"]
-input_pct = [0, 5]
-
-[[timing.port]]
 name = ["scan_in", "scan_out"]
 input_pct = [0, 20]
 output_pct = [0, 20]

@@ -53,10 +53,6 @@ name = ["wr_en", "wr_kind", "wr_addr", "wr_data"]
 output_pct = [0, 45]
 
 [[timing.port]]
-name = ["scan_en", "test_mode"]
-input_pct = [0, 30]
-
-[[timing.port]]
 name = ["scan_in", "scan_out"]
 input_pct = [0, 50]
 output_pct = [0, 50]
