@@ -10,18 +10,18 @@ MACROS = {"fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_64x2
 KIT_CELL = re.compile(r"_ASAP7_75t_")
 
 BENCH_RUNS = [
-    "+test=workload +case=workload",
-    "+test=latency +case=latency",
-    "+test=backpressure +case=small +seed=1",
-    "+test=onebank +case=onebank",
-    "+test=arbitration +case=small",
-    "+test=saturation +case=saturation",
-    "+test=emptyport +case=small",
-    "+test=termstall +case=small",
-    "+test=ahb +case=small",
-    "+test=reset_core +case=small +seed=2",
-    "+test=reset_fabric +case=small +seed=3",
-    "+test=reset_both +case=small +seed=4",
+    "+test=workload +case=workload +seed=1",
+    "+test=latency +case=latency +seed=2",
+    "+test=backpressure +case=workload +seed=3",
+    "+test=onebank +case=onebank +seed=4",
+    "+test=arbitration +case=small +seed=5",
+    "+test=saturation +case=saturation +seed=6",
+    "+test=emptyport +case=small +seed=7",
+    "+test=termstall +case=workload +seed=8",
+    "+test=ahb +case=small +seed=9",
+    "+test=reset_core +case=small +seed=10",
+    "+test=reset_fabric +case=small +seed=11",
+    "+test=reset_both +case=small +seed=12",
 ]
 
 LEVELS = {
