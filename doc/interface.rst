@@ -473,6 +473,7 @@ An access to a core register crosses into ``clk`` and back, and takes wait state
 
 Every other address in 0x000 to 0xFFC is unmapped.
 The counters are 32 bits wide and wrap.
+They follow their events by up to three cycles, because each event is registered on its way to the counter.
 They count from registered copies of the port events, so each runs one cycle behind its ports with the same total.
 Core registers take their reset values on a core reset only.
 

@@ -336,6 +336,8 @@ Backpressure
 ============
 
 Each table port has a port stage of three entries (the port register and two skid entries).
+The entries form a ring that only the stations write, and the pin's ready moves only the read index, so the ready
+never fans out to the 561 data flops of an entry.
 The stall loop holds two registers:
 
 * copy 1, at the port, registers ``tblN_valid and not tblN_ready``

@@ -17,6 +17,8 @@ module ivf_counters (
   logic index_beat_q;
   logic [1:0] query_beat_index;
   logic [2:0] tables;
+  logic [2:0] tables_q;
+  logic stall_q;
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
@@ -40,6 +42,17 @@ module ivf_counters (
     end
   end
 
+  // The port events come from the east strip, so they are registered beside the counters.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      tables_q <= 3'd0;
+      stall_q <= 1'b0;
+    end else begin
+      tables_q <= tables;
+      stall_q <= |port_stall;
+    end
+  end
+
   // COUNTERS
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -55,11 +68,11 @@ module ivf_counters (
       if (query_beat_q && query_beat_index == 2'd3) begin
         query_count <= query_count + 32'd1;
       end
-      table_count <= table_count + 32'(tables);
+      table_count <= table_count + 32'(tables_q);
       if (index_beat_q) begin
         index_count <= index_count + 32'd1;
       end
-      if (|port_stall) begin
+      if (stall_q) begin
         stall_count <= stall_count + 32'd1;
       end
     end

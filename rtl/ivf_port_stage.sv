@@ -1,4 +1,4 @@
-// Table port with its 4:1 select, port register and two skid entries.
+// Table port with its 4:1 select and three entries: the port register and two skid entries.
 module ivf_port_stage #(
   parameter int PORT = 0
 ) (
@@ -33,17 +33,12 @@ module ivf_port_stage #(
   logic pop;
   logic [3:0][WIDTH-1:0] offered;
   logic [WIDTH-1:0] incoming;
-  logic [WIDTH-1:0] port_entry;    // port register
-  logic             port_last;
-  logic [WIDTH-1:0] port_next;
-  logic [WIDTH-1:0] skid_entry [2];
-  logic port_full;
-  logic [1:0] skid_count;
-  logic skid_read;
-  logic skid_write;
-  logic port_load;
-  logic from_skid;
-  logic to_skid;
+  logic [WIDTH-1:0] entry [3];     // port register and two skid entries
+  logic [WIDTH-1:0] head;
+  logic             head_last;
+  logic [1:0] write_index;
+  logic [1:0] read_index;
+  logic [1:0] count;
   logic stall_q;
   logic table_done_q;
 
@@ -63,60 +58,38 @@ module ivf_port_stage #(
 
   assign push = |hit;
 
-  // PORT REGISTER
-  // The skid entries are a two-entry ring behind the port register, so a beat
-  // is written once and moves at most once, into the port register.
-  assign pop = tbl_valid & tbl_ready;
-  assign port_load = ~port_full | pop;
-  assign from_skid = port_load & (skid_count != 2'd0);
-  assign to_skid = push & ~(port_load & skid_count == 2'd0);
-
-  // One-hot select of the three sources, so each bit is a single AND-OR.
-  assign port_next = ({WIDTH{from_skid & ~skid_read}} & skid_entry[0])
-                   | ({WIDTH{from_skid & skid_read}} & skid_entry[1])
-                   | ({WIDTH{~from_skid}} & incoming);
-
+  // ENTRIES
+  // The three entries form a ring written only from the stations. The pin's
+  // ready moves just the read index, so it never fans out to the data flops.
   always_ff @(posedge clk) begin
-    if (from_skid || (port_load && push)) begin
-      port_entry <= port_next;
+    if (push) begin
+      entry[write_index] <= incoming;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      port_full <= 1'b0;
-    end else if (port_load) begin
-      port_full <= push | (skid_count != 2'd0);
-    end
-  end
-
-  // SKID ENTRIES
-  always_ff @(posedge clk) begin
-    if (to_skid) begin
-      skid_entry[skid_write] <= incoming;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      skid_count <= 2'd0;
-      skid_read <= 1'b0;
-      skid_write <= 1'b0;
+      write_index <= 2'd0;
+      read_index <= 2'd0;
+      count <= 2'd0;
     end else begin
-      skid_count <= skid_count + 2'(to_skid) - 2'(from_skid);
-      if (from_skid) begin
-        skid_read <= ~skid_read;
+      if (push) begin
+        write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
       end
-      if (to_skid) begin
-        skid_write <= ~skid_write;
+      if (pop) begin
+        read_index <= (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
       end
+      count <= count + 2'(push) - 2'(pop);
     end
   end
 
+  // PORT OUTPUTS
   // The last flag is qualified by the valid flag, so it is known from reset on.
-  assign {port_last, tbl_tag, tbl_dist, tbl_data} = port_entry;
-  assign tbl_last = port_last & port_full;
-  assign tbl_valid = port_full & ~rst_q;
+  assign head = entry[read_index];
+  assign {head_last, tbl_tag, tbl_dist, tbl_data} = head;
+  assign tbl_valid = (count != 2'd0) & ~rst_q;
+  assign tbl_last = head_last & tbl_valid;
+  assign pop = tbl_valid & tbl_ready;
 
   // STALL AND COMPLETION
   // An empty port never stalls, whatever its ready does.
@@ -136,8 +109,7 @@ module ivf_port_stage #(
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      assert (!(to_skid && skid_count == 2'd2 && !from_skid));
-      assert (skid_count <= 2'd2);
+      assert (!(push && count == 2'd3 && !pop));
       assert ($onehot0(hit));
     end
   end
