@@ -504,7 +504,7 @@ Core registers take their reset values on a core reset only.
    * - ``STATUS[13:8]``
      - ``QUEUE_LEVEL``
      - 0
-     - requests in the queue, 0 to 32
+     - requests in the queue, 0 to 32; a request offered on ``lf`` has left the queue and is not counted
 
 The probe is busy while it holds a query, computes, writes an index beat or holds results.
 Its busy flag is registered, so ``IDLE`` can still read 1 in the cycle after a query's first beat is accepted.

@@ -13,6 +13,8 @@ module ivf_engine_tb;
   localparam int  PORT_GRACE = 4;          // cycles for the scheduler to see a port freed
   localparam int  ENABLE_DELAY = 2;        // a CTRL write acts on the ports within two cycles
   localparam int  LONG_STALL = 600;
+  localparam int  QUERY_LIMIT = 1150;      // probe cycles a query at most, sustained
+  localparam int  QUEUE_DEPTH = 32;
 
   // RUN SELECTION
   string  test_name;
@@ -290,6 +292,7 @@ module ivf_engine_tb;
   int       lf_percent;
   int       lf_rate_gap;
   logic     lf_hold;
+  int       lf_credit;                  // handshakes still allowed while lf_hold is set
   int       lf_hold_after_query;
   longint   lf_last_fire;
   logic     lf_previous_valid;
@@ -390,6 +393,7 @@ module ivf_engine_tb;
     lf_percent = 100;
     lf_rate_gap = 1;
     lf_hold = 1'b0;
+    lf_credit = 0;
     lf_hold_after_query = -1;
     lf_last_fire = 0;
     lf_previous_valid = 1'b0;
@@ -700,6 +704,9 @@ module ivf_engine_tb;
       hold_issue_seen[port] = 1'b1;
       hold_count[port] = hold_after_issue[port];
     end
+    if (lf_hold && lf_credit > 0) begin
+      lf_credit--;
+    end
     if (number == lf_hold_after_query) begin
       lf_hold = 1'b1;
       lf_hold_after_query = -1;
@@ -887,7 +894,7 @@ module ivf_engine_tb;
       default:   next_lf_ready = 1'b1;
     endcase
     if (lf_hold) begin
-      next_lf_ready = 1'b0;
+      next_lf_ready = lf_credit > 0;
     end
 
     // table readies
@@ -1343,7 +1350,12 @@ module ivf_engine_tb;
     longint period;
     longint start;
     longint handover;
+    longint first;
     int stalled;
+    int number;
+    int issued;
+    logic [31:0] status;
+    logic error;
     start_enabled();
     set_ready_random();
     lf_mode = LF_ALWAYS;
@@ -1414,6 +1426,48 @@ module ivf_engine_tb;
     end
     wait_idle(20000, "backpressure queries");
     check_counters("after backpressure");
+
+    // a full request queue
+    // With lf_ready low the queue takes the results of two queries, less the request held on lf. Fifteen handshakes
+    // then leave 16 entries, so the results of the third query fill it, while those of the fourth wait in the probe
+    // through that hand-over and the queue stays full.
+    @(negedge clk);
+    lf_hold = 1'b1;
+    number = query_started;
+    issued = issue_count;
+    for (int q = 0; q < 4; q++) begin
+      query_queue.push_back(q % query_count);
+    end
+    while (query_started == number) begin
+      @(negedge clk);
+    end
+    first = query_first_cycle[number];
+    wait_until(first + 4 * QUERY_LIMIT + 200);
+    if (query_started != number + 4 || issue_count != issued || !lf_valid) begin
+      fail($sformatf("bench: %0d of 4 queries started and %0d requests taken while lf_ready was low",
+                     query_started - number, issue_count - issued));
+    end
+    lf_credit = QUEUE_DEPTH / 2 - 1;
+    while (issue_count < issued + QUEUE_DEPTH / 2 - 1) begin
+      @(negedge clk);
+      if (cycle > first + 4 * QUERY_LIMIT + 3000) begin
+        fatal($sformatf("only %0d requests taken from the full queue", issue_count - issued));
+      end
+    end
+    wait_cycles(400);
+    ahb(1'b0, ADDR_STATUS, 32'h0, 3'd2, status, error);
+    if (error || status != {18'h0, 6'(QUEUE_DEPTH), 8'h0}) begin
+      fail($sformatf("STATUS with the request queue full: %08h (error %0b), expected %08h", status, error,
+                     {18'h0, 6'(QUEUE_DEPTH), 8'h0}));
+    end
+    if (issue_count != issued + QUEUE_DEPTH / 2 - 1) begin
+      fail($sformatf("%0d requests taken while lf_ready allowed %0d", issue_count - issued, QUEUE_DEPTH / 2 - 1));
+    end
+    $display("backpressure: request queue filled by queries from cycle %0d, lf_ready back at cycle %0d", first, cycle);
+    @(negedge clk);
+    lf_hold = 1'b0;
+    wait_idle(12000, "queries through a full queue");
+    check_counters("after a full queue");
   endtask
 
   // ONE BANK
