@@ -68,6 +68,8 @@ set_output_delay {*}$at_hclk -max [expr {0.50 * $hclk_period}] $bus_out
 set_output_delay {*}$at_hclk -min 0 $bus_out
 
 # SCAN AND TEST
+# Scan data moves only in shift mode, whose clocks run at 10 ns, and the chains of the partitions reach the south pins
+# across the die. The ports keep 5% of the period outside, which binds only this single flow SDC at 909 ps.
 # Chain 23 holds the fabric-domain flops, so its ports count from hclk.
 set core_scan_in {}
 set core_scan_out {}
@@ -75,15 +77,15 @@ for {set bit 0} {$bit < 23} {incr bit} {
   lappend core_scan_in [get_ports "scan_in\[$bit\]"]
   lappend core_scan_out [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay {*}$at_clk -max [expr {0.20 * $clk_period}] $core_scan_in
+set_input_delay {*}$at_clk -max [expr {0.05 * $clk_period}] $core_scan_in
 set_input_delay {*}$at_clk -min 0 $core_scan_in
-set_output_delay {*}$at_clk -max [expr {0.20 * $clk_period}] $core_scan_out
+set_output_delay {*}$at_clk -max [expr {0.05 * $clk_period}] $core_scan_out
 set_output_delay {*}$at_clk -min 0 $core_scan_out
 
-set_input_delay {*}$at_hclk -max [expr {0.20 * $hclk_period}] [get_ports {scan_in[23]}]
+set_input_delay {*}$at_hclk -max [expr {0.05 * $hclk_period}] [get_ports {scan_in[23]}]
 set_input_delay {*}$at_hclk -min 0 [get_ports {scan_in[23]}]
 
-set_output_delay {*}$at_hclk -max [expr {0.20 * $hclk_period}] [get_ports {scan_out[23]}]
+set_output_delay {*}$at_hclk -max [expr {0.05 * $hclk_period}] [get_ports {scan_out[23]}]
 set_output_delay {*}$at_hclk -min 0 [get_ports {scan_out[23]}]
 
 # SCAN AND TEST ENABLES

@@ -509,11 +509,21 @@ module ivf_engine (
   assign tbl3_valid = port_valid[3];
 
   // EVENT COUNTERS
+  // The input handshakes are registered beside the west pins before they travel
+  // to the counters. The readys are low in reset, so these need no reset.
+  logic query_event;
+  logic index_event;
+
+  always_ff @(posedge clk) begin
+    query_event <= qry_valid & qry_ready;
+    index_event <= idx_valid & idx_ready;
+  end
+
   ivf_counters u_counters (
     .clk         (clk),
     .rst         (unit_rst[RESET_COUNTERS]),
-    .query_beat  (qry_valid & qry_ready),
-    .index_beat  (idx_valid & idx_ready),
+    .query_beat  (query_event),
+    .index_beat  (index_event),
     .table_done  (table_done),
     .port_stall  (port_stall),
     .query_count (query_count),

@@ -69,8 +69,8 @@ output_pct = [0, 50]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
-input_pct = [0, 20]
-output_pct = [0, 20]
+input_pct = [0, 5]
+output_pct = [0, 5]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
