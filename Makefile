@@ -1,0 +1,125 @@
+LEVEL ?= ivf_bank
+LEVELS := ivf_bank ivf_probe ivf_engine
+PARTITIONS := ivf_bank ivf_probe
+
+OUT := build/$(LEVEL)
+LIB_DIR := build/lib
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SDC := constraints/$(LEVEL).sdc
+THREADS := 4
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+PYTHON_EXE ?= python3
+
+include flow/$(LEVEL)/config.mk
+
+export LEVEL OUT LIB_DIR PLATFORM_DIR SDC THREADS MACROS BLOCKS SYNTH_PARAMS SYNTH_VT
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export FLOW_DIR := flow
+export RTL_FILES
+
+.PHONY: all synth floorplan pdn global_place place abstract image clean_level FORCE
+.DELETE_ON_ERROR:
+
+# ALL LEVELS
+# The top reads the partitions through their placed abstracts, so it comes last.
+all:
+	$(foreach level,$(PARTITIONS),$(MAKE) LEVEL=$(level) place abstract image &&) true
+	$(MAKE) LEVEL=ivf_engine place image
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_1_floorplan.odb
+pdn: $(OUT)/2_2_pdn.odb
+global_place: $(OUT)/3_1_global_place.odb
+place: $(OUT)/3_place.odb
+abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_ss.lib $(OUT)/$(LEVEL)_ff.lib
+image: $(OUT)/3_place.png
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the checksum of its prerequisites and of the
+# stage's settings changes, so a stage never reruns for a new date alone.
+define write_stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(STAMP_SETTINGS)'; md5sum $(filter-out FORCE,$^); } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+STAMP_SETTINGS = $(LEVEL) $(SDC) $(MACROS) $(BLOCKS) $(SYNTH_PARAMS) $(SYNTH_VT) $(THREADS)
+
+COMMON_TCL := flow/common.tcl flow/$(LEVEL)/config.mk
+LEVEL_TCL := $(wildcard flow/$(LEVEL)/*.tcl)
+SCAN_SWAP := $(wildcard scripts/scan_swap.tcl)
+SCAN_STITCH := $(wildcard scripts/scan_stitch.tcl)
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/$(block).lef build/$(block)/$(block)_ss.lib)
+
+# RUN-TIME LIBRARIES
+# Yosys and ABC read plain Liberty, so the kit's compressed files are expanded here.
+$(LIB_DIR)/.expanded:
+	@mkdir -p $(LIB_DIR)
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_[SF][SF]_nldm_2[12]*.lib*; do \
+	  name=$$(basename $$lib .gz); \
+	  case $$lib in *.gz) gzip -dc $$lib > $(LIB_DIR)/$$name ;; *) cp $$lib $(LIB_DIR)/$$name ;; esac; \
+	done
+	touch $@
+
+# SYNTHESIS
+$(OUT)/synth.stamp: $(RTL_FILES) flow/synth.tcl flow/$(LEVEL)/config.mk $(BLOCK_VIEWS) FORCE
+	$(write_stamp)
+
+$(OUT)/1_synth.v: $(OUT)/synth.stamp $(LIB_DIR)/.expanded
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	export BLOCK_LIBS="$(filter %.lib,$(BLOCK_VIEWS))"; \
+	$(YOSYS) -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
+
+$(BLOCK_VIEWS): FORCE
+	$(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) OUT=build/$(word 2,$(subst /, ,$@)) \
+	  SDC=constraints/$(word 2,$(subst /, ,$@)).sdc SYNTH_PARAMS= abstract
+
+# FLOORPLAN
+$(OUT)/floorplan.stamp: $(OUT)/1_synth.v flow/floorplan.tcl flow/check_macros.tcl $(LEVEL_TCL) $(COMMON_TCL) $(SDC) $(SCAN_SWAP) FORCE
+	$(write_stamp)
+
+$(OUT)/2_1_floorplan.odb: $(OUT)/floorplan.stamp
+	$(OPENROAD) -log $(OUT)/logs/2_1_floorplan.log flow/floorplan.tcl
+
+# POWER GRID
+$(OUT)/pdn.stamp: $(OUT)/2_1_floorplan.odb flow/pdn.tcl flow/partition_pdn.tcl flow/check_supply.tcl $(LEVEL_TCL) $(COMMON_TCL) FORCE
+	$(write_stamp)
+
+$(OUT)/2_2_pdn.odb: $(OUT)/pdn.stamp
+	$(OPENROAD) -log $(OUT)/logs/2_2_pdn.log flow/pdn.tcl
+
+# PLACEMENT
+$(OUT)/global_place.stamp: $(OUT)/2_2_pdn.odb flow/global_place.tcl flow/check_macros.tcl flow/check_supply.tcl $(COMMON_TCL) $(SDC) $(SCAN_STITCH) FORCE
+	$(write_stamp)
+
+$(OUT)/3_1_global_place.odb: $(OUT)/global_place.stamp
+	$(OPENROAD) -log $(OUT)/logs/3_1_global_place.log flow/global_place.tcl
+
+$(OUT)/place.stamp: $(OUT)/3_1_global_place.odb flow/place.tcl flow/check_macros.tcl flow/check_supply.tcl $(COMMON_TCL) $(SDC) FORCE
+	$(write_stamp)
+
+$(OUT)/3_place.odb: $(OUT)/place.stamp
+	$(OPENROAD) -log $(OUT)/logs/3_place.log flow/place.tcl
+
+# ABSTRACT VIEWS
+# Each corner's timing model is written in a session of its own, because with
+# several corners loaded the fast view gets the slow clock-to-output.
+$(OUT)/abstract.stamp: $(OUT)/3_place.odb flow/abstract.tcl $(COMMON_TCL) $(SDC) FORCE
+	$(write_stamp)
+
+$(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_ss.lib &: $(OUT)/abstract.stamp
+	CORNER=ss $(OPENROAD) -log $(OUT)/logs/4_abstract_ss.log flow/abstract.tcl
+
+$(OUT)/$(LEVEL)_ff.lib: $(OUT)/abstract.stamp
+	CORNER=ff $(OPENROAD) -log $(OUT)/logs/4_abstract_ff.log flow/abstract.tcl
+
+# LAYOUT PICTURE
+$(OUT)/3_place.png: $(OUT)/3_place.odb flow/image.py
+	$(PYTHON_EXE) flow/image.py $(OUT)/3_place.def $@
+
+clean_level:
+	rm -rf $(OUT)
+
+FORCE:

@@ -1,0 +1,10 @@
+# OUTLINE
+# Ten macros (14,348 um2) and about 2,000 um2 of cells fill 56% of this core.
+set core_width 175.0
+set core_height 167.0
+set core_margin 1.08
+
+# KEEP-OUTS
+# The wider keep-out is on the pin side, where 500 M4 pins need room to escape.
+set macro_halo_x 2.16
+set macro_halo_y 1.08

@@ -1,0 +1,1 @@
+source $flow_dir/partition_pdn.tcl
