@@ -19,7 +19,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export FLOW_DIR := flow
 export RTL_FILES
 
-.PHONY: all synth floorplan pdn global_place place abstract image clean_level FORCE
+.PHONY: all synth floorplan pdn global_place place abstract image clean_level test designs FORCE
 .DELETE_ON_ERROR:
 
 # ALL LEVELS
@@ -121,5 +121,15 @@ $(OUT)/3_place.png: $(OUT)/3_place.odb flow/image.py
 
 clean_level:
 	rm -rf $(OUT)
+
+# TESTS
+# What CI runs: unit tests, function sign-off at every level, the bank through
+# global placement, early sign-off of every level and the project's own checks.
+test:
+	scripts/run_tests.sh
+
+# Each level's design description follows the modules that its top instantiates.
+designs:
+	python3 scripts/make_designs.py
 
 FORCE:

@@ -56,7 +56,7 @@ set_output_delay {*}$at_clk -min 0 [get_ports idx_ready]
 set_input_delay {*}$at_clk -max [expr {0.40 * $clk_period}] [get_ports queue_room]
 set_input_delay {*}$at_clk -min 0 [get_ports queue_room]
 
-set result_out [get_ports {res_valid res_list* res_dist* res_tag* res_slot* busy}]
+set result_out [get_ports {res_valid res_list* res_dist* res_tag* res_slot* busy query_beat index_beat}]
 set_output_delay {*}$at_clk -max [expr {0.55 * $clk_period}] $result_out
 set_output_delay {*}$at_clk -min 0 $result_out
 

@@ -84,6 +84,8 @@ module ivf_engine (
 
   // CONTROL
   logic enable;
+  logic query_event;
+  logic index_event;
   logic [3:0] engine_id;
 
   // PROBE OUTPUTS
@@ -209,6 +211,8 @@ module ivf_engine (
     .wr_addr    (probe_wr_addr),
     .wr_data    (probe_wr_data),
     .busy       (probe_busy),
+    .query_beat (query_event),
+    .index_beat (index_event),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[3:0]),
@@ -509,16 +513,7 @@ module ivf_engine (
   assign tbl3_valid = port_valid[3];
 
   // EVENT COUNTERS
-  // The input handshakes are registered beside the west pins before they travel
-  // to the counters. The readys are low in reset, so these need no reset.
-  logic query_event;
-  logic index_event;
-
-  always_ff @(posedge clk) begin
-    query_event <= qry_valid & qry_ready;
-    index_event <= idx_valid & idx_ready;
-  end
-
+  // The probe registers the input handshakes beside the west pins.
   ivf_counters u_counters (
     .clk         (clk),
     .rst         (unit_rst[RESET_COUNTERS]),

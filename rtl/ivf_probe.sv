@@ -23,6 +23,8 @@ module ivf_probe (
   output logic [8:0]   wr_addr,
   output logic [511:0] wr_data,
   output logic         busy,
+  output logic         query_beat,   // a query beat was taken, one cycle late
+  output logic         index_beat,   // an index beat was taken, one cycle late
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic [3:0]   scan_in,
@@ -336,6 +338,17 @@ module ivf_probe (
       busy <= 1'b0;
     end else begin
       busy <= intake_busy | core_busy | index_busy | idx_accept;
+    end
+  end
+
+  // EVENTS FOR THE COUNTERS
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      query_beat <= 1'b0;
+      index_beat <= 1'b0;
+    end else begin
+      query_beat <= qry_valid & qry_ready;
+      index_beat <= idx_accept;
     end
   end
 

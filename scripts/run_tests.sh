@@ -33,16 +33,22 @@ python3 -m pytest -q -p no:cacheprovider model tests >"$out/pytest.log" 2>&1
 record pytest $?
 
 # FUNCTION AT EVERY LEVEL
-checks=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+checks=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 for level in ivf_engine ivf_probe ivf_bank; do
-  ( signoff run "signoff/$level.toml" --only "$checks" --out "$out/function_$level" -j 4 >"$out/function_$level.log" 2>&1
+  ( signoff run "signoff/$level.toml" --only "$checks" --out "$out/function_$level" -j 3 >"$out/function_$level.log" 2>&1
     echo $? >"$out/function_$level.rc" ) &
 done
 
 # BANK FLOW THROUGH GLOBAL PLACEMENT, SYNTHESIS OF THE OTHER LEVELS
-( make global_place LEVEL=ivf_bank >"$out/flow_ivf_bank.log" 2>&1; echo $? >"$out/flow_ivf_bank.rc" ) &
-( make synth LEVEL=ivf_probe >"$out/synth_ivf_probe.log" 2>&1; echo $? >"$out/synth_ivf_probe.rc" ) &
-( make synth LEVEL=ivf_engine >"$out/synth_ivf_engine.log" 2>&1; echo $? >"$out/synth_ivf_engine.rc" ) &
+# One after the other, since the top's synthesis reads the partitions' abstracts and so places them.
+(
+  make global_place LEVEL=ivf_bank >"$out/flow_ivf_bank.log" 2>&1
+  echo $? >"$out/flow_ivf_bank.rc"
+  make synth LEVEL=ivf_probe >"$out/synth_ivf_probe.log" 2>&1
+  echo $? >"$out/synth_ivf_probe.rc"
+  make synth LEVEL=ivf_engine >"$out/synth_ivf_engine.log" 2>&1
+  echo $? >"$out/synth_ivf_engine.rc"
+) &
 wait
 
 for level in ivf_engine ivf_probe ivf_bank; do

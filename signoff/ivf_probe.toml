@@ -45,7 +45,7 @@ input_pct = [0, 51]
 output_pct = [0, 51]
 
 [[timing.port]]
-name = ["res_valid", "res_list", "res_dist", "res_tag", "res_slot", "busy"]
+name = ["res_valid", "res_list", "res_dist", "res_tag", "res_slot", "busy", "query_beat", "index_beat"]
 output_pct = [0, 55]
 
 [[timing.port]]
