@@ -123,25 +123,25 @@ Every bank output comes straight from a register.
      - 55%, 137 / 219
    * - ``scan_en``, ``test_mode``
      - in
-     - the engine's 5%, its port buffer, 300 um on M6
-     - 255
-     - port buffer, a buffer tree to every SE pin (6,100 in the probe), SE setup
-     - 515
-     - 30%, 18 / 91
+     - none, the pins change only between shift and capture
+     -
+     - port buffer, a buffer tree to every SE pin (6,100 in the probe) and clock gate
+     -
+     - no input delay, maximum delay bound
    * - ``scan_in``
      - in
-     - the engine's 20%, its port buffer, 300 um on M6
-     - 392
+     - the engine's 5%, its port buffer, 600 um on M6 from the south pins to ``u_bank1``
+     - 420
      - port buffer, 100 um to the first flop of a chain
      - 160
-     - 50%, 63 / 264
+     - 50%, 34 / 264
    * - ``scan_out``
      - out
-     - 300 um on M6, the engine's port buffer and 20%
-     - 392
+     - 600 um on M6 to the south pins, the engine's port buffer and 5%
+     - 420
      - last flop of a chain, up to 250 um, port buffer
      - 300
-     - 50%, 63 / 124
+     - 50%, 34 / 124
 
 The stall's clock gates see the clock ahead of the registers that they feed, so the stall has the smallest
 budget, which its register beside the bank's pins can meet.
@@ -154,10 +154,10 @@ The engine's side can gain most by registering ``wr_en``, ``wr_kind`` and ``wr_a
 its pins, and keeping the single copy for the data.
 In the same runs ``cmd_taken`` left the bank 250 ps after the clock, and the last flop of a chain reached its
 ``scan_out`` pin within 365 ps in both partitions.
-The probe's scan enable tree took 431 ps and its SE setup 84 ps, which set the enables' budget of both
-partitions.
-The enables' budgets bind only the flow at 909 ps, since sign-off holds ``scan_en`` in both modes and
-``test_mode`` in ``func``, and ``shift`` runs at 10 ns.
+
+Scan data moves only in shift, so the scan budgets bind only the flow at 909 ps.
+The engine therefore keeps only a small share outside its scan ports, which leaves room within the partitions'
+50% for the longest scan route, from ``u_bank1`` across the die to the scan pins under the south-west corner.
 
 
 Probe
@@ -213,7 +213,7 @@ both directions.
      - port buffer, 75 um, six gates of control
      - 293
      - 40%, 106 / 222
-   * - ``res_*``, ``busy``
+   * - ``res_*``, ``busy``, ``query_beat``, ``index_beat``
      - out
      - 250 um on M6, write decoding and fan-out to 32 queue entries
      - 343
@@ -233,10 +233,13 @@ both directions.
      -
      -
      -
-     - 30% and 50%
+     - as for the bank
 
 The outside margins of the query and index pins are rounding only, because the engine adds nothing to them but
 its buffer.
+``query_beat`` and ``index_beat`` are the probe's registered query and index handshakes, one cycle late, for the
+engine's event counters.
+Their outside path is only the wire to the counters' register, so the results set the shared budget.
 
 
 Engine
@@ -260,12 +263,13 @@ The engine's own paths at its ports are short, since every port register stands 
      -
    * - ``tbl*`` outputs
      - 50%
-     - port register in the east strip, 25 um, port buffer
-     - 143
-     - 281
+     - read-index register, a fan-out tree of three buffers to the 561 selects, the 3:1 select of the port
+       stage (two gates), 25 um, port buffer
+     - 268
+     - 156
    * - ``tbl*_ready``
      - 50%
-     - port buffer, 25 um, five gates of skid control
+     - port buffer, 25 um, five gates to the read index and the entry count
      - 233
      - 191
    * - ``lf_*`` outputs
@@ -284,23 +288,21 @@ The engine's own paths at its ports are short, since every port register stands 
      - 330
      - 890
    * - ``scan_en``, ``test_mode``
-     - 5%
-     - the enables settle long before any shift or capture edge, so nearly the whole period is left to their
-       trees, and the partitions' 30% holds with 300 um inside the engine
+     - none
+     - maximum delay from the pins to every endpoint, as in the partitions
      -
      -
    * - ``scan_in``, ``scan_out``
-     - 20%
-     - set so that the partitions' 50% holds with 300 um inside the engine
+     - 5%
+     - port buffer and the wire to a partition's scan pin, counted in the partition's own budget
      -
      -
 
 Chain 23 holds the flops of ``hclk``, so its scan ports count from ``hclk`` and the other chains' from ``clk``.
-``scan_en`` and ``test_mode`` reach registers of both clocks and have a delay on each.
 
 
-Resets and crossings
-====================
+Resets, scan enables and crossings
+==================================
 
 ``rst_n`` and ``hresetn`` are asynchronous and reach only the asserting flops of their reset synchronizers.
 They have no input delay, and each is bounded by ``set_max_delay -ignore_clock_latency`` to one period of its own
@@ -310,13 +312,19 @@ synchronized request or acknowledge.
 Those paths are bounded to one ``clk`` period in each direction, which keeps the held data settled at least one
 ``clk`` period before the qualifier that needs two destination edges, and their hold check is removed.
 
+``scan_en`` and ``test_mode`` have no input delay at any level.
+They change only between shift and capture and are held at 0 in ``func``.
+Each level's flow SDC bounds them by ``set_max_delay -ignore_clock_latency 5000``, half the 10 ns shift period,
+and removes their hold check with ``set_false_path -hold``.
+Their trees to every SE pin and clock gate are therefore built for the shift clock, not for 909 ps.
+
 
 Modes
 =====
 
 Each level has three SDC files.
-The flow's file leaves ``scan_en`` and ``test_mode`` free, so that both the functional and the shift paths are
-repaired.
+The flow's file sets no case analysis on ``scan_en`` and ``test_mode``, so that both the functional and the shift
+paths are repaired.
 Sign-off reads two modes, which source it and add case analysis:
 
 .. list-table::
@@ -335,4 +343,5 @@ Sign-off reads two modes, which source it and add case analysis:
 
 ``test_mode`` stays free in shift because a clock gate whose test enable is held high passes no clock edge in
 OpenSTA, which would leave every gated register untimed.
-All delays are written as shares of the period, so in shift every budget scales with the 10 ns clocks.
+Every input and output delay is written as a share of the period, so in shift every budget scales with the
+10 ns clocks.

@@ -68,6 +68,8 @@ Scan
 
 ``scan_en`` and ``test_mode`` must be low in functional use.
 For scan shift both are high, ``test_mode`` opens every clock gate, and ``clk`` and ``hclk`` run at 100 MHz.
+The engine times both pins to settle within half a shift period, so the chip must change them only between shift
+and capture, at least that long before the next clock edge.
 
 The engine has 24 chains, four in each partition and four in the top.
 Each chain keeps to one clock domain.

@@ -247,31 +247,31 @@ It counts from the mean clock arrival at the port registers.
    * - ``scan_en``
      - in
      - 1
-     -
+     - none
      - south
      -
-     - scan shift enable, low in functional use
+     - scan shift enable, low in functional use, changed only between shift and capture
    * - ``test_mode``
      - in
      - 1
-     -
+     - none
      - south
      -
-     - forces every clock gate open, low in functional use
+     - forces every clock gate open, low in functional use, changed only between shift and capture
    * - ``scan_in``
      - in
      - 24
-     -
+     - clk
      - south
-     -
-     - scan chain inputs
+     - 5%
+     - scan chain inputs, bit 23 on ``hclk``
    * - ``scan_out``
      - out
      - 24
-     -
+     - clk
      - south
-     -
-     - scan chain outputs
+     - 5%
+     - scan chain outputs, bit 23 on ``hclk``
 
 The ports are declared in the order of the table.
 
@@ -473,8 +473,8 @@ An access to a core register crosses into ``clk`` and back, and takes wait state
 
 Every other address in 0x000 to 0xFFC is unmapped.
 The counters are 32 bits wide and wrap.
-They follow their events by up to three cycles, because each event is registered on its way to the counter.
-They count from registered copies of the port events, so each runs one cycle behind its ports with the same total.
+They follow their events by up to three cycles, because each event is registered twice on its way to the
+counter.
 Core registers take their reset values on a core reset only.
 
 .. list-table::

@@ -249,8 +249,11 @@ Crossbar and ports
    Only one bank targets a port at a time.
 
 Event counters
-   The counters take registered copies of the port events, so they run one cycle behind the ports with the same
-   totals.
+   Every event reaches the counters through two registers.
+   The probe registers the query and index handshakes beside its west pins (``query_beat``, ``index_beat``), and
+   each port stage registers its table completion and its stall.
+   The counters register all of them once more on arrival, so no long wire from the west pins or the east strip
+   ends at a counter adder.
 
 AHB-Lite slave
    The slave runs in the fabric domain in the south-west corner and holds ``ID``.
@@ -322,7 +325,7 @@ At ``LANES`` = 32 the path is as follows.
      - stream station
      - band
    * - 9
-     - port register after the 4:1 select (``tblN_valid``)
+     - port stage entry after the 4:1 select (``tblN_valid``)
      - east strip
 
 The latency is 9 cycles for all four banks, and the spread is zero.
@@ -335,9 +338,9 @@ A term write in the cycles of a table adds one cycle for each write.
 Backpressure
 ============
 
-Each table port has a port stage of three entries (the port register and two skid entries).
-The entries form a ring that only the stations write, and the pin's ready moves only the read index, so the ready
-never fans out to the 561 data flops of an entry.
+Each table port has a port stage of three entries.
+The entries form a ring that only the stations write, and a 3:1 select on the read index drives the port pins.
+The pin's ready moves only the read index, so it never fans out to the 561 data flops of an entry.
 The stall loop holds two registers:
 
 * copy 1, at the port, registers ``tblN_valid and not tblN_ready``
@@ -348,16 +351,16 @@ A port is in flight for a bank from the command station's ``cmd_valid`` until th
 stream station.
 The bank, its stream station and the select freeze on copy 2 of their bank in the same cycle, and the select takes a
 beat only from a station that advances.
-When the port register holds a beat that is refused in cycle ``t``, copy 1 is high in ``t+1`` and copy 2 in ``t+2``,
+When the port offers a beat that is refused in cycle ``t``, copy 1 is high in ``t+1`` and copy 2 in ``t+2``,
 so the edges at the end of ``t`` and ``t+1`` still deliver two beats.
-They fill the two skid entries, and the port stage cannot overflow.
+They fill the other two entries, and the port stage cannot overflow.
 Every further register on the stall path would need one more entry.
 
 The stall is taken from a port that holds a beat, not from the ready pin alone.
 An empty port therefore does not stall its bank, and a scan engine that raises ready only after it sees valid
 still receives the first beat.
 
-Copy 2 also cuts the long path from a port register to the farthest bank.
+Copy 2 also cuts the long path from copy 1 at a port to the farthest bank.
 It leaves a full cycle from copy 1 to the band and a short path from copy 2 to the clock gates of its own bank.
 
 
@@ -387,7 +390,7 @@ The plan derived the band and the strip from the wires that they carry:
   the commands).
   At its east end all four streams converge, 4 x 562 = 2,248 wires, which at about 22 usable tracks per um on M4
   and M6 need a band of about 110 um.
-* The east strip, about 50 um wide, holds the 4:1 selects, the port registers and the skid entries.
+* The east strip, about 50 um wide, holds the 4:1 selects and the port stages.
   ``tbl0`` and ``tbl1`` (1,124 wires) run north in it and on M7 over the east part of ``u_bank1``, and ``tbl2``
   and ``tbl3`` run south.
 
@@ -441,8 +444,9 @@ Core reset ``rst_n``
    top, and one at every unit (inside each partition).
    Every unit therefore enters and leaves reset on the same edge, three cycles after the synchronizer output
    changes, and the reset is timed like any other path.
-   Synthesis merges the equal copies of each stage into one flop.
-   The depth is unchanged, and the fanout of each stage is buffered like any other net.
+   Synthesis merges the second-stage copies in the top into one flop, but it keeps the third-stage register of
+   every unit, so each unit drives a local reset tree.
+   The depth is unchanged, and every reset net is buffered like any other net.
    Every ready and valid output of a unit is the AND of a flop and its local reset, so no port accepts a transfer
    while the logic behind it is in reset.
 
@@ -549,7 +553,8 @@ In RTL every ``scan_out`` is tied low at its own level and the top passes the pa
 Scan flops are swapped in after the floorplan and stitched after global placement by an odb script.
 Chains are ordered by location, keep to one clock domain, and never end on the first stage of a synchronizer.
 
-The flow's constraints leave ``scan_en`` and ``test_mode`` free.
+The flow's constraints set no case analysis on ``scan_en`` and ``test_mode``, and bound them as given in
+"Port budgets".
 An ICG whose test enable is held high passes no clock edge in OpenSTA, so holding ``test_mode`` would leave every
 gated register untimed and unrepaired.
 Only the sign-off modes hold the pins by case analysis.
