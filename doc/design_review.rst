@@ -88,7 +88,8 @@ The last column names the testbench run or the flow and sign-off run that shows 
      - With ``test_mode`` held high OpenSTA passes no edge through the ICGs, so the flow neither times nor repairs
        the gated registers.
      - moderate
-     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and only the sign-off modes hold them.
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free (bounded only by half the shift period), and
+       only the sign-off modes hold them.
      - signoff timing in func and shift
    * - R13 Top cell estimate below its registers
      - The top's port stages, stations, write bus and queue alone leave too few of the 14,000 planned cells for
