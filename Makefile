@@ -33,7 +33,7 @@ floorplan: $(OUT)/2_1_floorplan.odb
 pdn: $(OUT)/2_2_pdn.odb
 global_place: $(OUT)/3_1_global_place.odb
 place: $(OUT)/3_place.odb
-abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_ss.lib $(OUT)/$(LEVEL)_ff.lib
+abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_ss.lib $(OUT)/$(LEVEL)_tt.lib $(OUT)/$(LEVEL)_ff.lib
 image: $(OUT)/3_place.png
 
 # CONTENT STAMPS
@@ -57,7 +57,7 @@ BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/$(block).lef build/$(blo
 # Yosys and ABC read plain Liberty, so the kit's compressed files are expanded here.
 $(LIB_DIR)/.expanded:
 	@mkdir -p $(LIB_DIR)
-	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_[SF][SF]_nldm_2[12]*.lib*; do \
+	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_[STF][STF]_nldm_2[12]*.lib*; do \
 	  name=$$(basename $$lib .gz); \
 	  case $$lib in *.gz) gzip -dc $$lib > $(LIB_DIR)/$$name ;; *) cp $$lib $(LIB_DIR)/$$name ;; esac; \
 	done
@@ -111,6 +111,9 @@ $(OUT)/abstract.stamp: $(OUT)/3_place.odb flow/abstract.tcl $(COMMON_TCL) $(SDC)
 
 $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_ss.lib &: $(OUT)/abstract.stamp
 	CORNER=ss $(OPENROAD) -log $(OUT)/logs/4_abstract_ss.log flow/abstract.tcl
+
+$(OUT)/$(LEVEL)_tt.lib: $(OUT)/abstract.stamp
+	CORNER=tt $(OPENROAD) -log $(OUT)/logs/4_abstract_tt.log flow/abstract.tcl
 
 $(OUT)/$(LEVEL)_ff.lib: $(OUT)/abstract.stamp
 	CORNER=ff $(OPENROAD) -log $(OUT)/logs/4_abstract_ff.log flow/abstract.tcl

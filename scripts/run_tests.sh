@@ -62,7 +62,7 @@ done
 
 # EARLY SIGN-OFF OF CONSTRAINTS AND TAPS
 early_ivf_bank=build/ivf_bank/3_1_global_place.odb
-early_ivf_probe=build/ivf_probe/1_synth.v
+early_ivf_probe=build/ivf_probe/3_place.odb
 early_ivf_engine=build/ivf_engine/1_synth.v
 for level in ivf_bank ivf_probe ivf_engine; do
   database=early_$level

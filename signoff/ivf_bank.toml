@@ -14,6 +14,14 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ivf_bank_func.sdc"]

@@ -27,13 +27,13 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 name = "ivf_bank"
 lef = "build/ivf_bank/ivf_bank.lef"
 gds = "build/ivf_bank/6_final.gds"
-lib = { slow = "build/ivf_bank/ivf_bank_ss.lib", fast = "build/ivf_bank/ivf_bank_ff.lib" }
+lib = { slow = "build/ivf_bank/ivf_bank_ss.lib", typical = "build/ivf_bank/ivf_bank_tt.lib", fast = "build/ivf_bank/ivf_bank_ff.lib" }
 
 [[macro]]
 name = "ivf_probe"
 lef = "build/ivf_probe/ivf_probe.lef"
 gds = "build/ivf_probe/6_final.gds"
-lib = { slow = "build/ivf_probe/ivf_probe_ss.lib", fast = "build/ivf_probe/ivf_probe_ff.lib" }
+lib = { slow = "build/ivf_probe/ivf_probe_ss.lib", typical = "build/ivf_probe/ivf_probe_tt.lib", fast = "build/ivf_probe/ivf_probe_ff.lib" }
 
 [[mode]]
 name = "func"

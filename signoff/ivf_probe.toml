@@ -18,6 +18,10 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ivf_probe_func.sdc"]
