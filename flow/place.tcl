@@ -8,7 +8,9 @@ estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT
-detailed_placement
+# Repair buffers on the top's long wires can land over a partition, where the
+# top has no rows, and must then move up to half a bank's width to the band.
+detailed_placement -max_displacement {3500 350}
 optimize_mirroring
 check_placement -verbose
 

@@ -42,8 +42,9 @@ hierarchy -check -top $top
 
 # RESET COPIES
 # Every unit keeps its own reset register, so each drives a local tree instead of one flop driving the whole level.
+# Each port stage keeps its copies of the read select for the same reason.
 yosys proc
-setattr -set keep 1 w:*rst_q %ci1 {t:$dff} %i
+setattr -set keep 1 w:*rst_q w:*read_select %u %ci1 {t:$dff} %i
 
 # GENERIC SYNTHESIS
 # Carries use a Kogge-Stone prefix tree, since the default ripple carry of a

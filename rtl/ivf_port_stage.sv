@@ -26,6 +26,8 @@ module ivf_port_stage #(
 );
 
   localparam int WIDTH = 561;
+  localparam int SLICE = 64;
+  localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
 
   logic rst_q;
   logic [3:0] hit;
@@ -37,7 +39,7 @@ module ivf_port_stage #(
   logic [WIDTH-1:0] head;
   logic             head_last;
   logic [1:0] write_index;
-  logic [1:0] read_index;
+  logic [SLICES-1:0][2:0] read_select;   // one-hot read index, a copy for each slice
   logic [1:0] count;
   logic stall_q;
   logic table_done_q;
@@ -70,22 +72,37 @@ module ivf_port_stage #(
   always_ff @(posedge clk) begin
     if (rst_q) begin
       write_index <= 2'd0;
-      read_index <= 2'd0;
       count <= 2'd0;
     end else begin
       if (push) begin
         write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
       end
-      if (pop) begin
-        read_index <= (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
-      end
       count <= count + 2'(push) - 2'(pop);
+    end
+  end
+
+  // READ SELECT
+  // The read index is one-hot and kept once for every 64-bit slice of the port,
+  // so the select of the output path needs no buffer tree. Synthesis keeps the
+  // copies apart.
+  for (genvar s = 0; s < SLICES; s++) begin : gen_select
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        read_select[s] <= 3'b001;
+      end else if (pop) begin
+        read_select[s] <= {read_select[s][1:0], read_select[s][2]};
+      end
+    end
+
+    for (genvar bit_index = s * SLICE; bit_index < WIDTH && bit_index < (s + 1) * SLICE; bit_index++) begin : gen_bit
+      assign head[bit_index] = (entry[0][bit_index] & read_select[s][0])
+                             | (entry[1][bit_index] & read_select[s][1])
+                             | (entry[2][bit_index] & read_select[s][2]);
     end
   end
 
   // PORT OUTPUTS
   // The last flag is qualified by the valid flag, so it is known from reset on.
-  assign head = entry[read_index];
   assign {head_last, tbl_tag, tbl_dist, tbl_data} = head;
   assign tbl_valid = (count != 2'd0) & ~rst_q;
   assign tbl_last = head_last & tbl_valid;
