@@ -263,10 +263,10 @@ The engine's own paths at its ports are short, since every port register stands 
      -
    * - ``tbl*`` outputs
      - 50%
-     - read-index register, a fan-out tree of three buffers to the 561 selects, the 3:1 select of the port
-       stage (two gates), 25 um, port buffer
-     - 268
-     - 156
+     - one of nine copies of the one-hot read select (64 selects each), the 3:1 select of the port stage (two
+       gates), the wire to the east edge, port buffer
+     - 459, placed (run record "Placement of the top")
+     - -35
    * - ``tbl*_ready``
      - 50%
      - port buffer, 25 um, five gates to the read index and the entry count

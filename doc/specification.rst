@@ -341,6 +341,7 @@ Backpressure
 Each table port has a port stage of three entries.
 The entries form a ring that only the stations write, and a 3:1 select on the read index drives the port pins.
 The pin's ready moves only the read index, so it never fans out to the 561 data flops of an entry.
+The read index is one-hot and kept once for every 64-bit slice of the port, so the select needs no buffer tree.
 The stall loop holds two registers:
 
 * copy 1, at the port, registers ``tblN_valid and not tblN_ready``

@@ -1,0 +1,101 @@
+# Bugleweed-IVF engine
+
+The coarse-probe and residual-table engine of an IVF-PQ vector-search accelerator, in ASAP7 at 1.1 GHz.
+It takes INT8 queries of 128 dimensions, finds the 16 nearest of its 128 inverted lists, and builds for each of
+them a 512-entry INT16 distance table for four product-quantization scan engines.
+The engine is built as three levels: the top `ivf_engine`, one probe partition `ivf_probe` and four copies of the
+bank partition `ivf_bank`, with 46 SRAM macros in all.
+The design is at its trial-netlist stage: every level is placed on its floorplan, nothing is routed, and nothing
+is signed off.
+
+![Placed top level](runs/ivf_engine_place.png)
+
+## Targets and results
+
+| target | limit | result | run |
+|---|---|---|---|
+| `query_cycles` (cycles per query, sustained) | at most 1,150 | 1,025 | bench `workload` run, commit `cab3391` |
+| `latency_cycles` (list request to first table beat) | at most 11 | 9 | bench `latency` run, `cab3391` |
+| `latency_spread_cycles` over the four banks | 0 | 0 | bench `latency` run, `cab3391` |
+| placed setup slack at SS, 909 ps, 5% OCV, bank | about -45 ps or better | +30.0 ps | run P3, `cab3391` |
+| placed setup slack, probe | about -45 ps or better | +79.1 ps | run P4, `cab3391` |
+| placed setup slack, top | about -45 ps or better | -34.9 ps (TNS -87 ps) | run T7, `cab3391` |
+| utilization of each partition | 56% | bank 55%, probe 56% | runs P3, P4 |
+| plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
+| SLVT share | at most 25% | 0% at every level | runs P3, P4, T7 |
+| mutants caught (bars 26 of 30 and 14 of 20) | | 29 of 30, 18 of 20 at the top | runs/04_function_signoff.rst |
+| cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 8,132, probe 30,748, top 32,184 synthesized | runs/01_first_synthesis.rst |
+| hold at FF, clock tree, routing, GDS, IR drop, DRC, LVS, flat timing | | not run yet | |
+
+## Using it
+
+The project needs the machine's sign-off command `signoff`, which judges every level; only its SIGNOFF PASS counts
+as signed off.
+It also uses OpenROAD, Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout's Python module and the ASAP7
+platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with the packages in `requirements.txt`.
+
+- Test command: `make test`. It runs the model's and the scripts' unit tests, `signoff run --only
+  lock,design,bench,coverage,mutants` at every level, the bank's flow through global placement, `signoff run --early`
+  at every level, the four-state reset check, the SLVT share and the floorplan check, and closes with one line
+  `N passed, N failed`.
+- `make place LEVEL=ivf_bank` (or `ivf_probe`, `ivf_engine`) builds one level to placement in `build/LEVEL/`;
+  `make` builds every level. The top reads the partitions' abstracts, so it places them first.
+- `python3 model/make_cases.py` writes the test cases in `tests/cases/`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the top-level testbench, the macro models and the four-state harness's clock-gate model |
+| `model/` | the Python reference model and the case generator |
+| `tests/` | generated test cases and the unit tests of the project's scripts |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's floorplan |
+| `scripts/` | scan insertion and stitching, the project's own checks and the test driver |
+| `signoff/` | sign-off configurations and the locked limits |
+| `designs/` | each level's design description, written by `scripts/make_designs.py` |
+| `doc/` | specification, interface, port budgets, floorplan, design review, integration notes |
+| `runs/` | the run table and a record of each run that decided something |
+
+## Open items and known weaknesses
+
+Nothing is signed off: `signoff` has run only its lock, design, bench, coverage and mutant checks at every level,
+and its early checks of constraints and taps.
+
+- **Not built yet:** clock trees, routing, fill, GDS, the partitions' routed hand-off views, hold at FF, IR drop,
+  DRC, LVS, flat timing across the levels, and the outlines' freeze. The scan shift simulation
+  (`scripts/scan_shift.py`) has passed on the placed bank and probe only; the top was not run.
+- **Top placement:** two table ports still miss by up to 35 ps after placement (run T7, no timing repair), and the
+  top's own logic is not held to its floorplan regions: the port stages sit at the east end of the band rather than
+  in the east strip, and the north-west and south-west corners hold almost none of their logic. Fences failed
+  (runs/03_top_placement.rst).
+- **Shift-mode check:** the shift sign-off mode holds only `scan_en` high, so every gated register keeps a clock,
+  but the project's own check that every scan register has a clock and a hold check on its scan input in that mode
+  is not written yet.
+- **Term write in each stall cycle:** the `termstall` run lines a 17-cycle ready pattern up against the 16-cycle
+  term writes, which very likely puts a write in every cycle of a stall but is not proved, because the bench can't
+  see the write bus.
+- **Random start state:** the RTL runs start from zeroed registers. A run from Verilator's random reset stops at
+  time zero on an RTL assertion judged before reset has acted, so random starts are left to gatesim, which has not
+  run yet (it needs the netlists).
+- **Mutant survivors,** each with the reason no short run can show it:
+  - `ivf_slot_tracker.sv:63`, slot 3's full flag inverted while its terms are written: the probe hands results over
+    only after all 16 term beats of a slot, so no request of that slot exists then, and the scheduler's slot-full
+    check is a redundant guard under the probe's ordering.
+  - `ivf_request_queue.sv:54`, one entry's write enable stuck on: results enter in whole hand-overs of 16 from a
+    reset pointer, so only entries 0 and 16 can stand under a full queue (the run that fills the queue catches the
+    same fault there).
+  - `ivf_command_station.sv:41`, the station's data enable stuck on: the bank reads the command fields only with
+    `cmd_valid`, so the extra loads are never read.
+  - `ivf_counters.sv:44`, bit 23 of TABLE_COUNT stuck at 0 (an earlier draw): it needs over 8 million tables.
+- **Coverage points left:** the `default` arm of the AHB slave's state machine, the low clamp of the coarse distance
+  (unreachable, since the norm is unsigned and `d` never falls below -2^22) and one line of the query intake.
+- **Architecture changes made in the RTL** without a design review of their own: `read_done` follows the last word
+  into the read data registers, the bank's extra freeze follows any write in a frozen cycle, the port stage is a
+  ring with one-hot read selects, the probe hands the counters its handshake events, and the AHB crossing takes a
+  request only after seeing it low since its own reset.
+- **Sizes:** the bank is 8,132 cells against its planned 20,000 and the probe 30,748 against 20,000; the probe's
+  core was widened to 94 um and the die to 513 x 450 um (doc/floorplan.rst).
+- **Macro timing views** are typical only, so every timing figure that involves an SRAM is an estimate with a 10%
+  derate.
