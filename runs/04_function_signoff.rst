@@ -36,3 +36,32 @@ The survivors that remain are listed with their reasons in the README.
 A run of the reset test from a random power-up state (Verilator's random reset) stops at time zero on an RTL
 assertion that is judged before reset has acted, so the random start is left to gatesim, which runs every run from
 three random starts and from all ones on the netlists once they exist.
+
+The clean run of ``make test`` on commit ``cab3391`` (the same as CI runs) gave, at each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all modules
+     - mutants, control logic
+   * - ``ivf_engine``
+     - 99.2%
+     - 99.5%
+     - 29 of 30
+     - 18 of 20
+   * - ``ivf_probe``
+     - 99.5%
+     - 99.4%
+     - 26 of 30
+     - 19 of 20
+   * - ``ivf_bank``
+     - 100%
+     - 100%
+     - 30 of 30
+     - 19 of 20
+
+The probe's draw passes its bar with no margin, and its five survivors have not been analysed yet.
+The whole run took about 18 minutes and closed with ``16 passed, 0 failed``.
