@@ -43,9 +43,9 @@ def module_files():
 
 
 def used_modules(top, files):
-    seen, order, todo = set(), [], [top]
-    while todo:
-        name = todo.pop(0)
+    seen, order, waiting = set(), [], [top]
+    while waiting:
+        name = waiting.pop(0)
         if name in seen:
             continue
         seen.add(name)
@@ -53,7 +53,7 @@ def used_modules(top, files):
         text = re.sub(r"/\*.*?\*/", "", re.sub(r"//[^\n]*", "", files[name].read_text()), flags=re.S)
         for child in files:
             if child != name and re.search(rf"^\s*{child}\s*(#|\w+\s*\()", text, re.M):
-                todo.append(child)
+                waiting.append(child)
     return order
 
 
