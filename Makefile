@@ -63,7 +63,12 @@ endef
 STAMP_SETTINGS = $(LEVEL) $(SDC) $(MACROS) $(BLOCKS) $(SYNTH_PARAMS) $(SYNTH_VT) $(THREADS)
 
 COMMON_TCL := flow/common.tcl flow/$(LEVEL)/config.mk
-LEVEL_TCL := $(wildcard flow/$(LEVEL)/*.tcl)
+# A level may bring its own clock-tree or global-route stage, which then
+# stamps only that stage.
+CTS_TCL := $(firstword $(wildcard flow/$(LEVEL)/cts.tcl) flow/cts.tcl)
+CTS_LEVEL_TCL := $(wildcard flow/$(LEVEL)/balance.tcl)
+GRT_TCL := $(firstword $(wildcard flow/$(LEVEL)/global_route.tcl) flow/global_route.tcl)
+LEVEL_TCL := $(filter-out $(CTS_TCL) $(CTS_LEVEL_TCL) $(GRT_TCL),$(wildcard flow/$(LEVEL)/*.tcl))
 SCAN_SWAP := $(wildcard scripts/scan_swap.tcl)
 SCAN_STITCH := $(wildcard scripts/scan_stitch.tcl)
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/$(block).lef build/$(block)/$(block)_ss.lib build/$(block)/$(block)_tt.lib build/$(block)/$(block)_ff.lib)
@@ -134,18 +139,18 @@ $(OUT)/3_place.odb: $(OUT)/place.stamp
 # From the tree on, the slow and fast corners are loaded together.
 MULTI_CORNER := CORNERS="ss ff"
 
-$(OUT)/cts.stamp: $(OUT)/3_place.odb flow/cts.tcl flow/latency_trim.tcl $(COMMON_TCL) $(SDC) FORCE
+$(OUT)/cts.stamp: $(OUT)/3_place.odb $(CTS_TCL) $(CTS_LEVEL_TCL) flow/latency_trim.tcl $(COMMON_TCL) $(SDC) FORCE
 	$(write_stamp)
 
 $(OUT)/4_cts.odb: $(OUT)/cts.stamp
-	$(MULTI_CORNER) $(OPENROAD) -log $(OUT)/logs/4_cts.log flow/cts.tcl
+	$(MULTI_CORNER) $(OPENROAD) -log $(OUT)/logs/4_cts.log $(CTS_TCL)
 
 # ROUTING
-$(OUT)/global_route.stamp: $(OUT)/4_cts.odb flow/global_route.tcl $(COMMON_TCL) $(SDC) FORCE
+$(OUT)/global_route.stamp: $(OUT)/4_cts.odb $(GRT_TCL) $(COMMON_TCL) $(SDC) FORCE
 	$(write_stamp)
 
 $(OUT)/5_1_global_route.odb: $(OUT)/global_route.stamp
-	$(MULTI_CORNER) $(OPENROAD) -log $(OUT)/logs/5_1_global_route.log flow/global_route.tcl
+	$(MULTI_CORNER) $(OPENROAD) -log $(OUT)/logs/5_1_global_route.log $(GRT_TCL)
 
 $(OUT)/route.stamp: $(OUT)/5_1_global_route.odb flow/detail_route.tcl $(COMMON_TCL) FORCE
 	$(write_stamp)

@@ -182,6 +182,21 @@ leaf sits behind a clock gate, so the nearest ungated net was the trunk that
 feeds the gates, and ten SRAM loads on it gave 930 ps of wire delay (run B0).
 The SRAMs therefore stay on the builder's macro tree.
 
-At the top, the partitions' clock pins are macro sinks whose insertion delay
-comes from their timing views, so the top's registers are balanced against the
-partitions' own registers.
+The top builds its tree in its own stage (``flow/ivf_engine/cts.tcl``). The
+builder's balance of the top's 61 clock gates against the partitions' insertion
+delay spread the top's registers over 240 ps (run T9), so the partitions are
+held off while the builder makes the register tree. They then get a feed of
+their own from the clock port, up the west channel into the band and along its
+middle, with one driver in front of each partition pin. Every clock wire is
+buffered every 60 um, so that the tree's delay lies in its cells and scales
+alike at SS and FF.
+
+The builder's delay chains are then removed, and each branch whose latest sink
+arrives early gets a chain of BUFx4 in front of its driver, in five passes
+against a fixed target, the 99th percentile of the arrivals at SS. A partition
+counts with the mean clock arrival of its registers behind its pin, which we
+read from its final netlist and SPEF (bank 311.5 ps, probe 308.6 ps at SS). The
+insertion figures in the partitions' views are not used for this, since they
+differ by 137 ps between bank and probe while the registers behind them differ
+by 3 ps. In run T10, 90% of the 12,031 sinks ended within 22 ps of each other
+at SS (907 to 930 ps).

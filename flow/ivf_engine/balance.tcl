@@ -1,0 +1,222 @@
+# BRANCH BALANCE
+# The builder balances the gated branches against the free ones only
+# coarsely, and adds chains of delay buffers for it. Those chains are taken
+# out, and every branch that then arrives early gets a chain of its own in
+# front of its driver, so that all branches end near a common target. The
+# partitions count with their registers' mean arrival behind the pin.
+
+# Mean clock arrival of the partitions' registers behind their clock pins at
+# SS, from their final netlists and SPEF (runs B4 and P6): bank 311.5 ps,
+# probe 308.6 ps.
+set partition_insertion [dict create ivf_bank 311.5 ivf_probe 308.6]
+
+# A BUFx4 driving the next one takes 25.6 ps at SS on the placement estimate.
+set delay_cell BUFx4_ASAP7_75t_L
+set delay_step 26.0
+
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]
+}
+
+proc tree_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Instance names from synthesis keep the escapes of their brackets, net names
+# from the builder have none, so escapes are made afresh.
+proc sta_name {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]
+}
+
+proc sta_pin {iterm} {
+  set name [sta_name [[$iterm getInst] getName]]
+  return [get_pins "$name/[[$iterm getMTerm] getName]"]
+}
+
+# Arrival of a sink as the branch sees it: a register's clock pin, or a
+# partition's pin plus the mean insertion behind it.
+proc sink_arrival {iterm} {
+  global partition_insertion
+  set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    set arrival [expr {$arrival + [dict get $partition_insertion [$master getName]]}]
+  }
+  return $arrival
+}
+
+# Loads of a clock net: tree cells to descend into, and sinks.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Arrivals are read once a pass, before any edit, since every edit of the tree
+# would otherwise retime the whole clock network at the next query.
+proc cache_arrivals {net} {
+  global arrival_cache
+  set arrival_cache [dict create]
+  foreach iterm [all_sinks $net] {
+    dict set arrival_cache $iterm [sink_arrival $iterm]
+  }
+}
+
+proc branch_latest {net} {
+  global arrival_cache
+  set latest -1e30
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
+      set output [[tree_output $inst] getNet]
+      if {$output ne "NULL"} {
+        set latest [expr {max($latest, [branch_latest $output])}]
+      }
+    } else {
+      set latest [expr {max($latest, [dict get $arrival_cache $iterm])}]
+    }
+  }
+  return $latest
+}
+
+proc all_sinks {net} {
+  set sinks {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
+      set output [[tree_output $inst] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[all_sinks $output]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set inserted 0
+proc insert_delay {iterm count} {
+  global delay_cell inserted
+  set box [[$iterm getInst] getBBox]
+  set x [ord::dbu_to_microns [$box xMin]]
+  set y [ord::dbu_to_microns [$box yMin]]
+  for {set i 0} {$i < $count} {incr i} {
+    incr inserted
+    insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin $iterm] -location [list $x $y] \
+      -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
+  }
+}
+
+# Raise a branch as a whole where its latest sink is early, else look at the
+# branches below it.
+proc raise_branch {iterm target} {
+  global delay_step
+  set inst [$iterm getInst]
+  set output [[tree_output $inst] getNet]
+  if {$output eq "NULL"} {
+    return
+  }
+  set latest [branch_latest $output]
+  set count [expr {int(floor(($target - $latest) / $delay_step))}]
+  if {$count > 0} {
+    insert_delay $iterm [expr {min($count, 60)}]
+    return
+  }
+  foreach load [net_loads $output] {
+    set child [$load getInst]
+    if {[is_tree_cell $child] && [[$load getMTerm] getName] in {A CLK}} {
+      raise_branch $load $target
+    }
+  }
+}
+
+proc remove_tree_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set balance_block [ord::get_db_block]
+set removed 0
+foreach inst [$balance_block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    remove_tree_buffer $inst
+    incr removed
+  }
+}
+utl::info FLW 70 "removed $removed delay buffers of the builder"
+
+# The target is the 99th percentile of the arrivals once the builder's delay
+# chains are out, and it stays fixed over the passes, so that each pass only
+# raises what is still early.
+set root_net [[$balance_block findBTerm clk] getNet]
+estimate_parasitics -placement
+set arrivals {}
+foreach iterm [all_sinks $root_net] {
+  lappend arrivals [sink_arrival $iterm]
+}
+set arrivals [lsort -real $arrivals]
+set target [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]
+foreach fraction {0.01 0.05 0.25 0.5 0.75 0.95 0.99} {
+  utl::info FLW 74 [format "before balance: %.0f%% of sinks by %.1f ps" [expr {100 * $fraction}] \
+    [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]]
+}
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set before $inserted
+  cache_arrivals $root_net
+  foreach load [net_loads $root_net] {
+    if {[is_tree_cell [$load getInst]]} {
+      raise_branch $load $target
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach iterm [all_sinks $root_net] {
+    lappend arrivals [sink_arrival $iterm]
+  }
+  set arrivals [lsort -real $arrivals]
+  utl::info FLW 71 [format "pass %d: target %.1f ps, %d delay buffers added, sinks from %.1f to %.1f ps" \
+    $pass $target [expr {$inserted - $before}] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+estimate_parasitics -placement
+set arrivals {}
+foreach iterm [all_sinks $root_net] {
+  lappend arrivals [sink_arrival $iterm]
+}
+set arrivals [lsort -real $arrivals]
+utl::info FLW 72 [format "balanced: %d sinks from %.1f to %.1f ps, 5%% at %.1f, 95%% at %.1f" [llength $arrivals] \
+  [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {int(0.05 * [llength $arrivals])}]] \
+  [lindex $arrivals [expr {int(0.95 * [llength $arrivals])}]]]
+foreach pin $partition_pins {
+  utl::info FLW 73 [format "%s clock pin at %.1f ps" [[$pin getInst] getName] [get_property [sta_pin $pin] arrival_max_rise]]
+}

@@ -1,0 +1,140 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_checkpoint 3_place
+set_flow_dont_use
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# CLOCK WIRES
+set_wire_rc -clock -layer M5
+set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
+# The partitions are held off the register tree. The builder would otherwise
+# balance the top's gated branches against their insertion delay, which
+# gave the top's registers a spread of 240 ps (run T9, placement estimate).
+set clock_port_net [[$block findBTerm clk] getNet]
+set partition_pins {}
+foreach inst [macro_instances] {
+  set pin [$inst findITerm clk]
+  lappend partition_pins $pin
+  $pin disconnect
+}
+
+# REGISTER TREE
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 30 \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# PARTITION FEED
+# The feed runs from the clock port up the west channel into the band, and
+# along the band's middle, with one driver in front of each partition pin.
+# It ignores the views' insertion delay (365 ps in the bank's, 228 ps in the
+# probe's), since the registers' mean arrivals behind the pins are within
+# 3 ps of each other, and the branch balance below evens it out.
+proc feed_buffer {name x y input} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc box_um {box} {
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+lassign [box_um [[$block findBTerm clk] getBBox]] port_x port_y
+set probe [$block findInst u_probe]
+lassign [box_um [$probe getBBox]] probe_x0 probe_y0 probe_x1 probe_y1
+set band_y0 [lindex [box_um [[$block findInst u_bank2] getBBox]] 3]
+set band_y1 [lindex [box_um [[$block findInst u_bank0] getBBox]] 1]
+set band_middle [expr {($band_y0 + $band_y1) / 2}]
+set band_x0 [expr {$probe_x1 + 12.0}]
+
+set net [feed_buffer clkfeed_port [expr {$port_x - 4.0}] [expr {$port_y + 2.0}] $clock_port_net]
+set net [feed_buffer clkfeed_corner [expr {$port_x - 4.0}] [expr {$probe_y0 - 4.0}] $net]
+set spine_x [expr {$band_x0 + 2.0}]
+set spine [feed_buffer clkfeed_band $spine_x $band_middle $net]
+
+set feeds {}
+foreach pin $partition_pins {
+  lassign [box_um [$pin getBBox]] pin_x pin_y
+  dict lappend feeds [format %.1f $pin_x] $pin
+}
+foreach pin_x [lsort -real [dict keys $feeds]] {
+  set pins [dict get $feeds $pin_x]
+  set column_x [expr {max($pin_x, $band_x0)}]
+  set steps [expr {int(ceil(($column_x - $spine_x) / 100.0))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$spine_x + ($column_x - $spine_x) * $step / $steps}]
+    set spine [feed_buffer clkfeed_spine_[format %.0f $x] $x $band_middle $spine]
+  }
+  set spine_x [expr {max($spine_x, $column_x)}]
+  foreach pin $pins {
+    set inst [$pin getInst]
+    lassign [box_um [$pin getBBox]] x y
+    set x [expr {max($x, $band_x0)}]
+    set y [expr {min(max($y, $band_y0 + 4.0), $band_y1 - 4.0)}]
+    set leaf [feed_buffer clkfeed_[$inst getName] $x $y $spine]
+    $pin connect $leaf
+  }
+}
+global_connect
+
+# LONG CLOCK WIRES
+# A wire-bound segment keeps most of its delay at FF while a buffer chain
+# loses half, so the branches that the balance evens out at SS drift apart
+# at FF (190 ps on hold in run T10). Every clock wire is buffered every
+# 60 um, which leaves the tree's delay in its cells at both corners.
+repair_clock_nets -max_wire_length 60
+detailed_placement -max_displacement {3500 350}
+
+source $flow_dir/ivf_engine/balance.tcl
+
+# CONSTRAINTS AFTER THE TREE
+# Reading the SDC sources the platform's wire settings again, whose clock
+# wire (51 ohm/um) is three times the M5 that the tree runs on. On the top's
+# long clock wires that put the fast corner's registers 300 ps late.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+detailed_placement -max_displacement {3500 350}
+check_placement -verbose
+
+# CHECKS
+check_constrained 4_cts
+source $flow_dir/check_supply.tcl
+
+# REPORTS
+estimate_parasitics -placement
+set reports $out/reports
+report_clock_skew > $reports/4_cts_skew.txt
+report_clock_latency > $reports/4_cts_latency.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance input_pin fanout} -digits 1 > $reports/4_cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/4_cts_hold.txt
+tee -file $reports/4_cts_summary.txt {report_worst_slack -max -digits 1}
+tee -append -file $reports/4_cts_summary.txt {report_tns -digits 1}
+tee -append -file $reports/4_cts_summary.txt {report_worst_slack -min -digits 1}
+tee -append -file $reports/4_cts_summary.txt {report_design_area}
+
+save_checkpoint 4_cts
