@@ -211,6 +211,26 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - not run
      - not run
      - not recorded
+   * - T9
+     - ivf_engine
+     - 5bfc483, stock tree outside make
+     - clock tree (no repair)
+     - -253.5 (estimate)
+     - -261,867 (estimate)
+     - -290.6 (estimate)
+     - not run
+     - not run
+     - not recorded
+   * - T10
+     - ivf_engine
+     - T10_COMMIT
+     - T10_STAGE
+     - T10_WNS
+     - T10_TNS
+     - T10_HOLD
+     - 0
+     - T10_DRC
+     - T10_AREA
 
 Records
 -------
@@ -222,3 +242,4 @@ Records
 - ``05_fourstate.rst``: the four-state reset check and the last flags
 - ``06_probe_mutants.rst``: the probe's mutant survivors and the stronger ``onebank`` run
 - ``07_first_full_pass.rst``: clock trees, routing, ECO, GDS and sign-off at every level
+- ``08_top_first_route.rst``: the top's own tree and feed, its global route, routing and sign-off

@@ -6,7 +6,8 @@ them a 512-entry INT16 distance table for four product-quantization scan engines
 The engine is built as three levels: the top `ivf_engine`, one probe partition `ivf_probe` and four copies of the
 bank partition `ivf_bank`, with 46 SRAM macros in all.
 The design is in its first full pass: the bank and the probe are routed to GDS and have had a full `signoff`
-run, with every miss listed in `signoff/pending`; the top has reached its clock tree, and nothing is signed off.
+run, with every miss listed in `signoff/pending`; the top has its clock tree and a global route without
+overflow, its detailed routing has not finished, and nothing is signed off.
 The RTL is frozen at commit `cab3391`.
 
 ![Routed bank](runs/ivf_bank_final.png)
@@ -21,7 +22,8 @@ The RTL is frozen at commit `cab3391`.
 | setup slack at SS, 909 ps, 5% OCV, extracted, bank | 0 ps or better | -85 ps (TNS -3,564 ps), write-data inputs to the SRAMs | run B4, `1346f27`, signoff |
 | hold slack at FF, bank | 0 ps or better | met | run B4, signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | setup -79 ps (TNS -832 ps), index address into the SRAMs; hold met | run P6, signoff |
-| setup slack after the tree, top (estimate) | 0 ps or better | -178 ps, hold -233 ps, tree not converged | trial run T8 |
+| setup and hold at the top after global route (estimate) | 0 ps or better | setup -199.5 ps (TNS -120,156 ps), hold -205.5 ps | run T10, `9edba11` |
+| clock arrival spread at the top, 90% of sinks at SS (estimate) | | 22 ps (907 to 930 ps) | run T10 |
 | port skew at port registers (5% of the period) | at most 45.5 ps | bank 62 ps (7 of 696 registers); probe met | runs B4, P6, signoff |
 | static IR drop | bank and probe 1%, top 2% | bank 1.74%; probe met; top not run | runs B4, P6, signoff |
 | DRC and LVS | clean | bank clean; probe DRC and LVS clean, 4 router spacing markers at stacked macros; top not run | runs B4, P6, signoff |
@@ -31,7 +33,8 @@ The RTL is frozen at commit `cab3391`.
 | mutants caught (bars 26 of 30 and 14 of 20) | | top 29/30 and 18/20, probe 28/30 and 19/20, bank 30/30 and 19/20 | runs/04_function_signoff.rst, runs/06_probe_mutants.rst |
 | line and branch coverage | at least 90% | top 99.2% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | runs/04_function_signoff.rst |
 | cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 8,132, probe 30,748, top 32,184 synthesized | runs/01_first_synthesis.rst |
-| routing, GDS, flat timing at the top | | not reached | |
+| global route overflow at the top | 0 | 0 | run T10 |
+| detailed routing, GDS, sign-off and flat timing at the top | | not reached | run T10 |
 
 ## Using it
 
@@ -73,12 +76,18 @@ Nothing is signed off. The bank's and the probe's full `signoff` runs end in FAI
 `signoff/pending` (each with its figure); at the top `signoff` has run its function checks and its early checks
 only.
 
-- **Top not routed:** a trial run of the top (T8, against the probe's views written before its ECO, so not what
-  `make` gives) reached the clock tree and stopped there: hold repair ran out of buffers (18,936) at -233 ps on
-  scan inputs, and setup stayed at -178 ps on the write bus into the banks. The top's tree, its GDS, its
-  sign-off and the flat timing across the levels (`scripts/flat_timing.py`, which needs every level's final
-  netlist and SPEF) have not run. The top's scan shift simulation passed on its placed netlist, through the
-  partitions' own chains (runs/07_first_full_pass.rst).
+- **Top not routed:** run T10 took the top through `make` to its clock tree and a global route without overflow
+  (runs/08_top_first_route.rst). Its detailed routing ran over 25 minutes an iteration with 27,365 markers after
+  the first, and had not finished when the session's runs ended, so the top has no GDS, no sign-off of its
+  layout and no flat timing across the levels (`scripts/flat_timing.py`). After the global route the top's
+  estimate reads setup -199.5 ps, mostly the write bus into the east banks, and hold -205.5 ps at FF; timing is
+  repaired only in the tree stage, since the repair at global route did not finish (setup on 1,485 endpoints,
+  hold on 7,301). The worst hold misses are scan hops into the NW corner's command registers, whose branch
+  still has wire-bound segments, so the balance made at SS leaves them 190 ps apart at FF. The top's scan shift
+  simulation passed on its placed netlist, through the partitions' own chains (runs/07_first_full_pass.rst).
+- **Platform wire settings:** reading the SDC sources the platform's wire settings again, whose clock wire
+  (51 ohm/um) is three times the M5 that the trees run on. The top's tree stage sets M5 again after each read;
+  the partitions' shared stages do not yet, so their repairs after the tree used the heavier clock wire.
 - **Write-data inputs of the bank:** the write-data ports drive the SRAM data inputs directly, and the hold
   buffers that the SRAMs' 50 ps hold at FF needs push those paths past the bank's share of the period at SS
   (-85 ps). The same bus misses at the top. A register in the bank or a new budget split is needed.
