@@ -67,3 +67,40 @@ Those ports lead straight into the probe's west pins, but their port buffers fou
 so each net crossed it twice, and the top has no horizontal track over a partition. The top's global-route stage
 (``flow/ivf_engine/global_route.tcl``) now removes a buffer chain from a port that ends only on partition pins
 within 20 um of it (540 buffers). The next global route had no overflow.
+
+After the global route the top's estimate read setup -199.5 ps (TNS -120,156 ps), with the write bus into the east
+banks as the worst group, and hold -205.5 ps at FF. The repair in the global-route stage was left out at the top:
+with the incremental router behind every move, the setup repair did not finish its first block of moves on 1,485
+endpoints in 30 minutes, nor the hold repair on 7,301 endpoints in 12.
+
+Detailed route
+--------------
+
+The detailed router (8 threads, seed 7) took about 24 minutes for its first pass and 26 for its second::
+
+    [INFO DRT-0199]   Number of violations = 27365.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 5720.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 50% with 5244 violations.
+    Killed
+
+The third pass was ended by the machine's out-of-memory killer at half way. The router held 14.6 GB, and a second
+router run of 4 threads on a copy of the same database (to get the first pass's marker report early) and the CI
+check ran beside it on the 47 GB machine. That was our error: a top's router run needs the machine's memory to
+itself, or a second run must be counted against it. It was not run again in this pass, so the top has no routed
+database, GDS, layout sign-off or flat timing from this pass, and no marker report by place or rule.
+
+The placement picture suggests why the router is slow, though no marker report confirms it: the top's cells
+crowd the band's west end, in front of the probe's outputs, and its east end, where the four streams meet the
+port stages, while the middle of the band, the strip beside the east banks and the NW and SW corners stay nearly
+empty. Spreading those two clusters is the next step, judged at global route by its congestion map before the
+router runs again.
+
+Run T11 tried a global placement of the top at a target density of 0.45 in place of 0.60, outside ``make``
+(``ivf_engine_global_place_d45.png``). The east cluster spread about 30 um further west, but the band's middle
+and the strip beside ``u_bank1`` and ``u_bank3`` stayed empty, so density alone does not spread the top's logic;
+the port stages need regions in the strip beside their ports. Its global placement read -34.2 ps (ideal clock).
+
+Not run in this pass at the top: detailed routing to the end, fill, GDS, ``signoff`` on the layout, the flat
+timing and port skew across the levels, and the own layout checks.

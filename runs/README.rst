@@ -223,14 +223,24 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - not recorded
    * - T10
      - ivf_engine
-     - T10_COMMIT
-     - T10_STAGE
-     - T10_WNS
-     - T10_TNS
-     - T10_HOLD
+     - 9edba11
+     - detailed route, pass 3 of 64 (ended by out-of-memory)
+     - -199.5 (global-route estimate)
+     - -120,156 (global-route estimate)
+     - -205.5 (global-route estimate)
      - 0
-     - T10_DRC
-     - T10_AREA
+     - 5,720 router markers after pass 2
+     - 149,563
+   * - T11
+     - ivf_engine
+     - 9edba11, global placement at density 0.45 outside make
+     - global placement
+     - -34.2 (ideal clock)
+     - -112 (ideal clock)
+     - not run
+     - not run
+     - not run
+     - not recorded
 
 Records
 -------

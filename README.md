@@ -77,9 +77,10 @@ Nothing is signed off. The bank's and the probe's full `signoff` runs end in FAI
 only.
 
 - **Top not routed:** run T10 took the top through `make` to its clock tree and a global route without overflow
-  (runs/08_top_first_route.rst). Its detailed routing ran over 25 minutes an iteration with 27,365 markers after
-  the first, and had not finished when the session's runs ended, so the top has no GDS, no sign-off of its
-  layout and no flat timing across the levels (`scripts/flat_timing.py`). After the global route the top's
+  (runs/08_top_first_route.rst). Its detailed routing took about 25 minutes a pass (27,365 markers after the first
+  pass, 5,720 after the second) and was ended in its third pass by the out-of-memory killer, while a second
+  router run and the CI check shared the machine; so the top has no GDS, no sign-off of its layout and no flat
+  timing across the levels (`scripts/flat_timing.py`) yet. The top's cells crowd both ends of the band. After the global route the top's
   estimate reads setup -199.5 ps, mostly the write bus into the east banks, and hold -205.5 ps at FF; timing is
   repaired only in the tree stage, since the repair at global route did not finish (setup on 1,485 endpoints,
   hold on 7,301). The worst hold misses are scan hops into the NW corner's command registers, whose branch
