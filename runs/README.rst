@@ -241,6 +241,16 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - not run
      - not run
      - not recorded
+   * - T12
+     - ivf_engine
+     - 9edba11, port-stage registers in strip regions, outside make
+     - global placement
+     - -624.2 (ideal clock)
+     - -257,266 (ideal clock)
+     - not run
+     - not run
+     - not run
+     - not recorded
 
 Records
 -------
