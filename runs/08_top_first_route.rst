@@ -104,7 +104,7 @@ the port stages need regions in the strip beside their ports. Its global placeme
 
 Run T12, also outside ``make``, kept the density at 0.60 and put each port stage's 1,717 named registers into a
 region of its own in the strip (the north half for ``tbl0`` and ``tbl1``, the south half for ``tbl2`` and
-``tbl3``; ``ivf_engine_global_place_regions.png``). The registers went to the regions' edges next to the band,
+``tbl3``; ``ivf_engine_global_place_regions.png``). Most registers went to the regions' edges next to the band,
 while the selects and skid multiplexers, which synthesis names only by number and so joined no region, stayed at
 the band's east end; the global placement read -624.2 ps against -34.2 ps. Regions need every cell of a port
 stage, for which the port stage must keep its name through synthesis (a kept hierarchy), and a shape that
