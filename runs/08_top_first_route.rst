@@ -100,13 +100,14 @@ router runs again.
 Run T11 tried a global placement of the top at a target density of 0.45 in place of 0.60, outside ``make``
 (``ivf_engine_global_place_d45.png``). The east cluster spread about 30 um further west, but the band's middle
 and the strip beside ``u_bank1`` and ``u_bank3`` stayed empty, so density alone does not spread the top's logic;
-the port stages need regions in the strip beside their ports. Its global placement read -34.2 ps (ideal clock).
+the port stages need regions in the strip beside their ports. Its global placement read -34.2 ps (ideal clock)
+against -41.4 ps in run T10's.
 
-Run T12, also outside ``make``, kept the density at 0.60 and put each port stage's 1,717 named registers into a
+Run T12, also outside ``make``, kept the density at 0.60 and put each port stage's 1,717 named cells (its registers) into a
 region of its own in the strip (the north half for ``tbl0`` and ``tbl1``, the south half for ``tbl2`` and
 ``tbl3``; ``ivf_engine_global_place_regions.png``). Most registers went to the regions' edges next to the band,
 while the selects and skid multiplexers, which synthesis names only by number and so joined no region, stayed at
-the band's east end; the global placement read -624.2 ps against -34.2 ps. Regions need every cell of a port
+the band's east end; the global placement read -624.2 ps against -41.4 ps in run T10's. Regions need every cell of a port
 stage, for which the port stage must keep its name through synthesis (a kept hierarchy), and a shape that
 follows the stream from the band to the port.
 
