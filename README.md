@@ -105,8 +105,9 @@ only.
 - **Flow's own timing against signoff's:** on the bank's write-data paths the flow's final report reads +75 ps
   where signoff reads -85 ps at SS; the cause is not found yet.
 - **Random start state:** gatesim fails every run at time zero on RTL assertions (`ivf_probe_intake.sv:122`,
-  `ivf_slot_tracker.sv:79`) judged before reset reaches them. The assertions need a guard; the netlists are not
-  involved.
+  `ivf_slot_tracker.sv:79`) judged before reset reaches them. The assertions need a guard that holds them off until a reset has been
+  seen. A guard register changes no cell, but Yosys then numbers the netlist's nets differently, which would
+  rebuild every level, so it waits for the next rebuild of the partitions.
 - **Term write in each stall cycle:** the `termstall` run lines a 17-cycle ready pattern up against the 16-cycle
   term writes, which very likely puts a write in every cycle of a stall but is not proved, because the bench can't
   see the write bus.
