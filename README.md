@@ -106,8 +106,9 @@ only.
   where signoff reads -85 ps at SS; the cause is not found yet.
 - **Random start state:** gatesim fails every run at time zero on RTL assertions (`ivf_probe_intake.sv:122`,
   `ivf_slot_tracker.sv:79`) judged before reset reaches them. The assertions need a guard that holds them off until a reset has been
-  seen. A guard register changes no cell, but Yosys then numbers the netlist's nets differently, which would
-  rebuild every level, so it waits for the next rebuild of the partitions.
+  seen. The guard register itself is removed in synthesis, but the logic mapping then comes out as a slightly
+  different mix of cells (tried on the bank and the probe), which rebuilds every level, so the guard waits for
+  the next rebuild of the partitions.
 - **Term write in each stall cycle:** the `termstall` run lines a 17-cycle ready pattern up against the 16-cycle
   term writes, which very likely puts a write in every cycle of a stall but is not proved, because the bench can't
   see the write bus.
