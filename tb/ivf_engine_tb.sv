@@ -1174,6 +1174,9 @@ module ivf_engine_tb;
     #(DRIVE_SKEW);
     hresetn = 1'b1;
     wait_cycles(3);
+    // Every unit has been in reset for more than 20 cycles, so each register that an assertion reads holds its
+    // reset value, and the checks that follow the local resets are still off.
+    $asserton;
     away_from_clk_edge();
     rst_n = 1'b1;
     wait_cycles(30);
@@ -2278,7 +2281,10 @@ module ivf_engine_tb;
   endtask
 
   // MAIN
+  // The design's assertions are held off from time zero until start_up() has kept every unit in reset, since the
+  // registers that they read start from a random state (gate-level runs from random starts).
   initial begin
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

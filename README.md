@@ -104,11 +104,11 @@ only.
   tree; the last hold misses were met in the bank by the repair before routing.
 - **Flow's own timing against signoff's:** on the bank's write-data paths the flow's final report reads +75 ps
   where signoff reads -85 ps at SS; the cause is not found yet.
-- **Random start state:** gatesim fails every run at time zero on RTL assertions (`ivf_probe_intake.sv:122`,
-  `ivf_slot_tracker.sv:79`) judged before reset reaches them. The assertions need a guard that holds them off until a reset has been
-  seen. The guard register itself is removed in synthesis, but the logic mapping then comes out as a slightly
-  different mix of cells (tried on the bank and the probe), which rebuilds every level, so the guard waits for
-  the next rebuild of the partitions.
+- **Random start state:** gatesim failed every run at time zero on RTL assertions judged before reset reached
+  them. The bench now holds the design's assertions off (`$assertoff`) until every unit has been in reset for 20
+  cycles, and gatesim passes at the bank and the probe on their synthesized and final netlists of runs B4 and P6 (every run, from
+  three random starts and from all ones). The RTL is unchanged: a guard register in the RTL would have changed the
+  bank's synthesized cell mix.
 - **Term write in each stall cycle:** the `termstall` run lines a 17-cycle ready pattern up against the 16-cycle
   term writes, which very likely puts a write in every cycle of a stall but is not proved, because the bench can't
   see the write bus.
