@@ -35,6 +35,55 @@ lef = "build/ivf_probe/ivf_probe.lef"
 gds = "build/ivf_probe/6_final.gds"
 lib = { slow = "build/ivf_probe/ivf_probe_ss.lib", typical = "build/ivf_probe/ivf_probe_tt.lib", fast = "build/ivf_probe/ivf_probe_ff.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["lf_data[7]", "lf_data[18]", "lf_data[19]", "lf_data[24]", "lf_data[25]", "lf_data[26]", "lf_data[27]", "lf_data[28]", "lf_data[29]", "lf_data[30]", "lf_data[31]", "lf_data[32]", "lf_data[33]", "lf_data[34]", "lf_data[35]", "lf_data[36]", "lf_data[37]", "lf_data[38]", "lf_data[39]", "lf_data[40]", "lf_data[41]", "lf_data[42]", "lf_data[43]", "lf_data[44]", "lf_data[45]", "lf_data[46]", "lf_data[47]", "lf_data[48]", "lf_data[49]", "lf_data[50]", "lf_data[51]", "lf_data[52]", "lf_data[53]", "lf_data[54]", "lf_data[55]", "lf_data[56]", "lf_data[57]", "lf_data[58]", "lf_data[59]", "lf_data[60]", "lf_data[61]", "lf_data[62]", "lf_data[63]"]
+reason = "the list-fetch request (Interface, section List-fetch request) fixes bits 7, 19:18 and 63:24 of lf_data at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a transfer is sampled on htrans[1] alone (Interface, section AHB-Lite registers), so SEQ and NONSEQ are served alike"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "CTRL is the only writable register and holds bits 0 and 7:4 (Interface, section AHB-Lite registers); a write to a bit that reads 0 is ignored"
+
+# CLOCK-DOMAIN CROSSINGS
+# Every crossing between clk and hclk lies in the AHB slave and its crossing (Specification, section Clocking).
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_tree.u_reset_sync.meta_n", "u_reset_tree.u_reset_sync.sync_n"]
+reason = "the core reset asserts asynchronously into its two-flop reset synchronizer only (Specification, section Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_slave.u_reset_sync.meta_n", "u_ahb_slave.u_reset_sync.sync_n"]
+reason = "the fabric reset asserts asynchronously into its own two-flop reset synchronizer only (Specification, section Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["req", "ack"]
+reason = "the request and acknowledge of the AHB crossing each enter the other domain through a two-flop synchronizer (Specification, section Clocking)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_alive", "fabric_reset"]
+reason = "each domain's reset state enters the other through a two-flop synchronizer (Specification, section Resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_write", "req_index", "req_wdata"]
+reason = "the fabric holds the request's fields while req is high, and the core loads them only when its synchronized copy of req takes the request (Specification, section Clocking)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ack_data"]
+reason = "the core holds the read data while ack is high, and the fabric loads hrdata only when its synchronized copy of ack is seen (Specification, section Clocking)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ivf_engine_func.sdc"]
