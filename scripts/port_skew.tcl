@@ -5,7 +5,14 @@ proc clock_arrival {pin} {
 }
 
 # The clock pin of the register, SRAM or clock gate that checks a data pin.
+# A port of the top (a name without a hierarchy separator) is no register and
+# is skipped: on the top of run T13 the session ended (signal 11) while it
+# traced the probe's idx_ready, whose net is the port idx_ready, and it ran
+# through once ports were skipped.
 proc capture_clock_pin {pin} {
+  if {[string first / [get_full_name $pin]] < 0} {
+    return ""
+  }
   set cell [get_cells -quiet -of_objects $pin]
   if {$cell eq ""} {
     return ""

@@ -99,8 +99,11 @@ FIRST = "r_in[0]$_DFF_P_"
 
 
 def build(tmp, clock_buffers=1, cut_clock=False, skip_top_net=None, chain_flop=FIRST, setup_period=909,
-          hold_margin=10):
-    """A top with a register at each side and two copies of a partition of two scan registers."""
+          hold_margin=10, partition_to_port=False):
+    """A top with a register at each side and two copies of a partition of two scan registers.
+
+    With partition_to_port, the second copy's output net is also a port of the top, as the probe's idx_ready
+    is."""
     build_dir = tmp / "build"
     part = build_dir / "toy_part"
     top = build_dir / "toy_top"
@@ -144,6 +147,12 @@ def build(tmp, clock_buffers=1, cut_clock=False, skip_top_net=None, chain_flop=F
     ]
     top_ports = [("input", "clk"), ("input", "din"), ("output", "dout"), ("input", "scan_en"),
                  ("input", "scan_in"), ("output", "scan_out")]
+    if partition_to_port:
+        for _, _, pins in top_cells:
+            for pin, net in pins.items():
+                if net == "b_q":
+                    pins[pin] = "b_out"
+        top_ports.append(("output", "b_out"))
     nets = write_module(top / "6_final.v", "toy_top", top_ports, top_cells)
     write_spef(top / "6_final.spef", "toy_top", nets, skip=[skip_top_net] if skip_top_net else [])
     (top / "scan_chains.txt").write_text("chain 3 clock clk length 2 parity 1\n3 1 t_launch 0\n3 2 t_capture 1\n")
@@ -153,6 +162,8 @@ def build(tmp, clock_buffers=1, cut_clock=False, skip_top_net=None, chain_flop=F
     for level in ("toy_top", "toy_part"):
         inputs = "din scan_in" if level == "toy_top" else "d scan_in"
         outputs = "dout scan_out" if level == "toy_top" else "q scan_out"
+        if level == "toy_top" and partition_to_port:
+            outputs += " b_out"
         for mode, period, enable in (("func", setup_period, 0), ("shift", 10000, 1)):
             (constraints / f"{level}_{mode}.sdc").write_text(
                 f"create_clock -name clk -period {period} [get_ports clk]\n"

@@ -42,6 +42,15 @@ def test_clean_hierarchy_passes(tmp_path, libraries):
     assert "| top | 0.0 | 0.0 | 2 |" in skew
 
 
+def test_partition_pin_to_top_port_passes(tmp_path, libraries):
+    # A partition pin whose net is also a port of the top pairs no registers through the port. On the top of
+    # run T13 such a pin (the probe's idx_ready) ended the session before ports were skipped; this small design
+    # passes with and without the skip, so it guards the case but does not reproduce that crash.
+    result = run_check(tmp_path, libraries, partition_to_port=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS  port_skew: 0 of 5 pairs over 45.5 ps at ss, ff" in result.stdout
+
+
 def test_missing_spef_fails(tmp_path, libraries):
     _, constraints, platform = build(tmp_path)
     (tmp_path / "build" / "toy_part" / "6_final.spef").unlink()
