@@ -251,6 +251,16 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - not run
      - not run
      - not recorded
+   * - T13
+     - ivf_engine
+     - 9edba11 (flow), route of run T10's global route
+     - routed, GDS, signoff
+     - -166 (signoff, SS; flat -224.6)
+     - -48,010 (signoff)
+     - -203 at FF (signoff; flat -202.9)
+     - 0 (run T10)
+     - 0 router markers; signoff DRC clean
+     - 149,563
 
 Records
 -------
@@ -263,3 +273,4 @@ Records
 - ``06_probe_mutants.rst``: the probe's mutant survivors and the stronger ``onebank`` run
 - ``07_first_full_pass.rst``: clock trees, routing, ECO, GDS and sign-off at every level
 - ``08_top_first_route.rst``: the top's own tree and feed, its global route, routing and sign-off
+- ``09_top_routed.rst``: gatesim from random starts, the top routed, its sign-off and flat timing

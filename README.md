@@ -5,10 +5,12 @@ It takes INT8 queries of 128 dimensions, finds the 16 nearest of its 128 inverte
 them a 512-entry INT16 distance table for four product-quantization scan engines.
 The engine is built as three levels: the top `ivf_engine`, one probe partition `ivf_probe` and four copies of the
 bank partition `ivf_bank`, with 46 SRAM macros in all.
-The design is in its first full pass: the bank and the probe are routed to GDS and have had a full `signoff`
-run, with every miss listed in `signoff/pending`; the top has its clock tree and a global route without
-overflow, its detailed routing has not finished, and nothing is signed off.
+The design is in its first full pass: every level is routed to GDS from `make` and has had a full `signoff`
+run, with every miss listed in `signoff/pending`, and flat timing across the levels has been reported
+(`scripts/flat_timing.py`); nothing is signed off.
 The RTL is frozen at commit `cab3391`.
+
+![Routed top](runs/ivf_engine_final.png)
 
 ![Routed bank](runs/ivf_bank_final.png)
 
@@ -22,19 +24,20 @@ The RTL is frozen at commit `cab3391`.
 | setup slack at SS, 909 ps, 5% OCV, extracted, bank | 0 ps or better | -85 ps (TNS -3,564 ps), write-data inputs to the SRAMs | run B4, `1346f27`, signoff |
 | hold slack at FF, bank | 0 ps or better | met | run B4, signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | setup -79 ps (TNS -832 ps), index address into the SRAMs; hold met | run P6, signoff |
-| setup and hold at the top after global route (estimate) | 0 ps or better | setup -199.5 ps (TNS -120,156 ps), hold -205.5 ps | run T10, `9edba11` |
-| clock arrival spread at the top, 90% of sinks at SS (estimate) | | 22 ps (907 to 930 ps) | run T10 |
-| port skew at port registers (5% of the period) | at most 45.5 ps | bank 62 ps (7 of 696 registers); probe met | runs B4, P6, signoff |
+| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -166 ps (1,055 endpoints, TNS -48,010 ps), clock-gate enables and the write bus; output setup -84 ps; hold -203 ps (1,708 endpoints), scan hops | run T13, signoff |
+| flat timing across the levels (func) | 0 ps or better | setup -224.6 ps at SS (3,597 endpoints), write bus into `u_bank3`'s SRAMs; hold -202.9 ps at FF (2,360 endpoints) | run T13, `scripts/flat_timing.py` |
+| clock arrival spread at the top, 90% of sinks at SS (estimate) | | 22 ps (907 to 930 ps) | run T10 (tree stage) |
+| port skew at port registers (5% of the period) | at most 45.5 ps | bank 62 ps (7 of 696 registers); probe met; top 96 ps at SS, 156 ps at FF (7 of 6,889, `u_scheduler.rst_q`); across the levels 4,477 of 12,742 register pairs over, worst 234.6 ps | runs B4, P6, T13, signoff and `scripts/flat_timing.py` |
 | static IR drop | bank and probe 1%, top 2% | bank 1.74%; probe met; top not run | runs B4, P6, signoff |
-| DRC and LVS | clean | bank clean; probe DRC and LVS clean, 4 router spacing markers at stacked macros; top not run | runs B4, P6, signoff |
+| DRC and LVS | clean | bank clean; probe DRC and LVS clean, 4 router spacing markers at stacked macros; top DRC (479 of 2,392 windows, as signoff samples a large die) and LVS clean | runs B4, P6, T13, signoff |
 | utilization of each partition | 56% | bank 56.6%, probe 59.2% | runs B4, P6, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
-| SLVT share | at most 25% | bank 0.1%, probe 0.1% (routed); top 0% (synthesized) | runs B4, P6 |
+| SLVT share | at most 25% | bank 0.1%, probe 0.1%, top 1.9% (routed) | runs B4, P6, T13, `scripts/vt_share.py` |
 | mutants caught (bars 26 of 30 and 14 of 20) | | top 29/30 and 18/20, probe 28/30 and 19/20, bank 30/30 and 19/20 | runs/04_function_signoff.rst, runs/06_probe_mutants.rst |
 | line and branch coverage | at least 90% | top 99.2% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | runs/04_function_signoff.rst |
 | cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 8,132, probe 30,748, top 32,184 synthesized | runs/01_first_synthesis.rst |
 | global route overflow at the top | 0 | 0 | run T10 |
-| detailed routing, GDS, sign-off and flat timing at the top | | not reached | run T10 |
+| detailed routing markers at the top | 0 | 0 after eight passes | run T13 |
 
 ## Using it
 
@@ -72,20 +75,39 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 
 ## Open items and known weaknesses
 
-Nothing is signed off. The bank's and the probe's full `signoff` runs end in FAIL only on the items listed in
-`signoff/pending` (each with its figure); at the top `signoff` has run its function checks and its early checks
-only.
+Nothing is signed off. The bank's and the probe's full `signoff` runs end in OPEN, every failed item on
+`signoff/pending` (each with its figure). At the top, the full run (run T13) was ended by the out-of-memory
+killer after 28 of its 34 checks had reported, when a CI check was started beside it; routing, ir, levels,
+goals, faults and record then ran in a second run of their own (runs/09_top_routed.rst). Every miss of both is
+listed in `signoff/pending`.
 
-- **Top not routed:** run T10 took the top through `make` to its clock tree and a global route without overflow
-  (runs/08_top_first_route.rst). Its detailed routing took about 25 minutes a pass (27,365 markers after the first
-  pass, 5,720 after the second) and was ended in its third pass by the out-of-memory killer, while a second
-  router run and the CI check shared the machine; so the top has no GDS, no sign-off of its layout and no flat
-  timing across the levels (`scripts/flat_timing.py`) yet. The top's cells crowd both ends of the band. After the global route the top's
-  estimate reads setup -199.5 ps, mostly the write bus into the east banks, and hold -205.5 ps at FF; timing is
-  repaired only in the tree stage, since the repair at global route did not finish (setup on 1,485 endpoints,
-  hold on 7,301). The worst hold misses are scan hops into the NW corner's command registers, whose branch
-  still has wire-bound segments, so the balance made at SS leaves them 190 ps apart at FF. The top's scan shift
-  simulation passed on its placed netlist, through the partitions' own chains (runs/07_first_full_pass.rst).
+- **Top timing (run T13):** the top is routed with no marker, DRC and LVS are clean, but it misses setup by
+  166 ps at SS (1,055 endpoints) and hold by 203 ps at FF (1,708), and flat timing across the levels reads setup
+  -224.6 ps and hold -202.9 ps. Three causes, each read from the paths:
+  - the top's tree clocks its clock gates about 300 ps before the registers that feed their enables (the
+    worst gate at 664 ps against its launching register at 981 ps at SS: the gated branch behind a gate takes
+    that delay), so an enable has about 600 ps where a register-to-register path has 909, and the request
+    queue's read selects reach the gates through six logic levels;
+  - the write bus into the east banks (`u_bank3`) is too long for the bus's budget, on top of the bank's own
+    -85 ps at its write-data inputs;
+  - the tree is balanced at SS, and the branches with long wire segments (the NW corner's command registers)
+    fall about 200 ps behind the others at FF, so scan hops into them miss hold. The top leaves its ECO out at
+    this pass, and hold repair at the top's global route did not finish.
+  The top's cells also crowd both ends of the band (runs/08_top_first_route.rst, runs T11 and T12).
+- **Top clock slew and ports:** 129 clock pins over the 320 ps slew limit at SS (the worst 497 ps), behind BUFx6f
+  repeaters that drive 60 fF of the register tree's wire; 540 ports meet logic with no buffer, since the top's
+  global-route stage removes the buffer chains from ports into the partitions' pins (they overflowed the first
+  global route) and puts no single buffer back at the port; port skew 96 ps at SS and 156 ps at FF on
+  `u_scheduler.rst_q`.
+- **RTL against the top's netlist (signoff's rtl check):** 144 of 11,884 registers and 25 partition inputs are
+  paired with the wrong RTL bits, because synthesis widened the request queue's 32 entries into memory words of
+  16 entries and merged equal registers (the units' reset copies, command tag bits that copy list bits), so the
+  names no longer follow the RTL. The final netlist equals the synthesized one (equiv) and passes gatesim.
+  `memory -nowiden` ahead of synthesis gives names that follow the RTL (tried on the request queue alone); it
+  changes the top's netlist, so it waits for the next top synthesis.
+- **Memory of the machine:** the top's detailed route peaks at 17.5 GB and its signoff run's main process at
+  about 20 GB; beside other jobs on the machine's 47 GB, the out-of-memory killer ended the route twice and the
+  sign-off run once. Run the top's route and sign-off alone.
 - **Platform wire settings:** reading the SDC sources the platform's wire settings again, whose clock wire
   (51 ohm/um) is three times the M5 that the trees run on. The top's tree stage sets M5 again after each read;
   the partitions' shared stages do not yet, so their repairs after the tree used the heavier clock wire.
