@@ -122,3 +122,22 @@ top; ports are now skipped there, and the run gave::
 The worst flat setup paths run from the top's write-bus registers into ``u_bank3``'s SRAM data inputs
 (``bus_wr_data[350]`` to ``wd_in[94]``, -224.62 ps), 59 ps worse than the top's own figure, which times the bank
 by its view. The worst hold paths are the top's scan hops above.
+
+The six checks that the ended run had not reported ran in a second run,
+``signoff run signoff/ivf_engine.toml --only routing,ir,levels,goals,faults,record -j 8``, on the same layout::
+
+    PASS  routing      6 of 6 items passed, 2338 s
+    FAIL  ir           0 of 2: drop/VDD 14.09 % (at most 2), 98.6 mV at u_bank2 (190.971, 87.393);
+                       drop/VSS 9.7377 %, 68.2 mV at u_bank3 (373.707, 87.777)
+    OPEN  levels       the bank's and the probe's own runs say OPEN (their misses are listed at their level)
+    ERROR goals        this run measured no bench figure (the bench was not in it)
+    N/A   faults       no [[fault]] is listed
+    ERROR record       runs/signoff.csv has no row for ivf_engine
+
+A third run, ``--only bench,goals,record --record``, measured the bench figures and passed the goals
+(``bench_query_cycles`` 1025, ``bench_latency_cycles`` 9, ``bench_latency_spread_cycles`` 0), and wrote these
+three figures to ``runs/signoff.csv``. The top's other figures (slack, power, area) are not recorded there yet,
+since the full run that was to record them was ended; the next full run of the top records them.
+
+So every check of the top has now run on the routed top of run T13, across three runs; the misses (rtl,
+electrical, slack, clocks, ir) stand in ``signoff/pending``.

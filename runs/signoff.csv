@@ -15,6 +15,9 @@ ivf_bank,setup_slack_ns,-0.085048
 ivf_bank,synth_cells,8122
 ivf_bank,timed_endpoints,14131
 ivf_bank,wire_length_um,229249
+ivf_engine,bench_latency_cycles,9
+ivf_engine,bench_latency_spread_cycles,0
+ivf_engine,bench_query_cycles,1025
 ivf_probe,bench_latency_cycles,9
 ivf_probe,bench_latency_spread_cycles,0
 ivf_probe,bench_query_cycles,1025
