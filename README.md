@@ -28,7 +28,7 @@ The RTL is frozen at commit `cab3391`.
 | flat timing across the levels (func) | 0 ps or better | setup -224.6 ps at SS (3,597 endpoints), write bus into `u_bank3`'s SRAMs; hold -202.9 ps at FF (2,360 endpoints) | run T13, `scripts/flat_timing.py` |
 | clock arrival spread at the top, 90% of sinks at SS (estimate) | | 22 ps (907 to 930 ps) | run T10 (tree stage) |
 | port skew at port registers (5% of the period) | at most 45.5 ps | bank 62 ps (7 of 696 registers); probe met; top 96 ps at SS, 156 ps at FF (7 of 6,889, `u_scheduler.rst_q`); across the levels 4,477 of 12,742 register pairs over, worst 234.6 ps | runs B4, P6, T13, signoff and `scripts/flat_timing.py` |
-| static IR drop | bank and probe 1%, top 2% | bank 1.74%; probe met; top not run | runs B4, P6, signoff |
+| static IR drop | bank and probe 1%, top 2% | bank 1.74%; probe met; top 14.09% (VDD, at `u_bank2`) and 9.74% (VSS) | runs B4, P6, T13, signoff |
 | DRC and LVS | clean | bank clean; probe DRC and LVS clean, 4 router spacing markers at stacked macros; top DRC (479 of 2,392 windows, as signoff samples a large die) and LVS clean | runs B4, P6, T13, signoff |
 | utilization of each partition | 56% | bank 56.6%, probe 59.2% | runs B4, P6, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
@@ -78,8 +78,9 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 Nothing is signed off. The bank's and the probe's full `signoff` runs end in OPEN, every failed item on
 `signoff/pending` (each with its figure). At the top, the full run (run T13) was ended by the out-of-memory
 killer after 28 of its 34 checks had reported, when a CI check was started beside it; routing, ir, levels,
-goals, faults and record then ran in a second run of their own (runs/09_top_routed.rst). Every miss of both is
-listed in `signoff/pending`.
+goals, faults and record then ran in a second run of their own, and the goals once more with the bench
+(runs/09_top_routed.rst). Every miss is listed in `signoff/pending`. The top's slack, power and area figures are
+not yet in `runs/signoff.csv`, since the full run that was to record them was ended.
 
 - **Top timing (run T13):** the top is routed with no marker, DRC and LVS are clean, but it misses setup by
   166 ps at SS (1,055 endpoints) and hold by 203 ps at FF (1,708), and flat timing across the levels reads setup
@@ -94,6 +95,9 @@ listed in `signoff/pending`.
     fall about 200 ps behind the others at FF, so scan hops into them miss hold. The top leaves its ECO out at
     this pass, and hold repair at the top's global route did not finish.
   The top's cells also crowd both ends of the band (runs/08_top_first_route.rst, runs T11 and T12).
+- **Top IR drop:** 14.09% on VDD (98.6 mV at `u_bank2`) and 9.74% on VSS against 2%. Not traced yet; the first
+  suspects are the top's M8 and M9 mesh (1.6 um straps at a 43.2 um pitch) and its feed, one point a bump on
+  M9, which signoff takes at 0.4 ohm a square.
 - **Top clock slew and ports:** 129 clock pins over the 320 ps slew limit at SS (the worst 497 ps), behind BUFx6f
   repeaters that drive 60 fF of the register tree's wire; 540 ports meet logic with no buffer, since the top's
   global-route stage removes the buffer chains from ports into the partitions' pins (they overflowed the first
