@@ -52,7 +52,8 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
   and the floorplan check, and closes with one line `N passed, N failed`.
 - `make gds LEVEL=ivf_bank` (or `ivf_probe`, `ivf_engine`) builds one level in `build/LEVEL/` through clock tree,
   routing, ECO, fill and GDS; `make abstract LEVEL=...` writes a partition's LEF and its Liberty at SS, TT and FF.
-  `make` builds every level, the partitions first, since the top reads their routed views.
+  `make` builds every level, the partitions first, since the top reads their routed views. The top's detailed
+  route peaks at about 18 GB and its `signoff` run's main process at about 20 GB (run T13): run them alone.
 - `make signoff` builds every level from a clean checkout to GDS, then runs `signoff run` at each level and the
   project's own checks (`scripts/run_signoff.sh`), and closes with one line `N passed, N failed`.
 - `python3 model/make_cases.py` writes the test cases in `tests/cases/`.
