@@ -134,6 +134,12 @@ The six checks that the ended run had not reported ran in a second run,
     N/A   faults       no [[fault]] is listed
     ERROR record       runs/signoff.csv has no row for ivf_engine
 
+The ir check's voltage list (``ir/VDD.voltage.csv``, 0.7 V supply) puts each partition at one point: ``u_bank2``
+0.6014 V, ``u_bank3`` 0.6019 V, ``u_bank0`` and ``u_bank1`` 0.624 V, ``u_probe`` 0.647 V. The top's own 2.5 million
+cell terminals (fill included) read 0.6446 V at the lowest, 0.6542 V at the 1st percentile and 0.6718 V at the
+median, so the top's mesh already drops about 4% in the band before the banks' current comes in. The drop has not
+been traced further.
+
 A third run, ``--only bench,goals,record --record``, measured the bench figures and passed the goals
 (``bench_query_cycles`` 1025, ``bench_latency_cycles`` 9, ``bench_latency_spread_cycles`` 0), and wrote these
 three figures to ``runs/signoff.csv``. The top's other figures (slack, power, area) are not recorded there yet,
