@@ -96,7 +96,8 @@ not yet in `runs/signoff.csv`, since the full run that was to record them was en
     fall about 200 ps behind the others at FF, so scan hops into them miss hold. The top leaves its ECO out at
     this pass, and hold repair at the top's global route did not finish.
   The top's cells also crowd both ends of the band (runs/08_top_first_route.rst, runs T11 and T12).
-- **Top IR drop:** 14.09% on VDD (98.6 mV at `u_bank2`) and 9.74% on VSS against 2%. Not traced yet; the first
+- **Top IR drop:** 14.09% on VDD (98.6 mV at `u_bank2`) and 9.74% on VSS against 2%; the top's own cells read
+  about 4% at the median, so the mesh drops before the banks' current comes in. Not traced further; the first
   suspects are the top's M8 and M9 mesh (1.6 um straps at a 43.2 um pitch) and its feed, one point a bump on
   M9, which signoff takes at 0.4 ohm a square.
 - **Top clock slew and ports:** 129 clock pins over the 320 ps slew limit at SS (the worst 497 ps), behind BUFx6f
