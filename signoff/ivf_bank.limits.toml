@@ -24,3 +24,8 @@ uncertainty_ns = [0.010, 0.030]
 [power]
 macro_mw.fakeram_256x128 = 3.5
 macro_mw.fakeram7_64x256 = 3.5
+
+[[goal]]
+figure = "die_area_um2"
+min = 30160
+max = 30465

@@ -73,3 +73,8 @@ max = 11
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+min = 233195
+max = 235539

@@ -25,3 +25,8 @@ uncertainty_ns = [0.010, 0.030]
 macro_mw.fakeram_256x128 = 3.5
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_256x32 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 22450
+max = 22676

@@ -1,7 +1,8 @@
 # OUTLINE
-# Six macros (6,671 um2) and about 4,900 um2 of cells after scan and repair
-# fill 56% of this core. The macro columns are 210 um tall.
-set core_width 94.0
+# The outline is fixed at 101.5 x 222.3 um. Six macros (6,671 um2) and the
+# cells, taps and repair of run P7 filled 59.2% of a 94 um core, which is 56%
+# of this one. The macro columns are 210 um tall.
+set core_width 99.4
 set core_height 220.0
 set core_margin 1.08
 
