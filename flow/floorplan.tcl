@@ -46,6 +46,11 @@ tapcell \
   -halo_width_x $macro_halo_x \
   -halo_width_y $macro_halo_y
 
+# Rows that a level keeps inside a keep-out on purpose
+if {[file exists $flow_dir/$level/rows.tcl]} {
+  source $flow_dir/$level/rows.tcl
+}
+
 # PINS
 source $flow_dir/$level/pins.tcl
 

@@ -204,7 +204,13 @@ def check_keepouts(report, block, settings):
         box = macro.getBBox()
         zones.append((macro, box.xMin() - halo_x, box.yMin() - halo_y, box.xMax() + halo_x, box.yMax() + halo_y))
 
+    # A level may keep a strip of rows along the west core edge for port buffers (west_strip).
+    west_strip = re.search(r"^\s*set\s+west_strip\s+([-\d.]+)", floorplan, re.M)
+    strip_x1 = block.getCoreArea().xMin() + round(float(west_strip.group(1)) * scale) if west_strip else None
+
     def zone_of(box):
+        if strip_x1 is not None and box.xMax() <= strip_x1:
+            return None
         for macro, x0, y0, x1, y1 in zones:
             if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
                 return macro

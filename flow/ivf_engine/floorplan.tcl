@@ -1,7 +1,8 @@
 # OUTLINE
-# The probe column on the west, two bank columns, and the east strip. The
-# banks stand flush with the north and south core edges, so the band between
-# them is what the die height leaves. Channels between partitions stay plain.
+# The west strip of port buffers, the probe column, two bank columns, and the
+# east strip. The banks stand flush with the north and south core edges, so
+# the band between them is what the die height leaves. Channels between
+# partitions stay plain.
 set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster ivf_bank] getWidth]]
 set bank_height [ord::dbu_to_microns [[[ord::get_db] findMaster ivf_bank] getHeight]]
 set probe_width [ord::dbu_to_microns [[[ord::get_db] findMaster ivf_probe] getWidth]]
@@ -13,8 +14,12 @@ set probe_height [ord::dbu_to_microns [[[ord::get_db] findMaster ivf_probe] getH
 set macro_halo_x 5.4
 set macro_halo_y 1.08
 
+# The west strip holds one buffer for each query and index port, between its
+# pin and the probe pin that it feeds. Its 30 sites take a tap at each end and
+# five buffers, where a row has to take fewer than one port.
 set channel $macro_halo_x
-set strip_width 50.0
+set west_strip 1.62
+set strip_width [expr {50.0 - $west_strip}]
 set core_margin 1.08
-set core_width [expr {$probe_width + 2 * $bank_width + 2 * $channel + $strip_width}]
+set core_width [expr {$west_strip + $probe_width + 2 * $bank_width + 2 * $channel + $strip_width}]
 set core_height [expr {450.0 - 2 * $core_margin}]

@@ -6,12 +6,13 @@ set_wire_rc -clock -layer M5
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # PORT CHAINS INTO THE PARTITIONS
-# The query and index ports lead straight into the probe's west pins. Their
-# port buffers find rows only east of the probe, so each such net crossed the
-# probe twice, where the top has no horizontal track, and the first global
-# route overflowed 200,000 times over the probe (run T10). A chain of buffers
-# from a port that ends only on partition pins beside it is taken out again.
-proc single_load {net} {
+# The query and index ports lead straight into the probe's west pins. When
+# their buffers found rows only east of the probe, each such net crossed the
+# probe twice and the first global route overflowed 200,000 times over it
+# (run T10). The west strip now holds them, and a chain of buffers from a port
+# that ends only on partition pins beside it is cut back to the one buffer
+# nearest the port, which then stands at its pin.
+proc input_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -21,23 +22,34 @@ proc single_load {net} {
   return $loads
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc is_plain_buffer {inst} {
   return [regexp {^BUF} [[$inst getMaster] getName]]
 }
 
 set route_block [ord::get_db_block]
 set collapsed 0
+set kept 0
 foreach bterm [$route_block getBTerms] {
   set port_net [$bterm getNet]
   if {$port_net eq "NULL" || [$port_net getSigType] in {POWER GROUND CLOCK}} {
     continue
   }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
   set chain {}
   set ends {}
-  if {[$bterm getIoType] eq "INPUT"} {
-    set net $port_net
+  set net $port_net
+  if {$input} {
     while {1} {
-      set loads [single_load $net]
+      set loads [input_loads $net]
       if {[llength $loads] == 1 && [is_plain_buffer [[lindex $loads 0] getInst]]} {
         set buffer [[lindex $loads 0] getInst]
         lappend chain $buffer
@@ -48,18 +60,12 @@ foreach bterm [$route_block getBTerms] {
       break
     }
   } else {
-    set net $port_net
     while {1} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
+      set driver [net_driver $net]
       if {$driver ne "" && [is_plain_buffer [$driver getInst]]} {
         set buffer [$driver getInst]
         set upstream [[$buffer findITerm A] getNet]
-        if {[llength [single_load $upstream]] == 1} {
+        if {[llength [input_loads $upstream]] == 1} {
           lappend chain $buffer
           set net $upstream
           continue
@@ -86,33 +92,46 @@ foreach bterm [$route_block getBTerms] {
   if {!$into_partitions} {
     continue
   }
-  foreach iterm $ends {
-    $iterm disconnect
-    $iterm connect $port_net
+
+  set keep [lindex $chain 0]
+  if {$input} {
+    set keep_net [[$keep findITerm Y] getNet]
+    foreach iterm $ends {
+      $iterm disconnect
+      $iterm connect $keep_net
+    }
+  } else {
+    set end_net [[lindex $ends 0] getNet]
+    [$keep findITerm A] disconnect
+    [$keep findITerm A] connect $end_net
   }
-  foreach buffer $chain {
+  foreach buffer [lrange $chain 1 end] {
     set nets {}
     foreach iterm [$buffer getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && $net ne $port_net && [$iterm isOutputSignal] == ([$bterm getIoType] eq "INPUT")} {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
         lappend nets $net
       }
     }
     odb::dbInst_destroy $buffer
     foreach net $nets {
-      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      if {[llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
+        foreach iterm [$net getITerms] {
+          $iterm disconnect
+        }
         odb::dbNet_destroy $net
       }
     }
     incr collapsed
   }
+  $keep setLocation [expr {max([$port_box xMin], [[$route_block getCoreArea] xMin])}] [$port_box yMin]
+  $keep setPlacementStatus PLACED
+  incr kept
 }
-foreach net [$route_block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
+utl::info FLW 76 "removed $collapsed buffers from port chains into partition pins, kept $kept at their ports"
+if {$kept > 0} {
+  detailed_placement -max_displacement {3500 350}
 }
-utl::info FLW 76 "removed $collapsed port buffers in front of partition pins"
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
