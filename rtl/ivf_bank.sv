@@ -39,6 +39,36 @@ module ivf_bank #(
     rst_q <= rst;
   end
 
+  // WRITE REGISTER
+  // The write bus ends here, so a write takes the macros in the cycle after it
+  // is at the pins. It is never frozen, because a write is never refused.
+  logic         write_enable;
+  logic         write_kind;
+  logic [8:0]   write_addr;
+  logic [511:0] write_data;
+  logic         write_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= wr_en;
+    end
+  end
+
+  ivf_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (wr_en | rst_q),
+    .test_mode (test_mode),
+    .gclk      (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_kind <= wr_kind;
+    write_addr <= wr_addr;
+    write_data <= wr_data;
+  end
+
   // FREEZE
   // A write in a frozen cycle displaces the read that refills the macro output,
   // so the freeze is held one more cycle while the read is repeated.
@@ -51,7 +81,7 @@ module ivf_bank #(
     if (rst_q) begin
       extra_q <= 1'b0;
     end else begin
-      extra_q <= frozen & wr_en;
+      extra_q <= frozen & write_enable;
     end
   end
 
@@ -87,7 +117,7 @@ module ivf_bank #(
     .taken_q         (taken_q),
     .done_q          (done_q),
     .done_slot_q     (done_slot_q),
-    .wr_en           (wr_en),
+    .write_enable    (write_enable),
     .read_enable     (read_enable),
     .read_group      (read_group),
     .read_cross_addr (read_cross_addr),
@@ -111,10 +141,10 @@ module ivf_bank #(
     .read_group      (read_group),
     .read_cross_addr (read_cross_addr),
     .read_query_addr (read_query_addr),
-    .wr_en           (wr_en),
-    .wr_kind         (wr_kind),
-    .wr_addr         (wr_addr),
-    .wr_data         (wr_data),
+    .write_enable    (write_enable),
+    .write_kind      (write_kind),
+    .write_addr      (write_addr),
+    .write_data      (write_data),
     .cross_data      (cross_data),
     .query_data      (query_data)
   );

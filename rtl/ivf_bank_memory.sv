@@ -7,10 +7,10 @@ module ivf_bank_memory (
   input  logic [7:0]        read_cross_addr,
   input  logic [5:0]        read_query_addr,
 
-  input  logic              wr_en,
-  input  logic              wr_kind,
-  input  logic [8:0]        wr_addr,
-  input  logic [511:0]      wr_data,
+  input  logic              write_enable,
+  input  logic              write_kind,
+  input  logic [8:0]        write_addr,
+  input  logic [511:0]      write_data,
 
   output logic [1:0][511:0] cross_data,
   output logic [511:0]      query_data
@@ -23,12 +23,12 @@ module ivf_bank_memory (
   logic       query_enable;
   logic [5:0] query_addr;
 
-  assign cross_enable[0] = wr_en ? ~wr_kind & ~wr_addr[8] : read_enable & ~read_group;
-  assign cross_enable[1] = wr_en ? ~wr_kind & wr_addr[8] : read_enable & read_group;
+  assign cross_enable[0] = write_enable ? ~write_kind & ~write_addr[8] : read_enable & ~read_group;
+  assign cross_enable[1] = write_enable ? ~write_kind & write_addr[8] : read_enable & read_group;
 
-  assign cross_addr = wr_en ? wr_addr[7:0] : read_cross_addr;
-  assign query_enable = wr_en ? wr_kind : read_enable;
-  assign query_addr = wr_en ? wr_addr[5:0] : read_query_addr;
+  assign cross_addr = write_enable ? write_addr[7:0] : read_cross_addr;
+  assign query_enable = write_enable ? write_kind : read_enable;
+  assign query_addr = write_enable ? write_addr[5:0] : read_query_addr;
 
   // CROSS TERMS
   for (genvar g = 0; g < 2; g++) begin : g_group
@@ -36,9 +36,9 @@ module ivf_bank_memory (
       ivf_ram_256x128 u_ram (
         .clk   (clk),
         .ce    (cross_enable[g]),
-        .we    (wr_en),
+        .we    (write_enable),
         .addr  (cross_addr),
-        .wdata (wr_data[128*m +: 128]),
+        .wdata (write_data[128*m +: 128]),
         .rdata (cross_data[g][128*m +: 128])
       );
     end
@@ -49,17 +49,17 @@ module ivf_bank_memory (
     ivf_ram_64x256 u_ram (
       .clk   (clk),
       .ce    (query_enable),
-      .we    (wr_en),
+      .we    (write_enable),
       .addr  (query_addr),
-      .wdata (wr_data[256*m +: 256]),
+      .wdata (write_data[256*m +: 256]),
       .rdata (query_data[256*m +: 256])
     );
   end
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (wr_en && wr_kind) begin
-      assert (wr_addr[8:6] == 3'b000);
+    if (write_enable && write_kind) begin
+      assert (write_addr[8:6] == 3'b000);
     end
   end
 

@@ -17,7 +17,7 @@ module ivf_bank_sequencer #(
   output logic                 done_q,
   output logic [1:0]           done_slot_q,
 
-  input  logic                 wr_en,
+  input  logic                 write_enable,
 
   output logic                 read_enable,
   output logic                 read_group,
@@ -64,7 +64,7 @@ module ivf_bank_sequencer #(
   logic load_held;
   logic fetch_done;
 
-  assign issue = active & ~wr_en;
+  assign issue = active & ~write_enable;
   assign free = ~active | (issue & (&step));
   assign take_held = ~frozen & free & held_full;
   assign take_direct = ~frozen & free & ~held_full & cmd_valid;
