@@ -89,10 +89,10 @@ Every bank output comes straight from a register.
      - in
      - one write-bus register for all four banks, 350 um on M6 and two buffers of fan-out
      - 333
-     - port buffer, ``wr_en`` through a fan-out tree and three gates to the address of all ten macros, 170 um,
-       SRAM setup
-     - 470
-     - 40%, 31 / 45
+     - port buffer, 100 um, the OR with the reset and the enable setup of the write register's clock gate, gate
+       clock 40 ps early
+     - 235
+     - 40%, 31 / 280
    * - ``stall``
      - in
      - second stall copy beside the bank, 50 um and a buffer
@@ -146,12 +146,17 @@ Every bank output comes straight from a register.
 The stall's clock gates see the clock ahead of the registers that they feed, so the stall has the smallest
 budget, which its register beside the bank's pins can meet.
 
-The write bus is tight on both sides.
-At the bank's first global placement (estimated wires, ideal clock) ``wr_en`` reached the macro address pins
-414 ps after the pin, 6 ps inside the limit at a budget of 45%, so the budget went down to 40%, which leaves
-51 ps there.
-The engine's side can gain most by registering ``wr_en``, ``wr_kind`` and ``wr_addr`` once for each bank, beside
-its pins, and keeping the single copy for the data.
+The write inputs end on the bank's write register beside the pins, so the budget of 40% (364 ps outside) now
+leaves the inside most of the cycle.
+The register drives the macros with a full period: clock to output, ``write_enable`` through its fan-out tree and
+three gates to the address of all ten macros over 170 um, and the SRAM setup, about 505 ps of 879.
+That leaves room for the hold buffers that the SRAMs' 50 ps hold needs at the fast corner.
+Before the register these inputs ran from the pins straight to the macros.
+At the bank's first global placement (estimated wires, ideal clock) ``wr_en`` then reached the macro address pins
+414 ps after the pin, 6 ps inside the limit at a budget of 45%, so the budget went down to 40%.
+Run B5 still missed setup on those paths by 95 ps at SS.
+We keep 40%, because the outside is still tight, with 31 ps for the single write-bus register in the band that
+drives all four banks.
 In the same runs ``cmd_taken`` left the bank 250 ps after the clock, and the last flop of a chain reached its
 ``scan_out`` pin within 365 ps in both partitions.
 

@@ -407,6 +407,42 @@ The half-1 beat must therefore be the next cross-term beat after its half 0.
 Every table of a query whose first beat is accepted after an index beat uses the data of that beat.
 
 
+Bank write port
+===============
+
+The probe writes the bank memories through one write bus.
+The band registers it once for all four banks, and every bank registers it once more beside its pins.
+A write that the probe drives in cycle ``c`` is at the bank pins in ``c+1`` and takes the bank's macros in
+``c+2``, its write cycle.
+The top's slot tracker counts a term beat from the band's copy in ``c+1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - Bank pin
+     - Bits
+     - Register at the pin and contents
+   * - ``wr_en``
+     - 1
+     - enable register, reset to 0
+   * - ``wr_kind``
+     - 1
+     - 1 for a query term, 0 for a cross term, loaded with each write
+   * - ``wr_addr``
+     - 9
+     - word address, loaded with each write.
+       A query term has its slot in ``[5:4]``, its table beat in ``[3:0]`` and zero in ``[8:6]``.
+       A cross term has its group in ``[8]``, its local list mod 16 in ``[7:4]`` and its table beat in ``[3:0]``.
+   * - ``wr_data``
+     - 512
+     - the macro word, loaded with each write
+
+A write is never refused and never held by a stall.
+In its write cycle it takes every macro of the bank, so the read of that cycle is skipped, or repeated a cycle later
+when the bank is frozen.
+
+
 AHB-Lite registers
 ==================
 
@@ -564,11 +600,13 @@ Where requests meet
        A first query beat taken in the cycle in which ``idx_valid`` rises (``qry_ready`` already high) starts its
        query, and the index beat follows when the probe is idle again.
    * - Term or cross-term write against a table read in the same bank
-     - The write takes the bank's macros for that cycle, the read skips it, and the table stream shows a gap of
-       one cycle.
+     - The write takes the bank's macros in its write cycle, the read skips that cycle, and the table stream shows
+       a gap of one cycle.
        The table arrives whole and in order.
    * - Term write during a stall
-     - The write takes the read that the stall holds, and the bank freezes one more cycle with its output invalid.
+     - A write whose write cycle is frozen takes the read that the freeze holds, and the bank freezes one more cycle
+       with its output invalid.
+       A write cycle in the first cycle after a stall is an ordinary write with a gap.
        The table arrives whole and in order, with no beat repeated.
    * - Two tables for one port
      - Never.

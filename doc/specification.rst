@@ -20,9 +20,23 @@ the placement in "Floorplan".
 RTL freeze
 ==========
 
-The RTL in ``rtl/`` is frozen at commit ``cab3391`` (the last RTL change of the first full pass).
-From then on an RTL change needs a reason taken from a report, a review or a failing test, and names it in its
-commit message.
+The RTL in ``rtl/`` was frozen at commit ``cab3391``, the last RTL change of the first full pass to GDS, which
+called for no change to it.
+From then on an RTL change needs a reason taken from a report, a review or a failing test, and the commit that makes
+it names that reason.
+
+We re-opened the RTL once, to end the bank write bus on a register inside the bank.
+The bus left the band's write-bus register and reached the SRAM pins of every bank through no other register, and
+neither level could meet that path:
+
+* the bank's own setup at SS was -95 ps in run B5, every failing path from ``wr_en`` or ``wr_data`` into the SRAMs,
+  because the hold buffers that the SRAMs need at the fast corner lie on a path that already has only the bank's
+  share of the period
+* the flat timing of run T13 had its worst setup path at SS, -224.6 ps, from the band's register
+  ``bus_wr_data[350]`` into the write data of a ``u_bank3`` SRAM
+
+Each bank now registers its write inputs, and a write takes the macros one cycle after it is at the bank pins (see
+"Bank partition" and "Query slots").
 
 
 Arithmetic and number formats
@@ -201,24 +215,41 @@ With ``cmd_valid`` at the pin in cycle ``c`` and no stall or write, that is cycl
 A slot is then never freed while a frozen bank may still read it again.
 
 The write port carries 512 bits of data, a 9-bit word address, the kind (query term or cross term) and an enable.
-A write takes every macro of the bank for that cycle, the read sequence skips that cycle, and the stream shows a
-gap of one cycle.
-A write is never refused.
+The bank registers all four inputs once beside its pins, and the write takes the macros in the next cycle, which we
+call its write cycle.
+A write takes every macro of the bank in its write cycle, the read sequence skips that cycle, and the stream shows
+a gap of one cycle.
+A write is never refused, and the write register is never frozen.
 
 The ``stall`` input freezes every stage of the stream in the same cycle through clock-gate enables, with no further
 register inside the bank.
 During a freeze the macros read again the word held in the fetch stage, so their output is right in the first
 cycle after it.
-A write in a frozen cycle displaces that read, so the bank holds its freeze one more cycle by itself and reads the
-word again.
+A write whose write cycle is frozen displaces that read, so the bank holds its freeze one more cycle by itself and
+reads the word again.
 In that extra cycle ``out_valid`` is low, because the stream station is not frozen by it and must load a gap.
-The extra freeze follows any write in a frozen cycle, so ``out_valid`` can also drop for one cycle inside a stall,
-where the frozen station does not load it.
+The extra freeze follows any write cycle that is frozen, so ``out_valid`` can also drop for one cycle inside a
+stall, where the frozen station does not load it.
+A write cycle that falls in the extra cycle itself extends the freeze by one more.
+
+At the end of a stall, with ``stall`` high up to cycle ``e`` and word ``F`` in the fetch stage, a write at the pins
+meets it in one of two ways:
+
+* A write at the pins in ``e-1`` has its write cycle in ``e`` and displaces the read of ``F`` at the end of ``e``.
+  The extra freeze holds every stage in ``e+1`` while the macros read ``F`` again, ``out_valid`` is low in ``e+1``,
+  and ``F`` moves on to the read data registers at the end of ``e+2``.
+* A write at the pins in ``e`` has its write cycle in ``e+1``.
+  The read of ``F`` at the end of ``e`` stands, and ``F`` moves on at the end of ``e+1``.
+  The bank is not frozen in ``e+1``, so the write only takes the place of the next read, as in any cycle outside a
+  stall.
 
 Every stage is clocked through an ``ivf_clock_gate``.
 Valid bits and the sequencer state use the enable (not frozen) or reset.
 Data registers use (not frozen and valid in) or reset, so they load only with a beat and are not reset themselves.
 The reset term lets a reset clear frozen stages.
+The write register follows the same rules without the freeze.
+Its enable bit is reset and loads every cycle, and its kind, address and data use ``wr_en`` or reset.
+A write that is in the register when a core reset starts still takes the macros in the first cycle of the reset.
 
 
 Top
@@ -250,6 +281,7 @@ Band
    Beside each bank the band holds its command station, its second stall copy and one stream station.
    Every bank has exactly one stream station, so tables of all four banks reach the ports with the same latency.
    The bank write bus from the probe is registered once in the band and reaches all four banks in the same cycle.
+   Each bank registers it once more at its pins, so a write takes the macros two cycles after it leaves the probe.
 
 Crossbar and ports
    One 4:1 select per port, driven by the scan port that each beat carries, feeds the port stage.
@@ -281,12 +313,27 @@ Each bank holds the query terms of four queries.
 A query uses slot ``s`` = its sequence number mod 4, and the first query after a core reset uses slot 0.
 The top tracks every slot from the band's copy of the write bus and from ``read_done``:
 
-* ``slot_free[s]`` falls in the cycle after the banks write the first term beat of slot ``s``
+* ``slot_free[s]`` falls in the cycle after the first term beat of slot ``s`` is on the band's write bus, which is
+  the write cycle of that beat in the banks
 * the slot is full after its 16th term beat, and only then may its requests be issued
 * each ``read_done`` of slot ``s`` counts one table, and ``slot_free[s]`` rises when all 16 tables of that query
   have been read
 
-A term write therefore cannot reach a slot whose tables may still be read.
+The tracker counts a beat one cycle before the banks write it, and that cycle is covered on both sides.
+
+* Let the 16th term beat be on the band's bus in cycle ``t``.
+  Its write cycle is ``t+1``, and ``slot_full[s]`` is high from ``t+1``.
+  The earliest issue is in ``t+1``, the ``lf`` handshake in ``t+2``, ``cmd_valid`` at the bank in ``t+4``, and the
+  first read of the slot at the end of ``t+5``, four cycles after the last term write.
+* Every read of a table, replays during a freeze included, comes before its ``read_done``.
+  The last word of a table is read again only while the fetch stage holds it, and ``read_done`` follows the cycle
+  in which that word leaves the fetch stage.
+  The first term beat of the next query of the slot needs ``slot_free[s]`` at the probe, its output register, the
+  band's register and the bank's register, so its write cycle comes at least four cycles after the last
+  ``read_done``.
+
+A term write therefore cannot reach a slot whose tables may still be read, and no table reads a term that is not
+yet written.
 
 
 Latency
@@ -339,7 +386,8 @@ The latency is 9 cycles for all four banks, and the spread is zero.
 That leaves two cycles for stations that the farthest bank may need.
 At ``LANES`` = 16 the high half-beat register completes beat 0 in cycle 8, so ``tblN_valid`` rises in cycle 10
 and one spare cycle remains.
-A term write in the cycles of a table adds one cycle for each write.
+The bank's write register is not on this path, so a table with no write keeps its 9 cycles.
+A term write whose write cycle falls in the cycles of a table adds one cycle for each write.
 
 
 Backpressure
@@ -637,15 +685,6 @@ Our own scripts cover what the ``signoff`` command does not:
 * flat timing across the hierarchy with extracted parasitics
 * utilization, channels, SLVT share, port skew, insertion delay and clock-tree slew
 * the CI check of the placed design and the flow settings against the floorplan and scan targets
-
-
-RTL freeze
-==========
-
-The RTL is frozen at commit ``cab3391``, the last commit that changed ``rtl/``.
-The first full pass to GDS called for no change to it.
-From here on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it
-names that reason.
 
 
 Planned sizes
