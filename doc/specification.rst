@@ -578,7 +578,9 @@ The specification and the Python reference model (``model/ivf_model.py``) come b
 The model computes the ranking, the query terms and every table from the index, and writes each test case into
 ``tests/cases/NAME/`` as ``$readmemh`` files, committed with its generator.
 The cases are ``workload`` (8 random queries), ``latency`` (results that cover all four banks), ``onebank``
-(results all in bank 0, with lists 8 to 27 tied for every query and a third query whose 16 results are all tied), ``saturation`` and ``small``.
+(results all in bank 0, with lists 8 to 27 tied for every query and a third query whose 16 results are all tied), ``saturation``, ``small``
+and ``everyport`` (one query whose 16 results come as four runs of the four banks, each run one bank on from the
+last, so that tables requested back to back meet every bank on every port).
 
 The self-checking top-level testbench is written from this specification and from "Interface" by someone other
 than the RTL author.

@@ -7,10 +7,12 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import ivf_model as model
 
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
-CASE_NAMES = ["workload", "latency", "onebank", "saturation", "small"]
+CASE_NAMES = ["workload", "latency", "onebank", "saturation", "small", "everyport"]
 FAR_OFFSET = 0x01000000       # ranks every list outside bank 0 behind all of bank 0
 SATURATED_NORMS = [0xFFFFFFFF, 0x80400000, 0xC0000000, 0xFFFFFFFE]
 TIED_LISTS = range(8, 28)      # bank 0 lists that share one centroid and norm in the onebank case
+NEAR_BASE = 1 << 22           # above any 2 q.c, so every norm of the everyport case is positive
+NEAR_STEP = 1000
 
 
 # RANDOM DATA
@@ -150,6 +152,23 @@ def case_saturation(seed):
     return centroids, norms, codebook, queries, cross_row
 
 
+def case_everyport(seed):
+    # The 16 results come as four runs of four banks, each run one bank on from the last. Tables requested
+    # back to back then take ports 0 to 3 in turn, so every bank meets every port.
+    centroids, norms, codebook, queries, cross_row = case_random(seed, 1)
+    query = queries[0][1]
+    ranked = [32 * ((run + position) % model.BANKS) + 8 * run + position
+              for run in range(model.PORTS) for position in range(model.PORTS)]
+    rng = random.Random(seed + 1)
+    for number in range(model.LISTS):
+        if number in ranked:
+            distance = NEAR_BASE + NEAR_STEP * ranked.index(number)
+        else:
+            distance = NEAR_BASE + NEAR_STEP * (model.RESULTS + 1) + rng.randint(0, 1 << 20)
+        norms[number] = distance + 2 * model.dot(query, centroids[number])
+    return centroids, norms, codebook, queries, cross_row
+
+
 def case_data(name):
     if name == "workload":
         return case_random(1101, 8)
@@ -159,6 +178,8 @@ def case_data(name):
         return case_onebank(3301)
     if name == "saturation":
         return case_saturation(4401)
+    if name == "everyport":
+        return case_everyport(6601)
     return case_random(5501, 2)
 
 

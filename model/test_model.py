@@ -322,6 +322,12 @@ def test_latency_case_reaches_every_bank():
         assert {number >> 5 for number, _, _ in results} == {0, 1, 2, 3}
 
 
+def test_everyport_case_rotates_banks():
+    results = results_by_query(load_case("everyport"))[0]
+    assert [number >> 5 for number, _, _ in results] == [(run + position) % 4 for run in range(4) for position in range(4)]
+    assert len({number for number, _, _ in results}) == 16
+
+
 def test_onebank_case_stays_in_bank_zero():
     for results in results_by_query(load_case("onebank")):
         assert {number >> 5 for number, _, _ in results} == {0}
