@@ -12,9 +12,9 @@ module ivf_tb_ahb (
   input  logic        hresp,
   input  logic [31:0] hrdata
 );
-  import ivf_tb_pkg::*;
   timeunit 1ns;
   timeprecision 1ps;
+  import ivf_tb_pkg::*;
 
   localparam real SKEW = 0.1;
   localparam int  WAIT_LIMIT = 400;
