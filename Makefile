@@ -20,7 +20,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export FLOW_DIR := flow
 export RTL_FILES
 
-.PHONY: all signoff synth ports floorplan pdn global_place place cts global_route route eco final gds abstract image clean_level test designs FORCE
+.PHONY: all signoff latency synth ports floorplan pdn global_place place cts global_route route eco final gds abstract image clean_level test designs FORCE
 .DELETE_ON_ERROR:
 
 # ALL LEVELS
@@ -35,6 +35,11 @@ all:
 # project's own checks.
 signoff: all
 	scripts/run_signoff.sh
+
+# LATENCY ON THE PARTITIONS' NETLISTS
+# The top's RTL with every bank and the probe taken from their final netlists, each bank's tables on each port.
+latency:
+	scripts/latency_netlist.py --bank build/ivf_bank/6_final.v --probe build/ivf_probe/6_final.v
 
 synth: $(OUT)/1_synth.v
 ports: $(OUT)/$(LEVEL)_ports.v

@@ -55,5 +55,8 @@ done
 # FLAT TIMING AND PORT SKEW ACROSS THE LEVELS
 run_check flat_timing python3 scripts/flat_timing.py
 
+# LATENCY ON THE PARTITIONS' NETLISTS
+run_check latency python3 scripts/latency_netlist.py --bank build/ivf_bank/6_final.v --probe build/ivf_probe/6_final.v
+
 echo "$passed passed, $failed failed${names:+ (${names[*]})}"
 [ "$failed" -eq 0 ]
