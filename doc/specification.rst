@@ -635,6 +635,8 @@ model, and checks the valid and ready rules on every port.
 Our own scripts cover what the ``signoff`` command does not:
 
 * a scan shift simulation through every chain
+* a latency simulation of the top's RTL with the partitions' final netlists, in which the ``everyport`` case puts
+  every bank on every port and each count must be 9, equal, and within the limit
 * a short four-state simulation (Icarus) in which no control output is unknown after reset
 * flat timing across the hierarchy with extracted parasitics
 * utilization, channels, SLVT share, port skew, insertion delay and clock-tree slew

@@ -22,8 +22,8 @@ The RTL is frozen at commit `cab3391`.
 | target | limit | result | run |
 |---|---|---|---|
 | `query_cycles` (cycles per query, sustained) | at most 1,150 | 1,025 | bench `workload` run, commit `cab3391` |
-| `latency_cycles` (list request to first table beat) | at most 11 | 9 | bench `latency` run, `cab3391` |
-| `latency_spread_cycles` over the four banks | 0 | 0 | bench `latency` run, `cab3391` |
+| `latency_cycles` (list request to first table beat) | at most 11 | 9; 9 on every bank and port with the partitions' final netlists | bench `latency` run, `cab3391`; `make latency` on runs B5 and P7 |
+| `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run, `cab3391`; `make latency` on runs B5 and P7 |
 | setup slack at SS, 909 ps, 5% OCV, extracted, bank | 0 ps or better | -95 ps (64 endpoints, TNS -1,212 ps), write ports into the SRAMs | run B5, signoff |
 | hold slack at FF, bank | 0 ps or better | -17.9 ps (7 endpoints, scan hops into the sequencer) | run B5, signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +3.6 ps, hold +11.5 ps (-79 ps setup in run P6) | run P7, signoff |
@@ -61,6 +61,11 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
   project's own checks (`scripts/run_signoff.sh`), and closes with one line `N passed, N failed`.
   `SIGNOFF_RECORD=1` writes each level's figures to `runs/signoff.csv`, `SIGNOFF_JOBS` sets signoff's cores
   (default 8).
+- `make latency` runs the top's RTL with `u_bank0` to `u_bank3` and `u_probe` taken from
+  `build/ivf_bank/6_final.v` and `build/ivf_probe/6_final.v` (Icarus, no delays, scan held off), and measures the
+  cycles from each accepted list request to its first table beat for every bank on every port
+  (`scripts/latency_netlist.py`, bench `tb/latency/`). It fails on a count over 11, a count other than the
+  model's 9, counts that differ, or a beat that differs from the model. `make signoff` runs it as one of its checks.
 - `python3 model/make_cases.py` writes the test cases in `tests/cases/`.
 
 ## Layout of the repository
@@ -68,7 +73,7 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level testbench, the macro models and the four-state harness's clock-gate model |
+| `tb/` | the top-level testbench, the macro models, the four-state harness's clock-gate model and the latency bench for the partitions' netlists |
 | `model/` | the Python reference model and the case generator |
 | `tests/` | generated test cases and the unit tests of the project's scripts |
 | `constraints/` | SDC by level and mode |
