@@ -474,6 +474,7 @@ module ivf_engine (
     ) u_port_stage (
       .clk            (clk),
       .rst            (unit_rst[RESET_PORT + p]),
+      .test_mode      (test_mode),
       .station_target (station_target),
       .station_freeze (bank_stall),
       .station_last   (station_last),

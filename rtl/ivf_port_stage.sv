@@ -1,9 +1,10 @@
-// Table port with its 4:1 select and three entries: the port register and two skid entries.
+// Table port with its 4:1 select, an output register at the pins and two ring entries behind it.
 module ivf_port_stage #(
   parameter int PORT = 0
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               test_mode,
 
   // stream stations of the four banks
   input  logic [3:0][3:0]    station_target,   // [bank][port]
@@ -25,24 +26,35 @@ module ivf_port_stage #(
   output logic               table_done        // last beat transferred, one cycle late
 );
 
-  localparam int WIDTH = 561;
+  localparam int WIDTH = 561;               // last, tag, dist, data
   localparam int SLICE = 64;
   localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
 
   logic rst_q;
   logic [3:0] hit;
   logic push;
-  logic pop;
   logic [3:0][WIDTH-1:0] offered;
   logic [WIDTH-1:0] incoming;
-  logic [WIDTH-1:0] entry [3];     // port register and two skid entries
-  logic [WIDTH-1:0] head;
-  logic             head_last;
-  logic [1:0] write_index;
-  logic [SLICES-1:0][2:0] read_select;   // one-hot read index, a copy for each slice
-  logic [1:0] count;
+
+  logic [WIDTH-1:0] entry [2];                   // ring behind the output register
+  logic [WIDTH-2:0] output_q;                    // the last flag has its own flop
+  logic [SLICES-1:0][2:0] read_select;           // one-hot source of the output register, a copy for each slice
+  logic [1:0] write_select;                      // one-hot ring entry for the next kept beat
+  logic [1:0] ring_count;
+  logic ring_read;                               // ring entry that holds the oldest beat
+  logic valid_q;
+  logic last_q;
   logic stall_q;
   logic table_done_q;
+
+  logic ring_empty;
+  logic pop;
+  logic load;
+  logic bypass;
+  logic keep;
+  logic take;
+  logic [1:0] ring_count_next;
+  logic ring_read_next;
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
@@ -60,53 +72,105 @@ module ivf_port_stage #(
 
   assign push = |hit;
 
-  // ENTRIES
-  // The three entries form a ring written only from the stations. The pin's
-  // ready moves just the read index, so it never fans out to the data flops.
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_index] <= incoming;
-    end
-  end
+  // HANDSHAKE
+  // A beat goes straight to the output register when the ring is empty and the
+  // register is empty or handed over, and into the ring otherwise. The ring is
+  // never left holding a beat while the register is empty.
+  assign ring_empty = (ring_count == 2'd0);
+  assign pop = valid_q & tbl_ready;
+  assign load = ~valid_q | tbl_ready;
+  assign bypass = load & ring_empty;
+  assign keep = push & ~bypass;
+  assign take = load & ~ring_empty;
 
+  assign ring_count_next = ring_count + 2'(keep) - 2'(take);
+  assign ring_read_next = ring_read ^ take;
+
+  // RING STATE
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      write_index <= 2'd0;
-      count <= 2'd0;
+      ring_count <= 2'd0;
+      ring_read <= 1'b0;
+      write_select <= 2'b01;
     end else begin
-      if (push) begin
-        write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
+      ring_count <= ring_count_next;
+      ring_read <= ring_read_next;
+      if (keep) begin
+        write_select <= {write_select[0], write_select[1]};
       end
-      count <= count + 2'(push) - 2'(pop);
     end
   end
 
-  // READ SELECT
-  // The read index is one-hot and kept once for every 64-bit slice of the port,
-  // so the select of the output path needs no buffer tree. Synthesis keeps the
-  // copies apart.
-  for (genvar s = 0; s < SLICES; s++) begin : gen_select
+  // SLICES
+  // Every 64-bit slice has its own clock gates and its own copy of the read
+  // select, so the pin's ready reaches a few gate enables and select flops per
+  // slice and never the select of a data bit. Synthesis keeps the copies apart.
+  for (genvar s = 0; s < SLICES; s++) begin : gen_slice
+    localparam int LOW = s * SLICE;
+    localparam int HIGH = (WIDTH < (s + 1) * SLICE) ? WIDTH - 1 : (s + 1) * SLICE - 1;
+    localparam int OUTPUT_HIGH = (HIGH == WIDTH - 1) ? WIDTH - 2 : HIGH;
+
+    logic output_clock;
+    logic [1:0] entry_clock;
+
     always_ff @(posedge clk) begin
       if (rst_q) begin
         read_select[s] <= 3'b001;
-      end else if (pop) begin
-        read_select[s] <= {read_select[s][1:0], read_select[s][2]};
+      end else if (ring_count_next == 2'd0) begin
+        read_select[s] <= 3'b001;
+      end else begin
+        read_select[s] <= {ring_read_next, ~ring_read_next, 1'b0};
       end
     end
 
-    for (genvar bit_index = s * SLICE; bit_index < WIDTH && bit_index < (s + 1) * SLICE; bit_index++) begin : gen_bit
-      assign head[bit_index] = (entry[0][bit_index] & read_select[s][0])
-                             | (entry[1][bit_index] & read_select[s][1])
-                             | (entry[2][bit_index] & read_select[s][2]);
+    // output register
+    ivf_clock_gate u_output_gate (
+      .clk       (clk),
+      .enable    (load & (push | ~ring_empty)),
+      .test_mode (test_mode),
+      .gclk      (output_clock)
+    );
+
+    always_ff @(posedge output_clock) begin
+      output_q[OUTPUT_HIGH:LOW] <= (incoming[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][0]}})
+                                 | (entry[0][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][1]}})
+                                 | (entry[1][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][2]}});
+    end
+
+    // ring entries
+    for (genvar e = 0; e < 2; e++) begin : gen_entry
+      ivf_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (keep & write_select[e]),
+        .test_mode (test_mode),
+        .gclk      (entry_clock[e])
+      );
+
+      always_ff @(posedge entry_clock[e]) begin
+        entry[e][HIGH:LOW] <= incoming[HIGH:LOW];
+      end
+    end
+  end
+
+  // VALID AND LAST
+  // These two flops also clear on the reset input, a cycle ahead of the local
+  // copy, so the pins show no beat in any cycle of the local reset.
+  always_ff @(posedge clk) begin
+    if (rst || rst_q) begin
+      valid_q <= 1'b0;
+      last_q <= 1'b0;
+    end else if (load) begin
+      valid_q <= push | ~ring_empty;
+      last_q <= ring_empty ? incoming[WIDTH-1] : entry[ring_read][WIDTH-1];
     end
   end
 
   // PORT OUTPUTS
-  // The last flag is qualified by the valid flag, so it is known from reset on.
-  assign {head_last, tbl_tag, tbl_dist, tbl_data} = head;
-  assign tbl_valid = (count != 2'd0) & ~rst_q;
-  assign tbl_last = head_last & tbl_valid;
-  assign pop = tbl_valid & tbl_ready;
+  assign tbl_data = output_q[511:0];
+  assign tbl_dist = output_q[543:512];
+  assign tbl_tag = output_q[559:544];
+  assign tbl_valid = valid_q;
+  assign tbl_last = last_q;
 
   // STALL AND COMPLETION
   // An empty port never stalls, whatever its ready does.
@@ -115,8 +179,8 @@ module ivf_port_stage #(
       stall_q <= 1'b0;
       table_done_q <= 1'b0;
     end else begin
-      stall_q <= tbl_valid & ~tbl_ready;
-      table_done_q <= pop & tbl_last;
+      stall_q <= valid_q & ~tbl_ready;
+      table_done_q <= pop & last_q;
     end
   end
 
@@ -126,8 +190,9 @@ module ivf_port_stage #(
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      assert (!(push && count == 2'd3 && !pop));
+      assert (!(keep && ring_count == 2'd2 && !take));
       assert ($onehot0(hit));
+      assert (ring_empty || valid_q);
     end
   end
 
