@@ -36,14 +36,15 @@ module ivf_port_stage #(
   logic [3:0][WIDTH-1:0] offered;
   logic [WIDTH-1:0] incoming;
 
-  logic [WIDTH-1:0] entry [2];                   // ring behind the output register
-  logic [WIDTH-2:0] output_q;                    // the last flag has its own flop
+  logic [1:0][WIDTH-1:0] entry;                  // ring behind the output register
+  logic [WIDTH-2:0] output_n;                    // output register, held inverted, the last flag apart
   logic [SLICES-1:0][2:0] read_select;           // one-hot source of the output register, a copy for each slice
   logic [1:0] write_select;                      // one-hot ring entry for the next kept beat
   logic [1:0] ring_count;
   logic ring_read;                               // ring entry that holds the oldest beat
-  logic valid_q;
-  logic last_q;
+  logic valid_n;
+  logic last_n;
+  logic valid;
   logic stall_q;
   logic table_done_q;
 
@@ -77,8 +78,9 @@ module ivf_port_stage #(
   // register is empty or handed over, and into the ring otherwise. The ring is
   // never left holding a beat while the register is empty.
   assign ring_empty = (ring_count == 2'd0);
-  assign pop = valid_q & tbl_ready;
-  assign load = ~valid_q | tbl_ready;
+  assign valid = ~valid_n;
+  assign pop = valid & tbl_ready;
+  assign load = ~valid | tbl_ready;
   assign bypass = load & ring_empty;
   assign keep = push & ~bypass;
   assign take = load & ~ring_empty;
@@ -132,9 +134,9 @@ module ivf_port_stage #(
     );
 
     always_ff @(posedge output_clock) begin
-      output_q[OUTPUT_HIGH:LOW] <= (incoming[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][0]}})
-                                 | (entry[0][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][1]}})
-                                 | (entry[1][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][2]}});
+      output_n[OUTPUT_HIGH:LOW] <= ~((incoming[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][0]}})
+                                   | (entry[0][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][1]}})
+                                   | (entry[1][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][2]}}));
     end
 
     // ring entries
@@ -157,20 +159,22 @@ module ivf_port_stage #(
   // copy, so the pins show no beat in any cycle of the local reset.
   always_ff @(posedge clk) begin
     if (rst || rst_q) begin
-      valid_q <= 1'b0;
-      last_q <= 1'b0;
+      valid_n <= 1'b1;
+      last_n <= 1'b1;
     end else if (load) begin
-      valid_q <= push | ~ring_empty;
-      last_q <= ring_empty ? incoming[WIDTH-1] : entry[ring_read][WIDTH-1];
+      valid_n <= ~(push | ~ring_empty);
+      last_n <= ~(ring_empty ? incoming[WIDTH-1] : entry[ring_read][WIDTH-1]);
     end
   end
 
   // PORT OUTPUTS
-  assign tbl_data = output_q[511:0];
-  assign tbl_dist = output_q[543:512];
-  assign tbl_tag = output_q[559:544];
-  assign tbl_valid = valid_q;
-  assign tbl_last = last_q;
+  // The kit's scan flops have only an inverted output, so the output register
+  // holds the beat inverted and that output drives the pin with no inverter.
+  assign tbl_data = ~output_n[511:0];
+  assign tbl_dist = ~output_n[543:512];
+  assign tbl_tag = ~output_n[559:544];
+  assign tbl_valid = ~valid_n;
+  assign tbl_last = ~last_n;
 
   // STALL AND COMPLETION
   // An empty port never stalls, whatever its ready does.
@@ -179,8 +183,8 @@ module ivf_port_stage #(
       stall_q <= 1'b0;
       table_done_q <= 1'b0;
     end else begin
-      stall_q <= valid_q & ~tbl_ready;
-      table_done_q <= pop & last_q;
+      stall_q <= valid & ~tbl_ready;
+      table_done_q <= pop & tbl_last;
     end
   end
 
@@ -192,7 +196,7 @@ module ivf_port_stage #(
     if (!rst_q) begin
       assert (!(keep && ring_count == 2'd2 && !take));
       assert ($onehot0(hit));
-      assert (ring_empty || valid_q);
+      assert (ring_empty || valid);
     end
   end
 
