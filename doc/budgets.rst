@@ -263,15 +263,15 @@ The engine's own paths at its ports are short, since every port register stands 
      -
    * - ``tbl*`` outputs
      - 50%
-     - one of nine copies of the one-hot read select (64 selects each), the 3:1 select of the port stage (two
-       gates), the wire to the east edge, port buffer
-     - 459, placed (run record "Placement of the top")
-     - -35
+     - output register of the port stage beside the pins (clock to output), the pin wire, port buffer
+     - 150, estimated (80 + 25 for the wire + 45)
+     - 274
    * - ``tbl*_ready``
      - 50%
-     - port buffer, 25 um, five gates to the read index and the entry count
-     - 233
-     - 191
+     - port buffer, 25 um, two gates to the clock-gate enables of the output register and the ring, one per
+       64-bit slice (``ICGx1`` enable setup)
+     - 170, estimated
+     - 254
    * - ``lf_*`` outputs
      - 40%
      - list-fetch register in the north-west corner, 20 um, port buffer
@@ -297,6 +297,12 @@ The engine's own paths at its ports are short, since every port register stands 
      - port buffer and the wire to a partition's scan pin, counted in the partition's own budget
      -
      -
+
+The table outputs leave from the port stage's output register, a flop for every pin in the east strip, so the
+output budget carries only its clock to output and the pin wire.
+The ``tbl*_ready`` paths end on clock-gate enables, whose clock arrives ahead of the 64 registers of the slice,
+and the margin must cover that lead.
+Both figures are estimates from the table above until the next placement of the top.
 
 Chain 23 holds the flops of ``hclk``, so its scan ports count from ``hclk`` and the other chains' from ``clk``.
 

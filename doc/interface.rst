@@ -293,9 +293,35 @@ matching valid, and ``qry_ready`` then stays high for beats 1 to 3.
 While the logic behind a port is in reset, its ready or valid output is low.
 A reset is the only case in which an engine valid falls without a transfer.
 
-``tblN_valid`` and ``lf_valid`` are reset.
-``tblN_data``, ``tblN_tag``, ``tblN_dist``, ``tblN_last``, ``lf_data`` and ``hrdata`` come from data registers
-without reset, so they are unknown until first loaded and carry meaning only with their valid or a completed read.
+``tblN_valid``, ``tblN_last`` and ``lf_valid`` are reset.
+``tblN_data``, ``tblN_tag``, ``tblN_dist``, ``lf_data`` and ``hrdata`` come from data registers without reset, so
+they are unknown until first loaded and carry meaning only with their valid or a completed read.
+``tblN_last`` also carries meaning only with ``tblN_valid``.
+
+Every ``tblN`` output (data, tag, dist, last and valid) is driven by a flop of the port's output register beside
+the east pins, with no logic between the flop and the pin.
+``tblN_ready`` reaches only flops and clock-gate enables of its own port, so it reaches no output in the same
+cycle.
+The outcome of a cycle at a table port is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - ``tblN_valid``
+     - ``tblN_ready``
+     - Outcome at the end of the cycle
+   * - low
+     - any
+     - no transfer, and the port does not stall its bank; a beat that arrives is offered in the next cycle
+   * - high
+     - high
+     - the beat transfers; the next beat, if the port holds or receives one, is offered in the next cycle with no
+       gap, and otherwise ``tblN_valid`` falls
+   * - high
+     - low
+     - no transfer; the beat and every ``tblN`` output stay unchanged, and the port stalls its bank from two
+       cycles later while it keeps taking the beats already on their way
 
 A query is four beats in order (``k`` = 0 to 3).
 A table is 16 beats in order (``w`` = 0 to 15) on one port, and ``tblN_valid`` may be low between its beats.

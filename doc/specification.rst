@@ -332,8 +332,8 @@ At ``LANES`` = 32 the path is as follows.
      - stream station
      - band
    * - 9
-     - port stage entry after the 4:1 select (``tblN_valid``)
-     - east strip
+     - output register of the port stage, loaded straight from the 4:1 select (``tblN_valid``)
+     - east strip, beside the pins
 
 The latency is 9 cycles for all four banks, and the spread is zero.
 That leaves two cycles for stations that the farthest bank may need.
@@ -345,10 +345,21 @@ A term write in the cycles of a table adds one cycle for each write.
 Backpressure
 ============
 
-Each table port has a port stage of three entries.
-The entries form a ring that only the stations write, and a 3:1 select on the read index drives the port pins.
-The pin's ready moves only the read index, so it never fans out to the 561 data flops of an entry.
-The read index is one-hot and kept once for every 64-bit slice of the port, so the select needs no buffer tree.
+Each table port has a port stage that holds up to three beats: an output register beside the east pins and a
+ring of two entries behind it.
+Every ``tblN`` output (data, tag, dist, last and valid) is a flop of the output register, with no logic between
+it and the pin.
+The stage moves beats as follows:
+
+* when the ring is empty and the output register is empty or hands its beat over in this cycle, an arriving
+  beat goes straight into the output register, so the first beat of a table costs no extra cycle
+* otherwise the arriving beat is written into the ring
+* the output register loads the ring's oldest beat whenever it is empty or hands its beat over
+
+The ring is therefore never left holding a beat while the output register is empty.
+A one-hot select kept once for every 64-bit slice chooses the source of the output register (the 4:1 select or
+one of the two ring entries), and a one-hot write select chooses the ring entry.
+
 The stall loop holds two registers:
 
 * copy 1, at the port, registers ``tblN_valid and not tblN_ready``
@@ -359,14 +370,76 @@ A port is in flight for a bank from the command station's ``cmd_valid`` until th
 stream station.
 The bank, its stream station and the select freeze on copy 2 of their bank in the same cycle, and the select takes a
 beat only from a station that advances.
-When the port offers a beat that is refused in cycle ``t``, copy 1 is high in ``t+1`` and copy 2 in ``t+2``,
-so the edges at the end of ``t`` and ``t+1`` still deliver two beats.
-They fill the other two entries, and the port stage cannot overflow.
-Every further register on the stall path would need one more entry.
+
+The capacity follows from the loop.
+When the output register's beat is refused in cycle ``t``, copy 1 is high in ``t+1`` and copy 2 in ``t+2``, so
+the edges at the end of ``t`` and ``t+1`` can still deliver two beats.
+With the stage holding only the refused beat in ``t``, as in a steady stream, a stall of three cycles runs as
+follows
+(ready low in ``t`` to ``t+2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Cycle
+     - ``tblN_ready``
+     - Copy 1, copy 2
+     - Beat arriving at the edge
+     - Beats held after the edge
+   * - ``t``
+     - low
+     - 0, 0
+     - yes, into the ring
+     - 2
+   * - ``t+1``
+     - low
+     - 1, 0
+     - yes, into the ring
+     - 3
+   * - ``t+2``
+     - low
+     - 1, 1
+     - no, stations frozen
+     - 3
+   * - ``t+3``
+     - high
+     - 1, 1
+     - no, stations frozen
+     - 2
+   * - ``t+4``
+     - high
+     - 0, 1
+     - no, stations frozen
+     - 1
+   * - ``t+5``
+     - high
+     - 0, 0
+     - yes
+     - 1
+
+In general, a beat arrives in a cycle only if no beat was refused two cycles before, and a stage that holds a
+beat hands it over unless it refuses it.
+By induction over the cycles, the stage holds at most one beat plus one for each of the last two cycles in which
+it refused, so never more than three.
+The output register and two ring entries are exactly enough, and an RTL assertion checks that no beat reaches a
+full ring.
+Every further register on the stall path would need one more ring entry.
 
 The stall is taken from a port that holds a beat, not from the ready pin alone.
 An empty port therefore does not stall its bank, and a scan engine that raises ready only after it sees valid
 still receives the first beat.
+
+``tblN_ready`` reaches only flops of its own port stage, through at most two gates:
+
+* the enables of the clock gates (``ivf_clock_gate``) of the output register, one per 64-bit slice
+* the enables of the clock gates of the two ring entries, one per entry and 64-bit slice
+* the one-hot read selects, one copy per slice, and the ring's count, read index and write select
+* the valid and last flops of the output register, copy 1 and the table completion flag
+
+No ready input reaches a table output in the same cycle.
+The valid and last flops clear on the stage's reset input as well as on its local reset copy, a cycle earlier,
+so ``tblN_valid`` is low in every cycle in which the stage is in reset.
 
 Copy 2 also cuts the long path from copy 1 at a port to the farthest bank.
 It leaves a full cycle from copy 1 to the band and a short path from copy 2 to the clock gates of its own bank.
@@ -452,11 +525,13 @@ Core reset ``rst_n``
    top, and one at every unit (inside each partition).
    Every unit therefore enters and leaves reset on the same edge, three cycles after the synchronizer output
    changes, and the reset is timed like any other path.
-   Synthesis merges the second-stage copies in the top into one flop, but it keeps the third-stage register of
-   every unit, so each unit drives a local reset tree.
+   Synthesis keeps the second-stage copy of every unit in the top and the third-stage register of every unit, so
+   register names follow the RTL and each unit drives a local reset tree.
    The depth is unchanged, and every reset net is buffered like any other net.
    Every ready and valid output of a unit is the AND of a flop and its local reset, so no port accepts a transfer
    while the logic behind it is in reset.
+   ``tblN_valid`` is the exception, because every table output comes straight from a flop.
+   Its flop also clears on the port stage's reset input, a cycle ahead of the local copy (section "Backpressure").
 
 Fabric reset ``hresetn``
    ``hresetn`` enters its own ``ivf_reset_sync`` in the ``hclk`` domain and is used synchronously by the AHB slave.
