@@ -163,7 +163,13 @@ module ivf_port_stage #(
       last_n <= 1'b1;
     end else if (load) begin
       valid_n <= ~(push | ~ring_empty);
-      last_n <= ~(ring_empty ? incoming[WIDTH-1] : entry[ring_read][WIDTH-1]);
+      if (ring_empty) begin
+        last_n <= ~incoming[WIDTH-1];
+      end else if (ring_read) begin
+        last_n <= ~entry[1][WIDTH-1];
+      end else begin
+        last_n <= ~entry[0][WIDTH-1];
+      end
     end
   end
 
