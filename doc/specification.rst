@@ -525,8 +525,8 @@ Core reset ``rst_n``
    top, and one at every unit (inside each partition).
    Every unit therefore enters and leaves reset on the same edge, three cycles after the synchronizer output
    changes, and the reset is timed like any other path.
-   Synthesis keeps the second-stage copy of every unit in the top and the third-stage register of every unit, so
-   register names follow the RTL and each unit drives a local reset tree.
+   Synthesis merges the second-stage copies in the top into one flop, but it keeps the third-stage register of
+   every unit, so each unit drives a local reset tree.
    The depth is unchanged, and every reset net is buffered like any other net.
    Every ready and valid output of a unit is the AND of a flop and its local reset, so no port accepts a transfer
    while the logic behind it is in reset.

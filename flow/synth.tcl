@@ -46,6 +46,14 @@ hierarchy -check -top $top
 yosys proc
 setattr -set keep 1 w:*rst_q w:*read_select %u %ci1 {t:$dff} %i
 
+# REQUEST QUEUE
+# The queue is mapped one entry at a time, because the memory pass of synth
+# would join its 32 entries into wider words and the flops would no longer
+# carry the RTL's register names.
+if {$top eq "ivf_engine"} {
+  memory -nowiden
+}
+
 # GENERIC SYNTHESIS
 # Carries use a Kogge-Stone prefix tree, since the default ripple carry of a
 # 34-bit sum alone takes more than a clock period at the slow corner.
