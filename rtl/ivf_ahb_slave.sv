@@ -43,6 +43,14 @@ module ivf_ahb_slave (
   logic alive_sync;
   logic [1:0] settle;
   logic sample;
+  logic [2:0] sample_index;
+  logic sample_mapped;
+  logic held_valid;
+  logic held_write;
+  logic [2:0] held_index;
+  logic held_mapped;
+  logic transfer;
+  logic write;
   logic mapped;
   logic core_register;
   logic [2:0] index;
@@ -92,8 +100,36 @@ module ivf_ahb_slave (
 
   // ADDRESS DECODE
   assign sample = hsel & htrans[1] & hready;
-  assign index = haddr[4:2];
-  assign mapped = (haddr[11:5] == 7'd0) && (haddr[1:0] == 2'd0) && (index != 3'd3) && (hsize == 3'd2);
+  assign sample_index = haddr[4:2];
+  assign sample_mapped = (haddr[11:5] == 7'd0) && (haddr[1:0] == 2'd0) && (sample_index != 3'd3)
+                         && (hsize == 3'd2);
+
+  // ADDRESS PHASE HELD IN RESET
+  // An address phase can complete on another slave's hready while the
+  // synchronizer still holds this slave in reset, so it is kept here and
+  // started on the first edge out of reset. The valid bit clears on the raw
+  // hresetn, which is safe because the bus is idle when hresetn rises.
+  always_ff @(posedge hclk) begin
+    if (!hresetn || !fabric_rst) begin
+      held_valid <= 1'b0;
+    end else if (sample) begin
+      held_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (fabric_rst && sample) begin
+      held_write <= hwrite;
+      held_index <= sample_index;
+      held_mapped <= sample_mapped;
+    end
+  end
+
+  // TRANSFER SELECT
+  assign transfer = sample | held_valid;
+  assign write = held_valid ? held_write : hwrite;
+  assign index = held_valid ? held_index : sample_index;
+  assign mapped = held_valid ? held_mapped : sample_mapped;
   assign core_register = (index != 3'd0);
 
   // TRANSFER STATE
@@ -109,11 +145,11 @@ module ivf_ahb_slave (
       case (state)
         IDLE, ERROR_SECOND: begin
           hresp_q <= 1'b0;
-          if (sample && !mapped) begin
+          if (transfer && !mapped) begin
             state <= ERROR_FIRST;
             hreadyout_q <= 1'b0;
             hresp_q <= 1'b1;
-          end else if (sample && core_register) begin
+          end else if (transfer && core_register) begin
             state <= CORE_START;
             hreadyout_q <= 1'b0;
           end else begin
@@ -167,8 +203,8 @@ module ivf_ahb_slave (
 
   // HELD REQUEST FIELDS
   always_ff @(posedge hclk) begin
-    if (!fabric_rst && (state == IDLE || state == ERROR_SECOND) && sample) begin
-      req_write <= hwrite;
+    if (!fabric_rst && (state == IDLE || state == ERROR_SECOND) && transfer) begin
+      req_write <= write;
       req_index <= index;
     end
     if (!fabric_rst && state == CORE_START && !req_q) begin
@@ -178,7 +214,7 @@ module ivf_ahb_slave (
 
   // READ DATA
   always_ff @(posedge hclk) begin
-    if ((state == IDLE || state == ERROR_SECOND) && sample && index == 3'd0) begin
+    if ((state == IDLE || state == ERROR_SECOND) && transfer && index == 3'd0) begin
       hrdata <= ID_VALUE;
     end else if (state == CORE_WAIT && ack_sync) begin
       hrdata <= ack_data;
