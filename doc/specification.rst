@@ -273,6 +273,33 @@ AHB-Lite slave
    The core takes a request only after it has seen ``req`` low since its own reset, so a request raised before a
    core reset is never served late.
 
+   The slave leaves reset two or three ``hclk`` edges after ``hresetn`` rises, but the bus and its masters leave it at
+   once.
+   On a bus with several slaves an address phase completes on the bus ``hready``, which just after reset comes from
+   the default slave, so a transfer to the engine can be sampled while the synchronizer still holds the slave.
+   The slave therefore registers every address phase it samples in reset, and on its first edge out of reset it
+   starts a kept phase as a new transfer.
+   The data phase waits meanwhile, because ``hreadyout`` is low in reset.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 22 34 44
+
+      * - Register
+        - Loaded
+        - Cleared
+      * - ``held_valid``
+        - set at an edge in reset at which a transfer is sampled
+        - at every edge while ``hresetn`` is low, and at every edge out of reset
+      * - ``held_write``, ``held_index``, ``held_mapped``
+        - with ``held_valid`` (``hwrite``, the register index, and whether address and size are served)
+        - never, they are read only while ``held_valid`` is high
+
+   ``held_valid`` is cleared by ``hresetn`` itself, not by the synchronized reset, so that it is known after any
+   fabric reset.
+   The bus is idle at the edge at which ``hresetn`` rises, so the input of ``held_valid`` is low on both sides of that
+   edge and the asynchronous release cannot upset it.
+
 
 Query slots
 ===========
@@ -460,12 +487,22 @@ Core reset ``rst_n``
 
 Fabric reset ``hresetn``
    ``hresetn`` enters its own ``ivf_reset_sync`` in the ``hclk`` domain and is used synchronously by the AHB slave.
+   It also clears ``held_valid`` directly, as described in "AHB-Lite slave".
 
 Each domain's reset state is synchronized into the other through ``ivf_sync``.
 The core state sent to the fabric is taken at the depth of the units, so the fabric cannot see the core out of
 reset before its units are.
 The fabric state sent to the core is a registered copy of the fabric reset.
 While the core sees the fabric in reset it drops ``ack`` and takes no request.
+The core reset clears ``ack`` as well.
+If the core takes a request in one of the last two ``clk`` cycles before its units enter reset, ``ack`` is high
+for only one or two cycles (at most 1.82 ns), and the fabric, which samples every 2.5 ns, can miss it.
+The fabric then sees the core in reset and ends the access with ERROR, although the core performed it.
+We accept this outcome and state it in "Interface", because either response leaves the same state.
+The reset returns ``CTRL`` to zero, and a read that ends with OKAY returns the value captured before the reset.
+Keeping ``ack`` out of the core reset would not be enough on its own, because a take in the last cycle raises
+``ack`` on the edge at which the core state falls, and the two synchronizers can then see them in either order.
+From three cycles before the reset the pulse lasts 2.73 ns and is always seen.
 After its own reset each side waits three edges for its synchronizers to settle before it takes part in the
 handshake.
 
@@ -624,8 +661,14 @@ model, and checks the valid and ready rules on every port.
      - ``rst_n`` alone at its minimum length, in mid-traffic, during a stall, from a random start state and in each
        cycle of an AHB crossing.
        No handshake completes in reset, and an access follows in the first cycle after the reset ends.
+       An access that the core takes in the last two ``clk`` cycles before its units enter reset may end with
+       either response, and every other access ends as "Interface" states.
    * - ``reset_fabric``
      - The same for ``hresetn`` alone, with the core traffic running on.
+       Then, on a bus whose default slave drives ``hready`` high after the reset, a transfer to ``ID``, ``CTRL``, a
+       counter and an unmapped address has its address phase at the second, third and fourth ``hclk`` edge after
+       ``hresetn`` rises.
+       Each is served with its own response, and a write to ``CTRL`` takes effect.
    * - ``reset_both``
      - Both resets together at their minimum lengths, from a random start state, with random overlap and
        release order.
