@@ -55,12 +55,16 @@ query or index beat is taken.
 ``ENGINE_ID`` gives each of the 16 engines its number, which every list-fetch request carries.
 Software should expect ERROR from the core registers for a few cycles after a core reset and retry, as bounded in
 "Interface" (section "Resets at the ports").
+An access in the last two ``clk`` cycles before a core reset can also end with ERROR although the core took it.
+It leaves no lasting effect, because the reset returns ``CTRL`` to zero.
 The index memories keep their contents through a reset, but a load that the reset cut must be repeated.
 A table cut by a core reset does not show its last beat, and the scan engine must drop it.
 
-``hreadyout`` is low while the AHB slave is in reset, so that a transfer started at once after the reset is held
-and then served.
-A bus with several slaves can see one short stall after reset because of it.
+``hresetn`` must be the reset of the AHB-Lite bus that reaches the engine, with every master driving IDLE while it
+is low.
+A master may address the engine at once after the reset, also on a bus with several slaves and a default slave.
+The slave keeps an address phase that completes while it is still in reset, and serves it after a few wait states
+(``hreadyout`` is low in reset).
 
 
 Scan

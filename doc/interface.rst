@@ -536,10 +536,20 @@ served.
 
 The AHB slave leaves reset on the second or third ``hclk`` edge after ``hresetn`` rises.
 Its ``hreadyout`` is low from the first ``hclk`` edge after ``hresetn`` falls until the slave leaves reset, unlike
-the usual AHB-Lite reset value, so that a transfer started in the first cycle after ``hresetn`` rises is held by
-the bus and then served.
+the usual AHB-Lite reset value.
+A transfer to the engine whose address phase completes before the slave leaves reset, on the ``hready`` of another
+slave, is kept by the slave.
+Its data phase takes wait states until the slave leaves reset, and it is then served like any other transfer.
 A core register access in the first three cycles after the slave leaves reset waits for its synchronizers, and is
 then served normally.
+
+We assume that ``hresetn`` is the reset of the bus itself:
+
+* no address phase to the engine completes while ``hresetn`` is low
+* every master drives ``htrans`` IDLE until the first ``hclk`` edge after ``hresetn`` rises, so the earliest
+  address phase completes at the second edge
+
+The bus may have several slaves and a default slave that drives ``hready`` high after the reset.
 
 
 Where requests meet
@@ -587,8 +597,11 @@ Where requests meet
        The probe writes a slot only after every table of the query that last used it has been read.
    * - AHB access during a core reset
      - ERROR for every core register, including an access already waiting when the reset arrives.
-       An access that the core took before the reset completes with OKAY, and a read returns the value of before
-       the reset.
+       An access that the core took three or more ``clk`` cycles before its units enter reset completes with
+       OKAY, and a read returns the value of before the reset.
+       An access taken in the last two ``clk`` cycles before the units enter reset ends with either OKAY or ERROR.
+       A write taken then is undone by the reset in both cases, and a read that ends with OKAY returns the value
+       of before the reset.
        No access hangs.
    * - AHB access during a fabric reset
      - None is possible, because the bus is in reset with the slave.
