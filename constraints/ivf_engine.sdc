@@ -97,8 +97,10 @@ set_max_delay -ignore_clock_latency -from $enables 5000
 set_false_path -hold -from $enables
 
 # RESETS
-# Both resets are asynchronous and reach only the asserting flops of their reset synchronizers. Each is bounded to
-# one period of its own clock with the hold check removed, so assertion reaches both flops within a cycle.
+# Both resets are asynchronous and reach the asserting flops of their reset synchronizers. hresetn also reaches the
+# synchronous clear of held_valid in the AHB slave, whose next value is low on both sides of the release edge. Each
+# is bounded to one period of its own clock with the hold check removed, so assertion reaches every flop within a
+# cycle.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] $hclk_period
