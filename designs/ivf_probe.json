@@ -52,6 +52,7 @@
       "rtl/ivf_slot_tracker.sv",
       "rtl/ivf_stall_copy.sv",
       "rtl/ivf_stream_station.sv",
+      "rtl/ivf_strip_stall.sv",
       "rtl/ivf_sync.sv",
       "rtl/ivf_write_bus.sv",
       "tb/ivf_tb_pkg.sv",

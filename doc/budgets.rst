@@ -95,7 +95,7 @@ Every bank output comes straight from a register.
      - 40%, 31 / 280
    * - ``stall``
      - in
-     - second stall copy beside the bank, 50 um and a buffer
+     - band copy of the second stall register beside the bank, 50 um and a buffer
      - 155
      - port buffer, two gates, a tree to every clock gate over 175 um, enable setup, gate clock 40 ps early
      - 390
@@ -145,6 +145,8 @@ Every bank output comes straight from a register.
 
 The stall's clock gates see the clock ahead of the registers that they feed, so the stall has the smallest
 budget, which its register beside the bank's pins can meet.
+That register is the band copy of the bank's second stall register, and it drives only the bank and its stream
+station.
 
 The write inputs end on the bank's write register beside the pins, so the budget of 40% (364 ps outside) now
 leaves the inside most of the cycle.
@@ -308,6 +310,15 @@ output budget carries only its clock to output and the pin wire.
 The ``tbl*_ready`` paths end on clock-gate enables, whose clock arrives ahead of the 64 registers of the slice,
 and the margin must cover that lead.
 Both figures are estimates from the table above until the next placement of the top.
+
+The port stages' 4:1 selects freeze on the strip copies of the banks' second stall registers, not on the band
+copies, so no band register reaches a clock gate in the strip in the same cycle.
+A strip copy drives the selects of all four port stages, which lie within about 200 um of it along the strip.
+Its path is about 80 ps of clock to output, 140 ps of wire, two buffers (50 ps), four gates to the enables of the
+ring's and the output register's clock gates (100 ps) and the enable setup (55 ps), with the gate clock 40 ps early,
+about 465 ps of the 879 ps, estimated in the same way.
+Its inputs, copy 1 from the port stages and the in-flight marks from the band over up to about 550 um, have a
+full cycle, and need about 535 ps of it.
 
 Chain 23 holds the flops of ``hclk``, so its scan ports count from ``hclk`` and the other chains' from ``clk``.
 

@@ -278,7 +278,8 @@ Scheduler
    After the ``lf`` handshake the command goes to the bank through the command station in the band.
 
 Band
-   Beside each bank the band holds its command station, its second stall copy and one stream station.
+   Beside each bank the band holds its command station, the band copy of its second stall register with the ports
+   that its tables have in flight, and one stream station.
    Every bank has exactly one stream station, so tables of all four banks reach the ports with the same latency.
    The bank write bus from the probe is registered once in the band and reaches all four banks in the same cycle.
    Each bank registers it once more at its pins, so a write takes the macros two cycles after it leaves the probe.
@@ -286,6 +287,8 @@ Band
 Crossbar and ports
    One 4:1 select per port, driven by the scan port that each beat carries, feeds the port stage.
    Only one bank targets a port at a time.
+   The selects freeze on the strip copies of the second stall registers, which stand in the east strip beside them
+   (section "Backpressure").
 
 Event counters
    Every event reaches the counters through two registers.
@@ -438,13 +441,34 @@ one of the two ring entries), and a one-hot write select chooses the ring entry.
 The stall loop holds two registers:
 
 * copy 1, at the port, registers ``tblN_valid and not tblN_ready``
-* copy 2, in the band beside each bank, registers the OR of copy 1 over the ports that a table of that bank with
-  beats in flight targets
+* copy 2, for each bank, registers the OR of copy 1 over the ports that a table of that bank with beats in flight
+  targets
 
 A port is in flight for a bank from the command station's ``cmd_valid`` until the table's last beat leaves the
 stream station.
-The bank, its stream station and the select freeze on copy 2 of their bank in the same cycle, and the select takes a
-beat only from a station that advances.
+The in-flight marks of a bank are held beside it in the band.
+Copy 2 is held twice for each bank, once beside the bank and once beside the port stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Register
+     - Placed
+     - Drives
+   * - band copy (``u_stall_copy``)
+     - in the band beside its bank
+     - the bank's ``stall`` pin, the freeze of its stream station, and the clearing of its in-flight marks
+   * - strip copy (``u_strip_stall``)
+     - in the east strip beside the port stages
+     - the freeze of the 4:1 select at every port stage, and with it ``hit``, ``push``, the ring's write enables and
+       the bypass into the output register
+
+Both copies of a bank register the same function of the same registers (copy 1 and the bank's in-flight marks) and
+have reset copies of equal depth, so they are equal in every cycle.
+An RTL assertion in the top checks it.
+The bank, its stream station and the selects therefore freeze on copy 2 of their bank in the same cycle, and a
+select takes a beat only from a station that advances.
 
 The capacity follows from the loop.
 When the output register's beat is refused in cycle ``t``, copy 1 is high in ``t+1`` and copy 2 in ``t+2``, so
@@ -516,8 +540,12 @@ No ready input reaches a table output in the same cycle.
 The valid and last flops clear on the stage's reset input as well as on its local reset copy, a cycle earlier,
 so ``tblN_valid`` is low in every cycle in which the stage is in reset.
 
-Copy 2 also cuts the long path from copy 1 at a port to the farthest bank.
-It leaves a full cycle from copy 1 to the band and a short path from copy 2 to the clock gates of its own bank.
+Copy 2 also cuts the long paths of the loop.
+Copy 1 crosses from the strip to the band, and the in-flight marks from the band to the strip, each with a full
+cycle.
+Each copy then has a short path to the clock gates that it drives, the band copy to those of its bank and stream
+station and the strip copy to those of the port stages.
+A single copy in the band would reach the ring's clock gates in the strip in the same cycle, over 300 to 550 um.
 
 
 Floorplan
@@ -546,7 +574,8 @@ The plan derived the band and the strip from the wires that they carry:
   the commands).
   At its east end all four streams converge, 4 x 562 = 2,248 wires, which at about 22 usable tracks per um on M4
   and M6 need a band of about 110 um.
-* The east strip, about 50 um wide, holds the 4:1 selects and the port stages.
+* The east strip, about 50 um wide, holds the 4:1 selects, the port stages and the strip copies of the second
+  stall registers.
   ``tbl0`` and ``tbl1`` (1,124 wires) run north in it and on M7 over the east part of ``u_bank1``, and ``tbl2``
   and ``tbl3`` run south.
 

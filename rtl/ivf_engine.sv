@@ -78,7 +78,8 @@ module ivf_engine (
   localparam int RESET_WRITE_BUS = 16;
   localparam int RESET_COUNTERS = 17;
   localparam int RESET_CROSSING = 18;
-  localparam int RESET_UNITS = 19;
+  localparam int RESET_STRIP_STALL = 19;
+  localparam int RESET_UNITS = 20;
 
   logic [RESET_UNITS-1:0] unit_rst;
 
@@ -137,7 +138,8 @@ module ivf_engine (
   logic [3:0] cmd_taken;
   logic [3:0] read_done;
   logic [3:0][1:0] read_done_slot;
-  logic [3:0] bank_stall;
+  logic [3:0] bank_stall;            // band copies of the second stall
+  logic [3:0] strip_stall;           // strip copies, beside the port stages
   logic [3:0] out_valid;
   logic [3:0] out_last;
   logic [3:0][1:0] out_port;
@@ -465,6 +467,18 @@ module ivf_engine (
     .scan_out       (scan_out[19:16])
   );
 
+  // STALL COPIES IN THE EAST STRIP
+  // The port selects freeze on copies of each bank's second stall register
+  // beside them, so no band register reaches their clock-gate enables in the
+  // same cycle.
+  ivf_strip_stall u_strip_stall (
+    .clk        (clk),
+    .rst        (unit_rst[RESET_STRIP_STALL]),
+    .port_stall (port_stall),
+    .inflight   (inflight),
+    .stall      (strip_stall)
+  );
+
   // TABLE PORTS
   assign port_ready = {tbl3_ready, tbl2_ready, tbl1_ready, tbl0_ready};
 
@@ -476,7 +490,7 @@ module ivf_engine (
       .rst            (unit_rst[RESET_PORT + p]),
       .test_mode      (test_mode),
       .station_target (station_target),
-      .station_freeze (bank_stall),
+      .station_freeze (strip_stall),
       .station_last   (station_last),
       .station_tag    (station_tag),
       .station_dist   (station_dist),
@@ -584,6 +598,7 @@ module ivf_engine (
       for (int p = 0; p < 4; p++) begin
         assert ($onehot0({inflight[3][p], inflight[2][p], inflight[1][p], inflight[0][p]}));
       end
+      assert (strip_stall == bank_stall);
     end
   end
 

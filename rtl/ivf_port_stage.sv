@@ -8,7 +8,7 @@ module ivf_port_stage #(
 
   // stream stations of the four banks
   input  logic [3:0][3:0]    station_target,   // [bank][port]
-  input  logic [3:0]         station_freeze,   // second stall copy per bank
+  input  logic [3:0]         station_freeze,   // strip copy of the second stall, per bank
   input  logic [3:0]         station_last,
   input  logic [3:0][15:0]   station_tag,
   input  logic [3:0][31:0]   station_dist,

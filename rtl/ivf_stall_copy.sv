@@ -1,4 +1,4 @@
-// Second stall copy of one bank, kept beside the bank in the band.
+// Second stall copy of one bank and its in-flight ports, kept beside the bank in the band.
 module ivf_stall_copy (
   input  logic       clk,
   input  logic       rst,
@@ -7,12 +7,12 @@ module ivf_stall_copy (
   input  logic [1:0] command_port,
   input  logic [3:0] station_target,  // this bank's stream station
   input  logic       station_last,
-  output logic       stall,
+  output logic       stall,           // to the bank and its stream station
   output logic [3:0] inflight         // ports that beats of this bank still target
 );
 
   logic rst_q;
-  logic stall_q;
+  (* keep *) logic stall_q;  // equal to the strip copy
   logic [3:0] leaving;
 
   always_ff @(posedge clk) begin
