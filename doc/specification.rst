@@ -629,9 +629,11 @@ Core reset ``rst_n``
    top, and one at every unit (inside each partition).
    Every unit therefore enters and leaves reset on the same edge, three cycles after the synchronizer output
    changes, and the reset is timed like any other path.
-   Synthesis merges the second-stage copies in the top into one flop, but it keeps the third-stage register of
-   every unit, so each unit drives a local reset tree.
-   The depth is unchanged, and every reset net is buffered like any other net.
+   The second-stage copies and the third-stage registers of the top's units are marked keep in the RTL, so
+   synthesis keeps each as a flop of its own.
+   Every copy is then placed near its unit, and each unit drives a local reset tree.
+   A partition has a single third-stage register and needs no mark.
+   Every reset net is buffered like any other net.
    Every ready and valid output of a unit is the AND of a flop and its local reset, so no port accepts a transfer
    while the logic behind it is in reset.
    ``tblN_valid`` is the exception, because every table output comes straight from a flop.

@@ -40,11 +40,13 @@ foreach parameter [split [string trim [expr {[info exists ::env(SYNTH_PARAMS)] ?
 read_slang --threads 1 --ignore-assertions --top $top {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
-# RESET COPIES
-# Every unit keeps its own reset register, so each drives a local tree instead of one flop driving the whole level.
-# Each port stage keeps its copies of the read select for the same reason.
+# KEPT DUPLICATES
+# Registers marked keep in the RTL are copies placed near their own loads (reset copies, read selects, stall copies),
+# so opt_merge must not join them. The mark is moved from the wire to the flop behind it: on the wire it stops no
+# merge, and it would keep the inverted output of the mapped flop as a net that ABC cannot fold into the logic.
 yosys proc
-setattr -set keep 1 w:*rst_q w:*read_select %u %ci1 {t:$dff} %i
+setattr -set keep 1 w:* a:keep %i {%ci1:+$dff[Q]} {t:$dff} %i
+setattr -unset keep w:*
 
 # REQUEST QUEUE
 # The queue is mapped one entry at a time, because the memory pass of synth

@@ -35,7 +35,7 @@ module ivf_ahb_crossing (
   localparam logic [2:0] INDEX_INDEX_COUNT = 3'd6;
   localparam logic [2:0] INDEX_STALL_COUNT = 3'd7;
 
-  logic rst_q;
+  (* keep *) logic rst_q;  // own reset copy
   logic req_sync;
   logic fabric_reset_sync;
   logic [1:0] settle;

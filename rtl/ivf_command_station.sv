@@ -19,7 +19,7 @@ module ivf_command_station #(
   output logic [31:0] cmd_dist
 );
 
-  logic rst_q;
+  (* keep *) logic rst_q;  // own reset copy
   logic hit;
   logic valid_q;
 

@@ -12,7 +12,7 @@ module ivf_counters (
   output logic [31:0] stall_count
 );
 
-  logic rst_q;
+  (* keep *) logic rst_q;  // own reset copy
   logic query_beat_q;
   logic index_beat_q;
   logic [1:0] query_beat_index;

@@ -30,7 +30,7 @@ module ivf_port_stage #(
   localparam int SLICE = 64;
   localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
 
-  logic rst_q;
+  (* keep *) logic rst_q;  // own reset copy
   logic [3:0] hit;
   logic push;
   logic [3:0][WIDTH-1:0] offered;
@@ -38,7 +38,7 @@ module ivf_port_stage #(
 
   logic [1:0][WIDTH-1:0] entry;                  // ring behind the output register
   logic [WIDTH-2:0] output_n;                    // output register, held inverted, the last flag apart
-  logic [SLICES-1:0][2:0] read_select;           // one-hot source of the output register, a copy for each slice
+  (* keep *) logic [SLICES-1:0][2:0] read_select;  // one-hot source of the output register, a copy for each slice
   logic [1:0] write_select;                      // one-hot ring entry for the next kept beat
   logic [1:0] ring_count;
   logic ring_read;                               // ring entry that holds the oldest beat

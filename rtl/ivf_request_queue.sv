@@ -27,7 +27,7 @@ module ivf_request_queue (
   localparam int DEPTH = 32;
   localparam int HANDOVER = 16;
 
-  logic rst_q;
+  (* keep *) logic rst_q;  // own reset copy
   logic [48:0] entry [DEPTH];
   logic [DEPTH-1:0] write_select;    // one-hot pointers
   logic [DEPTH-1:0] read_select;

@@ -4,7 +4,8 @@ module ivf_reset_tree #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  output logic [UNITS-1:0] unit_rst    // stage 2, one copy per unit
+  (* keep *)
+  output logic [UNITS-1:0] unit_rst    // stage 2, one copy per unit, placed near it
 );
 
   logic sync_rst;
@@ -18,10 +19,16 @@ module ivf_reset_tree #(
 
   // DISTRIBUTION
   // Plain flops only: every unit registers its copy once more, so all units
-  // enter and leave reset on the same edge.
+  // enter and leave reset on the same edge. Each copy has a register of its
+  // own, because synthesis would join the bits of one wide register.
   always_ff @(posedge clk) begin
     stage_one <= sync_rst;
-    unit_rst <= {UNITS{stage_one}};
+  end
+
+  for (genvar u = 0; u < UNITS; u++) begin : gen_copy
+    always_ff @(posedge clk) begin
+      unit_rst[u] <= stage_one;
+    end
   end
 
 endmodule

@@ -35,7 +35,7 @@ module ivf_scheduler (
   output logic        busy          // some table issued and not yet delivered
 );
 
-  logic rst_q;
+  (* keep *) logic rst_q;  // own reset copy
   logic [3:0] bank_busy;
   logic [3:0] port_busy;
   logic [1:0] head_bank;

@@ -13,7 +13,7 @@ module ivf_slot_tracker (
   localparam int BEATS = 16;
   localparam int TABLES = 16;
 
-  logic rst_q;
+  (* keep *) logic rst_q;  // own reset copy
   logic [3:0] free_q;
   logic [3:0] full_q;
   logic [3:0][4:0] term_count;

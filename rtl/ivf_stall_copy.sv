@@ -11,7 +11,7 @@ module ivf_stall_copy (
   output logic [3:0] inflight         // ports that beats of this bank still target
 );
 
-  logic rst_q;
+  (* keep *) logic rst_q;  // own reset copy
   (* keep *) logic stall_q;  // equal to the strip copy
   logic [3:0] leaving;
 

@@ -17,7 +17,7 @@ module ivf_stream_station (
   output logic [511:0] out_data
 );
 
-  logic rst_q;
+  (* keep *) logic rst_q;  // own reset copy
   logic gclk;
   logic [3:0] target_q;
 

@@ -12,7 +12,7 @@ module ivf_write_bus (
   output logic [511:0] out_data
 );
 
-  logic rst_q;
+  (* keep *) logic rst_q;  // own reset copy
   logic [3:0] en_q;
 
   always_ff @(posedge clk) begin
