@@ -9,7 +9,7 @@ module ivf_command_station #(
   input  logic [4:0]  command_list,
   input  logic [1:0]  command_slot,
   input  logic [1:0]  command_port,
-  input  logic [15:0] command_tag,
+  input  logic [7:0]  command_tag,   // query tag
   input  logic [31:0] command_dist,
   output logic        cmd_valid,
   output logic [4:0]  cmd_list,
@@ -22,6 +22,7 @@ module ivf_command_station #(
   (* keep *) logic rst_q;  // own reset copy
   logic hit;
   logic valid_q;
+  logic [7:0] query_tag;
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
@@ -42,10 +43,16 @@ module ivf_command_station #(
       cmd_list <= command_list;
       cmd_slot <= command_slot;
       cmd_port <= command_port;
-      cmd_tag <= command_tag;
+      query_tag <= command_tag;
       cmd_dist <= command_dist;
     end
   end
+
+  // TABLE TAG
+  // The tag carries the list number after the query tag. Its bank bits are
+  // this station's own and its low bits are the command's list, so neither
+  // is held twice.
+  assign cmd_tag = {query_tag, 1'b0, 2'(BANK), cmd_list};
 
   assign cmd_valid = valid_q & ~rst_q;
 

@@ -125,7 +125,7 @@ module ivf_engine (
   logic [4:0] command_list;
   logic [1:0] command_slot;
   logic [1:0] command_port;
-  logic [15:0] command_tag;
+  logic [7:0] command_tag;
   logic [31:0] command_dist;
 
   // PER BANK

@@ -29,7 +29,7 @@ module ivf_scheduler (
   output logic [4:0]  command_list,
   output logic [1:0]  command_slot,
   output logic [1:0]  command_port,
-  output logic [15:0] command_tag,
+  output logic [7:0]  command_tag,  // query tag
   output logic [31:0] command_dist,
 
   output logic        busy          // some table issued and not yet delivered
@@ -142,7 +142,7 @@ module ivf_scheduler (
     command_list <= lf_list[4:0];
     command_slot <= lf_slot;
     command_port <= lf_port;
-    command_tag <= {lf_tag, 1'b0, lf_list};
+    command_tag <= lf_tag;
     command_dist <= lf_dist;
   end
 
