@@ -59,7 +59,8 @@ if {$top eq "ivf_engine"} {
 # GENERIC SYNTHESIS
 # Carries use a Kogge-Stone prefix tree, since the default ripple carry of a
 # 34-bit sum alone takes more than a clock period at the slow corner.
-synth -top $top -flatten -booth -run :fine
+# State machines keep the RTL's encoding, so their registers pair by name with the RTL's.
+synth -top $top -flatten -booth -nofsm -run :fine
 synth -top $top -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 opt_clean -purge
 
