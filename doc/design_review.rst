@@ -5,6 +5,10 @@ Design review
 Before any design work the plan was reviewed against the requirements by working concrete cases through it,
 and only faults with a failing case were kept.
 R1 to R14 come from that review, and S1 to S5 from a second reading of the plan.
+C1 to C6 come from a later review of the changes made during RTL work and closure (``read_done`` after the last
+word, the extra freeze, the port ring and its registered outputs, the event outputs, the AHB start-up rule, the
+bank write register and the placement of clock gates), given only the requirements, the specification and the
+interface.
 Every fix below is part of the specification and stands in the RTL as written there.
 The last column names the testbench run or the flow and sign-off run that shows it.
 
@@ -138,3 +142,47 @@ The last column names the testbench run or the flow and sign-off run that shows 
      - moderate
      - The rule at the probe is the only one, and a started query always takes its four beats.
      - ``arbitration``
+   * - C1 AHB transfer during the slave's reset release
+     - On a bus with several slaves, ``hresetn`` rises and the master writes ``CTRL`` in its first address phase.
+       The slave is still held by its reset synchronizer, the phase completes on the default slave's
+       ``HREADY``, and the data phase ends OKAY with the write lost.
+     - serious
+     - The slave captures an address phase on every ``hclk`` edge, also while its synchronizer holds it, and
+       serves a captured phase in its first cycle out of reset with wait states until then.
+     - ``reset_fabric`` with a default slave on the bus
+   * - C2 Core access just before a core reset
+     - The core takes a read one ``clk`` cycle before its units enter reset.
+       ``ack`` is high for one cycle, the fabric misses it, sees the core in reset and ends the access with
+       ERROR, although the interface promised OKAY.
+     - moderate
+     - The interface states that an access taken in the last two ``clk`` cycles before the units enter reset ends
+       with OKAY or ERROR, and that a write taken then is undone by the reset.
+     - ``reset_core``, which accepts either response in those two cycles
+   * - C3 Unused ring entry behind the output register
+     - With an output register at each table port, the stall loop still brings at most three beats, so the third
+       ring entry is never written (2,244 flops over four ports).
+     - minor
+     - Output register and a ring of two entries, with an assertion that no beat arrives at a full ring.
+     - ``backpressure``, ``termstall`` and the ring assertion
+   * - C4 ``tblN_last`` unknown after reset
+     - A registered last flag without reset is unknown from reset to the first table, and the four-state check
+       reads it as a control output.
+     - minor
+     - The valid and last flops of the output register are reset, and ``tblN_last`` is low whenever
+       ``tblN_valid`` is low.
+     - four-state check of ``ivf_engine``
+   * - C5 Write-cycle rules after the bank write register
+     - A write at the bank pins in the cycle before a stall now reaches the macros in the first frozen cycle, and
+       one in the last stall cycle reaches them after the stall, so the rules tied to the write cycle move by one
+       cycle and ``termstall`` no longer writes at the macros in the first frozen cycle.
+     - minor
+     - The specification states the slot, skip and extra-freeze rules by the cycle in which the write reaches the
+       macros, and ``termstall`` also puts a write at the pins in the cycle before a stall.
+     - ``termstall`` with its count of write positions
+   * - C6 Copy 2 into the port selects
+     - Copy 2 of bank 0 in the band also decides each port stage's ring write in the same cycle, a path of 300 to
+       550 um into clock-gate enables in the east strip, which copy 2 was meant to cut.
+     - minor
+     - A second copy 2 of each bank in the east strip, registered from the same copy 1 registers and a registered
+       copy of the bank's in-flight mask, with an assertion that both copies are equal.
+     - ``backpressure`` and the copy assertion; signoff setup at SS

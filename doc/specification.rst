@@ -25,18 +25,37 @@ called for no change to it.
 From then on an RTL change needs a reason taken from a report, a review or a failing test, and the commit that makes
 it names that reason.
 
-We re-opened the RTL once, to end the bank write bus on a register inside the bank.
-The bus left the band's write-bus register and reached the SRAM pins of every bank through no other register, and
-neither level could meet that path:
+The closure re-opened the RTL for the changes below, each with the report or review that called for it.
 
-* the bank's own setup at SS was -95 ps in run B5, every failing path from ``wr_en`` or ``wr_data`` into the SRAMs,
-  because the hold buffers that the SRAMs need at the fast corner lie on a path that already has only the bank's
-  share of the period
-* the flat timing of run T13 had its worst setup path at SS, -224.6 ps, from the band's register
-  ``bus_wr_data[350]`` into the write data of a ``u_bank3`` SRAM
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-Each bank now registers its write inputs, and a write takes the macros one cycle after it is at the bank pins (see
-"Bank partition" and "Query slots").
+   * - Change
+     - Reason
+   * - Each bank registers its write inputs, and a write takes the macros one cycle after it is at the bank pins
+       (see "Bank partition" and "Query slots").
+     - The bus reached the SRAM pins of every bank through no other register, and neither level met that path.
+       The bank's setup at SS was -95 ps in run B5, every failing path from ``wr_en`` or ``wr_data`` into the
+       SRAMs, because the hold buffers that the SRAMs need at the fast corner sit on a path that has only the
+       bank's share of the period.
+       The flat timing of run T13 had its worst setup path at SS, -224.6 ps, from the band's register
+       ``bus_wr_data[350]`` into the write data of a ``u_bank3`` SRAM.
+   * - Every table output leaves from an output register beside its pin, with a ring of two entries behind it
+       (see "Backpressure").
+     - The outputs were driven through the ring's 3:1 select, so the 50% output budget also carried the select
+       and its wire (output setup -84 ps in run T13), and there was no port register to measure port skew at.
+   * - The AHB-Lite slave captures an address phase while its reset synchronizer still holds it, and serves it
+       in its first cycle out of reset.
+     - Review finding C1 (see the design review): on a bus with several slaves such a transfer ended OKAY and was
+       lost.
+   * - A second copy 2 of each bank's stall in the east strip drives the port stages.
+     - Review finding C6: copy 2 in the band also decided the port stages' ring writes in the same cycle, over
+       300 to 550 um.
+   * - Intended duplicate registers (the reset copies and the two copies 2) are kept through synthesis, and the
+       command tag no longer holds bits that copy the list and bank.
+     - Synthesis merged equal registers, so 144 register names and 25 partition inputs did not follow the RTL in
+       signoff's rtl check of run T13.
 
 
 Arithmetic and number formats
