@@ -71,7 +71,7 @@
       "+test=arbitration +case=small +seed=5",
       "+test=saturation +case=saturation +seed=6",
       "+test=emptyport +case=small +seed=7",
-      "+test=termstall +case=workload +seed=8",
+      "+test=termstall +case=onebank +seed=8",
       "+test=ahb +case=small +seed=9",
       "+test=reset_core +case=small +seed=10",
       "+test=reset_fabric +case=small +seed=11",

@@ -336,6 +336,17 @@ module ivf_engine_tb;
   longint      total_tables;
   longint      total_beats;
 
+  // term writes against bank stalls, in the cycles of the bank's macros
+  logic   stall_watch;
+  bit     term_write_at [longint];    // cycles in which a term write takes the macros
+  int     stall_run [4];              // cycles so far of the stall in progress, from its first
+  longint stall_first [4];
+  logic   stall_sure [4];
+  logic   stall_before_clear [4];
+  logic   stall_was_clear [4];
+  longint stall_scored;
+  longint stall_hits [STALL_POSITIONS];
+
   // gaps in a watched table stream
   logic   gap_watch;
   logic   gap_started;
@@ -412,6 +423,11 @@ module ivf_engine_tb;
     pattern_offset = 0;
     total_tables = 0;
     total_beats = 0;
+    stall_watch = 1'b0;
+    stall_scored = 0;
+    for (int i = 0; i < STALL_POSITIONS; i++) begin
+      stall_hits[i] = 0;
+    end
     gap_watch = 1'b0;
     gap_started = 1'b0;
     gap_first_beat = 0;
@@ -447,6 +463,11 @@ module ivf_engine_tb;
       stall_left[p] = 0;
       stall_start_cycle[p] = -1;
       stall_end_cycle[p] = -1;
+      stall_run[p] = 0;
+      stall_first[p] = 0;
+      stall_sure[p] = 1'b0;
+      stall_before_clear[p] = 1'b0;
+      stall_was_clear[p] = 1'b0;
       after_valid_ready[p] = 1'b0;
       after_valid_armed[p] = 1'b0;
       after_valid_count[p] = 0;
@@ -621,6 +642,7 @@ module ivf_engine_tb;
     lf_previous_data = lf_data;
 
     // table ports
+    watch_bank_stalls();
     any_stall = 1'b0;
     for (int p = 0; p < 4; p++) begin
       monitor_port(p);
@@ -659,6 +681,65 @@ module ivf_engine_tb;
       gap_beats_left -= beats;
     end else if (gap_started) begin
       gap_cycles.push_back(cycle);
+    end
+  endfunction
+
+  // BANK STALLS
+  // A beat refused at a port in cycle t raises the stall pin of the bank that sends it in cycle t+2, as long as
+  // the table's last beat has not yet left the bank's stream station. A refused beat of SURE_BEAT or less makes
+  // that certain, a later one leaves the cycle unknown, and a stall with an unknown cycle in it or next to it is
+  // not scored. A scored stall is matched against the cycles of the term writes at the macros.
+  function automatic void watch_bank_stalls();
+    logic   sure;
+    logic   maybe;
+    longint now;
+    int     offset;
+    now = cycle + STALL_DELAY;
+    for (int b = 0; b < 4; b++) begin
+      sure = 1'b0;
+      maybe = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (port_busy[p] && result_list(port_result[p]) / 32 == b && tbl_valid[p] && !tbl_ready[p]) begin
+          maybe = 1'b1;
+          if (port_beat[p] <= SURE_BEAT) begin
+            sure = 1'b1;
+          end
+        end
+      end
+      if (!stall_watch || !checks_on || !rst_n) begin
+        stall_run[b] = 0;
+        stall_was_clear[b] = 1'b0;
+        continue;
+      end
+      if (maybe) begin
+        if (stall_run[b] == 0) begin
+          stall_first[b] = now;
+          stall_sure[b] = 1'b1;
+          stall_before_clear[b] = stall_was_clear[b];
+        end
+        stall_sure[b] = stall_sure[b] && sure;
+        stall_run[b]++;
+      end else if (stall_run[b] > 0) begin
+        if (stall_sure[b] && stall_before_clear[b] && stall_run[b] >= 2) begin
+          stall_scored++;
+          for (longint c = stall_first[b]; c <= now; c++) begin
+            if (term_write_at.exists(c)) begin
+              offset = int'(c - stall_first[b]);
+              if (offset == 0) begin
+                stall_hits[POSITION_FIRST]++;
+              end else if (offset == stall_run[b] - 1) begin
+                stall_hits[POSITION_LAST]++;
+              end else if (offset == stall_run[b]) begin
+                stall_hits[POSITION_AFTER]++;
+              end else begin
+                stall_hits[POSITION_MIDDLE]++;
+              end
+            end
+          end
+        end
+        stall_run[b] = 0;
+      end
+      stall_was_clear[b] = !maybe;
     end
   endfunction
 
@@ -1765,61 +1846,117 @@ module ivf_engine_tb;
   endtask
 
   // TERM WRITES IN STALLS
-  // The ready pattern repeats every 17 cycles and term beats are written every 16, so over the 16 term writes of a
-  // query each cycle of a stall, its last included, meets a write. The tables of query k are held back and then
-  // issued one every 16 cycles, so that a table streams through the term writes of query k+1, which take the 260
-  // cycles before query k+1 leaves the probe.
+  // Each query reaches an idle probe, so its 16 term writes fall at a fixed offset from its last beat, 16 cycles
+  // apart, while the held tables of the query before stream through bank 0. The first and last queries run with
+  // ready high and measure that offset from the gaps in the stream. The queries between run under a ready pattern
+  // of 17 cycles, which moves each write one cycle further into the pattern, and the run fails unless some term
+  // write fell in each position of a bank stall.
   task automatic test_termstall();
     int lows [8];
-    longint period;
-    longint due;
-    longint release_at;
-    lows = '{1, 2, 3, 5, 8, 12, 4, 6};
+    int number;
+    int waited;
+    longint last_beat;
+    longint tables;
+    longint offset;
+    longint measured [2];
+    int calibrations;
+    lows = '{3, 5, 8, 12, 4, 6, 10, 7};
+    calibrations = 0;
+    offset = -1;
     start_enabled();
-    set_ready_all(READY_PATTERN, 0);
-    pattern_low = 1;
+    set_ready_all(READY_HIGH, 100);
     lf_mode = LF_ALWAYS;
     load_index();
-    for (int q = 0; q < 8; q++) begin
-      push_query(q % query_count);
-    end
-
-    // A request can be offered late when every port is busy, but never before its query leaves the probe, so the
-    // expected departure is the earlier of the offer and one period after the last departure.
-    wait_offer(0, 6000);
+    stall_watch = 1'b1;
     @(negedge clk);
-    lf_hold_after_query = 1;
-    wait_offer(1, 6000);
-    period = query_offer[1] - query_offer[0];
-    due = query_offer[1];
-    for (int k = 1; k <= 6; k++) begin
-      if (k > 1) begin
-        wait_offer(k, 6000);
-        due = (query_offer[k] < due + period) ? query_offer[k] : due + period;
-      end
-      pattern_low = lows[(k - 1) % 8];
-      pattern_offset = random_below(PATTERN_PERIOD);
-      release_at = due + period - 280;
-      wait_until(release_at);
-      if (!lf_hold) begin
-        fail($sformatf("bench: the requests of query %0d were not held", k));
-      end
-      if (k < 6) begin
-        lf_hold_after_query = k + 1;
-      end
-      lf_mode = LF_RATE;
-      lf_rate_gap = 16;
-      lf_hold = 1'b0;
-      $display("termstall: query %0d left the probe by cycle %0d, period %0d, stalls of %0d cycles, tables from %0d", k,
-               due, period, pattern_low, release_at);
-      while (expect_number.size() > 0 && expect_number[0] <= k) begin
+    lf_hold = 1'b1;
+    lf_credit = 0;
+    number = query_started;
+    push_query(0);
+    wait_offer(number, 6000);
+    for (int k = 1; k <= 10; k++) begin
+      number = query_started;
+      @(negedge clk);
+      if (cycle % 2 != k % 2) begin
         @(negedge clk);
       end
-      lf_mode = LF_ALWAYS;
+      query_queue.push_back(k % query_count);
+      waited = 0;
+      while (query_started == number || query_active) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 200) begin
+          fatal($sformatf("query %0d not taken by an idle probe", number));
+        end
+      end
+      last_beat = query_last_cycle[number];
+      if (k > 1 && k < 10) begin
+        for (int i = 0; i < 16; i++) begin
+          term_write_at[last_beat + offset + TERM_SPACING * i] = 1'b1;
+        end
+      end
+
+      // release the 16 held tables just ahead of the first term write
+      wait_until(last_beat + GAP_LEAD);
+      tables = count_table;
+      if (k == 1 || k == 10) begin
+        gap_cycles.delete();
+        gap_started = 1'b0;
+        gap_beats_left = 16 * 16;
+        gap_watch = 1'b1;
+      end else begin
+        set_ready_all(READY_PATTERN, 0);
+        pattern_low = lows[k - 2];
+        pattern_offset = random_below(PATTERN_PERIOD);
+      end
+      lf_credit = 16;
+      wait_tables(tables + 16, 3000, "tables across term writes");
+      set_ready_all(READY_HIGH, 100);
+
+      if (k == 1 || k == 10) begin
+        gap_watch = 1'b0;
+        if (gap_cycles.size() != 16) begin
+          fatal($sformatf("query %0d: %0d gaps in the table stream across its term writes, expected 16", number,
+                          gap_cycles.size()));
+        end
+        foreach (gap_cycles[i]) begin
+          if (i > 0 && gap_cycles[i] - gap_cycles[i - 1] != TERM_SPACING) begin
+            fail($sformatf("query %0d: term-write gaps %0d and %0d are %0d cycles apart", number, i - 1, i,
+                           gap_cycles[i] - gap_cycles[i - 1]));
+          end
+        end
+        measured[calibrations] = gap_cycles[0] - READ_TO_PORT - last_beat;
+        offset = measured[0];
+        calibrations++;
+        $display("termstall: query %0d, term writes at the macros from %0d cycles after its last beat", number,
+                 measured[calibrations - 1]);
+      end else begin
+        $display("termstall: query %0d, stalls of %0d cycles in %0d from cycle %0d", number, pattern_low,
+                 PATTERN_PERIOD, last_beat + GAP_LEAD);
+      end
+      wait_offer(number, 6000);
     end
-    wait_idle(20000, "termstall queries");
+    if (measured[1] != measured[0]) begin
+      fail($sformatf("term writes %0d cycles after the last beat of the last query, %0d for the first", measured[1],
+                     measured[0]));
+    end
+    @(negedge clk);
+    lf_hold = 1'b0;
+    wait_idle(6000, "termstall queries");
     check_counters("after term stalls");
+    check_stall_positions();
   endtask
+
+  function automatic void check_stall_positions();
+    $display("termstall: %0d bank stalls scored, term writes in the first cycle %0d, a middle cycle %0d, the last cycle %0d, the cycle after %0d",
+             stall_scored, stall_hits[POSITION_FIRST], stall_hits[POSITION_MIDDLE], stall_hits[POSITION_LAST],
+             stall_hits[POSITION_AFTER]);
+    for (int i = 0; i < STALL_POSITIONS; i++) begin
+      if (stall_hits[i] == 0) begin
+        fail($sformatf("no term write fell in %s of any of %0d scored bank stalls", position_name(i), stall_scored));
+      end
+    end
+  endfunction
 
   // AHB
   task automatic test_ahb();

@@ -40,6 +40,27 @@ package ivf_tb_pkg;
 
   localparam int PATTERN_PERIOD = 17;   // coprime with the 16-cycle term write spacing
 
+  // TERM WRITES AGAINST A BANK STALL
+  localparam int STALL_DELAY   = 2;     // port refusal to the bank's stall pin, through the two stall copies
+  localparam int READ_TO_PORT  = 6;     // macro read to the port, so a write shows at the port six cycles later
+  localparam int SURE_BEAT     = 11;    // a refused beat up to here leaves the table's last beat behind the station
+  localparam int TERM_SPACING  = 16;
+
+  localparam int STALL_POSITIONS = 4;
+  localparam int POSITION_FIRST  = 0;
+  localparam int POSITION_MIDDLE = 1;
+  localparam int POSITION_LAST   = 2;
+  localparam int POSITION_AFTER  = 3;
+
+  function automatic string position_name(input int position);
+    case (position)
+      POSITION_FIRST:  return "the first stall cycle";
+      POSITION_MIDDLE: return "a middle stall cycle";
+      POSITION_LAST:   return "the last stall cycle";
+      default:         return "the first cycle after the stall";
+    endcase
+  endfunction
+
   // RANDOM NUMBERS
   // A bench-owned generator keeps runs repeatable for a given +seed, whatever the simulator does with $urandom.
   function automatic logic [31:0] random_step(input logic [31:0] state);
