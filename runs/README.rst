@@ -297,3 +297,4 @@ Records
 - ``10_make_signoff.rst``: one ``make signoff`` on runs B4, P6 and T13, and the IR drops of the bank and the top traced
 - ``11_partition_trials.rst``: runs B5 and P7, with the clock wire set after each SDC read, slew margin, the
   bank's closer M5 straps and the probe's macro gap
+- ``12_termstall_positions.rst``: the ``termstall`` run counts the stall position of each term write

@@ -165,27 +165,49 @@ empty build folder (about eight hours on this machine).
   cycles, and gatesim passes at the bank and the probe on their synthesized and final netlists of runs B4 and P6 (every run, from
   three random starts and from all ones). The RTL is unchanged: a guard register in the RTL would have changed the
   bank's synthesized cell mix.
-- **Term write in each stall cycle:** the `termstall` run lines a 17-cycle ready pattern up against the 16-cycle
-  term writes, which very likely puts a write in every cycle of a stall but is not proved, because the bench can't
-  see the write bus.
-- **Mutant survivors,** each with the reason no short run can show it:
+- **Term write in each stall cycle:** the `termstall` run (onebank case) sends each query to an idle probe, so its
+  16 term writes fall at a fixed offset from its last beat, and streams the held tables of the query before through
+  bank 0 across them. The first and last queries run with ready high and measure that offset from the gaps in the
+  stream (793 cycles at the macros); the eight queries between run a 17-cycle ready pattern with stalls of 3 to 12
+  cycles. The bench takes a bank's stall from the beats refused at the ports two cycles before (the two stall
+  copies), scores each stall of which it is sure in every cycle, and fails the run unless a term write fell in the
+  first cycle, a middle cycle and the last cycle of a scored stall and in the first cycle after one (160 stalls
+  scored, 6, 27, 6 and 5 writes at seed 8). The positions are counted at the macros, so they hold whether or not
+  the bank registers its write inputs. They rest on two timings of the specification: a refused beat stalls its bank
+  two cycles later, and a write shows at the port six cycles after it takes the macros. The bank's pins themselves
+  are out of reach, because signoff's design check fails a bench that reaches inside the design (`bench/inside`,
+  also for a `bind`). A local run with every stall two cycles long failed with one error per position
+  (runs/12_termstall_positions.rst).
+- **Mutant survivors,** each with the reason no short run can show it. All are reasoned, none proved:
   - `ivf_slot_tracker.sv:63`, slot 3's full flag inverted while its terms are written: the probe hands results over
     only after all 16 term beats of a slot, so no request of that slot exists then, and the scheduler's slot-full
     check is a redundant guard under the probe's ordering.
   - `ivf_request_queue.sv:54`, one entry's write enable stuck on: results enter in whole hand-overs of 16 from a
     reset pointer, so only entries 0 and 16 can stand under a full queue (the run that fills the queue catches the
-    same fault there).
+    same fault there), and any other entry is written only while it is empty. Equivalent at the ports.
   - `ivf_command_station.sv:41`, the station's data enable stuck on: the bank reads the command fields only with
-    `cmd_valid`, so the extra loads are never read.
-  - `ivf_counters.sv:44`, bit 23 of TABLE_COUNT stuck at 0 (an earlier draw): it needs over 8 million tables.
+    `cmd_valid`, or in reset, where they reach only data registers that its stream station takes with a valid beat,
+    and each of those is reloaded before it is used. Equivalent at the ports.
+  - `ivf_counters.sv:44`, bit 23 of TABLE_COUNT stuck at 0 (an earlier draw): not equivalent, but it needs over 8
+    million tables, some 33 million cycles with all four ports busy, far beyond the bench's time.
+  - `ivf_counters.sv:47`, `stall_q` without its reset (the last top draw): the port stages' stall flags that feed it
+    are low from the second reset cycle, and the counter is held at zero through a reset of at least 16 cycles, so
+    `stall_q` is low again when counting resumes. Equivalent at the ports.
+  - `ivf_probe.sv:425`, bit 7 of the write address inverted on its hold path (the last top draw): the address is
+    used only with the write enable, which is high only in the cycle after the address is loaded, and the band
+    loads it only then. Equivalent at the ports.
+  - `ivf_probe_csa.sv:14`, bit 1 of `u_level2b.sum` stuck at 0 in lane 7 of the term unit (the last top draw):
+    that bit is 0 for every input, since rows 3 to 7 of the multiplier start at bit 3 or higher and the carry row of
+    rows 3 to 5 at bit 4. Equivalent.
   - At the bank's level, `ivf_bank.sv:185`, the reset qualifier of `out_valid` stuck off: the valid flag behind it
-    is reset in the same cycle and the station in front of it is in reset too, so the mutant likely changes no
-    transfer; this was reasoned, not proved.
+    is high at most in the first cycle of a reset, and the bank and its stream station take their reset from the
+    same stage of the reset tree, so the station is in reset then. Its valid flag clears, and its data registers
+    are reloaded with the next beat before they are used. Equivalent at the ports, where the bank is tested.
   - At the probe's level (28 of 30 and 19 of 20, runs/06_probe_mutants.rst): `ivf_probe.sv:273`
     (`~term_finished[term_sel]` stuck at 1) and `ivf_probe_dot.sv:100` (`operand_valid` stuck at 1) are
-    equivalent by reasoning, not proved; `ivf_probe_terms.sv:241` (part of the term unit's busy flag) only moves
-    every term write three cycles later, an offset that the specification does not fix, so the bench does not
-    see it.
+    equivalent. `ivf_probe_terms.sv:241` (part of the term unit's busy flag) is not: it moves every term write
+    three cycles later, which changes the stream at the ports, but the specification gives the start of the term
+    phase by dot word and no cycle count from a port, so the bench has no figure to hold it to.
 - **Coverage points left:** the `default` arm of the AHB slave's state machine, the low clamp of the coarse distance
   (unreachable, since the norm is unsigned and `d` never falls below -2^22) and one line of the query intake.
 - **Architecture changes made in the RTL** without a design review of their own: `read_done` follows the last word
