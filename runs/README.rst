@@ -298,3 +298,4 @@ Records
 - ``11_partition_trials.rst``: runs B5 and P7, with the clock wire set after each SDC read, slew margin, the
   bank's closer M5 straps and the probe's macro gap
 - ``13_kept_registers.rst``: register names at the top's synthesis, kept duplicates and the state encoding
+- ``14_termstall_positions.rst``: the ``termstall`` run counts the stall position of each term write
