@@ -182,7 +182,7 @@ empty build folder (about eight hours on this machine).
   two cycles later, and a write shows at the port six cycles after it takes the macros. The bank's pins themselves
   are out of reach, because signoff's design check fails a bench that reaches inside the design (`bench/inside`,
   also for a `bind`). A local run with every stall two cycles long failed with one error per position
-  (runs/12_termstall_positions.rst).
+  (runs/14_termstall_positions.rst).
 - **Mutant survivors,** each with the reason no short run can show it. All are reasoned, none proved:
   - `ivf_slot_tracker.sv:63`, slot 3's full flag inverted while its terms are written: the probe hands results over
     only after all 16 term beats of a slot, so no request of that slot exists then, and the scheduler's slot-full
