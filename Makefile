@@ -20,7 +20,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export FLOW_DIR := flow
 export RTL_FILES
 
-.PHONY: all signoff synth ports floorplan pdn global_place place cts global_route route eco final gds abstract image clean_level test designs FORCE
+.PHONY: all signoff handoff views synth ports floorplan pdn global_place place cts global_route route eco final gds abstract image clean_level test designs FORCE
 .DELETE_ON_ERROR:
 
 # ALL LEVELS
@@ -31,8 +31,8 @@ all:
 	$(MAKE) LEVEL=ivf_engine gds image
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then signoff at each level and the
-# project's own checks.
+# Every level from a clean checkout to GDS, then signoff at each level, the
+# project's own checks and the hand-off views.
 signoff: all
 	scripts/run_signoff.sh
 
@@ -56,7 +56,7 @@ image: $(OUT)/3_place.png $(OUT)/6_final.png
 # stage's settings changes, so a stage never reruns for a new date alone.
 define write_stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(STAMP_SETTINGS)'; md5sum $(filter-out FORCE,$^); } | md5sum > $@.new
+	@{ echo '$(STAMP_SETTINGS)'; md5sum $(filter-out FORCE,$^) $(STAMP_FILES); } | md5sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -210,6 +210,107 @@ $(OUT)/3_place.png: $(OUT)/3_place.odb flow/image.py
 
 $(OUT)/6_final.png: $(OUT)/6_final.def flow/image.py
 	$(PYTHON_EXE) flow/image.py $(OUT)/6_final.def $@
+
+# HAND-OFF VIEWS
+# Each level's views are written from its routed database as it stands, so
+# make handoff starts no layout run (make and make signoff bring the layouts
+# up to date first). The databases are read as files, not as prerequisites,
+# and their content enters the stamps through STAMP_FILES. RUN_NAMES
+# ("ivf_bank=B5 ...") names the run behind each level in the manifest.
+HANDOFF := build/handoff
+VIEWS := $(HANDOFF)/$(LEVEL)
+HANDOFF_CORNERS := ss tt ff
+RUN_NAMES ?=
+BLOCK_LIBS := $(foreach block,$(BLOCKS),$(foreach corner,$(HANDOFF_CORNERS),build/$(block)/$(block)_$(corner).lib))
+BLOCK_HANDOFF := $(foreach block,$(BLOCKS),$(HANDOFF)/$(block)/$(block).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(block)/$(block)_$(corner).lib))
+LEVEL_VIEWS := $(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS)/$(LEVEL)_$(corner).spef) \
+  $(VIEWS)/$(LEVEL)_func.sdc $(VIEWS)/$(LEVEL)_shift.sdc $(VIEWS)/$(LEVEL).sdc $(VIEWS)/sdc.tcl
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+handoff:
+	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) views &&) true
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(LEVELS) --runs "$(RUN_NAMES)"
+
+views: $(LEVEL_VIEWS) $(VIEWS)/readback.txt
+
+# The thread count changes no view, so it stays out of these stamps.
+$(VIEWS)/%.stamp: STAMP_SETTINGS = $(LEVEL) $(SDC) $(MACROS) $(BLOCKS)
+
+define require_files
+	@for file in $(STAMP_FILES); do \
+	  test -s $$file || { echo "$$file is missing, and make builds it"; exit 1; }; \
+	done
+endef
+
+$(VIEWS)/gds.stamp: STAMP_FILES = $(OUT)/6_final.gds
+$(VIEWS)/gds.stamp: FORCE
+	$(require_files)
+	$(write_stamp)
+
+$(VIEWS)/$(LEVEL).gds: $(VIEWS)/gds.stamp
+	cp $(OUT)/6_final.gds $@
+
+$(VIEWS)/netlist.stamp: STAMP_FILES = $(OUT)/6_final.v
+$(VIEWS)/netlist.stamp: FORCE
+	$(require_files)
+	$(write_stamp)
+
+$(VIEWS)/$(LEVEL).v: $(VIEWS)/netlist.stamp
+	cp $(OUT)/6_final.v $@
+
+# Each corner's timing model is written in a session of its own by the same
+# script as the partitions' abstracts, the top's included.
+$(VIEWS)/abstract.stamp: STAMP_FILES = $(OUT)/6_final.odb $(OUT)/6_final.spef $(BLOCK_LIBS)
+$(VIEWS)/abstract.stamp: flow/abstract.tcl $(COMMON_TCL) $(SDC) FORCE
+	$(require_files)
+	$(write_stamp)
+
+$(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL)_ss.lib &: $(VIEWS)/abstract.stamp
+	@mkdir -p $(VIEWS)/logs
+	CORNER=ss VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/logs/abstract_ss.log flow/abstract.tcl
+
+$(VIEWS)/$(LEVEL)_tt.lib $(VIEWS)/$(LEVEL)_ff.lib: $(VIEWS)/$(LEVEL)_%.lib: $(VIEWS)/abstract.stamp
+	@mkdir -p $(VIEWS)/logs
+	CORNER=$* VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/logs/abstract_$*.log flow/abstract.tcl
+
+# The flow writes one SPEF, so the hand-off extracts again at each corner.
+$(VIEWS)/spef.stamp: STAMP_FILES = $(OUT)/6_final.odb
+$(VIEWS)/spef.stamp: flow/handoff_spef.tcl $(COMMON_TCL) FORCE
+	$(require_files)
+	$(write_stamp)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).spef) &: $(VIEWS)/spef.stamp
+	@mkdir -p $(VIEWS)/logs
+	VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/logs/spef.log flow/handoff_spef.tcl
+
+# The SDC reach signoff's port-budget procedures by their installed path, so
+# the hand-off copy reads the copy beside it.
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	sed 's|^source $(SIGNOFF_SDC)$$|source [file join [file dirname [info script]] sdc.tcl]|' $< > $@
+
+$(VIEWS)/sdc.tcl: $(SIGNOFF_SDC)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# READ-BACK
+# Every view is read once by the tool that takes it: KLayout for the GDS,
+# OpenROAD for the rest, the netlist linked against the partitions' hand-off
+# views. A reader's warning fails the view.
+$(VIEWS)/readback.stamp: $(LEVEL_VIEWS) $(BLOCK_HANDOFF) scripts/handoff_read.tcl scripts/handoff_gds.py FORCE
+	$(write_stamp)
+
+$(VIEWS)/readback.txt: $(VIEWS)/readback.stamp
+	@mkdir -p $(VIEWS)/logs
+	$(PYTHON_EXE) scripts/handoff_gds.py $(LEVEL) $(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).lef $(BLOCKS) > $@.new
+	for part in abstract func shift; do \
+	  PART=$$part VIEW_DIR=$(VIEWS) $(OPENROAD) scripts/handoff_read.tcl > $(VIEWS)/logs/read_$$part.log 2>&1 && \
+	  grep -E '^(LEF|Liberty|netlist|SPEF|SDC) ' $(VIEWS)/logs/read_$$part.log >> $@.new || \
+	  { tail -5 $(VIEWS)/logs/read_$$part.log; rm -f $@.new; exit 1; }; \
+	done
+	mv $@.new $@
 
 clean_level:
 	rm -rf $(OUT)

@@ -61,10 +61,16 @@ proc split_supply_pins {path piece} {
 }
 
 # VIEWS
-# The clock is propagated through the partition's own tree, so every arc
-# carries its insertion delay, which the top's tree balances against.
-write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
+# The clock is propagated through the level's own tree, so every arc carries
+# its insertion delay, which the tree above balances against. The hand-off
+# writes the same views into a folder of its own (VIEW_DIR), at every level.
+# Only a partition's supply pins are cut, because the top is fed at its bumps.
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $out}]
+file mkdir $views
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
-  split_supply_pins $out/$level.lef 10.8
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  if {[llength $blocks] == 0} {
+    split_supply_pins $views/$level.lef 10.8
+  }
 }
