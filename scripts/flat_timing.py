@@ -14,7 +14,7 @@ SKEW_SHARE = 0.05  # of the clk period, the port-register window of the specific
 # Record name and field count of each line that a session writes.
 RECORDS = {"session": 2, "library": 1, "netlist": 1, "parasitics": 2, "annotation": 3, "unannotated": 1,
            "constraints": 1,
-           "registers": 2, "unclocked": 1, "period": 1, "setup": 3, "hold": 3, "path": 4, "end": 0}
+           "registers": 2, "unclocked": 1, "period": 1, "setup": 3, "hold": 3, "path": 4, "interface": 7, "end": 0}
 
 
 class Unreadable(Exception):
@@ -29,7 +29,7 @@ def parse_result(path):
     """The records of a session's result file; any line out of form is an error."""
     if not path.exists():
         raise Unreadable(f"{path} was not written")
-    result = {"parasitics": [], "unannotated": [], "unclocked": [], "path": [], "end": False}
+    result = {"parasitics": [], "unannotated": [], "unclocked": [], "path": [], "interface": [], "end": False}
     for count, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
         name, values = fields[0], fields[1:]
@@ -44,6 +44,8 @@ def parse_result(path):
                 result[name] = float(values[0])
             elif name == "path":
                 result[name].append((values[0], number(values[1]), values[2], values[3]))
+            elif name == "interface":
+                result[name].append((*values[:4], number(values[4]), values[5], values[6]))
             elif name in ("parasitics", "unannotated", "unclocked"):
                 result[name].append(values)
             elif name == "end":
@@ -168,6 +170,37 @@ def main():
     for (mode, corner), result in sorted(results.items()):
         for check, slack, start, end in result["path"]:
             summary.append(f"  {mode} {corner} {check} {slack} {start} -> {end}")
+
+    # MARGINS BY INTERFACE
+    # Setup is read at the slow corner and hold at the fast one, each the worst over the instances of the level.
+    checks = [(mode, check, corner) for mode in args.modes for check, corner in (("setup", "ss"), ("hold", "ff"))
+              if (mode, corner) in results]
+    margins = {}
+    for mode, check, corner in checks:
+        for instance, level, name, side, slack, start, end in results[(mode, corner)]["interface"]:
+            if side != check:
+                continue
+            key = (level, name)
+            entry = margins.setdefault(key, {})
+            best = entry.get((mode, check))
+            if best is None or (slack is not None and (best[0] is None or slack < best[0])):
+                entry[(mode, check)] = (slack, instance, start, end)
+    if margins:
+        header = [f"{mode} {check} {corner}" for mode, check, corner in checks]
+        margin_table = ["| level | interface | " + " | ".join(header) + " |", "|" + "---|" * (2 + len(checks))]
+        details = []
+        for (level, name), entry in margins.items():
+            cells = [level, name]
+            for mode, check, corner in checks:
+                slack, instance, start, end = entry.get((mode, check), (None, "", "", ""))
+                cells.append("none" if slack is None else f"{slack:.1f} ({instance})")
+                if slack is not None:
+                    details.append(f"  {level} {name} {mode} {check} {corner} {slack:.1f} {start} -> {end}")
+            margin_table.append("| " + " | ".join(cells) + " |")
+        text = ["Worst slack in ps through each partition interface, worst instance in parentheses", ""] + margin_table
+        text += ["", "Worst path of each:", ""] + details
+        (args.out / "interfaces.txt").write_text("\n".join(text) + "\n")
+        summary += ["", "Margins by partition interface (ps, worst instance):", ""] + margin_table
 
     # PORT SKEW
     skews = {corner: results[("func", corner)]["skew"] for corner in args.corners if ("func", corner) in results}

@@ -113,3 +113,25 @@ def test_line_out_of_form_fails(tmp_path):
     result.write_text("session\tfunc\tss\nsetup\t12.5\t0.0\t0\n")
     with pytest.raises(flat_timing.Unreadable, match="ends early"):
         flat_timing.parse_result(result)
+
+
+def test_interface_margins_listed(tmp_path, libraries):
+    _, constraints, platform = build(tmp_path)
+    env = environment(tmp_path, libraries, constraints, platform, INTERFACES="toy_part {data {d q} scan scan_*}")
+    result = subprocess.run([sys.executable, str(CHECK), "--out", str(tmp_path / "out")], capture_output=True,
+                            text=True, env=env, timeout=300)
+    assert result.returncode == 0, result.stdout + result.stderr
+    margins = (tmp_path / "out" / "interfaces.txt").read_text()
+    assert "| level | interface | func setup ss | func hold ff | shift setup ss | shift hold ff |" in margins
+    row = next(line for line in margins.splitlines() if line.startswith("| toy_part | data |"))
+    assert row.count("(u_") == 4
+    assert "| toy_part | scan |" in margins
+
+
+def test_interface_without_pins_fails(tmp_path, libraries):
+    _, constraints, platform = build(tmp_path)
+    env = environment(tmp_path, libraries, constraints, platform, INTERFACES="toy_part {data no_such_pin*}")
+    result = subprocess.run([sys.executable, str(CHECK), "--out", str(tmp_path / "out")], capture_output=True,
+                            text=True, env=env, timeout=300)
+    assert result.returncode != 0
+    assert "FAIL  session func_ss: sta exited with 1" in result.stdout
