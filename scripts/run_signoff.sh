@@ -55,5 +55,9 @@ done
 # FLAT TIMING AND PORT SKEW ACROSS THE LEVELS
 run_check flat_timing python3 scripts/flat_timing.py
 
+# HAND-OFF VIEWS
+# Written from the layouts above and read back once by the tools that take them.
+run_check handoff "${MAKE:-make}" handoff
+
 echo "$passed passed, $failed failed${names:+ (${names[*]})}"
 [ "$failed" -eq 0 ]

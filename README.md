@@ -57,10 +57,18 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
   routing, ECO, fill and GDS; `make abstract LEVEL=...` writes a partition's LEF and its Liberty at SS, TT and FF.
   `make` builds every level, the partitions first, since the top reads their routed views. The top's detailed
   route peaks at about 18 GB and its `signoff` run's main process at about 20 GB (run T13): run them alone.
-- `make signoff` builds every level from a clean checkout to GDS, then runs `signoff run` at each level and the
-  project's own checks (`scripts/run_signoff.sh`), and closes with one line `N passed, N failed`.
+- `make signoff` builds every level from a clean checkout to GDS, then runs `signoff run` at each level, the
+  project's own checks and `make handoff` (`scripts/run_signoff.sh`), and closes with one line `N passed, N failed`.
   `SIGNOFF_RECORD=1` writes each level's figures to `runs/signoff.csv`, `SIGNOFF_JOBS` sets signoff's cores
   (default 8).
+- `make handoff` writes the hand-off views of every level into `build/handoff/LEVEL/` from the level's routed
+  database as it stands (it starts no layout run): GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at
+  each corner and the SDC of both modes with the files they source. Each view is read back once by the tool that
+  takes it (KLayout for the GDS, OpenROAD for the rest, a reader's warning counting as a failure), and
+  `build/handoff/manifest.csv` names each file's level, kind, corner or mode and run
+  (`RUN_NAMES="ivf_bank=B5 ivf_probe=P7 ivf_engine=T13"`, else the commit). `make signoff` runs it last.
+- `python3 scripts/integration_figures.py` prints the figures of doc/integration.rst from the build and its
+  hand-off views.
 - `python3 model/make_cases.py` writes the test cases in `tests/cases/`.
 
 ## Layout of the repository
