@@ -2,16 +2,51 @@
 Port budgets
 ============
 
-Each level is timed on its own, so every path that crosses a level boundary is split into an outside part and
-an inside part.
-The budget of a port is the outside part, written as the port's input or output delay in the level's SDC and
-given as a share of the period of the port's clock.
-It counts from the mean clock arrival at the level's registers, so clock insertion delay is charged to neither
-side.
-A boundary path of ``clk`` has 909 - 30 = 879 ps in all, and whatever the outside does not take is left to the
-inside.
-The engine's budgets are the specification's.
-We derived the partitions' budgets below from the floorplan, and the constraints in ``constraints/`` hold both.
+Each level is timed on its own, so every path that crosses a partition boundary is split into an outside part,
+which belongs to the top, and an inside part, which belongs to the partition.
+The budget of a port is the outside part.
+It is written in the level's SDC as the port's input or output delay, as a share of the period of the port's clock,
+and it counts from the mean clock arrival at the level's registers (``at_mean_arrival``), so clock insertion delay is
+charged to neither side.
+A boundary path of ``clk`` has 909 - 30 = 879 ps at SS, and whatever the budget does not give the outside is left
+to the inside.
+The engine's own budgets are the specification's.
+The partitions' budgets below were derived from the top's paths to and from each partition pin, and the
+constraints in ``constraints/`` hold them.
+
+
+Rules
+=====
+
+A budget is set from the two needs of the path, each the sum of the cells and wires on its side at SS with the 5%
+derate:
+
+* the outside need of an input is the top's launching register (clock to output), its logic, its repeated wire and
+  its port buffer up to the partition pin; that of an output is the wire from the pin, the top's logic and the
+  setup of the top's capturing register;
+* the inside need of an input is the partition's port buffer, its wire and logic, and the setup of the first
+  register or macro pin that takes it; that of an output is the launching register and the wire and port buffer to
+  the pin.
+
+The budget must lie between the outside need and 879 ps less the inside need, and it is rounded to 5% of the
+period.
+The outside margin is the budget less the outside need, the inside margin is 879 ps less the budget and the inside
+need, and their sum is what flat timing should leave on that interface.
+Hold is checked at FF with a minimum external delay of zero on every port, so each side must meet hold on its own.
+
+The rules follow the registers, not the figures of one layout, so they hold when a register moves:
+
+* An input that meets a register at its pin has the inside need of the reset input, about 160 ps (port buffer,
+  100 um of wire, setup).
+  This is the case of the bank's write inputs once they are registered inside the bank.
+  Their budget of 40% then leaves the inside about 350 ps, and the write bus of the top keeps its 40%.
+  The SRAM setup then falls on the bank's internal path from that register, which the bank's own timing covers.
+* An output that leaves from a register at its pin has an inside need of clock to output and the port buffer,
+  about 125 ps.
+  This is the case of the bank's table outputs once each pin has its own output register, and it leaves their 50%
+  budget about 35 ps more inside margin.
+* A budget is changed only in the partition's SDC, its signoff configuration and this note together, and the sum
+  of the two needs must stay below 879 ps before the split is moved.
 
 
 Figures
@@ -22,6 +57,7 @@ The wire figures assume buffered routes.
 We timed a chain of repeaters on the flow's layer RC at SS and got about 650 ps/mm on M4 with a ``BUFx12f``
 every 100 to 150 um, about 490 ps/mm on M6 with one every 150 to 200 um, and about 1 ns/mm with ``BUFx4``.
 With the 5% derate and some detour we take the rounded figures in the table.
+Every need below is an estimate from these figures and the floorplan, not a timing report.
 
 .. list-table::
    :header-rows: 1
@@ -55,17 +91,16 @@ With the 5% derate and some detour we take the rounded figures in the table.
      - 0.55 ps/um
      - long routes of the engine
 
-The distances come from the floorplan: the die is about 495 x 450 um, the band about 110 um high and the east
-strip about 50 um wide.
-A bank is 175 x 167 um with every pin on its south edge, next to the band, and the probe is 75 x 220 um with its
-query and index pins on the west edge and its other pins on the east edge.
+The distances come from the floorplan of the first full pass: the die is 513 x 450 um, the band 109 um high and the
+east strip 50 um wide.
+A bank is 177 x 169 um (run B5) with every pin on its band edge, and the probe is 96 x 222 um (run P7) with its query
+and index pins on the west edge and its other pins on the east edge.
 
 
 Bank
 ====
 
-Margins are the budget less the outside need, and the rest of the 879 ps less the inside need.
-Every bank output comes straight from a register.
+Every bank output comes from a register.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +108,7 @@ Every bank output comes straight from a register.
 
    * - Ports
      - Dir
-     - Outside path
+     - Outside path (top)
      - Need (ps)
      - Inside path
      - Need (ps)
@@ -87,7 +122,7 @@ Every bank output comes straight from a register.
      - 35%, 158 / 251
    * - ``wr_*``
      - in
-     - one write-bus register for all four banks, 350 um on M6 and two buffers of fan-out
+     - the write-bus register, one for all four banks, 350 um on M6 and two buffers of fan-out
      - 333
      - port buffer, ``wr_en`` through a fan-out tree and three gates to the address of all ten macros, 170 um,
        SRAM setup
@@ -125,7 +160,7 @@ Every bank output comes straight from a register.
      - in
      - none, the pins change only between shift and capture
      -
-     - port buffer, a buffer tree to every SE pin (6,100 in the probe) and clock gate
+     - port buffer, a buffer tree to every SE pin and clock gate
      -
      - no input delay, maximum delay bound
    * - ``scan_in``
@@ -143,29 +178,27 @@ Every bank output comes straight from a register.
      - 300
      - 50%, 34 / 124
 
-The stall's clock gates see the clock ahead of the registers that they feed, so the stall has the smallest
-budget, which its register beside the bank's pins can meet.
+The stall's clock gates see the clock ahead of the registers that they feed, so the stall has the smallest budget,
+which its register beside the bank's pins can meet.
 
-The write bus is tight on both sides.
-At the bank's first global placement (estimated wires, ideal clock) ``wr_en`` reached the macro address pins
-414 ps after the pin, 6 ps inside the limit at a budget of 45%, so the budget went down to 40%, which leaves
-51 ps there.
-The engine's side can gain most by registering ``wr_en``, ``wr_kind`` and ``wr_addr`` once for each bank, beside
-its pins, and keeping the single copy for the data.
-In the same runs ``cmd_taken`` left the bank 250 ps after the clock, and the last flop of a chain reached its
-``scan_out`` pin within 365 ps in both partitions.
+The write bus is tight on both sides, and it is the interface that misses.
+At the bank's first global placement (estimated wires, ideal clock) ``wr_en`` reached the macro address pins 414 ps
+after the pin, 6 ps inside the limit at a budget of 45%, so the budget went down to 40%.
+On the routed bank the hold buffers that the SRAMs' 50 ps hold at FF needs push the same paths past the inside share
+at SS (-95 ps over 64 endpoints, run B5, signoff), and flat timing reads the miss on the top's side as well (below).
+A register at the bank's write pins moves the SRAM setup off the boundary, by the first rule above.
 
 Scan data moves only in shift, so the scan budgets bind only the flow at 909 ps.
-The engine therefore keeps only a small share outside its scan ports, which leaves room within the partitions'
-50% for the longest scan route, from ``u_bank1`` across the die to the scan pins under the south-west corner.
+The engine therefore keeps only a small share outside its scan ports, which leaves room within the partitions' 50%
+for the longest scan route, from ``u_bank1`` across the die to the scan pins under the south-west corner.
 
 
 Probe
 =====
 
 The query and index pins face the engine's west ports across the channel.
-Their budget is the engine's plus its port buffer and 10 um of wire (52 ps, 6% of the period), and it holds in
-both directions.
+Their budget is the engine's plus its port buffer and 10 um of wire (52 ps, 6% of the period), and it holds in both
+directions.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +206,7 @@ both directions.
 
    * - Ports
      - Dir
-     - Outside path
+     - Outside path (top)
      - Need (ps)
      - Inside path
      - Need (ps)
@@ -194,7 +227,7 @@ both directions.
      - 51%, 3 / 147
    * - ``enable``
      - in
-     - CTRL register in the south-west corner, 250 um on M6
+     - ``CTRL`` register in the south-west corner, 250 um on M6
      - 258
      - port buffer, 75 um to the register that takes it
      - 143
@@ -235,11 +268,125 @@ both directions.
      -
      - as for the bank
 
-The outside margins of the query and index pins are rounding only, because the engine adds nothing to them but
-its buffer.
+The outside margins of the query and index pins are rounding only, because the engine adds nothing to them but its
+buffer.
 ``query_beat`` and ``index_beat`` are the probe's registered query and index handshakes, one cycle late, for the
 engine's event counters.
 Their outside path is only the wire to the counters' register, so the results set the shared budget.
+
+
+Margins in flat timing
+======================
+
+``scripts/flat_timing.py`` times the whole engine at once, each level by its final netlist and SPEF, and lists the
+worst setup slack at SS and hold slack at FF of the paths through each group of partition pins (its
+``interfaces.txt``).
+The groups follow the tables above, with ``cmd_taken`` in the command group.
+The figures below are those of one run on the final netlists and SPEF of runs B5, P7 and T13, in which the top
+(T13) was routed against the views of runs B4 and P6, so they show where the boundaries stand, not a signed-off
+state.
+The release run replaces them.
+
+.. list-table:: Worst slack in ps through each interface, ``func`` mode (flat timing, runs B5, P7, T13)
+   :header-rows: 1
+   :widths: 10 26 15 15 34
+
+   * - Level
+     - Interface (pins)
+     - Setup at SS
+     - Hold at FF
+     - Worst path
+   * - bank
+     - command (``cmd_*``, ``cmd_taken``)
+     - 198.8
+     - -177.4
+     - hold: ``u_bank0`` ``cmd_taken`` into the scheduler's ``bank_busy[0]``
+   * - bank
+     - write (``wr_*``)
+     - -228.8
+     - 69.0
+     - setup: the write-bus register to an SRAM data input of ``u_bank3``
+   * - bank
+     - stall
+     - -157.9
+     - 98.4
+     - setup: the stall copy to an SRAM address input of ``u_bank2``
+   * - bank
+     - table out (``out_*``)
+     - 92.5
+     - -23.1
+     - hold: ``u_bank3`` ``out_data`` into its stream station
+   * - bank
+     - ``read_done*``
+     - 23.7
+     - -86.7
+     - hold: ``u_bank0`` ``read_done_slot[0]`` into the slot tracker
+   * - bank
+     - reset (``rst``)
+     - -26.4
+     - 308.0
+     - setup: the band's reset stage to ``u_bank1``'s ``rst_q``
+   * - bank
+     - scan
+     - -20.8
+     - 142.1
+     - setup: ``scan_in[10]`` to the first flop of a ``u_bank1`` chain
+   * - probe
+     - query (``qry_*``)
+     - 45.7
+     - -22.6
+     - hold: the engine's ``qry_data`` port into the query buffer
+   * - probe
+     - index (``idx_*``)
+     - 33.1
+     - -22.2
+     - hold: the engine's ``idx_data`` port into the index registers
+   * - probe
+     - ``enable``
+     - 165.2
+     - 253.9
+     -
+   * - probe
+     - results (``res_*``, ``busy``, beats, ``queue_room``)
+     - -83.6
+     - -77.4
+     - setup: ``busy`` into the AHB crossing, hold: into the queue level
+   * - probe
+     - write (``wr_*``, ``slot_free``)
+     - -30.3
+     - -35.0
+     - hold: ``wr_en`` into the write-bus register
+   * - probe
+     - reset (``rst``)
+     - 294.2
+     - 193.0
+     -
+   * - probe
+     - scan
+     - 325.6
+     - 94.5
+     -
+
+The bank's figure is the worst of its four instances.
+In ``shift`` every interface keeps more than 5,000 ps of setup, and its hold figures equal those of ``func``,
+because the kit's scan flops time their data input in both modes.
+
+We read the table against the budgets as follows:
+
+* The write bus loses about 300 ps against the margins that its budget expected (31 and 45 ps).
+  The SRAMs' hold buffers and the SRAM clock, which arrives before the registers' mean at SS, take it inside the
+  bank (-95 ps in the bank's own sign-off, run B5), and the rest is the top's wire to ``u_bank3``.
+* The stall also freezes the SRAM read address, a path that the stall's inside column did not count, and that
+  path sets its figure.
+  Inside the bank it meets its share (the bank's setup miss is on the write ports alone), so the miss lies on the
+  top's side of the pin or in the clock arrival between the band's stall copy and the bank's SRAMs, which this run
+  does not separate.
+* Every hold miss ends at a top register or starts at an engine port, on the top's tree, which misses hold at FF on
+  its own as well (-203 ps, run T13).
+  The partitions meet hold on their own at FF, except the bank's scan hops (-17.9 ps, run B5).
+* The reset and scan setup misses (20 to 30 ps) stand against estimated margins of 534 ps (reset) and 298 ps (scan).
+  The same run finds 4,539 of 12,742 register pairs across the boundaries outside the 45.5 ps port-skew window (the
+  worst 234.6 ps), so the clock arrival between the levels is the first suspect.
 
 
 Engine
@@ -299,6 +446,8 @@ The engine's own paths at its ports are short, since every port register stands 
      -
 
 Chain 23 holds the flops of ``hclk``, so its scan ports count from ``hclk`` and the other chains' from ``clk``.
+The routed top (run T13) misses its ``tbl2_data`` output budget by 84 ps at SS (signoff), on port-stage registers
+that its tree clocks late at the band's east end.
 
 
 Resets, scan enables and crossings
@@ -314,8 +463,8 @@ Those paths are bounded to one ``clk`` period in each direction, which keeps the
 
 ``scan_en`` and ``test_mode`` have no input delay at any level.
 They change only between shift and capture and are held at 0 in ``func``.
-Each level's flow SDC bounds them by ``set_max_delay -ignore_clock_latency 5000``, half the 10 ns shift period,
-and removes their hold check with ``set_false_path -hold``.
+Each level's flow SDC bounds them by ``set_max_delay -ignore_clock_latency 5000``, half the 10 ns shift period, and
+removes their hold check with ``set_false_path -hold``.
 Their trees to every SE pin and clock gate are therefore built for the shift clock, not for 909 ps.
 
 
@@ -343,5 +492,5 @@ Sign-off reads two modes, which source it and add case analysis:
 
 ``test_mode`` stays free in shift because a clock gate whose test enable is held high passes no clock edge in
 OpenSTA, which would leave every gated register untimed.
-Every input and output delay is written as a share of the period, so in shift every budget scales with the
-10 ns clocks.
+Every input and output delay is written as a share of the period, so in shift every budget scales with the 10 ns
+clocks.

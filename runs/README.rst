@@ -297,3 +297,5 @@ Records
 - ``10_make_signoff.rst``: one ``make signoff`` on runs B4, P6 and T13, and the IR drops of the bank and the top traced
 - ``11_partition_trials.rst``: runs B5 and P7, with the clock wire set after each SDC read, slew margin, the
   bank's closer M5 straps and the probe's macro gap
+- ``12_handoff.rst``: ``make handoff`` on runs B5, P7 and T13, its read-back seen to fail, and flat timing by
+  interface
