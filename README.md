@@ -202,5 +202,9 @@ empty build folder (about eight hours on this machine).
   request only after seeing it low since its own reset.
 - **Sizes:** the bank is 8,132 cells against its planned 20,000 and the probe 30,748 against 20,000; the probe's
   core was widened to 94 um and the die to 513 x 450 um (doc/floorplan.rst).
+- **Hand-off views:** `make handoff` has been run on the layouts of runs B5, P7 and T13 (runs/12_handoff.rst), not
+  yet inside `make signoff`. The kit's extraction rules hold one corner, so the SPEF of SS, TT and FF carry the same
+  wire RC. The top's timing views were written with the partitions' views of B5 and P7, while T13 was routed against
+  B4 and P6, and the partitions' outlines at this commit differ from those of B5 and P7.
 - **Macro timing views** are typical only, so every timing figure that involves an SRAM is an estimate with a 10%
   derate.
