@@ -96,6 +96,8 @@ net's straps, and the VDD and VSS bumps form a checkerboard 30.5 um apart.
 
 The bump points are those of ``signoff/ivf_engine_bumps.toml``, which the flow at this commit writes from the top's
 grid.
+This is the grid of the flow at this commit, and run T13 was built before it, with its bumps a quarter pitch off the
+M8 straps.
 The currents take signoff's power figure of the engine at TT (0.7 V), 322.8 mW for the whole engine with each
 partition at its own run's power, so each rail carries 461 mA.
 The partitions draw 67.4 mW each (bank, run B5) and 47.1 mW (probe, run P7), and the top's own cells about 6 mW.
