@@ -58,5 +58,9 @@ run_check flat_timing python3 scripts/flat_timing.py
 # LATENCY ON THE PARTITIONS' NETLISTS
 run_check latency python3 scripts/latency_netlist.py --bank build/ivf_bank/6_final.v --probe build/ivf_probe/6_final.v
 
+# HAND-OFF VIEWS
+# Written from the layouts above and read back once by the tools that take them.
+run_check handoff "${MAKE:-make}" handoff
+
 echo "$passed passed, $failed failed${names:+ (${names[*]})}"
 [ "$failed" -eq 0 ]

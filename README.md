@@ -57,8 +57,8 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
   routing, ECO, fill and GDS; `make abstract LEVEL=...` writes a partition's LEF and its Liberty at SS, TT and FF.
   `make` builds every level, the partitions first, since the top reads their routed views. The top's detailed
   route peaks at about 18 GB and its `signoff` run's main process at about 20 GB (run T13): run them alone.
-- `make signoff` builds every level from a clean checkout to GDS, then runs `signoff run` at each level and the
-  project's own checks (`scripts/run_signoff.sh`), and closes with one line `N passed, N failed`.
+- `make signoff` builds every level from a clean checkout to GDS, then runs `signoff run` at each level, the
+  project's own checks and `make handoff` (`scripts/run_signoff.sh`), and closes with one line `N passed, N failed`.
   `SIGNOFF_RECORD=1` writes each level's figures to `runs/signoff.csv`, `SIGNOFF_JOBS` sets signoff's cores
   (default 8).
 - `make latency` runs the top's RTL with `u_bank0` to `u_bank3` and `u_probe` taken from
@@ -66,6 +66,14 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
   cycles from each accepted list request to its first table beat for every bank on every port
   (`scripts/latency_netlist.py`, bench `tb/latency/`). It fails on a count over 11, a count other than the
   model's 9, counts that differ, or a beat that differs from the model. `make signoff` runs it as one of its checks.
+- `make handoff` writes the hand-off views of every level into `build/handoff/LEVEL/` from the level's routed
+  database as it stands (it starts no layout run): GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at
+  each corner and the SDC of both modes with the files they source. Each view is read back once by the tool that
+  takes it (KLayout for the GDS, OpenROAD for the rest, a reader's warning counting as a failure), and
+  `build/handoff/manifest.csv` names each file's level, kind, corner or mode and run
+  (`RUN_NAMES="ivf_bank=B5 ivf_probe=P7 ivf_engine=T13"`, else the commit). `make signoff` runs it last.
+- `python3 scripts/integration_figures.py` prints the figures of doc/integration.rst from the build and its
+  hand-off views.
 - `python3 model/make_cases.py` writes the test cases in `tests/cases/`.
 
 ## Layout of the repository
@@ -221,5 +229,9 @@ empty build folder (about eight hours on this machine).
   request only after seeing it low since its own reset.
 - **Sizes:** the bank is 8,132 cells against its planned 20,000 and the probe 30,748 against 20,000; the probe's
   core was widened to 94 um and the die to 513 x 450 um (doc/floorplan.rst).
+- **Hand-off views:** `make handoff` has been run on the layouts of runs B5, P7 and T13 (runs/15_handoff.rst), not
+  yet inside `make signoff`. The kit's extraction rules hold one corner, so the SPEF of SS, TT and FF carry the same
+  wire RC. The top's timing views were written with the partitions' views of B5 and P7, while T13 was routed against
+  B4 and P6, and the partitions' outlines at this commit differ from those of B5 and P7.
 - **Macro timing views** are typical only, so every timing figure that involves an SRAM is an estimate with a 10%
   derate.
