@@ -231,8 +231,7 @@ BLOCK_HANDOFF := $(foreach block,$(BLOCKS),$(HANDOFF)/$(block)/$(block).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(block)/$(block)_$(corner).lib))
 LEVEL_VIEWS := $(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS)/$(LEVEL)_$(corner).spef) \
-  $(VIEWS)/$(LEVEL)_func.sdc $(VIEWS)/$(LEVEL)_shift.sdc $(VIEWS)/$(LEVEL).sdc $(VIEWS)/sdc.tcl
-SIGNOFF_SDC := /opt/signoff/sdc.tcl
+  $(VIEWS)/$(LEVEL)_func.sdc $(VIEWS)/$(LEVEL)_shift.sdc
 
 handoff:
 	$(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) views &&) true
@@ -290,15 +289,16 @@ $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/$(LEVEL)_$(corner).spef) &: $(VIEWS
 	@mkdir -p $(VIEWS)/logs
 	VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/logs/spef.log flow/handoff_spef.tcl
 
-# The SDC reach signoff's port-budget procedures by their installed path, so
-# the hand-off copy reads the copy beside it.
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS)
-	sed 's|^source $(SIGNOFF_SDC)$$|source [file join [file dirname [info script]] sdc.tcl]|' $< > $@
+# Each mode's SDC is written as resolved on the routed database, since the
+# project's SDC reach signoff's port-budget procedures by their installed path.
+$(VIEWS)/sdc.stamp: STAMP_FILES = $(OUT)/6_final.odb $(OUT)/6_final.spef $(BLOCK_LIBS)
+$(VIEWS)/sdc.stamp: flow/handoff_sdc.tcl $(COMMON_TCL) $(SDC) constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc FORCE
+	$(require_files)
+	$(write_stamp)
 
-$(VIEWS)/sdc.tcl: $(SIGNOFF_SDC)
-	@mkdir -p $(VIEWS)
-	cp $< $@
+$(VIEWS)/$(LEVEL)_func.sdc $(VIEWS)/$(LEVEL)_shift.sdc: $(VIEWS)/$(LEVEL)_%.sdc: $(VIEWS)/sdc.stamp
+	@mkdir -p $(VIEWS)/logs
+	SDC=constraints/$(LEVEL)_$*.sdc MODE=$* VIEW_DIR=$(VIEWS) $(OPENROAD) -log $(VIEWS)/logs/sdc_$*.log flow/handoff_sdc.tcl
 
 # READ-BACK
 # Every view is read once by the tool that takes it: KLayout for the GDS,

@@ -18,9 +18,8 @@ def views(level):
     rows.append((f"{level}.v", "netlist", "", "", f"build/{level}/6_final.v"))
     rows += [(f"{level}_{corner}.spef", "spef", corner, "", f"build/{level}/6_final.odb, flow/handoff_spef.tcl")
              for corner in CORNERS]
-    rows += [(f"{level}_{mode}.sdc", "sdc", "", mode, f"constraints/{level}_{mode}.sdc") for mode in ("func", "shift")]
-    rows.append((f"{level}.sdc", "sdc", "", "func shift", f"constraints/{level}.sdc"))
-    rows.append(("sdc.tcl", "sdc", "", "func shift", "the signoff installation's sdc.tcl"))
+    rows += [(f"{level}_{mode}.sdc", "sdc", "", mode, f"build/{level}/6_final.odb, constraints/{level}_{mode}.sdc")
+             for mode in ("func", "shift")]
     return rows
 
 
