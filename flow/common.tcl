@@ -96,6 +96,19 @@ proc refresh_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# extract_parasitics fills only the database, so the timer sees the routed
+# wires once the SPEF is read back, into each corner.
+proc read_parasitics {spef} {
+  global corners
+  if {[llength $corners] > 1} {
+    foreach name $corners {
+      read_spef -corner $name $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
 proc save_checkpoint {name} {
   global out
   write_db $out/$name.odb

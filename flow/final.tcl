@@ -22,6 +22,7 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $out/6_final.v
 # EXTRACTION
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef
+read_parasitics $out/6_final.spef
 refresh_constraints
 
 # REPORTS
