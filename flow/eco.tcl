@@ -7,8 +7,10 @@ set block [ord::get_db_block]
 set reports $out/reports
 
 proc extracted_timing {name} {
-  global platform reports
+  global platform reports out
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/5_3_eco_$name.spef
+  read_parasitics $out/5_3_eco_$name.spef
   refresh_constraints
   tee -file $reports/5_3_eco_$name.txt {report_worst_slack -max -digits 1}
   tee -append -file $reports/5_3_eco_$name.txt {report_tns -digits 1}
