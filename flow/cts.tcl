@@ -10,9 +10,20 @@ set_wire_rc -clock -layer M5
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# SRAM CLOCK PINS
+# The builder would put the SRAMs on a macro tree of its own and balance it
+# by delay buffers, whose delay shrinks less from SS to FF than the
+# register branches' does, so the SRAM pins are taken off here and get a
+# branch of their own after the tree.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [macro_instances] {
+  set pin [$inst findITerm clk]
+  lappend sram_pins $pin
+  $pin disconnect
+}
+
 # TREE
-# The builder puts the SRAMs and the clock gates on a macro tree of their own
-# and balances it against the register trees by the latency step.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
@@ -23,6 +34,175 @@ clock_tree_synthesis \
 
 set_propagated_clock [all_clocks]
 source $flow_dir/latency_trim.tcl
+
+# SRAM BRANCH
+# Each pair of facing SRAM clock pins, and each lone pin, gets a leaf buffer
+# beside it, and one root buffer below the macro row drives the leaves' feed
+# buffers. The root is fed from the ungated trunk, through as many
+# trunk-sized buffers as it takes, at the point that brings the SRAM pins
+# nearest the registers' mean arrival at both corners. Being built from the register tree's own
+# buffer sizes, the branch scales like it from SS to FF.
+proc box_um {box} {
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+proc clock_buffer {master name x y} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+set clusters {}
+foreach pin [lsort -command {apply {{a b} {
+  expr {[lindex [box_um [$a getBBox]] 0] < [lindex [box_um [$b getBBox]] 0] ? -1 : 1}
+}}} $sram_pins] {
+  lassign [box_um [$pin getBBox]] x y
+  set joined 0
+  for {set i 0} {$i < [llength $clusters]} {incr i} {
+    lassign [lindex $clusters $i] cluster_x cluster_y pins
+    if {abs($cluster_y - $y) < 1.0 && abs([lindex [box_um [[lindex $pins end] getBBox]] 0] - $x) < 15.0} {
+      lset clusters $i [list $cluster_x $cluster_y [concat $pins [list $pin]]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend clusters [list $x $y [list $pin]]
+  }
+}
+
+set leaves {}
+set feeds {}
+set leaf_x 0.0
+foreach cluster $clusters {
+  lassign $cluster x y pins
+  set xs {}
+  foreach pin $pins {
+    lappend xs [lindex [box_um [$pin getBBox]] 0]
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  if {[llength $pins] == 1} {
+    lassign [box_um [[[lindex $pins 0] getInst] getBBox]] macro_x0 macro_y0 macro_x1
+    set x [expr {abs($x - $macro_x1) < abs($x - $macro_x0) ? $x + 1.0 : $x - 3.0}]
+  }
+  set leaf [clock_buffer BUFx8_ASAP7_75t_L clkbuf_sram_[llength $leaves] $x [expr {$y - 3.0}]]
+  foreach pin $pins {
+    $pin connect [[$leaf findITerm Y] getNet]
+  }
+  lappend leaves $leaf
+  set leaf_x [expr {$leaf_x + $x}]
+}
+set top_row_y [lindex [lsort -real -decreasing [lmap pin $sram_pins {lindex [box_um [[$pin getInst] getBBox]] 1}]] 0]
+set root_x [expr {$leaf_x / [llength $leaves]}]
+set root_y [expr {$top_row_y - 3.0}]
+set root [clock_buffer BUFx12_ASAP7_75t_L clkbuf_sram_root $root_x $root_y]
+
+# Each leaf has a feed buffer of its own, at the foot of the channel between
+# a pair's macros or halfway to a lone pin, so that no stage drives more than
+# about 80 um of wire.
+foreach leaf $leaves {
+  lassign [box_um [$leaf getBBox]] x y
+  set feed_y [expr {$y > $root_y ? $top_row_y + 2.0 : ($y + $root_y) / 2}]
+  set feed_x [expr {$y > $root_y ? $x : ($x + $root_x) / 2}]
+  set feed [clock_buffer BUFx12_ASAP7_75t_L [$leaf getName]_feed $feed_x $feed_y]
+  [$feed findITerm A] connect [[$root findITerm Y] getNet]
+  [$leaf findITerm A] connect [[$feed findITerm Y] getNet]
+  lappend feeds $feed
+}
+
+# Taps: every net of the trunk ahead of the clock gates.
+set clock_port_net [[$block findBTerm clk] getNet]
+set taps [list $clock_port_net]
+for {set i 0} {$i < [llength $taps]} {incr i} {
+  foreach iterm [[lindex $taps $i] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && $inst ni [concat $leaves $feeds $root]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend taps $output
+      }
+    }
+  }
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [box_um [[$iterm getInst] getBBox]] 0 1]
+    }
+  }
+  return [lrange [box_um [[[ord::get_db_block] findBTerm clk] getBBox]] 0 1]
+}
+
+# Stages between the tap and the root, spaced along the way.
+proc feed_root {tap stages} {
+  global root block
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_sram_stage_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  [$root findITerm A] disconnect
+  lassign [net_driver_location $tap] x0 y0
+  lassign [lrange [box_um [$root getBBox]] 0 1] x1 y1
+  set net $tap
+  for {set i 1} {$i <= $stages} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / ($stages + 1)}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / ($stages + 1)}]
+    set stage [clock_buffer BUFx12_ASAP7_75t_L clkbuf_sram_stage_$i $x $y]
+    [$stage findITerm A] connect $net
+    set net [[$stage findITerm Y] getNet]
+  }
+  [$root findITerm A] connect $net
+}
+
+# Worst offset of an SRAM pin's arrival from the registers' mean, over the
+# pins and corners, in ps, with the range of offsets at each corner.
+proc sram_offset {} {
+  global sram_pins
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set worst 0.0
+  set offsets {}
+  dict for {corner mean} $means {
+    set values {}
+    foreach pin $sram_pins {
+      set vertex [lindex [[get_pins [[$pin getInst] getName]/clk] vertices] 0]
+      set found [::clock_arrival::at_vertex $vertex rise]
+      if {![dict exists $found clk $corner]} {
+        return [list 1e30 {}]
+      }
+      lappend values [expr {([dict get $found clk $corner] - $mean) * 1e12}]
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    lappend offsets $corner [format "%+.1f to %+.1f" $low $high]
+    set worst [expr {max($worst, abs($low), abs($high))}]
+  }
+  return [list $worst $offsets]
+}
+
+set best {}
+foreach tap $taps {
+  for {set stages 0} {$stages <= 2} {incr stages} {
+    feed_root $tap $stages
+    lassign [sram_offset] worst offsets
+    if {$best eq "" || $worst < [lindex $best 0]} {
+      set best [list $worst $tap $stages $offsets]
+    }
+  }
+}
+lassign $best worst tap stages offsets
+feed_root $tap $stages
+utl::info FLW 52 "SRAM branch fed from [$tap getName] through $stages stages, SRAM pins against the registers' mean: $offsets ps"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, so the SDC is
