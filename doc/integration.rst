@@ -316,15 +316,15 @@ reads each back once by the tool that takes it.
      - parasitics extracted from the final database at each corner
    * - SDC
      - ``func``, ``shift``
-     - constraints of each mode, the flow SDC that both source, and signoff's port-budget procedures
-       (``sdc.tcl``) that the flow SDC sources
+     - constraints of each mode, written out as resolved on the routed database
 
 The SRAM models are typical only, so every timing view that involves an SRAM carries a 10% derate and is an
 estimate.
 The kit's extraction rules hold one process corner, so the three SPEF files carry the same wire RC, and only the
 cells change with the corner.
-The SDC's port budgets take their reference register from the routed clock tree, so they must be read on the
-linked netlist with propagated clocks.
+The project's SDC take each port budget from the routed tree's mean clock arrival, so the hand-off SDC are written
+as resolved on the routed database, with the reference register of each budget named, and must be read with
+propagated clocks.
 The top's netlist instantiates ``ivf_bank`` and ``ivf_probe``, whose netlists and views are in their own folders.
 
 
@@ -352,7 +352,5 @@ Every item below is open in the layouts behind these views, and each is listed w
   was routed against B4 and P6.
 * The SRAM models are typical only and have no layout in the kit, so SRAM timing is an estimate and the GDS holds
   them as empty cells.
-* The SDC read signoff's port-budget procedures, which the hand-off carries as ``sdc.tcl`` beside them.
-  They need OpenSTA or OpenROAD and the routed clock tree to place the budgets.
 * 144 of 11,884 top registers carry names that differ from the RTL (synthesis merged and widened them), which a
   flow that maps registers by name must allow for.

@@ -68,7 +68,7 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
   model's 9, counts that differ, or a beat that differs from the model. `make signoff` runs it as one of its checks.
 - `make handoff` writes the hand-off views of every level into `build/handoff/LEVEL/` from the level's routed
   database as it stands (it starts no layout run): GDS, LEF, Liberty at SS, TT and FF, the final netlist, SPEF at
-  each corner and the SDC of both modes with the files they source. Each view is read back once by the tool that
+  each corner and the SDC of both modes as resolved on the routed database. Each view is read back once by the tool that
   takes it (KLayout for the GDS, OpenROAD for the rest, a reader's warning counting as a failure), and
   `build/handoff/manifest.csv` names each file's level, kind, corner or mode and run
   (`RUN_NAMES="ivf_bank=B5 ivf_probe=P7 ivf_engine=T13"`, else the commit). `make signoff` runs it last.
