@@ -51,11 +51,23 @@ module ivf_port_stage #(
   logic ring_empty;
   logic pop;
   logic load;
-  logic bypass;
   logic keep;
   logic take;
   logic [1:0] ring_count_next;
   logic ring_read_next;
+  logic [2:0] read_select_next;
+
+  logic load_wait;                               // each term with tbl_ready low, then high
+  logic keep_wait;
+  logic keep_ready;
+  logic take_wait;
+  logic take_ready;
+  logic [1:0] count_wait;
+  logic [1:0] count_ready;
+  logic read_wait;
+  logic read_ready;
+  logic [2:0] select_wait;
+  logic [2:0] select_ready;
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
@@ -77,16 +89,33 @@ module ivf_port_stage #(
   // A beat goes straight to the output register when the ring is empty and the
   // register is empty or handed over, and into the ring otherwise. The ring is
   // never left holding a beat while the register is empty.
+  //
+  // The pin's ready arrives at half the period, so every term that it steers is
+  // formed for both of its values from registers alone, and the ready only
+  // selects between them in front of each flop or gate enable.
   assign ring_empty = (ring_count == 2'd0);
   assign valid = ~valid_n;
   assign pop = valid & tbl_ready;
-  assign load = ~valid | tbl_ready;
-  assign bypass = load & ring_empty;
-  assign keep = push & ~bypass;
-  assign take = load & ~ring_empty;
 
-  assign ring_count_next = ring_count + 2'(keep) - 2'(take);
-  assign ring_read_next = ring_read ^ take;
+  assign load_wait = ~valid;
+  assign keep_wait = push & ~(load_wait & ring_empty);
+  assign keep_ready = push & ~ring_empty;
+  assign take_wait = load_wait & ~ring_empty;
+  assign take_ready = ~ring_empty;
+
+  assign count_wait = ring_count + 2'(keep_wait) - 2'(take_wait);
+  assign count_ready = ring_count + 2'(keep_ready) - 2'(take_ready);
+  assign read_wait = ring_read ^ take_wait;
+  assign read_ready = ring_read ^ take_ready;
+  assign select_wait = (count_wait == 2'd0) ? 3'b001 : {read_wait, ~read_wait, 1'b0};
+  assign select_ready = (count_ready == 2'd0) ? 3'b001 : {read_ready, ~read_ready, 1'b0};
+
+  assign load = tbl_ready | load_wait;
+  assign keep = tbl_ready ? keep_ready : keep_wait;
+  assign take = tbl_ready ? take_ready : take_wait;
+  assign ring_count_next = tbl_ready ? count_ready : count_wait;
+  assign ring_read_next = tbl_ready ? read_ready : read_wait;
+  assign read_select_next = tbl_ready ? select_ready : select_wait;
 
   // RING STATE
   always_ff @(posedge clk) begin
@@ -118,10 +147,8 @@ module ivf_port_stage #(
     always_ff @(posedge clk) begin
       if (rst_q) begin
         read_select[s] <= 3'b001;
-      end else if (ring_count_next == 2'd0) begin
-        read_select[s] <= 3'b001;
       end else begin
-        read_select[s] <= {ring_read_next, ~ring_read_next, 1'b0};
+        read_select[s] <= read_select_next;
       end
     end
 
