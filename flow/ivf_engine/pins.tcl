@@ -23,12 +23,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # OTHER EDGES
-# Table ports leave on the east, tbl0 and tbl1 in the north half beside the
-# banks whose streams they mostly carry, tbl2 and tbl3 in the south half. List
-# fetch leaves on the north over the north-west corner, and the AHB-Lite slave,
-# clocks, resets and scan sit on the south under the south-west corner.
-set north_tables {}
-set south_tables {}
+# Table ports leave on the east. List fetch leaves on the north over the
+# north-west corner, and the AHB-Lite slave, clocks, resets and scan sit on the
+# south under the south-west corner.
+set table_pins {}
 set fetch_pins {}
 set south_pins {}
 foreach bterm [$block getBTerms] {
@@ -36,10 +34,8 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [string match qry_* $name] || [string match idx_* $name]} {
     continue
   }
-  if {[regexp {^tbl[01]_} $name]} {
-    lappend north_tables $name
-  } elseif {[regexp {^tbl[23]_} $name]} {
-    lappend south_tables $name
+  if {[regexp {^tbl([0-3])_} $name -> port]} {
+    dict lappend table_pins $port $name
   } elseif {[string match lf_* $name]} {
     lappend fetch_pins $name
   } else {
@@ -47,10 +43,16 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set middle [expr {($core_y0 + $core_y1) / 2}]
-set corner_x1 [expr {$core_x0 + $probe_width}]
-set_io_pin_constraint -pin_names $north_tables -region right:$middle-$core_y1
-set_io_pin_constraint -pin_names $south_tables -region right:$core_y0-$middle
+# Each table port takes a quarter of the east edge, tbl0 at the top, so its
+# output registers spread along the east strip beside their pins instead of
+# crowding the band's east end, where the placer put every table pin within
+# 140 um of the edge's middle (run T13).
+set quarter [expr {($core_y1 - $core_y0) / 4}]
+dict for {port names} $table_pins {
+  set y1 [expr {$core_y1 - $port * $quarter}]
+  set_io_pin_constraint -pin_names $names -region right:[expr {$y1 - $quarter}]-$y1
+}
+set corner_x1 [expr {$core_x0 + $west_strip + $probe_width}]
 set_io_pin_constraint -pin_names $fetch_pins -region top:$core_x0-$corner_x1
 set_io_pin_constraint -pin_names $south_pins -region bottom:$core_x0-$corner_x1
 
