@@ -28,7 +28,21 @@ module ivf_tb_ahb (
   logic foreign_ready;
   int   foreign_left;
 
-  assign hready = foreign_active ? foreign_ready : hreadyout;
+  // With a default slave, hready comes from the slave that owns the data phase, as on a bus with several slaves.
+  // The default slave owns it after the bus reset and after a phase that selects no slave, and drives hready high,
+  // so an address phase to the engine can complete while the engine is still in reset.
+  logic default_slave;
+  logic engine_data;      // the engine owns the data phase
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      engine_data <= 1'b0;
+    end else if (hready) begin
+      engine_data <= hsel;
+    end
+  end
+
+  assign hready = foreign_active ? foreign_ready : (default_slave && !engine_data) ? 1'b1 : hreadyout;
 
   // TRANSFER LIST
   logic        item_write   [DEPTH];
@@ -49,6 +63,7 @@ module ivf_tb_ahb (
 
   initial begin
     errors = 0;
+    default_slave = 1'b0;
     foreign_active = 1'b0;
     foreign_ready = 1'b1;
     foreign_left = 0;
@@ -160,7 +175,7 @@ module ivf_tb_ahb (
           foreign_ready = 1'b1;
         end
       end
-      ready_now = foreign_active ? foreign_ready : hreadyout;
+      ready_now = foreign_active ? foreign_ready : (default_slave && !engine_data) ? 1'b1 : hreadyout;
 
       // data phase of this slave
       if (data_active) begin
