@@ -2261,6 +2261,132 @@ module ivf_engine_tb;
   endtask
 
   // FABRIC RESET
+  function automatic int other_engine();
+    int engine;
+    engine = random_engine();
+    if (engine == engine_now) begin
+      engine = engine % 15 + 1;
+    end
+    return engine;
+  endfunction
+
+  // fabric_reset() returns just after the edge at which hresetn rose, and the master drives the address phase in
+  // the cycle before the numbered edge.
+  task automatic release_access(input int number, input logic write, input logic [11:0] addr,
+                                input logic [31:0] wdata, output logic [31:0] rdata, output logic error,
+                                output int waits);
+    real released;
+    int sampled;
+    fabric_reset(FABRIC_RESET_CYCLES);
+    released = $realtime;
+    repeat (number - 1) begin
+      @(posedge hclk);
+    end
+    #(DRIVE_SKEW);
+    u_ahb.single(write, addr, wdata, 3'd2, 1'b1, rdata, error, waits);
+    if (u_ahb.timed_out || u_ahb.aborted) begin
+      fatal($sformatf("%s of 0x%03h at hclk edge %0d after hresetn rose hangs", access_name(write), addr, number));
+    end
+    sampled = $rtoi((u_ahb.address_time - released) / HCLK_PERIOD + 0.5);
+    if (sampled != number) begin
+      fatal($sformatf("bench: address phase at hclk edge %0d after hresetn rose, meant %0d", sampled, number));
+    end
+  endtask
+
+  // On a bus whose default slave drives hready after the reset, transfers complete their address phase while the
+  // slave is still held by its reset synchronizer.
+  task automatic release_transfers();
+    logic [11:0] unmapped [3];
+    logic [31:0] data;
+    logic [31:0] value;
+    logic error;
+    int engine;
+    int waits [5];
+    unmapped = '{12'h00C, 12'h100, 12'hFFC};
+    u_ahb.default_slave = 1'b1;
+    for (int number = 2; number <= 4; number++) begin
+      release_access(number, 1'b0, ADDR_ID, 32'h0, data, error, waits[0]);
+      if (error || data != ID_VALUE) begin
+        fail($sformatf("ID read at hclk edge %0d after hresetn rose: %08h, error %0b", number, data, error));
+      end
+
+      engine = other_engine();
+      value = {24'h0, 4'(engine), 4'h1};
+      release_access(number, 1'b1, ADDR_CTRL, value, data, error, waits[1]);
+      if (error) begin
+        fail($sformatf("CTRL write at hclk edge %0d after hresetn rose got ERROR", number));
+      end
+      engine_before = engine_now;
+      engine_now = engine;
+      ahb_read_check(ADDR_CTRL, value, $sformatf("CTRL after a write at hclk edge %0d after hresetn rose", number));
+
+      release_access(number, 1'b0, ADDR_CTRL, 32'h0, data, error, waits[2]);
+      if (error || data != value) begin
+        fail($sformatf("CTRL read at hclk edge %0d after hresetn rose: %08h, error %0b, expected %08h", number, data,
+                       error, value));
+      end
+
+      release_access(number, 1'b0, ADDR_TABLE_COUNT, 32'h0, data, error, waits[3]);
+      if (error || data != 32'(count_table)) begin
+        fail($sformatf("TABLE_COUNT read at hclk edge %0d after hresetn rose: %08h, error %0b, expected %08h", number,
+                       data, error, 32'(count_table)));
+      end
+
+      release_access(number, number % 2 == 1, unmapped[number - 2], 32'h0, data, error, waits[4]);
+      if (!error) begin
+        fail($sformatf("%s of unmapped 0x%03h at hclk edge %0d after hresetn rose got OKAY",
+                       access_name(number % 2 == 1), unmapped[number - 2], number));
+      end
+      $display("reset_fabric: address phase at hclk edge %0d after hresetn rose, wait states: ID %0d, CTRL write %0d, CTRL read %0d, TABLE_COUNT %0d, unmapped %0d",
+               number, waits[0], waits[1], waits[2], waits[3], waits[4]);
+    end
+    u_ahb.default_slave = 1'b0;
+  endtask
+
+  // A second hresetn pulse after the address phase of a held CTRL write drops it, so the slave serves nothing when
+  // it leaves reset and CTRL keeps its value.
+  task automatic dropped_held_phase();
+    logic [31:0] kept;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    int waits;
+    real released;
+    kept = {24'h0, 4'(engine_now), 4'h1};
+    value = {24'h0, 4'(other_engine()), 4'h1};
+    u_ahb.default_slave = 1'b1;
+    fabric_reset(FABRIC_RESET_CYCLES);
+    released = $realtime;
+    @(posedge hclk);
+    #(DRIVE_SKEW);
+    fork
+      u_ahb.single(1'b1, ADDR_CTRL, value, 3'd2, 1'b1, data, error, waits);
+      begin
+        // between the edge that samples the phase and the slave's first edge out of reset
+        @(posedge hclk);
+        #(1.0);
+        fabric_reset(FABRIC_RESET_CYCLES);
+      end
+    join
+    if (!u_ahb.aborted || u_ahb.address_time < released) begin
+      fatal("bench: the held CTRL write was not cut by the second fabric reset");
+    end
+
+    // the slave leaves reset by the third edge
+    repeat (3) begin
+      @(posedge hclk);
+    end
+    repeat (12) begin
+      @(negedge hclk);
+      if (!hreadyout || hresp) begin
+        fail($sformatf("slave out of reset on an idle bus drives hreadyout %0b hresp %0b, after a held write was dropped",
+                       hreadyout, hresp));
+      end
+    end
+    ahb_read_check(ADDR_CTRL, kept, "CTRL after a held write dropped by a second fabric reset");
+    u_ahb.default_slave = 1'b0;
+  endtask
+
   task automatic test_reset_fabric();
     logic [31:0] data;
     logic [31:0] value;
@@ -2336,6 +2462,10 @@ module ivf_engine_tb;
     // the core kept its counters and still serves queries
     run_queries(0, 1, 5000);
     check_counters("after the fabric reset sweep");
+
+    release_transfers();
+    dropped_held_phase();
+    check_counters("after the transfers at the fabric reset release");
   endtask
 
   // BOTH RESETS
