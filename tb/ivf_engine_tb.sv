@@ -17,6 +17,7 @@ module ivf_engine_tb;
   localparam int  QUEUE_DEPTH = 32;
   localparam int  GAP_QUERIES = 4;
   localparam int  GAP_LEAD = 773;          // from a query's last beat to the release of the held tables
+  localparam int  EDGE_MEMORY = 256;       // clk edges whose times are kept
 
   // RUN SELECTION
   string  test_name;
@@ -35,6 +36,9 @@ module ivf_engine_tb;
   real  last_clk_edge;
   real  last_hclk_edge;
   real  last_reset_edge;
+  real  core_reset_fall;
+  int   reset_tally [4];    // sweep: sure OKAY, either with OKAY, either with ERROR, sure ERROR
+  real  clk_edge_time [EDGE_MEMORY];
 
   initial begin
     int high_ps;
@@ -67,6 +71,7 @@ module ivf_engine_tb;
   always @(posedge clk) last_clk_edge = $realtime;
   always @(posedge hclk) last_hclk_edge = $realtime;
   always @(rst_n or hresetn) last_reset_edge = $realtime;
+  always @(negedge rst_n) core_reset_fall = $realtime;
 
   // DESIGN
   logic [255:0] qry_data;
@@ -500,6 +505,10 @@ module ivf_engine_tb;
     last_clk_edge = 0.0;
     last_hclk_edge = 0.0;
     last_reset_edge = 0.0;
+    core_reset_fall = 0.0;
+    for (int i = 0; i < EDGE_MEMORY; i++) begin
+      clk_edge_time[i] = 0.0;
+    end
   end
 
   // CORE CYCLE
@@ -508,6 +517,7 @@ module ivf_engine_tb;
   // change between edges.
   always @(posedge clk) begin
     cycle = cycle + 1;
+    clk_edge_time[int'(cycle % EDGE_MEMORY)] = $realtime;
     core_monitor();
     core_sources();
     #(DRIVE_SKEW);
@@ -2156,6 +2166,50 @@ module ivf_engine_tb;
   endtask
 
   // CORE RESET
+  // Number of the first clk edge later than a given time, waiting for it if it has not come yet.
+  task automatic edge_after(input real moment, output longint number);
+    while (clk_edge_time[int'(cycle % EDGE_MEMORY)] <= moment) begin
+      @(negedge clk);
+    end
+    number = cycle;
+    while (number > cycle - EDGE_MEMORY + 2 && clk_edge_time[int'((number - 1) % EDGE_MEMORY)] > moment) begin
+      number--;
+    end
+    if (clk_edge_time[int'((number - 1) % EDGE_MEMORY)] > moment) begin
+      fatal("bench: the clk edge record does not reach back to an access");
+    end
+  endtask
+
+  // The take is not seen at the ports, so it is placed from the address phase. The fabric raises req at the first
+  // hclk edge after the address phase, when the write data is on the bus, and the core takes it at the third clk
+  // edge after that (two synchronizer stages and the take). The units enter reset at the third or fourth clk edge
+  // after rst_n falls, so a take up to the first of those edges is three or more cycles ahead of the reset, and one
+  // after the fourth comes too late.
+  task automatic check_reset_response(input logic write, input logic error);
+    longint request_edge;
+    longint first_reset_edge;
+    int take;
+    edge_after(u_ahb.address_time + HCLK_PERIOD + 0.0005, request_edge);
+    edge_after(core_reset_fall, first_reset_edge);
+    take = int'(request_edge + 2 - first_reset_edge) + 1;
+    if (take <= 1) begin
+      reset_tally[0]++;
+      if (error) begin
+        fail($sformatf("CTRL %s taken at clk edge %0d after rst_n fell ended with ERROR", access_name(write), take));
+      end
+    end else if (take >= 5) begin
+      reset_tally[3]++;
+      if (!error) begin
+        fail($sformatf("CTRL %s due at clk edge %0d after rst_n fell, in the reset, ended with OKAY",
+                       access_name(write), take));
+      end
+    end else if (error) begin
+      reset_tally[2]++;
+    end else begin
+      reset_tally[1]++;
+    end
+  endtask
+
   // Sweeps the assertion of a core reset across every clk cycle of a CTRL access, from before its address phase to
   // after its end.
   task automatic sweep_core_reset(input logic write, input logic both);
@@ -2177,8 +2231,13 @@ module ivf_engine_tb;
     steps = int'(duration / clk_period) + 3;
     $display("%s: CTRL %s crossing takes %0.1f ns, %0d reset positions", test_name, access_name(write),
              duration, steps + 3);
+    reset_tally = '{0, 0, 0, 0};
     for (int k = -2; k <= steps; k++) begin
-      @(posedge hclk);
+      // Four hclk cycles come within a picosecond of eleven clk cycles, so a random start among four edges gives the
+      // access a random phase against clk.
+      repeat (1 + random_below(4)) begin
+        @(posedge hclk);
+      end
       #(DRIVE_SKEW + 0.01);
       offset = 2.0 * HCLK_PERIOD - DRIVE_SKEW - 0.01 + k * clk_period + 0.2;
       fork
@@ -2204,6 +2263,9 @@ module ivf_engine_tb;
           released = $realtime;
         end
       join
+      if (!u_ahb.aborted) begin
+        check_reset_response(write, error);
+      end
       if (both) begin
         ahb_read_check(ADDR_ID, ID_VALUE, "ID right after both resets");
       end
@@ -2212,6 +2274,8 @@ module ivf_engine_tb;
       program_ctrl(engine, 1'b1);
       value = {24'h0, 4'(engine), 4'h1};
     end
+    $display("%s: CTRL %s taken three or more cycles before the reset %0d (OKAY), in the last two %0d OKAY and %0d ERROR, in the reset %0d (ERROR)",
+             test_name, access_name(write), reset_tally[0], reset_tally[1], reset_tally[2], reset_tally[3]);
   endtask
 
   task automatic test_reset_core();
