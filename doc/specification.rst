@@ -811,7 +811,8 @@ model, and checks the valid and ready rules on every port.
      - Ready held high, no contention.
        Prints ``latency_cycles`` (largest over the four banks) and ``latency_spread_cycles``.
    * - ``backpressure``
-     - Random ready, a one-cycle ready dip in mid-table, and a table issued to a port whose ready is already low.
+     - Random ready, a one-cycle ready dip in mid-table, a table issued to a port whose ready is already low, and a
+       600-cycle stall in mid-table across the term writes of the next query.
        Every table arrives whole and in order.
    * - ``onebank``
      - Back-to-back tables in bank 0, one table per 16 cycles at 32 lanes, and ties in ``d`` ranked by ascending
@@ -828,7 +829,13 @@ model, and checks the valid and ready rules on every port.
    * - ``emptyport``
      - Scan engines that raise ready only after they see valid.
    * - ``termstall``
-     - A long stall across a term broadcast, and a term write in each cycle of a stall including its last.
+     - On the ``onebank`` case, the tables of each query stream through bank 0 across the term writes of the next.
+       The first and last queries run with ready high and give the offset of the writes from the gaps in the
+       stream.
+       The eight queries between run every port on a 17-cycle ready pattern with stalls of 3 to 12 cycles, so each
+       write falls one cycle further into the pattern.
+       The bench infers each bank stall from the ports and counts the term writes at the macros in its first, a
+       middle and its last cycle and in the cycle after it, and the run fails if a position gets none.
        Each table arrives with 16 beats and none repeated.
    * - ``ahb``
      - Every register, reset value and access type, ERROR on unmapped addresses and other sizes, and ENABLE.
@@ -838,12 +845,18 @@ model, and checks the valid and ready rules on every port.
        No handshake completes in reset, and an access follows in the first cycle after the reset ends.
        An access that the core takes in the last two ``clk`` cycles before its units enter reset may end with
        either response, and every other access ends as "Interface" states.
+       The take is not seen at the ports, so the bench places it from the address phase: ``req`` rises at the
+       first ``hclk`` edge after it and the core takes it at the third ``clk`` edge after that.
+       Four ``hclk`` cycles are within 1 ps of eleven ``clk`` cycles, so each access starts at a random one of four
+       ``hclk`` edges to meet ``clk`` at each of its four phases.
    * - ``reset_fabric``
      - The same for ``hresetn`` alone, with the core traffic running on.
        Then, on a bus whose default slave drives ``hready`` high after the reset, a transfer to ``ID``, ``CTRL``, a
        counter and an unmapped address has its address phase at the second, third and fourth ``hclk`` edge after
        ``hresetn`` rises.
        Each is served with its own response, and a write to ``CTRL`` takes effect.
+       A held ``CTRL`` write that a second ``hresetn`` pulse cuts before the slave leaves reset is dropped, the
+       slave serves nothing when it leaves reset, and ``CTRL`` keeps its value.
    * - ``reset_both``
      - Both resets together at their minimum lengths, from a random start state, with random overlap and
        release order.
