@@ -299,3 +299,5 @@ Records
   bank's closer M5 straps and the probe's macro gap
 - ``13_kept_registers.rst``: register names at the top's synthesis, kept duplicates and the state encoding
 - ``14_termstall_positions.rst``: the ``termstall`` run counts the stall position of each term write
+- ``15_reset_release.rst``: a default slave on the bench's bus, transfers at the fabric reset release, and the
+  response of each access against the core reset
