@@ -113,5 +113,5 @@ Results
      - 99.49% (389 of 391)
 
 The branches of the held address phase in ``ivf_ahb_slave`` are now reached. The two left are the state case's
-default and the saturation arm in ``ivf_probe_dot``, as before. The runs took 2.7 s of simulation together. Mutants
+default and the saturation arm in ``ivf_probe_dot``, as before. The twelve runs took 2.3 to 2.7 s of simulation together. Mutants
 were not run with this bench.
