@@ -301,3 +301,5 @@ Records
 - ``14_termstall_positions.rst``: the ``termstall`` run counts the stall position of each term write
 - ``15_handoff.rst``: ``make handoff`` on runs B5, P7 and T13, its read-back seen to fail, and flat timing by
   interface
+- ``17_reset_release.rst``: a default slave on the bench's bus, transfers at the fabric reset release, and the
+  response of each access against the core reset

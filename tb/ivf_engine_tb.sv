@@ -17,6 +17,7 @@ module ivf_engine_tb;
   localparam int  QUEUE_DEPTH = 32;
   localparam int  GAP_QUERIES = 4;
   localparam int  GAP_LEAD = 773;          // from a query's last beat to the release of the held tables
+  localparam int  EDGE_MEMORY = 256;       // clk edges whose times are kept
 
   // RUN SELECTION
   string  test_name;
@@ -35,6 +36,9 @@ module ivf_engine_tb;
   real  last_clk_edge;
   real  last_hclk_edge;
   real  last_reset_edge;
+  real  core_reset_fall;
+  int   reset_tally [4];    // sweep: sure OKAY, either with OKAY, either with ERROR, sure ERROR
+  real  clk_edge_time [EDGE_MEMORY];
 
   initial begin
     int high_ps;
@@ -67,6 +71,7 @@ module ivf_engine_tb;
   always @(posedge clk) last_clk_edge = $realtime;
   always @(posedge hclk) last_hclk_edge = $realtime;
   always @(rst_n or hresetn) last_reset_edge = $realtime;
+  always @(negedge rst_n) core_reset_fall = $realtime;
 
   // DESIGN
   logic [255:0] qry_data;
@@ -500,6 +505,10 @@ module ivf_engine_tb;
     last_clk_edge = 0.0;
     last_hclk_edge = 0.0;
     last_reset_edge = 0.0;
+    core_reset_fall = 0.0;
+    for (int i = 0; i < EDGE_MEMORY; i++) begin
+      clk_edge_time[i] = 0.0;
+    end
   end
 
   // CORE CYCLE
@@ -508,6 +517,7 @@ module ivf_engine_tb;
   // change between edges.
   always @(posedge clk) begin
     cycle = cycle + 1;
+    clk_edge_time[int'(cycle % EDGE_MEMORY)] = $realtime;
     core_monitor();
     core_sources();
     #(DRIVE_SKEW);
@@ -2156,6 +2166,50 @@ module ivf_engine_tb;
   endtask
 
   // CORE RESET
+  // Number of the first clk edge later than a given time, waiting for it if it has not come yet.
+  task automatic edge_after(input real moment, output longint number);
+    while (clk_edge_time[int'(cycle % EDGE_MEMORY)] <= moment) begin
+      @(negedge clk);
+    end
+    number = cycle;
+    while (number > cycle - EDGE_MEMORY + 2 && clk_edge_time[int'((number - 1) % EDGE_MEMORY)] > moment) begin
+      number--;
+    end
+    if (clk_edge_time[int'((number - 1) % EDGE_MEMORY)] > moment) begin
+      fatal("bench: the clk edge record does not reach back to an access");
+    end
+  endtask
+
+  // The take is not seen at the ports, so it is placed from the address phase. The fabric raises req at the first
+  // hclk edge after the address phase, when the write data is on the bus, and the core takes it at the third clk
+  // edge after that (two synchronizer stages and the take). The units enter reset at the third or fourth clk edge
+  // after rst_n falls, so a take up to the first of those edges is three or more cycles ahead of the reset, and one
+  // after the fourth comes too late.
+  task automatic check_reset_response(input logic write, input logic error);
+    longint request_edge;
+    longint first_reset_edge;
+    int take;
+    edge_after(u_ahb.address_time + HCLK_PERIOD + 0.0005, request_edge);
+    edge_after(core_reset_fall, first_reset_edge);
+    take = int'(request_edge + 2 - first_reset_edge) + 1;
+    if (take <= 1) begin
+      reset_tally[0]++;
+      if (error) begin
+        fail($sformatf("CTRL %s taken at clk edge %0d after rst_n fell ended with ERROR", access_name(write), take));
+      end
+    end else if (take >= 5) begin
+      reset_tally[3]++;
+      if (!error) begin
+        fail($sformatf("CTRL %s due at clk edge %0d after rst_n fell, in the reset, ended with OKAY",
+                       access_name(write), take));
+      end
+    end else if (error) begin
+      reset_tally[2]++;
+    end else begin
+      reset_tally[1]++;
+    end
+  endtask
+
   // Sweeps the assertion of a core reset across every clk cycle of a CTRL access, from before its address phase to
   // after its end.
   task automatic sweep_core_reset(input logic write, input logic both);
@@ -2177,8 +2231,13 @@ module ivf_engine_tb;
     steps = int'(duration / clk_period) + 3;
     $display("%s: CTRL %s crossing takes %0.1f ns, %0d reset positions", test_name, access_name(write),
              duration, steps + 3);
+    reset_tally = '{0, 0, 0, 0};
     for (int k = -2; k <= steps; k++) begin
-      @(posedge hclk);
+      // Four hclk cycles come within a picosecond of eleven clk cycles, so a random start among four edges gives the
+      // access a random phase against clk.
+      repeat (1 + random_below(4)) begin
+        @(posedge hclk);
+      end
       #(DRIVE_SKEW + 0.01);
       offset = 2.0 * HCLK_PERIOD - DRIVE_SKEW - 0.01 + k * clk_period + 0.2;
       fork
@@ -2204,6 +2263,9 @@ module ivf_engine_tb;
           released = $realtime;
         end
       join
+      if (!u_ahb.aborted) begin
+        check_reset_response(write, error);
+      end
       if (both) begin
         ahb_read_check(ADDR_ID, ID_VALUE, "ID right after both resets");
       end
@@ -2212,6 +2274,8 @@ module ivf_engine_tb;
       program_ctrl(engine, 1'b1);
       value = {24'h0, 4'(engine), 4'h1};
     end
+    $display("%s: CTRL %s taken three or more cycles before the reset %0d (OKAY), in the last two %0d OKAY and %0d ERROR, in the reset %0d (ERROR)",
+             test_name, access_name(write), reset_tally[0], reset_tally[1], reset_tally[2], reset_tally[3]);
   endtask
 
   task automatic test_reset_core();
@@ -2261,6 +2325,132 @@ module ivf_engine_tb;
   endtask
 
   // FABRIC RESET
+  function automatic int other_engine();
+    int engine;
+    engine = random_engine();
+    if (engine == engine_now) begin
+      engine = engine % 15 + 1;
+    end
+    return engine;
+  endfunction
+
+  // fabric_reset() returns just after the edge at which hresetn rose, and the master drives the address phase in
+  // the cycle before the numbered edge.
+  task automatic release_access(input int number, input logic write, input logic [11:0] addr,
+                                input logic [31:0] wdata, output logic [31:0] rdata, output logic error,
+                                output int waits);
+    real released;
+    int sampled;
+    fabric_reset(FABRIC_RESET_CYCLES);
+    released = $realtime;
+    repeat (number - 1) begin
+      @(posedge hclk);
+    end
+    #(DRIVE_SKEW);
+    u_ahb.single(write, addr, wdata, 3'd2, 1'b1, rdata, error, waits);
+    if (u_ahb.timed_out || u_ahb.aborted) begin
+      fatal($sformatf("%s of 0x%03h at hclk edge %0d after hresetn rose hangs", access_name(write), addr, number));
+    end
+    sampled = $rtoi((u_ahb.address_time - released) / HCLK_PERIOD + 0.5);
+    if (sampled != number) begin
+      fatal($sformatf("bench: address phase at hclk edge %0d after hresetn rose, meant %0d", sampled, number));
+    end
+  endtask
+
+  // On a bus whose default slave drives hready after the reset, transfers complete their address phase while the
+  // slave is still held by its reset synchronizer.
+  task automatic release_transfers();
+    logic [11:0] unmapped [3];
+    logic [31:0] data;
+    logic [31:0] value;
+    logic error;
+    int engine;
+    int waits [5];
+    unmapped = '{12'h00C, 12'h100, 12'hFFC};
+    u_ahb.default_slave = 1'b1;
+    for (int number = 2; number <= 4; number++) begin
+      release_access(number, 1'b0, ADDR_ID, 32'h0, data, error, waits[0]);
+      if (error || data != ID_VALUE) begin
+        fail($sformatf("ID read at hclk edge %0d after hresetn rose: %08h, error %0b", number, data, error));
+      end
+
+      engine = other_engine();
+      value = {24'h0, 4'(engine), 4'h1};
+      release_access(number, 1'b1, ADDR_CTRL, value, data, error, waits[1]);
+      if (error) begin
+        fail($sformatf("CTRL write at hclk edge %0d after hresetn rose got ERROR", number));
+      end
+      engine_before = engine_now;
+      engine_now = engine;
+      ahb_read_check(ADDR_CTRL, value, $sformatf("CTRL after a write at hclk edge %0d after hresetn rose", number));
+
+      release_access(number, 1'b0, ADDR_CTRL, 32'h0, data, error, waits[2]);
+      if (error || data != value) begin
+        fail($sformatf("CTRL read at hclk edge %0d after hresetn rose: %08h, error %0b, expected %08h", number, data,
+                       error, value));
+      end
+
+      release_access(number, 1'b0, ADDR_TABLE_COUNT, 32'h0, data, error, waits[3]);
+      if (error || data != 32'(count_table)) begin
+        fail($sformatf("TABLE_COUNT read at hclk edge %0d after hresetn rose: %08h, error %0b, expected %08h", number,
+                       data, error, 32'(count_table)));
+      end
+
+      release_access(number, number % 2 == 1, unmapped[number - 2], 32'h0, data, error, waits[4]);
+      if (!error) begin
+        fail($sformatf("%s of unmapped 0x%03h at hclk edge %0d after hresetn rose got OKAY",
+                       access_name(number % 2 == 1), unmapped[number - 2], number));
+      end
+      $display("reset_fabric: address phase at hclk edge %0d after hresetn rose, wait states: ID %0d, CTRL write %0d, CTRL read %0d, TABLE_COUNT %0d, unmapped %0d",
+               number, waits[0], waits[1], waits[2], waits[3], waits[4]);
+    end
+    u_ahb.default_slave = 1'b0;
+  endtask
+
+  // A second hresetn pulse after the address phase of a held CTRL write drops it, so the slave serves nothing when
+  // it leaves reset and CTRL keeps its value.
+  task automatic dropped_held_phase();
+    logic [31:0] kept;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    int waits;
+    real released;
+    kept = {24'h0, 4'(engine_now), 4'h1};
+    value = {24'h0, 4'(other_engine()), 4'h1};
+    u_ahb.default_slave = 1'b1;
+    fabric_reset(FABRIC_RESET_CYCLES);
+    released = $realtime;
+    @(posedge hclk);
+    #(DRIVE_SKEW);
+    fork
+      u_ahb.single(1'b1, ADDR_CTRL, value, 3'd2, 1'b1, data, error, waits);
+      begin
+        // between the edge that samples the phase and the slave's first edge out of reset
+        @(posedge hclk);
+        #(1.0);
+        fabric_reset(FABRIC_RESET_CYCLES);
+      end
+    join
+    if (!u_ahb.aborted || u_ahb.address_time < released) begin
+      fatal("bench: the held CTRL write was not cut by the second fabric reset");
+    end
+
+    // the slave leaves reset by the third edge
+    repeat (3) begin
+      @(posedge hclk);
+    end
+    repeat (12) begin
+      @(negedge hclk);
+      if (!hreadyout || hresp) begin
+        fail($sformatf("slave out of reset on an idle bus drives hreadyout %0b hresp %0b, after a held write was dropped",
+                       hreadyout, hresp));
+      end
+    end
+    ahb_read_check(ADDR_CTRL, kept, "CTRL after a held write dropped by a second fabric reset");
+    u_ahb.default_slave = 1'b0;
+  endtask
+
   task automatic test_reset_fabric();
     logic [31:0] data;
     logic [31:0] value;
@@ -2336,6 +2526,10 @@ module ivf_engine_tb;
     // the core kept its counters and still serves queries
     run_queries(0, 1, 5000);
     check_counters("after the fabric reset sweep");
+
+    release_transfers();
+    dropped_held_phase();
+    check_counters("after the transfers at the fabric reset release");
   endtask
 
   // BOTH RESETS
