@@ -17,10 +17,10 @@ global_route \
 estimate_parasitics -global_routing
 refresh_constraints
 global_route -start_incremental
-# Slews on extracted wires came out up to 1.1% over the estimate on global
-# routes (run P6, a register output driving a scan input and two gates), so the
-# repair keeps 10% under the limit.
-repair_design -slew_margin 10
+# Slews on extracted wires came out up to 2.4% over the limit behind a 10%
+# margin on global routes (run P8, one select net into 19 gates, 328 ps against
+# 320), so the repair keeps 20% under the limit.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement -max_displacement {3500 350}
