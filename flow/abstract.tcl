@@ -6,6 +6,7 @@ proc ::sta::set_driving_cell {args} {}
 load_checkpoint 6_final
 read_spef $out/6_final.spef
 refresh_constraints
+source $flow_dir/insertion.tcl
 
 # SUPPLY PINS IN PIECES
 # The top's IR analysis feeds a partition through one node on each of its pin

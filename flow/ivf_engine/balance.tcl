@@ -3,12 +3,8 @@
 # coarsely, and adds chains of delay buffers for it. Those chains are taken
 # out, and every branch that then arrives early gets a chain of its own in
 # front of its driver, so that all branches end near a common target. The
-# partitions count with their registers' mean arrival behind the pin.
-
-# Mean clock arrival of the partitions' registers behind their clock pins at
-# SS, from their final netlists and SPEF (runs B4 and P6): bank 311.5 ps,
-# probe 308.6 ps.
-set partition_insertion [dict create ivf_bank 311.5 ivf_probe 308.6]
+# partitions are left out of that, and each partition pin is then clocked
+# early by its partition's insertion against the registers' mean at SS.
 
 # A BUFx4 driving the next one takes 25.6 ps at SS on the placement estimate.
 set delay_cell BUFx4_ASAP7_75t_L
@@ -36,27 +32,13 @@ proc tree_output {inst} {
   return NULL
 }
 
-# Instance names from synthesis keep the escapes of their brackets, net names
-# from the builder have none, so escapes are made afresh.
-proc sta_name {name} {
-  return [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]
-}
-
-proc sta_pin {iterm} {
-  set name [sta_name [[$iterm getInst] getName]]
-  return [get_pins "$name/[[$iterm getMTerm] getName]"]
-}
-
-# Arrival of a sink as the branch sees it: a register's clock pin, or a
-# partition's pin plus the mean insertion behind it.
+# Arrival of a sink as the branch sees it: a register's clock pin at SS.
+# Partition pins do not count here.
 proc sink_arrival {iterm} {
-  global partition_insertion
-  set arrival [get_property [sta_pin $iterm] arrival_max_rise]
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock]} {
-    set arrival [expr {$arrival + [dict get $partition_insertion [$master getName]]}]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return -1e30
   }
-  return $arrival
+  return [get_property [sta_pin $iterm] arrival_max_rise]
 }
 
 # Loads of a clock net: tree cells to descend into, and sinks.
@@ -183,7 +165,9 @@ set root_net [[$balance_block findBTerm clk] getNet]
 estimate_parasitics -placement
 set arrivals {}
 foreach iterm [all_sinks $root_net] {
-  lappend arrivals [sink_arrival $iterm]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lappend arrivals [sink_arrival $iterm]
+  }
 }
 set arrivals [lsort -real $arrivals]
 set target [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]
@@ -202,7 +186,9 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   estimate_parasitics -placement
   set arrivals {}
   foreach iterm [all_sinks $root_net] {
-    lappend arrivals [sink_arrival $iterm]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend arrivals [sink_arrival $iterm]
+    }
   }
   set arrivals [lsort -real $arrivals]
   utl::info FLW 71 [format "pass %d: target %.1f ps, %d delay buffers added, sinks from %.1f to %.1f ps" \
@@ -211,12 +197,44 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 estimate_parasitics -placement
 set arrivals {}
 foreach iterm [all_sinks $root_net] {
-  lappend arrivals [sink_arrival $iterm]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    lappend arrivals [sink_arrival $iterm]
+  }
 }
 set arrivals [lsort -real $arrivals]
 utl::info FLW 72 [format "balanced: %d sinks from %.1f to %.1f ps, 5%% at %.1f, 95%% at %.1f" [llength $arrivals] \
   [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {int(0.05 * [llength $arrivals])}]] \
   [lindex $arrivals [expr {int(0.95 * [llength $arrivals])}]]]
+
+# PARTITION PINS
+# Each pin gets a delay chain in front of its own feed driver, so that the
+# pin arrives by its partition's insertion ahead of the registers' mean. Both
+# are signoff's measure, midway between early and late.
+set register_mean [dict get [register_means] ss]
 foreach pin $partition_pins {
-  utl::info FLW 73 [format "%s clock pin at %.1f ps" [[$pin getInst] getName] [get_property [sta_pin $pin] arrival_max_rise]]
+  set master [[$pin getInst] getMaster]
+  set insertion [dict get $partition_insertion [$master getName] ss]
+  set arrival [dict get [corner_arrivals [sta_pin $pin]] ss]
+  set count [expr {int(round(($register_mean - $insertion - $arrival) / $delay_step))}]
+  if {$count < 0} {
+    utl::warn FLW 75 [format "%s clock pin %.1f ps late against the registers' mean %.1f ps" \
+      [[$pin getInst] getName] [expr {$arrival + $insertion - $register_mean}] $register_mean]
+  }
+  foreach iterm [[$pin getNet] getITerms] {
+    if {$count > 0 && [$iterm isOutputSignal]} {
+      insert_delay [tree_input [$iterm getInst]] $count
+    }
+  }
+}
+estimate_parasitics -placement
+set means [register_means]
+foreach pin $partition_pins {
+  set master [[$pin getInst] getMaster]
+  set line "[[$pin getInst] getName] clock pin:"
+  dict for {name arrival} [corner_arrivals [sta_pin $pin]] {
+    set insertion [dict get $partition_insertion [$master getName] $name]
+    append line [format " %s %.1f ps, its registers %+.1f ps from the mean %.1f ps;" $name $arrival \
+      [expr {$arrival + $insertion - [dict get $means $name]}] [dict get $means $name]]
+  }
+  utl::info FLW 73 $line
 }

@@ -1,5 +1,14 @@
 source $::env(FLOW_DIR)/common.tcl
 
+set stage_start [clock seconds]
+set step_start $stage_start
+proc step_done {name} {
+  global stage_start step_start
+  set now [clock seconds]
+  utl::info FLW 91 [format "%s took %d s (%d s into the stage)" $name [expr {$now - $step_start}] [expr {$now - $stage_start}]]
+  set step_start $now
+}
+
 load_checkpoint 3_place
 set_flow_dont_use
 
@@ -10,6 +19,11 @@ set db [ord::get_db]
 set_wire_rc -clock -layer M5
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
+source $flow_dir/ivf_engine/tree_figures.tcl
+
+source $flow_dir/ivf_engine/gate_clones.tcl
+legalize_clock_cells
+step_done "gate copies"
 
 # PARTITION CLOCK PINS
 # The partitions are held off the register tree. The builder would otherwise
@@ -30,15 +44,17 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 12 \
   -sink_clustering_max_diameter 30 \
-  -repair_clock_nets
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 30
 set_propagated_clock [all_clocks]
+step_done "register tree"
 
 # PARTITION FEED
 # The feed runs from the clock port up the west channel into the band, and
 # along the band's middle, with one driver in front of each partition pin.
-# It ignores the views' insertion delay (365 ps in the bank's, 228 ps in the
-# probe's), since the registers' mean arrivals behind the pins are within
-# 3 ps of each other, and the branch balance below evens it out.
+# Its drivers stand at most 60 um apart, so its delay is in its cells and
+# scales from SS to FF as the partitions' own trees do. The balance below
+# clocks each pin early by its partition's insertion at SS.
 proc feed_buffer {name x y input} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
@@ -64,8 +80,11 @@ set band_y1 [lindex [box_um [[$block findInst u_bank0] getBBox]] 1]
 set band_middle [expr {($band_y0 + $band_y1) / 2}]
 set band_x0 [expr {$probe_x1 + 12.0}]
 
-set net [feed_buffer clkfeed_port [expr {$port_x - 4.0}] [expr {$port_y + 2.0}] $clock_port_net]
-set net [feed_buffer clkfeed_corner [expr {$port_x - 4.0}] [expr {$probe_y0 - 4.0}] $net]
+set channel_x [expr {$port_x - 4.0}]
+set net [feed_buffer clkfeed_port $channel_x [expr {$port_y + 2.0}] $clock_port_net]
+set net [feed_buffer clkfeed_south $channel_x [expr {($port_y + $probe_y0) / 2}] $net]
+set net [feed_buffer clkfeed_corner $channel_x [expr {$probe_y0 - 4.0}] $net]
+set net [feed_buffer clkfeed_channel $channel_x [expr {($probe_y0 + $band_middle) / 2}] $net]
 set spine_x [expr {$band_x0 + 2.0}]
 set spine [feed_buffer clkfeed_band $spine_x $band_middle $net]
 
@@ -77,7 +96,7 @@ foreach pin $partition_pins {
 foreach pin_x [lsort -real [dict keys $feeds]] {
   set pins [dict get $feeds $pin_x]
   set column_x [expr {max($pin_x, $band_x0)}]
-  set steps [expr {int(ceil(($column_x - $spine_x) / 100.0))}]
+  set steps [expr {int(ceil(($column_x - $spine_x) / 60.0))}]
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$spine_x + ($column_x - $spine_x) * $step / $steps}]
     set spine [feed_buffer clkfeed_spine_[format %.0f $x] $x $band_middle $spine]
@@ -98,11 +117,22 @@ global_connect
 # A wire-bound segment keeps most of its delay at FF while a buffer chain
 # loses half, so the branches that the balance evens out at SS drift apart
 # at FF (190 ps on hold in run T10). Every clock wire is buffered every
-# 60 um, which leaves the tree's delay in its cells at both corners.
+# 60 um, which leaves the tree's delay in its cells at both corners. The
+# tree's cells are legalized first, since a buffer that the builder left
+# over a partition moved up to 157 um after the repeaters were placed (run
+# T13), and its wire then ran unbuffered. The repeaters are the tree's own
+# LVT buffers, so that they scale from SS to FF as the rest of the tree.
+legalize_clock_cells
+set_dont_use [get_lib_cells {BUF* HB*}]
+unset_dont_use [get_lib_cells {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}]
 repair_clock_nets -max_wire_length 60
-detailed_placement -max_displacement {3500 350}
+unset_dont_use [get_lib_cells {BUF* HB*}]
+set_flow_dont_use
+legalize_clock_cells
+step_done "partition feed and clock wires"
 
 source $flow_dir/ivf_engine/balance.tcl
+step_done "branch balance"
 
 # CONSTRAINTS AFTER THE TREE
 # Reading the SDC sources the platform's wire settings again, whose clock
@@ -113,10 +143,14 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+report_tree_figures $out/reports/4_cts_tree_before_repair.txt
+step_done "figures"
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 10 -repair_tns 100
+step_done "setup repair"
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+step_done "hold repair"
 detailed_placement -max_displacement {3500 350}
 check_placement -verbose
 
@@ -136,5 +170,7 @@ tee -file $reports/4_cts_summary.txt {report_worst_slack -max -digits 1}
 tee -append -file $reports/4_cts_summary.txt {report_tns -digits 1}
 tee -append -file $reports/4_cts_summary.txt {report_worst_slack -min -digits 1}
 tee -append -file $reports/4_cts_summary.txt {report_design_area}
+report_tree_figures $reports/4_cts_tree.txt
+step_done "reports"
 
 save_checkpoint 4_cts

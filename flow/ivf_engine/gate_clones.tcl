@@ -1,0 +1,124 @@
+# CLOCK GATE CLONES
+# Flat synthesis gives one gate to each enable, however many registers it
+# has, and the builder then clocks the gate ahead of its registers by the
+# whole gated branch (about 300 ps on the port stages' gates, run T13), which
+# the enable's logic has to meet. Each gate's registers are therefore cut
+# into clusters of at most gate_cluster_size within gate_cluster_span um
+# (width plus height), and each cluster gets its own copy of the gate at its
+# middle, on the same enable, so that only a short net follows the gate.
+# Gates that drive gates are handled after them, from the leaves up.
+set gate_cluster_size 16
+set gate_cluster_span 24.0
+
+proc gate_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+proc points_span {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $dx $dy]
+}
+
+# Halve along the longer side until every cluster is small enough.
+proc split_points {points} {
+  global gate_cluster_size gate_cluster_span
+  lassign [points_span $points] dx dy
+  set span [ord::dbu_to_microns [expr {$dx + $dy}]]
+  if {[llength $points] <= $gate_cluster_size && $span <= $gate_cluster_span} {
+    return [list $points]
+  }
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set points [lsort -integer -index $index $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [split_points [lrange $points 0 [expr {$half - 1}]]] \
+    [split_points [lrange $points $half end]]]
+}
+
+proc points_middle {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 1]
+    incr y [lindex $point 2]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# A gate waits while a gate below it has not been cut yet.
+proc drives_open_gate {inst done} {
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set child [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$child getMaster] getName]] && [$child getName] ni $done} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set gate_block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+set gate_count 0
+set clone_count 0
+set done {}
+for {set round 1} {$round <= 4} {incr round} {
+  set gates {}
+  foreach inst [$gate_block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $done && ![drives_open_gate $inst $done]} {
+      lappend gates $inst
+    }
+  }
+  if {[llength $gates] == 0} {
+    break
+  }
+  foreach inst $gates {
+    lappend done [$inst getName]
+    incr gate_count
+    set output [[$inst findITerm GCLK] getNet]
+    set clusters [split_points [gate_points $output]]
+    $inst swapMaster $gate_master
+    lassign [points_middle [lindex $clusters 0]] x y
+    $inst setLocation $x $y
+    set number 0
+    foreach cluster [lrange $clusters 1 end] {
+      incr number
+      incr clone_count
+      set name "[$inst getName]_clone$number"
+      set clone [odb::dbInst_create $gate_block $gate_master $name]
+      lappend done $name
+      lassign [points_middle $cluster] x y
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$clone findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $gate_block ${name}_gclk]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach point $cluster {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+}
+global_connect
+utl::info FLW 60 "$gate_count clock gates, $clone_count copies added next to their registers"
