@@ -48,7 +48,8 @@ route: $(OUT)/5_2_route.odb
 eco: $(OUT)/5_3_eco.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
-abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_ss.lib $(OUT)/$(LEVEL)_tt.lib $(OUT)/$(LEVEL)_ff.lib
+abstract: $(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_ss.lib $(OUT)/$(LEVEL)_tt.lib $(OUT)/$(LEVEL)_ff.lib \
+  $(OUT)/$(LEVEL)_insertion_ss.txt $(OUT)/$(LEVEL)_insertion_tt.txt $(OUT)/$(LEVEL)_insertion_ff.txt
 image: $(OUT)/3_place.png $(OUT)/6_final.png
 
 # CONTENT STAMPS
@@ -66,12 +67,13 @@ COMMON_TCL := flow/common.tcl flow/$(LEVEL)/config.mk
 # A level may bring its own clock-tree or global-route stage, which then
 # stamps only that stage.
 CTS_TCL := $(firstword $(wildcard flow/$(LEVEL)/cts.tcl) flow/cts.tcl)
-CTS_LEVEL_TCL := $(wildcard flow/$(LEVEL)/balance.tcl)
+CTS_LEVEL_TCL := $(wildcard flow/$(LEVEL)/balance.tcl flow/$(LEVEL)/gate_clones.tcl flow/$(LEVEL)/tree_figures.tcl)
 GRT_TCL := $(firstword $(wildcard flow/$(LEVEL)/global_route.tcl) flow/global_route.tcl)
 LEVEL_TCL := $(filter-out $(CTS_TCL) $(CTS_LEVEL_TCL) $(GRT_TCL),$(wildcard flow/$(LEVEL)/*.tcl))
 SCAN_SWAP := $(wildcard scripts/scan_swap.tcl)
 SCAN_STITCH := $(wildcard scripts/scan_stitch.tcl)
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/$(block).lef build/$(block)/$(block)_ss.lib build/$(block)/$(block)_tt.lib build/$(block)/$(block)_ff.lib)
+BLOCK_INSERTION := $(foreach block,$(BLOCKS),$(foreach corner,ss tt ff,build/$(block)/$(block)_insertion_$(corner).txt))
 
 # RUN-TIME LIBRARIES
 # Yosys and ABC read plain Liberty, so the kit's compressed files are expanded here.
@@ -104,7 +106,7 @@ $(BLOCK_PORTS): FORCE
 	$(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) OUT=build/$(word 2,$(subst /, ,$@)) \
 	  SDC=constraints/$(word 2,$(subst /, ,$@)).sdc SYNTH_PARAMS= ports
 
-$(BLOCK_VIEWS): FORCE
+$(BLOCK_VIEWS) $(BLOCK_INSERTION): FORCE
 	$(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) OUT=build/$(word 2,$(subst /, ,$@)) \
 	  SDC=constraints/$(word 2,$(subst /, ,$@)).sdc SYNTH_PARAMS= abstract
 
@@ -139,7 +141,7 @@ $(OUT)/3_place.odb: $(OUT)/place.stamp
 # From the tree on, the slow and fast corners are loaded together.
 MULTI_CORNER := CORNERS="ss ff"
 
-$(OUT)/cts.stamp: $(OUT)/3_place.odb $(CTS_TCL) $(CTS_LEVEL_TCL) flow/latency_trim.tcl $(COMMON_TCL) $(SDC) FORCE
+$(OUT)/cts.stamp: $(OUT)/3_place.odb $(CTS_TCL) $(CTS_LEVEL_TCL) flow/latency_trim.tcl $(COMMON_TCL) $(SDC) $(BLOCK_INSERTION) FORCE
 	$(write_stamp)
 
 $(OUT)/4_cts.odb: $(OUT)/cts.stamp
@@ -192,16 +194,16 @@ $(OUT)/6_final.gds: $(OUT)/6_final.def flow/gds.py $(BLOCK_GDS)
 # ABSTRACT VIEWS
 # Each corner's timing model is written in a session of its own, because with
 # several corners loaded the fast view gets the slow clock-to-output.
-$(OUT)/abstract.stamp: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/abstract.tcl $(COMMON_TCL) $(SDC) FORCE
+$(OUT)/abstract.stamp: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/abstract.tcl flow/insertion.tcl $(COMMON_TCL) $(SDC) FORCE
 	$(write_stamp)
 
-$(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_ss.lib &: $(OUT)/abstract.stamp
+$(OUT)/$(LEVEL).lef $(OUT)/$(LEVEL)_ss.lib $(OUT)/$(LEVEL)_insertion_ss.txt &: $(OUT)/abstract.stamp
 	CORNER=ss $(OPENROAD) -log $(OUT)/logs/7_abstract_ss.log flow/abstract.tcl
 
-$(OUT)/$(LEVEL)_tt.lib: $(OUT)/abstract.stamp
+$(OUT)/$(LEVEL)_tt.lib $(OUT)/$(LEVEL)_insertion_tt.txt &: $(OUT)/abstract.stamp
 	CORNER=tt $(OPENROAD) -log $(OUT)/logs/7_abstract_tt.log flow/abstract.tcl
 
-$(OUT)/$(LEVEL)_ff.lib: $(OUT)/abstract.stamp
+$(OUT)/$(LEVEL)_ff.lib $(OUT)/$(LEVEL)_insertion_ff.txt &: $(OUT)/abstract.stamp
 	CORNER=ff $(OPENROAD) -log $(OUT)/logs/7_abstract_ff.log flow/abstract.tcl
 
 # LAYOUT PICTURE

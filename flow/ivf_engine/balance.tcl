@@ -109,7 +109,8 @@ proc insert_delay {iterm count} {
 }
 
 # Raise a branch as a whole where its latest sink is early, else look at the
-# branches below it.
+# branches below it. Nothing is added below a clock gate: a chain there
+# clocks the gate early by its delay, and the gate's enable pays for it.
 proc raise_branch {iterm target} {
   global delay_step
   set inst [$iterm getInst]
@@ -118,9 +119,15 @@ proc raise_branch {iterm target} {
     return
   }
   set latest [branch_latest $output]
+  if {$latest < -1e20} {
+    return
+  }
   set count [expr {int(floor(($target - $latest) / $delay_step))}]
   if {$count > 0} {
     insert_delay $iterm [expr {min($count, 60)}]
+    return
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     return
   }
   foreach load [net_loads $output] {
@@ -211,6 +218,7 @@ utl::info FLW 72 [format "balanced: %d sinks from %.1f to %.1f ps, 5%% at %.1f, 
 # pin arrives by its partition's insertion ahead of the registers' mean. Both
 # are signoff's measure, midway between early and late.
 set register_mean [dict get [register_means] ss]
+for {set pass 1} {$pass <= 2} {incr pass} {
 foreach pin $partition_pins {
   set master [[$pin getInst] getMaster]
   set insertion [dict get $partition_insertion [$master getName] ss]
@@ -220,13 +228,14 @@ foreach pin $partition_pins {
     utl::warn FLW 75 [format "%s clock pin %.1f ps late against the registers' mean %.1f ps" \
       [[$pin getInst] getName] [expr {$arrival + $insertion - $register_mean}] $register_mean]
   }
-  foreach iterm [[$pin getNet] getITerms] {
-    if {$count > 0 && [$iterm isOutputSignal]} {
-      insert_delay [tree_input [$iterm getInst]] $count
-    }
+  if {$count > 0} {
+    set driver [[$pin getNet] getFirstOutput]
+    insert_delay [tree_input [$driver getInst]] $count
+    utl::info FLW 76 "[[$pin getInst] getName]: $count delay buffers in front of [[$driver getInst] getName]"
   }
 }
 estimate_parasitics -placement
+}
 set means [register_means]
 foreach pin $partition_pins {
   set master [[$pin getInst] getMaster]

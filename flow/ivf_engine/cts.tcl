@@ -21,7 +21,11 @@ set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 source $flow_dir/ivf_engine/tree_figures.tcl
 
+# GATE COPIES
+# The copies share their gate's enable, whose net is buffered again for them.
 source $flow_dir/ivf_engine/gate_clones.tcl
+estimate_parasitics -placement
+repair_design
 legalize_clock_cells
 step_done "gate copies"
 
@@ -37,6 +41,22 @@ foreach inst [macro_instances] {
   $pin disconnect
 }
 
+# GATED NETS
+# Each gate copy drives its few registers directly. A tree below a gate
+# clocks the gate early by its delay, which the gate's enable has to meet.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [get_nets -of_objects [sta_pin [$inst findITerm GCLK]]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match clkfree_* [$inst getName]]} {
+    lappend gated_nets [get_nets -of_objects [sta_pin [$inst findITerm Y]]]
+  }
+}
+set_cts_config -skip_nets $gated_nets
+
 # REGISTER TREE
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
@@ -47,6 +67,47 @@ clock_tree_synthesis \
   -macro_clustering_size 8 \
   -macro_clustering_max_diameter 30
 set_propagated_clock [all_clocks]
+
+# TREE BUFFERS OVER THE PARTITIONS
+# The builder places its upper buffers on a grid over the whole die, and the
+# legalizer then moved the ones over a partition up to 143 um, so branches
+# doubled back (a 106 ps wire at SS). Each of the builder's buffers is moved
+# to the middle of its loads, the deepest first, before it is legalized.
+proc tree_depths {net depth} {
+  upvar depths depths
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        dict set depths $inst $depth
+        tree_depths $output [expr {$depth + 1}]
+      }
+    }
+  }
+}
+set depths {}
+tree_depths $clock_port_net 0
+foreach {inst depth} [lsort -integer -decreasing -stride 2 -index 1 $depths] {
+  if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  }
+}
+legalize_clock_cells
 step_done "register tree"
 
 # PARTITION FEED
@@ -111,6 +172,66 @@ foreach pin_x [lsort -real [dict keys $feeds]] {
     $pin connect $leaf
   }
 }
+
+# TREE ROOTS ON THE FEED
+# The builder puts its roots in the middle of the band, and their wire from
+# the port ran over a bank, where no repeater can stand (a 207 um segment).
+# The roots hang on the nearest driver of the feed instead, so the trees and
+# the partition pins share one buffered trunk through the west channel.
+set feed_nodes {}
+foreach inst [$block getInsts] {
+  if {[string match clkfeed_* [$inst getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    set leaf 0
+    foreach iterm [$output getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      lappend feed_nodes [list $output {*}[$inst getLocation]]
+    }
+  }
+}
+foreach iterm [$clock_port_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [string match clkfeed_* [$inst getName]]} {
+    continue
+  }
+  # The builder's delay buffers in front of a root stand by the port, and
+  # they are taken out with it.
+  set root $inst
+  set chain {}
+  while {[string match delaybuf_* [$root getName]]} {
+    lappend chain $root
+    foreach load [[[$root findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set iterm $load
+        set root [$load getInst]
+        break
+      }
+    }
+  }
+  foreach buffer $chain {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  lassign [$root getLocation] x y
+  set nearest ""
+  set best 1e30
+  foreach node $feed_nodes {
+    lassign $node net node_x node_y
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  $iterm disconnect
+  $iterm connect $nearest
+  utl::info FLW 77 "[$root getName] hung on [$nearest getName], [format %.0f [ord::dbu_to_microns $best]] um away"
+}
 global_connect
 
 # LONG CLOCK WIRES
@@ -132,6 +253,8 @@ legalize_clock_cells
 step_done "partition feed and clock wires"
 
 source $flow_dir/ivf_engine/balance.tcl
+global_connect
+legalize_clock_cells
 step_done "branch balance"
 
 # CONSTRAINTS AFTER THE TREE

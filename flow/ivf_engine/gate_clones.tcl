@@ -7,8 +7,8 @@
 # (width plus height), and each cluster gets its own copy of the gate at its
 # middle, on the same enable, so that only a short net follows the gate.
 # Gates that drive gates are handled after them, from the leaves up.
-set gate_cluster_size 16
-set gate_cluster_span 24.0
+set gate_cluster_size 24
+set gate_cluster_span 40.0
 
 proc gate_points {net} {
   set points {}
@@ -122,3 +122,35 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 global_connect
 utl::info FLW 60 "$gate_count clock gates, $clone_count copies added next to their registers"
+
+# FREE REGISTERS
+# The registers on the clock net itself get the same clusters, each behind
+# a buffer at its middle, so that the builder sees one kind of sink.
+set free_count 0
+set port_net [[$gate_block findBTerm clk] getNet]
+set free_points {}
+foreach point [gate_points $port_net] {
+  set inst [[lindex $point 0] getInst]
+  if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend free_points $point
+  }
+}
+set free_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach cluster [split_points $free_points] {
+  incr free_count
+  set buffer [odb::dbInst_create $gate_block $free_master clkfree_$free_count]
+  lassign [points_middle $cluster] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $gate_block clkfree_${free_count}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach point $cluster {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_connect
+utl::info FLW 61 "[llength $free_points] registers on the clock net in $free_count clusters"

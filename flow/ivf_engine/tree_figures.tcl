@@ -2,10 +2,10 @@
 # Each partition's mean register clock arrival behind its clock pin, at each
 # corner, as its abstract stage measured it.
 set partition_insertion [dict create]
-foreach block $blocks {
+foreach partition $blocks {
   foreach name $corners {
-    set handle [open build/$block/${block}_insertion_$name.txt]
-    dict set partition_insertion $block $name [string trim [read $handle]]
+    set handle [open build/$partition/${partition}_insertion_$name.txt]
+    dict set partition_insertion $partition $name [string trim [read $handle]]
     close $handle
   }
 }
@@ -25,6 +25,7 @@ proc sta_pin {iterm} {
 # Clock arrivals are signoff's own measure, midway between early and late, at
 # each corner, in ps.
 proc corner_arrivals {pin} {
+  sta::worst_slack_cmd max
   set vertex [lindex [$pin vertices] 0]
   set found {}
   dict for {clock times} [::clock_arrival::at_vertex $vertex rise] {
