@@ -270,9 +270,12 @@ report_tree_figures $out/reports/4_cts_tree_before_repair.txt
 step_done "figures"
 
 # TIMING REPAIR
+# Hold is repaired on the routed database by the ECO. Here the repair gets a
+# tenth of the design in buffers, so that a bad tree shows as a miss rather
+# than as the 8,348 buffers and most of the stage's time of run T13.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 step_done "setup repair"
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 step_done "hold repair"
 detailed_placement -max_displacement {3500 350}
 check_placement -verbose
