@@ -46,7 +46,8 @@ Fixes
   after legalization with LVT buffers only.
 - The abstract stage writes each partition's mean register clock arrival at SS, TT and FF
   (``flow/insertion.tcl``): bank 288.8, 217.0 and 175.9 ps, probe 289.8, 216.0 and 173.6 ps on runs B5 and P7.
-  The balance clocks each pin early by that figure against the top registers' mean at SS, in two passes.
+  The balance clocks each pin early by that figure against the top registers' mean, with a delay chain whose
+  count splits the miss between SS and FF (a delay buffer takes 24 ps at SS and about 15 ps at FF), in two passes.
 - Hold repair is capped at 10% buffers, since hold is repaired on the routed database by the ECO.
 - Each step logs its time, and ``tree_figures.tcl`` writes ``reports/4_cts_tree.txt``.
 
@@ -61,16 +62,16 @@ Results
      - run T14
    * - setup at SS, WNS / TNS / endpoints
      - -147.5 ps / -35,976 ps / 955
-     - -80.8 ps / -10,453 ps / 545
+     - -87.7 ps / -29,432 ps / 986
    * - hold at FF, WNS / endpoints
      - -148.3 ps / 1,618
-     - -34.7 ps / 10
+     - -34.7 ps / 9
    * - hold buffers of the stage
      - 8,348
-     - 46
+     - 317
    * - gate enables, worst / negative
      - -70.1 ps / 1 of 63
-     - -17.7 ps / 32 of 790
+     - -54.2 ps / 47 of 790
    * - worst clock pin slew at SS
      - 455 ps (1 pin over 320)
      - 238 ps (none over 250)
@@ -85,25 +86,33 @@ Results
      - 581 to 621 ps (558 to 627)
    * - partitions against the registers' mean, SS
      - -15.4 to +6.4 ps
-     - +9.7 to +12.4 ps
+     - -12.9 to +9.7 ps
    * - partitions against the registers' mean, FF
      - -30.3 to -15.8 ps
-     - +11.2 to +22.4 ps
+     - +2.0 to +11.2 ps
    * - stage time
      - 1 h 44 min, 8 threads
-     - 18 min 55 s, 6 threads
+     - 17 min 49 s, 6 threads
 
-Run T14's steps: gate copies 45 s, builder 17 s, feed and wires 13 s, balance 231 s, setup repair 605 s, hold
-repair 169 s (it stopped at 46 buffers, short of the cap), reports 25 s; 2.3 GB.
+Run T14's steps: gate copies 45 s, builder 17 s, feed and wires 13 s, balance 286 s, setup repair 489 s, hold
+repair 162 s (it stopped at 317 buffers, short of the cap, with -41.9 ps left on scan hops such as
+``stall_count[31]/SI``), reports 26 s; 2.3 GB.
+
+A first variant balanced the pins at SS alone and left them 10 to 12 ps late at SS and 11 to 22 ps late at FF. Its
+setup read -80.8 ps, TNS -10,453 ps over 545 endpoints, its gate enables -17.7 ps (32 negative), with 46 hold
+buffers. Clocking the banks 25 ps earlier costs the write bus into them that much: after the repair 1,085 endpoints
+missed against 667, most of them ``wr_data`` bits of the banks, and the repair then left the gate enables as they
+were.
 
 Still open
 ----------
 
 - The tree's insertion grew: the registers' mean is 1,028 ps at SS against 868 ps. The balance target is the
   99th percentile before balance, which the stream stations' two gates in series set.
-- The pins are balanced at SS only. At FF the partitions sit 11 to 22 ps after the registers, and one delay
-  buffer (24 ps) is the balance's step.
-- The worst setup path is the write bus into ``u_bank1/wr_en`` (-65.9 ps after repair), whose view asks for
-  245.6 ps before the clock pin, the bank's own miss of run B5.
+- The banks' pins scale between SS and FF about 15 ps apart from the top's registers, so one count leaves them
+  13 ps early at SS and up to 8 ps late at FF; one delay buffer (24 ps at SS) is the balance's step.
+- The write bus into the banks binds setup (``u_bank1/wr_data[460]`` after repair, ``u_bank1/wr_en`` -165.7 ps
+  before it, whose view asks for 245.6 ps before the clock pin, the bank's own miss of run B5). The gate enables
+  (-54.2 ps before and after the repair) come next.
 - Not run: global route, detailed route and signoff on this tree, so the flat port skew and signoff's slew and
   gate figures are not measured. The gate copies are not yet checked by signoff's equiv and rtl checks.

@@ -216,14 +216,25 @@ utl::info FLW 72 [format "balanced: %d sinks from %.1f to %.1f ps, 5%% at %.1f, 
 # PARTITION PINS
 # Each pin gets a delay chain in front of its own feed driver, so that the
 # pin arrives by its partition's insertion ahead of the registers' mean. Both
-# are signoff's measure, midway between early and late.
-set register_mean [dict get [register_means] ss]
+# are signoff's measure, midway between early and late. A delay buffer takes
+# less at FF by the partition's own ratio, and the count splits the miss
+# between the two corners.
+set register_means [register_means]
 for {set pass 1} {$pass <= 2} {incr pass} {
 foreach pin $partition_pins {
   set master [[$pin getInst] getMaster]
+  set arrivals [corner_arrivals [sta_pin $pin]]
+  set steps {}
+  foreach name $corners {
+    set insertion [dict get $partition_insertion [$master getName] $name]
+    set ratio [expr {$insertion / [dict get $partition_insertion [$master getName] ss]}]
+    set miss [expr {[dict get $register_means $name] - $insertion - [dict get $arrivals $name]}]
+    lappend steps [expr {$miss / ($delay_step * $ratio)}]
+  }
+  set count [expr {int(round([tcl::mathop::+ {*}$steps] / [llength $steps]))}]
+  set arrival [dict get $arrivals ss]
   set insertion [dict get $partition_insertion [$master getName] ss]
-  set arrival [dict get [corner_arrivals [sta_pin $pin]] ss]
-  set count [expr {int(round(($register_mean - $insertion - $arrival) / $delay_step))}]
+  set register_mean [dict get $register_means ss]
   if {$count < 0} {
     utl::warn FLW 75 [format "%s clock pin %.1f ps late against the registers' mean %.1f ps" \
       [[$pin getInst] getName] [expr {$arrival + $insertion - $register_mean}] $register_mean]
