@@ -221,6 +221,26 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0
      - 0
      - 12,160
+   * - B6
+     - ivf_bank
+     - 9a06483, ECO left out, final stage of 9ac518a (runs/19_outline_runs.rst)
+     - detailed route, then final and signoff in full
+     - +36.1
+     - 0
+     - +2.6 (met)
+     - 0
+     - 0
+     - 16,683
+   * - P8
+     - ivf_probe
+     - 6470f51 (runs/19_outline_runs.rst)
+     - GDS, signoff in full
+     - +13.2
+     - 0
+     - +9.2 (met)
+     - 0
+     - 0
+     - 12,058
    * - T8
      - ivf_engine
      - 1346f27, trial outside make
@@ -281,6 +301,16 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0 (run T10)
      - 0 router markers; signoff DRC clean
      - 149,563
+   * - T14
+     - ivf_engine
+     - T13's placement, tree stage of 29323e7 outside make (runs/18_top_clock_tree.rst)
+     - clock tree
+     - -87.7 (placement estimate)
+     - -29,432 (placement estimate)
+     - -34.7 at FF (placement estimate)
+     - not run
+     - not run
+     - not recorded
 
 Records
 -------
@@ -301,5 +331,6 @@ Records
 - ``14_termstall_positions.rst``: the ``termstall`` run counts the stall position of each term write
 - ``15_handoff.rst``: ``make handoff`` on runs B5, P7 and T13, its read-back seen to fail, and flat timing by
   interface
+- ``19_outline_runs.rst``: runs B6 and P8, the bank with its write register and the probe at the fixed outlines
 - ``17_reset_release.rst``: a default slave on the bench's bus, transfers at the fabric reset release, and the
   response of each access against the core reset
