@@ -327,10 +327,15 @@ Records
 - ``10_make_signoff.rst``: one ``make signoff`` on runs B4, P6 and T13, and the IR drops of the bank and the top traced
 - ``11_partition_trials.rst``: runs B5 and P7, with the clock wire set after each SDC read, slew margin, the
   bank's closer M5 straps and the probe's macro gap
+- ``12_netlist_latency.rst``: the latency bench on the partitions' netlists, every bank on every port
 - ``13_kept_registers.rst``: register names at the top's synthesis, kept duplicates and the state encoding
 - ``14_termstall_positions.rst``: the ``termstall`` run counts the stall position of each term write
 - ``15_handoff.rst``: ``make handoff`` on runs B5, P7 and T13, its read-back seen to fail, and flat timing by
   interface
-- ``19_outline_runs.rst``: runs B6 and P8, the bank with its write register and the probe at the fixed outlines
+- ``16_flow_agreement.rst``: the flow's timing against signoff's, the SPEF that was never read, and the bank's SRAM
+  clock branch
 - ``17_reset_release.rst``: a default slave on the bench's bus, transfers at the fabric reset release, and the
   response of each access against the core reset
+- ``18_top_clock_tree.rst``: the top's tree rebuilt (run T14): gate copies by cluster, buffered branches, the
+  partitions' insertion at each corner
+- ``19_outline_runs.rst``: runs B6 and P8, the bank with its write register and the probe at the fixed outlines
