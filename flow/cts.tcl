@@ -37,10 +37,10 @@ source $flow_dir/latency_trim.tcl
 
 # SRAM BRANCH
 # Each pair of facing SRAM clock pins, and each lone pin, gets a leaf buffer
-# beside it, and one root buffer below the macro row drives the leaves' feed
-# buffers. The root is fed from the ungated trunk, through as many
-# trunk-sized buffers as it takes, at the point that brings the SRAM pins
-# nearest the registers' mean arrival at both corners. Being built from the register tree's own
+# beside it, and each macro row has a root buffer that drives its leaves'
+# feed buffers. A root is fed from the ungated trunk, through as many
+# trunk-sized buffers as it takes, at the point that brings its pins nearest
+# their target at both corners. Being built from the register tree's own
 # buffer sizes, the branch scales like it from SS to FF.
 proc box_um {box} {
   return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
@@ -77,9 +77,10 @@ foreach pin [lsort -command {apply {{a b} {
   }
 }
 
+set top_row_y [lindex [lsort -real -decreasing [lmap pin $sram_pins {lindex [box_um [[$pin getInst] getBBox]] 1}]] 0]
 set leaves {}
-set feeds {}
-set leaf_x 0.0
+set row_leaves {upper {} lower {}}
+set row_pins {upper {} lower {}}
 foreach cluster $clusters {
   lassign $cluster x y pins
   set xs {}
@@ -96,24 +97,35 @@ foreach cluster $clusters {
     $pin connect [[$leaf findITerm Y] getNet]
   }
   lappend leaves $leaf
-  set leaf_x [expr {$leaf_x + $x}]
+  set row [expr {$y > $top_row_y ? "upper" : "lower"}]
+  dict lappend row_leaves $row $leaf
+  dict set row_pins $row [concat [dict get $row_pins $row] $pins]
 }
-set top_row_y [lindex [lsort -real -decreasing [lmap pin $sram_pins {lindex [box_um [[$pin getInst] getBBox]] 1}]] 0]
-set root_x [expr {$leaf_x / [llength $leaves]}]
-set root_y [expr {$top_row_y - 3.0}]
-set root [clock_buffer BUFx12_ASAP7_75t_L clkbuf_sram_root $root_x $root_y]
 
-# Each leaf has a feed buffer of its own, at the foot of the channel between
-# a pair's macros or halfway to a lone pin, so that no stage drives more than
-# about 80 um of wire.
-foreach leaf $leaves {
-  lassign [box_um [$leaf getBBox]] x y
-  set feed_y [expr {$y > $root_y ? $top_row_y + 2.0 : ($y + $root_y) / 2}]
-  set feed_x [expr {$y > $root_y ? $x : ($x + $root_x) / 2}]
-  set feed [clock_buffer BUFx12_ASAP7_75t_L [$leaf getName]_feed $feed_x $feed_y]
-  [$feed findITerm A] connect [[$root findITerm Y] getNet]
-  [$leaf findITerm A] connect [[$feed findITerm Y] getNet]
-  lappend feeds $feed
+# The upper row's root sits below the row, and each feed at the foot of the
+# channel between a pair's macros. The lower row's root sits between its
+# lone pins, and each feed halfway to a pin. No stage drives more than about
+# 80 um of wire.
+set roots {}
+set feeds {}
+dict for {row members} $row_leaves {
+  if {[llength $members] == 0} {
+    continue
+  }
+  set xs [lmap leaf $members {lindex [box_um [$leaf getBBox]] 0}]
+  set root_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set root_y [expr {$row eq "upper" ? $top_row_y - 3.0 : [lindex [box_um [[lindex $members 0] getBBox]] 1]}]
+  set root [clock_buffer BUFx12_ASAP7_75t_L clkbuf_sram_${row}_root $root_x $root_y]
+  dict set roots $row $root
+  foreach leaf $members {
+    lassign [box_um [$leaf getBBox]] x y
+    set feed_x [expr {$row eq "upper" ? $x : ($x + $root_x) / 2}]
+    set feed_y [expr {$row eq "upper" ? $top_row_y + 2.0 : $y}]
+    set feed [clock_buffer BUFx12_ASAP7_75t_L [$leaf getName]_feed $feed_x $feed_y]
+    [$feed findITerm A] connect [[$root findITerm Y] getNet]
+    [$leaf findITerm A] connect [[$feed findITerm Y] getNet]
+    lappend feeds $feed
+  }
 }
 
 # Taps: every net of the trunk ahead of the clock gates.
@@ -122,7 +134,7 @@ set taps [list $clock_port_net]
 for {set i 0} {$i < [llength $taps]} {incr i} {
   foreach iterm [[lindex $taps $i] getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && $inst ni [concat $leaves $feeds $root]} {
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && $inst ni [concat $leaves $feeds [dict values $roots]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend taps $output
@@ -140,11 +152,12 @@ proc net_driver_location {net} {
   return [lrange [box_um [[[ord::get_db_block] findBTerm clk] getBBox]] 0 1]
 }
 
-# Stages between the tap and the root, spaced along the way.
-proc feed_root {tap stages} {
-  global root block
+# Stages between the tap and a root, spaced along the way.
+proc feed_root {root tap stages} {
+  global block
+  set prefix [$root getName]_stage_
   foreach inst [$block getInsts] {
-    if {[string match clkbuf_sram_stage_* [$inst getName]]} {
+    if {[string match $prefix* [$inst getName]]} {
       set net [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
@@ -157,22 +170,25 @@ proc feed_root {tap stages} {
   for {set i 1} {$i <= $stages} {incr i} {
     set x [expr {$x0 + ($x1 - $x0) * $i / ($stages + 1)}]
     set y [expr {$y0 + ($y1 - $y0) * $i / ($stages + 1)}]
-    set stage [clock_buffer BUFx12_ASAP7_75t_L clkbuf_sram_stage_$i $x $y]
+    set stage [clock_buffer BUFx12_ASAP7_75t_L $prefix$i $x $y]
     [$stage findITerm A] connect $net
     set net [[$stage findITerm Y] getNet]
   }
   [$root findITerm A] connect $net
 }
 
-# Worst offset of an SRAM pin's arrival from the registers' mean, over the
-# pins and corners, in ps, with the range of offsets at each corner.
-proc sram_offset {} {
-  global sram_pins
+# Worst miss of the pins' arrivals from their target, over the pins and
+# corners, in ps, with the range of offsets from the registers' mean at each
+# corner. The target is the given lead ahead of the mean at FF, and the same
+# share of the mean at the other corners.
+proc sram_offset {sram_pins lead} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] name pins means
+  set share [expr {$lead * 1e-12 / [dict get $means ff]}]
   set worst 0.0
   set offsets {}
   dict for {corner mean} $means {
+    set target [expr {-$share * $mean * 1e12}]
     set values {}
     foreach pin $sram_pins {
       set vertex [lindex [[get_pins [[$pin getInst] getName]/clk] vertices] 0]
@@ -185,24 +201,36 @@ proc sram_offset {} {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
     lappend offsets $corner [format "%+.1f to %+.1f" $low $high]
-    set worst [expr {max($worst, abs($low), abs($high))}]
+    set worst [expr {max($worst, abs($low - $target), abs($high - $target))}]
   }
   return [list $worst $offsets]
 }
 
-set best {}
-foreach tap $taps {
-  for {set stages 0} {$stages <= 2} {incr stages} {
-    feed_root $tap $stages
-    lassign [sram_offset] worst offsets
-    if {$best eq "" || $worst < [lindex $best 0]} {
-      set best [list $worst $tap $stages $offsets]
+# SRAM CLOCK LEAD
+# Every SRAM input needs 50 ps of hold, and the lower row's write data come
+# from the write register through a single inverter. At FF the hold and its
+# uncertainty come to 60 ps, against 39 ps of clock-to-output, with 16 ps of
+# derate over the two unshared clock paths and the earliest register 7 ps
+# ahead of the mean, so the lower row is clocked 45 ps ahead of the mean.
+# The upper row stays on the mean: its inputs hold by over 30 ps as built,
+# and its address from the stall port has little setup to give.
+set sram_lead {upper 0.0 lower 45.0}
+
+dict for {row root} $roots {
+  set best {}
+  foreach tap $taps {
+    for {set stages 0} {$stages <= 2} {incr stages} {
+      feed_root $root $tap $stages
+      lassign [sram_offset [dict get $row_pins $row] [dict get $sram_lead $row]] worst offsets
+      if {$best eq "" || $worst < [lindex $best 0]} {
+        set best [list $worst $tap $stages $offsets]
+      }
     }
   }
+  lassign $best worst tap stages offsets
+  feed_root $root $tap $stages
+  utl::info FLW 52 "SRAM $row row fed from [$tap getName] through $stages stages, [dict get $sram_lead $row] ps ahead at FF, its pins against the registers' mean: $offsets ps"
 }
-lassign $best worst tap stages offsets
-feed_root $tap $stages
-utl::info FLW 52 "SRAM branch fed from [$tap getName] through $stages stages, SRAM pins against the registers' mean: $offsets ps"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, so the SDC is
