@@ -54,9 +54,9 @@ M6 178,061, M7 about 10,300 um) and 634,596 vias. Fill, netlist, SPEF, GDS and p
 (``runs/ivf_engine_final.png``). The routed top holds 47,089 cells (35,749 placed, then the tree, 8,348 hold
 buffers and the repairs) and the five partitions; cells and partitions take 149,563 um2, 65% of the core.
 
-The flow's own final report (extracted, ``reports/6_final_summary.txt``) reads setup -399.0 ps, TNS -27,735.7 ps and
-hold -275.7 ps. It re-reads the SDC before timing, which restores the platform's 51 ohm/um clock wire, so its
-clock arrivals are too late on the long top branches; signoff's figures below are the ones that count.
+The flow's own final report (``reports/6_final_summary.txt``) reads setup -399.0 ps, TNS -27,735.7 ps and
+hold -275.7 ps. Its stage wrote the SPEF but never read it back, so the report timed the top without its routed
+wires; signoff's figures below are the ones that count.
 
 Top sign-off (run T13)
 ----------------------

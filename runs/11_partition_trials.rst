@@ -39,8 +39,8 @@ markers. The bank's full ``signoff run`` (``-j 4 --record``, after its pending r
   SS and late at FF, so a write path needs hold buffers at FF and loses setup at SS. A hold buffer chain put on the
   port for the near SRAM also lies on the path to the far one.
 - **Hold:** -17.9 ps at FF and -7.7 ps at TT on scan hops from ``read_done_slot[1]`` into
-  ``u_sequencer.held_list[4]``, which B4 met; the repair after the tree, on the lighter clock wire, left them short,
-  and the ECO makes no repair on extracted parasitics.
+  ``u_sequencer.held_list[4]``, which B4 met. The ECO's extraction never reached its timer, so its trim and repair
+  saw no wire and left them short.
 - **Port skew:** 61.1 ps at SS and 45.7 ps at TT on the same 7 registers as in B4.
 
 Every miss stands in ``signoff/pending`` with run B5's figure.

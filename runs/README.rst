@@ -301,3 +301,5 @@ Records
 - ``14_termstall_positions.rst``: the ``termstall`` run counts the stall position of each term write
 - ``15_handoff.rst``: ``make handoff`` on runs B5, P7 and T13, its read-back seen to fail, and flat timing by
   interface
+- ``16_flow_agreement.rst``: the SPEF that the final and ECO stages never read, the bank's SRAM clock branch and
+  the cause of its hold buffers
