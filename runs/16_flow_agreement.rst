@@ -50,7 +50,7 @@ Hold buffers after the tree
 ---------------------------
 
 B5's log reads ``Inserted 13 hold buffers``, but that repair ended on ``[WARNING RSZ-0064] Unable to repair all
-hold checks within margin`` and the count is wrong: B5's tree database holds 5,063 hold buffers (instances named
+hold checks within margin`` and undercounts: B5's tree database holds 5,063 hold buffers (instances named
 ``hold*``). B6, the flow before the branch at the RTL with the write register, inserted 5,158. The count to
 compare is therefore thousands either way, and the branch did not raise it.
 
@@ -90,8 +90,9 @@ is late by the 5% derate on each side::
     -18.6   slack (VIOLATED)
 
 The RTL's new write register brings 522 such ends, which hold most of the buffers and which no clock change
-removes. The second cause is the one the SRAMs bring: the lower-row SRAMs (``g_query``) take their write data from
-the write register through one inverter, and every SRAM input needs 50 ps of hold::
+removes. The scan ends are short hops between registers on different branches, and the worst of them comes from
+the ``scan_in[3]`` port. The second cause is the SRAMs' own: the lower-row SRAMs (``g_query``) take their write
+data from the write register through one inverter, and every SRAM input needs 50 ps of hold::
 
     142.9 ^ u_memory.g_group[0].g_macro[1].u_ram.wdata[104]$_DFF_P_/CLK
     181.8 ^ ...wdata[104]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
@@ -158,3 +159,39 @@ FF).
      - +22.8 / +15.0
      - not run
      - +14.2 / +15.0
+
+Routed and extracted, F1 (its final database, routed to 0 markers in 28 min, ECO left out) against B6 (its routed
+database, extracted here with the same rules):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, SPEF read
+     - B6
+     - F1
+   * - SRAM arrival at SS (ps)
+     - -24.1 to +30.5
+     - upper -12.0 to -7.0, lower -77.6
+   * - SRAM arrival at FF (ps)
+     - -5.1 to +28.5
+     - upper -4.5 to +0.3, lower -44.2
+   * - setup at SS (ps)
+     - +36.1
+     - +47.8
+   * - hold at FF (ps)
+     - +2.8
+     - +7.7
+
+On F1's routed database the ECO (with the SPEF read) starts from the same +47.8 ps and +7.7 ps, finds no delay
+buffer to trim (mean 278.1 ps) and 7 hold ends, and inserts 7 hold buffers for +10.0 ps. F1's worst setup ends are
+the upper row's addresses (``addr_in[1]`` of ``g_group[0].g_macro[0]``, +47.8 ps); no SRAM input is within 15 ps
+of a hold miss at FF, and no SRAM read path is within 60 ps of a setup miss at SS.
+
+Open points
+-----------
+
+- The 522 port ends of the write register and the command ports' registers still take most of F1's 2,914 hold
+  buffers. They follow from the minimum input delay of 0 against a derated clock, not from the tree.
+- F1 was not taken through signoff or the flat timing, and TT was not timed. Its ECO's second detailed route was
+  left out of these figures.
+- Every figure of B6 past its global route is our own extraction of its routed database, without fill.
