@@ -10,9 +10,9 @@ The extraction the timer never read
 
 ``extract_parasitics`` fills only the database. The final stage wrote the SPEF but timed the block without it, so
 the final report had no wire at all, and the ECO stage trimmed the tree and repaired hold on the same empty
-parasitics. Both stages now read the SPEF back into each corner (``read_parasitics`` in ``flow/common.tcl``). Re-reading
-the SDC does restore the platform's clock wire, but ``flow/common.tcl`` sets M5 again after every read, so the clock
-wire was not the cause.
+parasitics. Both stages now read the SPEF back into each corner (``read_parasitics`` in ``flow/common.tcl``). The
+clock wire setting, which earlier records blamed, was not the cause: it feeds only the estimate, which neither
+report uses.
 
 .. list-table:: Run B5's final database
    :header-rows: 1
