@@ -183,7 +183,9 @@ database, extracted here with the same rules):
      - +7.7
 
 On F1's routed database the ECO (with the SPEF read) starts from the same +47.8 ps and +7.7 ps, finds no delay
-buffer to trim (mean 278.1 ps) and 7 hold ends, and inserts 7 hold buffers for +10.0 ps. F1's worst setup ends are
+buffer to trim (mean 278.1 ps) and 7 hold ends, and inserts 7 hold buffers for +10.0 ps. Routed again to 0
+markers, it reads +48.9 ps setup at SS and +9.0 ps hold at FF on its own extraction, with the SRAM pins at -77.7
+to -7.1 ps at SS and -44.3 to +0.1 ps at FF. F1's worst setup ends are
 the upper row's addresses (``addr_in[1]`` of ``g_group[0].g_macro[0]``, +47.8 ps); no SRAM input is within 15 ps
 of a hold miss at FF, and no SRAM read path is within 60 ps of a setup miss at SS.
 
@@ -192,6 +194,7 @@ Open points
 
 - The 522 port ends of the write register and the command ports' registers still take most of F1's 2,914 hold
   buffers. They follow from the minimum input delay of 0 against a derated clock, not from the tree.
-- F1 was not taken through signoff or the flat timing, and TT was not timed. Its ECO's second detailed route was
-  left out of these figures.
+- F1 was not taken through fill after its ECO, signoff or the flat timing, and TT was not timed.
+- The tree stage now takes about 10 minutes at four threads, twice as long as before, since each row's root is
+  searched over every tap.
 - Every figure of B6 past its global route is our own extraction of its routed database, without fill.
