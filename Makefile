@@ -9,8 +9,10 @@ SDC := constraints/$(LEVEL).sdc
 THREADS := 4
 ECO := 1
 
-YOSYS ?= yosys
-OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+# Each tool run adds its time and peak memory to the level's stage_times.txt.
+STAGE_TIME = /usr/bin/time -a -o $(OUT)/logs/stage_times.txt -f "$(notdir $@) %e s %M KB"
+YOSYS ?= $(STAGE_TIME) yosys
+OPENROAD ?= $(STAGE_TIME) openroad -no_init -no_splash -threads $(THREADS) -exit
 PYTHON_EXE ?= python3
 
 include flow/$(LEVEL)/config.mk

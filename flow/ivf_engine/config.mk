@@ -5,7 +5,7 @@ SYNTH_VT ?= RVT LVT
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
-# The top runs on eight threads, and leaves the ECO out at this pass, since
-# its detailed router would run over the whole die a second time.
-THREADS := 8
-ECO := 0
+# The top runs alone once the partitions are built, on twelve threads. Its
+# ECO repairs the hold that remains at FF on extracted parasitics.
+THREADS := 12
+ECO := 1
