@@ -433,14 +433,100 @@ The half-1 beat must therefore be the next cross-term beat after its half 0.
 Every table of a query whose first beat is accepted after an index beat uses the data of that beat.
 
 
-Bank write port
-===============
+Partition pins
+==============
+
+The bank and the probe are handed over as hard blocks, so their pins are given here as well.
+Every pin is synchronous to ``clk``, and its budget is given in "Port budgets".
+Both partitions take ``rst`` (active high) from the top's second reset stage and register it once more, and both
+have the scan pins ``scan_en``, ``test_mode``, ``scan_in[3:0]`` and ``scan_out[3:0]``.
+
+Bank pins
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 69
+
+   * - Pin
+     - Dir
+     - Width
+     - Meaning
+   * - ``cmd_valid``
+     - in
+     - 1
+     - a command, high for one cycle; the command fields below are read only in that cycle
+   * - ``cmd_list``
+     - in
+     - 5
+     - local list, the list number mod 32
+   * - ``cmd_slot``
+     - in
+     - 2
+     - query slot of the table
+   * - ``cmd_port``
+     - in
+     - 2
+     - scan port of the table, carried on ``out_port`` with every beat
+   * - ``cmd_tag``
+     - in
+     - 16
+     - ``[15:8]`` query tag, ``[7]`` 0, ``[6:5]`` the bank's own number, ``[4:0]`` ``cmd_list``, so ``[6:0]`` is
+       the list; carried on ``out_tag``
+   * - ``cmd_dist``
+     - in
+     - 32
+     - ``d`` of the list, carried on ``out_dist``
+   * - ``cmd_taken``
+     - out
+     - 1
+     - high for one cycle, in the cycle after the command enters the read sequencer
+   * - ``read_done``
+     - out
+     - 1
+     - high for one cycle when the last word of a table moves into the read data registers
+   * - ``read_done_slot``
+     - out
+     - 2
+     - query slot of that table, with ``read_done``
+   * - ``wr_en``, ``wr_kind``, ``wr_addr``, ``wr_data``
+     - in
+     - 1, 1, 9, 512
+     - write port, see below
+   * - ``stall``
+     - in
+     - 1
+     - freezes every stage of the stream in the same cycle
+   * - ``out_valid``
+     - out
+     - 1
+     - a beat, taken at the end of every cycle in which ``out_valid`` is high and ``stall`` is low, and offered
+       again otherwise
+   * - ``out_last``
+     - out
+     - 1
+     - high on beat 15, only with ``out_valid``
+   * - ``out_port``, ``out_tag``, ``out_dist``
+     - out
+     - 2, 16, 32
+     - the command's fields, the same on every beat of the table
+   * - ``out_data``
+     - out
+     - 512
+     - table beat, in the layout of ``tblN_data``
+
+The top offers a command to a bank only after the ``cmd_taken`` of the one before, so at most one command waits in
+the bank.
+With ``cmd_valid`` in cycle ``c`` and no stall or write, ``read_done`` is high in ``c+18`` at 32 lanes and ``c+34`` at
+16 lanes, and later when writes or a freeze delay the reads.
+A bank stalled by one port keeps its command input open, and a command that arrives then waits in the bank.
 
 The probe writes the bank memories through one write bus.
 The band registers it once for all four banks, and every bank registers it once more beside its pins.
 A write that the probe drives in cycle ``c`` is at the bank pins in ``c+1`` and takes the bank's macros in
 ``c+2``, its write cycle.
 The top's slot tracker counts a term beat from the band's copy in ``c+1``.
+The bank's write inputs end on that register, and no pin of the write port reaches a macro in the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +537,7 @@ The top's slot tracker counts a term beat from the band's copy in ``c+1``.
      - Register at the pin and contents
    * - ``wr_en``
      - 1
-     - enable register, reset to 0
+     - enable register, reset to 0, loaded every cycle
    * - ``wr_kind``
      - 1
      - 1 for a query term, 0 for a cross term, loaded with each write
@@ -467,13 +553,68 @@ The top's slot tracker counts a term beat from the band's copy in ``c+1``.
 A write is never refused and never held by a stall.
 In its write cycle it takes every macro of the bank, so the read of that cycle is skipped, or repeated a cycle later
 when the bank is frozen.
+A write that is in the register when a core reset starts still takes the macros in the first cycle of the reset.
+
+Probe pins
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 69
+
+   * - Pin
+     - Dir
+     - Width
+     - Meaning
+   * - ``qry_*``, ``idx_*``
+     - in, out
+     - as the ports
+     - the engine's query and index ports, each through one buffer at the engine's pin
+   * - ``enable``
+     - in
+     - 1
+     - ``CTRL.ENABLE``, registered on entry
+   * - ``queue_room``
+     - in
+     - 1
+     - the request queue has room for the 16 results of a query
+   * - ``res_valid``
+     - out
+     - 1
+     - a result, high in 16 consecutive cycles for the 16 results of a query, nearest first, only when
+       ``queue_room`` was high in the cycle before the first
+   * - ``res_list``, ``res_dist``, ``res_tag``, ``res_slot``
+     - out
+     - 7, 32, 8, 2
+     - list, ``d``, query tag and query slot of the result, with ``res_valid``
+   * - ``slot_free``
+     - in
+     - 4
+     - one bit per query slot, high when the terms of that slot may be written
+   * - ``wr_en``
+     - out
+     - 4
+     - one enable per bank, all four for a query term and the bit of bank ``l[6:5]`` for a cross term of list ``l``
+   * - ``wr_kind``, ``wr_addr``, ``wr_data``
+     - out
+     - 1, 9, 512
+     - as at the bank pins, valid in the cycle in which a bit of ``wr_en`` is high
+   * - ``busy``
+     - out
+     - 1
+     - registered busy flag of the probe, as read in ``STATUS.IDLE``
+   * - ``query_beat``, ``index_beat``
+     - out
+     - 1, 1
+     - a query beat or an index beat was accepted, one cycle late, for the event counters
 
 
 AHB-Lite registers
 ==================
 
 Only word accesses (``hsize`` = 2) are served.
-A transfer is sampled when ``hsel``, ``htrans[1]`` and ``hready`` are high.
+A transfer is sampled when ``hsel``, ``htrans[1]`` and ``hready`` are high, also while the slave is still held in
+reset after ``hresetn`` rises (see `Resets at the ports`_).
 An unmapped or unaligned address, or another size, gets a two-cycle ERROR response.
 A write to a read-only register, or to a bit that reads 0, is ignored with OKAY.
 ``ID`` is answered with no wait state.
@@ -597,8 +738,8 @@ served.
 ``ID`` reads normally during a core reset.
 
 The AHB slave leaves reset on the second or third ``hclk`` edge after ``hresetn`` rises.
-Its ``hreadyout`` is low from the first ``hclk`` edge after ``hresetn`` falls until the slave leaves reset, unlike
-the usual AHB-Lite reset value.
+Its ``hreadyout`` is low from the first ``hclk`` edge after ``hresetn`` falls to the first edge after the slave leaves
+reset, unlike the usual AHB-Lite reset value.
 A transfer to the engine whose address phase completes before the slave leaves reset, on the ``hready`` of another
 slave, is kept by the slave.
 Its data phase takes wait states until the slave leaves reset, and it is then served like any other transfer.
@@ -668,7 +809,11 @@ Where requests meet
        of before the reset.
        No access hangs.
    * - AHB access during a fabric reset
-     - None is possible, because the bus is in reset with the slave.
+     - None while ``hresetn`` is low, because the bus is in reset with the slave.
+       A transfer whose address phase completes after ``hresetn`` rises but before the slave leaves reset is kept
+       and served when the slave leaves reset (see `Resets at the ports`_).
+       If ``hresetn`` falls again before the slave leaves reset, the kept transfer is dropped, nothing is served
+       for it and no register changes.
    * - ``CTRL.ENABLE`` cleared while work is in flight
      - Work already accepted completes.
        A query whose first beat was taken still takes its other three beats, and an index beat being written is
