@@ -5,14 +5,15 @@ The engine is built as three levels. The bank (``ivf_bank``, placed four
 times) and the probe (``ivf_probe``) are hardened partitions, and the top
 (``ivf_engine``) places them as blocks from their abstracts. Every outline is
 derived from the macros that the level holds and from the cell area of its
-first synthesis, and every macro, block and pin is placed by a script that
+first runs, and every macro, block and pin is placed by a script that
 finds it by name or by the port that it serves (``flow/<level>/``).
 
 Sizes
 -----
 
-We count utilization as cells, taps and macros over the core. The partitions
-keep a 1.08 um margin (four rows) between core and die on every side.
+The outlines are fixed. We count utilization as cells, taps and macros over the
+core, and the partitions keep a 1.08 um margin (four rows) between core and die
+on every side.
 
 .. list-table::
    :header-rows: 1
@@ -21,34 +22,39 @@ keep a 1.08 um margin (four rows) between core and die on every side.
      - core (um)
      - die (um)
      - macros (um2)
-     - cells after placement (um2)
      - utilization
    * - ``ivf_bank``
-     - 175.01 x 167.13
-     - 177.17 x 169.29
+     - 175.9 x 168.0
+     - 178.1 x 170.2
      - 14,348
-     - 1,771
-     - 55%
+     - 56.5% (run B6)
    * - ``ivf_probe``
-     - 94.01 x 220.05
-     - 96.17 x 222.21
+     - 99.4 x 220.0
+     - 101.5 x 222.3
      - 6,671
-     - 4,908
-     - 56%
+     - 55.1% (run P8)
    * - ``ivf_engine``
-     - 511.33 x 447.93
-     - 513.49 x 450.09
-     - 141,346 (blocks)
-     - 7,616
+     - 518.5 x 447.9
+     - 520.7 x 450.1
+     - the five partitions
      - not a target
 
-The bank's cells come to about 1,800 um2 at 32 lanes, so the macros alone set
-its outline: a row of eight 84 um cross-term macros over the two 46.8 um
-query-term macros, with a 36 um strip of rows between them. It lands at 55%
-after placement, before the clock tree and timing repair. The probe holds
-about 30,000 cells, half again the planned 20,000, so its core was widened
-from 75 um to 94 um at the same 220 um height to stay at 56%. The top die
-grows by the same 19 um, and by 2 um of wider channels, to 513 um.
+The utilization figures are measured by ``scripts/check_floorplan.py`` on the
+routed databases of runs B6 and P8. The flow rounds each core to the site
+width (0.054 um) and the row height (0.27 um), so a built outline lies within
+0.1 um of the figures in the table.
+
+The bank's cells come to about 2,200 um2 with taps and repair at 32 lanes, so
+the macros alone set its outline: a row of eight 84 um cross-term macros over
+the two 46.8 um query-term macros, with a strip of rows between them. The
+probe holds about 30,000 cells, half again the planned 20,000. At a 94 um core
+it came to 59.2% (run P7), so its core was widened to 99.4 um at the same
+220 um height, where it reads 55.1%.
+
+The top's core is the sum of its columns: the west strip (1.62 um), the probe,
+two bank columns with a 5.4 um channel after the probe and after the first bank
+column, and the east strip (48.38 um). Its height is 450 um less the margins,
+on the row grid.
 
 Bank
 ----
@@ -74,7 +80,7 @@ Bank
 Probe
 -----
 
-- Two macro columns face a central channel of 60.6 um. The west column holds
+- Two macro columns face a central channel of about 66 um. The west column holds
   centroid macros 0 and 1 and the codebook (``fakeram_256x64``), mirrored so
   that their pins face east. The east column holds centroid macros 2 and 3
   and the norms (``fakeram7_256x32``) as drawn. Both columns stand on the
@@ -88,28 +94,53 @@ Probe
 Top
 ---
 
-- The probe is centred on the west edge. ``u_bank0`` and ``u_bank1`` stand
-  on the north core edge as drawn, and ``u_bank2`` and ``u_bank3`` on the
-  south edge mirrored (MX), so all four banks present their pins to the band.
-- The band between the bank rows is 109 um high, and the east strip beyond the
-  banks is 50 um wide. The corners above and below the probe, 96 um wide and
-  113 um high, are meant for the list-fetch and command logic (north-west) and
-  the AHB-Lite slave (south-west), whose pins lie on the edges beside them.
-  No region holds the top's cells yet, and at placement most of that logic
-  sits in the band.
-- The channels between the probe and the banks (5.1 um) and between the two
-  bank columns (5.6 um) are plain: a 5.4 um keep-out beside each block removes
-  their rows. They are kept above 5 um, so that the probe's outputs have room
+- A west strip of rows, 1.62 um wide (30 sites), runs between the west core
+  edge and the probe. The probe is centred on its height beside the strip.
+  ``u_bank0`` and ``u_bank1`` stand on the north core edge as drawn, and
+  ``u_bank2`` and ``u_bank3`` on the south edge mirrored (MX), so all four
+  banks present their pins to the band.
+- The band between the bank rows is about 107.5 um high, and the east strip
+  beyond the banks is 48.38 um wide. The corners above and below the probe,
+  about 103 um wide and 113 um high, are meant for the list-fetch and command
+  logic (north-west) and the AHB-Lite slave (south-west), whose pins lie on
+  the edges beside them.
+- The channels between the probe and the banks and between the two bank
+  columns are plain: a 5.4 um keep-out beside each block removes their rows.
+  Bank x positions are rounded down to the 0.432 um grid, so on these outlines
+  the channels come to about 5.0 um and 5.6 um, within the limit of 10 um.
+  They are kept at about 5 um or more, so that the probe's outputs have room
   where its east edge faces the banks.
 - Query and index pins are on the west edge on M6, each at the height of the
   probe pin that it feeds, so the connection is a straight stub across the
-  margin. Table ports are on the east edge on M4 and M6 (``tbl0`` and
-  ``tbl1`` in the north half, ``tbl2`` and ``tbl3`` in the south half), list
-  fetch on the north edge over the north-west corner, and AHB-Lite, clocks,
-  resets and scan on the south edge under the south-west corner, both on M5.
+  strip. List fetch is on the north edge over the north-west corner, and
+  AHB-Lite, clocks, resets and scan on the south edge under the south-west
+  corner. The table ports are on the east edge on M4 and M6, and each takes a
+  quarter of it: ``tbl0`` the northern quarter, then ``tbl1``, ``tbl2`` and
+  ``tbl3`` the southern one.
 - Bank x positions are multiples of 0.432 um (the M5 pitch and the site
   width), and the probe's y position is a multiple of the M6 pitch, so the
   blocks' pins sit on the top's tracks.
+
+The west strip holds one buffer for each query and index port (540), at its
+pin. The probe's keep-out cuts the rows west of it, so the flow puts them back
+over the probe's height, each with a tap at both ends
+(``flow/ivf_engine/rows.tcl``). Its 30 sites take the two taps and up to five
+buffers, and a row has to take fewer than one port. Without the strip the port
+buffers found rows only east of the probe, so each of these nets crossed the
+probe twice where the top has no horizontal track, and the first global route
+overflowed at 201,106 routing cells, 80% of them over the probe (run T10). The
+global-route stage then removed the buffers, which left 540 ports without one
+(run T13). It now cuts a buffer chain from such a port back to the one buffer
+nearest the pin. The strip's width is taken from the east strip, so the die
+keeps the width that the columns give it.
+
+The table ports were first split into halves (``tbl0`` and ``tbl1`` north,
+``tbl2`` and ``tbl3`` south), and the placer put every table pin within
+140 um of the edge's middle, where the port stages crowded the band's east end
+(run T13). With a quarter each, 563 pins over about 112 um, every port's output
+registers spread along the strip beside their own pins. The output registers
+drive the pins straight, so the budget of the table outputs holds only the
+wire from the register to its pin.
 
 Keep-outs and taps
 ------------------
@@ -170,33 +201,49 @@ Clock trees
 
 Each level builds its own tree with BUFx12 at the root and BUFx4 and BUFx8
 below, on M4 to M6 (M7 at the top), with clusters of at most 12 sinks within
-30 um. The tree builder puts the clock gates and the SRAMs on a macro tree and
-balances every branch to the slowest by delay buffers, which leaves the small
-branches of ungated registers up to 80 ps late. After the tree is built we
-therefore remove delay buffers, latest first, from any branch whose sinks all
-stay no more than 10 ps below the registers' mean clock arrival without them.
+30 um. The tree builder balances every branch to the slowest by delay buffers,
+which leaves the small branches of ungated registers up to 80 ps late. After
+the tree is built we therefore remove delay buffers, latest first, from any
+branch whose sinks all stay no more than 10 ps below the registers' mean clock
+arrival without them.
+
+The probe keeps the builder's macro tree for its SRAM clock pins, on which
+runs P7 and P8 met timing. The bank has an SRAM branch of its own
+(``flow/ivf_bank/sram_branch.tcl``), fed from the ungated trunk ahead of the
+clock gates, with one root for each macro row and a leaf buffer beside each
+pair of facing clock pins. The upper row, the eight cross-term macros, is
+clocked on the registers' mean. The lower row, the two query-term macros, is
+clocked about 45 ps ahead of the mean at FF, because its write data come from
+the write register through a single inverter and the SRAMs need 50 ps of hold.
+The branch is built from the register tree's own buffer sizes, so it scales
+like the registers' tree from SS to FF.
 
 We first took the SRAM clock pins off before the tree was built, to hang each
 on the nearest leaf of the register tree afterwards. In the bank every register
 leaf sits behind a clock gate, so the nearest ungated net was the trunk that
 feeds the gates, and ten SRAM loads on it gave 930 ps of wire delay (run B0).
-The SRAMs therefore stay on the builder's macro tree.
+That is why the branch has buffers of its own from the trunk to every pin.
 
-The top builds its tree in its own stage (``flow/ivf_engine/cts.tcl``). The
-builder's balance of the top's 61 clock gates against the partitions' insertion
-delay spread the top's registers over 240 ps (run T9), so the partitions are
-held off while the builder makes the register tree. They then get a feed of
-their own from the clock port, up the west channel into the band and along its
-middle, with one driver in front of each partition pin. Every clock wire is
-buffered every 60 um, so that the tree's delay lies in its cells and scales
-alike at SS and FF.
+The top builds its tree in its own stage (``flow/ivf_engine/cts.tcl``), rebuilt
+in run T14:
 
-The builder's delay chains are then removed, and each branch whose latest sink
-arrives early gets a chain of BUFx4 in front of its driver, in five passes
-against a fixed target, the 99th percentile of the arrivals at SS. A partition
-counts with the mean clock arrival of its registers behind its pin, which we
-read from its final netlist and SPEF (bank 311.5 ps, probe 308.6 ps at SS). The
-insertion figures in the partitions' views are not used for this, since they
-differ by 137 ps between bank and probe while the registers behind them differ
-by 3 ps. In run T10, 90% of the 12,031 sinks ended within 22 ps of each other
-at SS (907 to 930 ps).
+- Every clock gate is copied once for each cluster of its registers, at most
+  24 within 40 um, and each copy drives its registers directly. A tree below a
+  gate would clock the gate early by its own delay, which the enable then has
+  to meet. The registers on the clock net itself get one buffer per cluster.
+- The builder's buffers are moved to the middle of their loads before they are
+  legalized, and its roots hang on the nearest driver of the partition feed.
+- The partitions are held off the register tree. Their feed runs from the clock
+  port up the west channel into the band and along its middle, with drivers at
+  most 60 um apart and one in front of each partition pin, and every clock wire
+  is buffered every 60 um, so the tree's delay lies in its cells and scales
+  alike at SS and FF.
+- Each partition pin is clocked early by its partition's mean register clock
+  arrival, which the partition's abstract stage writes for SS, TT and FF
+  (``flow/insertion.tcl``), against the top registers' mean. Its delay chain
+  splits the miss between SS and FF.
+
+On the placement of run T13 this tree put the top's registers within 1,002 to
+1,043 ps at SS and 581 to 621 ps at FF (1st to 99th percentile) and the
+partitions within -12.9 to +11.2 ps of the registers' mean at both corners
+(run T14, placement parasitics). The top has not been routed with it yet.
