@@ -573,32 +573,66 @@ Floorplan
 ::
 
              north: lf_*
-      +--------+-------------------+-------------------+----+
-      |NW: lf, |     u_bank0 (R0)  |     u_bank1 (R0)  | E  |== tbl0
-      |command |     pins south    |     pins south    | a  |== tbl1
-      +--------+-------------------+-------------------+ s  |
-    W | u_probe|  band: write bus, commands, stations  | t  |
-    q |  pins  |  stall copies, scheduler, queue    -> | strip
-    i |  W, E  +-------------------+-------------------+    |
-      +--------+     u_bank2 (MX)  |     u_bank3 (MX)  |    |== tbl2
-      |SW: AHB |     pins north    |     pins north    |    |== tbl3
-      +--------+-------------------+-------------------+----+
+      +-+--------+-------------------+-------------------+----+
+      | |NW: lf, |     u_bank0 (R0)  |     u_bank1 (R0)  | E  |== tbl0
+      | |command |     pins south    |     pins south    | a  |== tbl1
+      |w+--------+-------------------+-------------------+ s  |
+    W |e| u_probe|  band: write bus, commands, stations  | t  |
+    q |s|  pins  |  stall copies, scheduler, queue    -> | strip
+    i |t|  W, E  +-------------------+-------------------+    |
+      | +--------+     u_bank2 (MX)  |     u_bank3 (MX)  |    |== tbl2
+      | |SW: AHB |     pins north    |     pins north    |    |== tbl3
+      +-+--------+-------------------+-------------------+----+
              south: AHB-Lite, clocks, resets, scan
 
 The four banks face the band, ``u_bank2`` and ``u_bank3`` mirrored (MX), with every bank pin on the band side.
-The outlines, macro placement and pins are given in "Floorplan".
+The outlines are fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization
+   * - ``ivf_bank``
+     - 178.1 x 170.2
+     - 175.9 x 168.0
+     - 56.5% (run B6)
+   * - ``ivf_probe``
+     - 101.5 x 222.3
+     - 99.4 x 220.0
+     - 55.1% (run P8)
+   * - ``ivf_engine``
+     - 520.7 x 450.1
+     - 518.5 x 447.9
+     -
+
+The partitions' utilization is measured on their routed databases by our floorplan check, against the target of 56%.
+The macro placement, the pins and the derivation of each size are given in "Floorplan".
 The plan derived the band and the strip from the wires that they carry:
 
 * West of ``u_bank1`` the band carries about 1,800 horizontal wires (two 562-bit streams, the 530-bit write bus and
   the commands).
   At its east end all four streams converge, 4 x 562 = 2,248 wires, which at about 22 usable tracks per um on M4
   and M6 need a band of about 110 um.
-* The east strip, about 50 um wide, holds the 4:1 selects, the port stages and the strip copies of the second
-  stall registers.
+  The fixed outlines leave it about 107.5 um, and the top has not yet been routed at them.
+* The east strip, 48.38 um wide, holds the 4:1 selects, the port stages and the strip copies of the second stall
+  registers.
   ``tbl0`` and ``tbl1`` (1,124 wires) run north in it and on M7 over the east part of ``u_bank1``, and ``tbl2``
   and ``tbl3`` run south.
 
-We recheck these counts per layer, after power vias and pin access, at the first global route of the top.
+Each table port takes a quarter of the east edge, ``tbl0`` at the top, so that the output registers of a port
+spread along the strip beside their own pins.
+When the ports shared halves of the edge, the port stages crowded the band's east end.
+
+A west strip of rows, 1.62 um wide and taken from the east strip, runs between the west edge and the probe.
+It holds one buffer for each query and index port at its pin.
+The first global route of the top overflowed when these buffers found rows only east of the probe (run T10),
+because each such net then crossed the probe twice, and the top has no horizontal track over a partition.
+
+We recheck the track counts per layer, after power vias and pin access, at the global route of the top.
 Plain channels between abutting partitions are at most 10 um.
 
 Partitions route on M1 to M6 and the top on M1 to M7.
@@ -618,8 +652,14 @@ Clocking
 ========
 
 ``clk`` enters at the south edge of the top.
-The top tree feeds the clock pin of each partition and is balanced against the insertion delay that the
-partitions' timing views give, and each partition builds its own tree.
+The top tree feeds the clock pin of each partition early by the mean clock arrival at that partition's registers,
+which the partition's flow writes beside its views for SS, TT and FF, so that the partitions' registers and the
+top's share one mean at every corner.
+Each partition builds its own tree.
+The bank clocks its SRAMs through a branch of its own, with the upper macro row on the registers' mean and the lower
+row about 45 ps ahead of it at FF, because the lower row's write data come from the write register with little
+delay and the SRAMs need 50 ps of hold.
+The probe keeps the tree builder's macro tree.
 
 Port delays count from the mean clock arrival at the port registers, so insertion delay is not charged to the port
 budgets.
@@ -633,6 +673,8 @@ Every crossing between the domains is in that block: two-flop synchronizers (``i
 acknowledge with held data, and the reset synchronizers.
 
 Clock gates are ``ICGx1`` cells behind the ``ivf_clock_gate`` wrapper, with ``test_mode`` on their test enable.
+The top's tree copies each gate once for every cluster of its registers, so that no gate is clocked ahead of its
+registers by a tree of its own.
 The bank stream and the top's stream stations freeze through them.
 
 
