@@ -38,13 +38,13 @@ The rules follow the registers, not the figures of one layout, so they hold when
 
 * An input that meets a register at its pin has the inside need of the reset input, about 160 ps (port buffer,
   100 um of wire, setup).
-  This is the case of the bank's write inputs once they are registered inside the bank.
-  Their budget of 40% then leaves the inside about 350 ps, and the write bus of the top keeps its 40%.
+  This is the case of the bank's write inputs, which end on the bank's write register.
+  Their budget of 40% leaves the inside about 350 ps, and the write bus of the top keeps its 40%.
   The SRAM setup then falls on the bank's internal path from that register, which the bank's own timing covers.
 * An output that leaves from a register at its pin has an inside need of clock to output and the port buffer,
   about 125 ps.
-  This is the case of the bank's table outputs once each pin has its own output register, and it leaves their 50%
-  budget about 35 ps more inside margin.
+  This is the case of the engine's table outputs, each of which leaves from a flop of its port's output register,
+  and it leaves their 50% budget about 35 ps more inside margin than a path through the ring's select.
 * A budget is changed only in the partition's SDC, its signoff configuration and this note together, and the sum
   of the two needs must stay below 879 ps before the split is moved.
 
@@ -95,6 +95,9 @@ The distances come from the floorplan of the first full pass: the die is 513 x 4
 east strip 50 um wide.
 A bank is 177 x 169 um (run B5) with every pin on its band edge, and the probe is 96 x 222 um (run P7) with its query
 and index pins on the west edge and its other pins on the east edge.
+At the fixed outlines the die is 520.7 x 450.1 um, the band about 107.5 um high and the east strip 48.38 um wide,
+with a bank of 178.1 x 170.2 um and a probe of 101.5 x 222.3 um.
+No distance that a need counts moves by more than a few um, so the needs stand.
 
 
 Bank
@@ -192,6 +195,8 @@ Before the register these inputs ran from the pins straight to the macros.
 At the bank's first global placement (estimated wires, ideal clock) ``wr_en`` then reached the macro address pins
 414 ps after the pin, 6 ps inside the limit at a budget of 45%, so the budget went down to 40%.
 Run B5 still missed setup on those paths by 95 ps at SS.
+With the write register, run B6 met setup (+36.1 ps at SS) and hold (+2.6 ps at FF) on its own, with the SRAMs on
+the bank's own clock branch.
 We keep 40%, because the outside is still tight, with 31 ps for the single write-bus register in the band that
 drives all four banks.
 In the same runs ``cmd_taken`` left the bank 250 ps after the clock, and the last flop of a chain reached its
@@ -380,6 +385,8 @@ The bank's figure is the worst of its four instances.
 In ``shift`` every interface keeps more than 5,000 ps of setup, and its hold figures equal those of ``func``,
 because the kit's scan flops time their data input in both modes.
 
+The layouts behind the table predate the bank's write register, so the write row shows the path from the band's
+register to the SRAMs that the bank's register has since cut.
 We read the table against the budgets as follows:
 
 * The write bus loses about 300 ps against the margins that its budget expected (31 and 45 ps).
@@ -419,13 +426,14 @@ The engine's own paths at its ports are short, since every port register stands 
      -
    * - ``tbl*`` outputs
      - 50%
-     - output register of the port stage beside the pins (clock to output), the pin wire, port buffer
+     - clock to output of the port stage's output register beside the pins, and the pin wire with its port buffer
      - 150, estimated (80 + 25 for the wire + 45)
      - 274
    * - ``tbl*_ready``
      - 50%
-     - port buffer, 25 um, two gates to the clock-gate enables of the output register and the ring, one per
-       64-bit slice (``ICGx1`` enable setup)
+     - port buffer, 25 um, the ready's select and at most one gate to the port stage's read selects, ring state,
+       valid and last flops, and the clock-gate enables of the output register and the ring (one per 64-bit slice,
+       ``ICGx1`` enable setup)
      - 170, estimated
      - 254
    * - ``lf_*`` outputs
@@ -454,11 +462,19 @@ The engine's own paths at its ports are short, since every port register stands 
      -
      -
 
-The table outputs leave from the port stage's output register, a flop for every pin in the east strip, so the
-output budget carries only its clock to output and the pin wire.
-The ``tbl*_ready`` paths end on clock-gate enables, whose clock arrives ahead of the 64 registers of the slice,
-and the margin must cover that lead.
-Both figures are estimates from the table above until the next placement of the top.
+The table outputs leave from the port stage's output register, a flop for every pin in the east strip beside its
+pin, so the output budget carries only its clock to output and the pin wire.
+No select or ring lies between that flop and the pin.
+
+The ``tbl*_ready`` paths end on the port stage's select flops and clock-gate enables.
+Every term that the ready steers is formed from registers for both of its values, and the ready is the last select
+in front of each flop or enable.
+Before the ready was made the last select, a placement of the top with the RTL of this closure read -88 ps from
+``tbl3_ready`` through nine levels of logic to a read select.
+That figure is an estimate from a placement, not a sign-off figure, and the top has not been placed since the change.
+A gate enable's clock arrives ahead of its registers by the gate's own branch, which the top's tree keeps small by
+copying each gate for every cluster of its registers, and the margin must cover that lead.
+Both figures in the table are estimates from the figures above.
 
 The port stages' 4:1 selects freeze on the strip copies of the banks' second stall registers, not on the band
 copies, so no band register reaches a clock gate in the strip in the same cycle.
@@ -470,8 +486,8 @@ Its inputs, copy 1 from the port stages and the in-flight marks from the band ov
 full cycle, and need about 535 ps of it.
 
 Chain 23 holds the flops of ``hclk``, so its scan ports count from ``hclk`` and the other chains' from ``clk``.
-The routed top (run T13) misses its ``tbl2_data`` output budget by 84 ps at SS (signoff), on port-stage registers
-that its tree clocks late at the band's east end.
+The routed top of run T13, built before the output register, missed its ``tbl2_data`` output budget by 84 ps at SS
+(signoff), through the ring's select from port-stage registers that its tree clocked late at the band's east end.
 
 
 Resets, scan enables and crossings
