@@ -15,12 +15,24 @@ release run refreshes.
 Run T13 was routed against the views of runs B4 and P6, and the flow at this commit holds changes to the top's grid
 and bumps that T13 was not built with (see "Open items").
 
+The top at this commit differs from run T13 in ways that move these figures:
+
+* its outline is 520.7 x 450.1 um, with the partitions at their fixed outlines and a west strip of rows (1.62 um)
+  between the west edge and the probe, which holds one buffer for each query and index port at its pin
+* each table port takes a quarter of the east edge, ``tbl0`` at the top, in place of the halves of run T13
+* every table output leaves from a flop of its port's output register beside its pin
+* its clock tree is rebuilt (run T14, on T13's placement, not routed)
+
+The pin map by side and layer, the clock insertion, the top's scan chains and the bumps will change with the next
+top run, and every figure below names the run that it comes from.
+
 
 Outline and pins
 ================
 
-The engine's outline is 513.486 x 450.090 um (run T13).
+The engine's outline is 520.7 x 450.1 um at this commit, and 513.486 x 450.090 um in run T13.
 Its signal pins lie on all four edges, on M4 to M6, and its supply pins are M9 straps across the whole outline.
+The table gives the pins of run T13.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +50,7 @@ Its signal pins lie on all four edges, on M4 to M6, and its supply pins are M9 s
      - M4
      - 1,176
      - ``tbl0`` to ``tbl3``, ``tbl0`` and ``tbl1`` in the north half, ``tbl2`` and ``tbl3`` in the south half
+       (each port in its own quarter, ``tbl0`` at the top, at this commit)
    * - east
      - M6
      - 1,076
@@ -56,6 +69,7 @@ Its signal pins lie on all four edges, on M4 to M6, and its supply pins are M9 s
      -
 
 The counts are read from the abstract LEF of run T13, in which every pin lies on one side and one layer.
+The split of the table pins between M4 and M6 is the pin placer's, and it will differ at the next top run.
 
 
 Blockages
@@ -94,13 +108,14 @@ net's straps, and the VDD and VSS bumps form a checkerboard 30.5 um apart.
      - 6.08, 6.08 um
      - 3.49 mA
 
-The bump points are those of ``signoff/ivf_engine_bumps.toml``, which the flow at this commit writes from the top's
-grid.
-This is the grid of the flow at this commit, and run T13 was built before it, with its bumps a quarter pitch off the
-M8 straps.
-The currents take signoff's power figure of the engine at TT (0.7 V), 322.8 mW for the whole engine with each
-partition at its own run's power, so each rail carries 461 mA.
-The partitions draw 67.4 mW each (bank, run B5) and 47.1 mW (probe, run P7), and the top's own cells about 6 mW.
+The bump points are those of ``signoff/ivf_engine_bumps.toml``, which the flow's grid stage wrote on the floorplan
+of run T13 with the grid of the flow at this commit.
+Run T13 itself was built before that grid, with its bumps a quarter pitch off the M8 straps.
+The file is written again from the grid at the next top run, on the outline of this commit.
+The currents take signoff's power figure of the engine at TT (0.7 V) in run T13, 322.8 mW for the whole engine with
+each partition at its own run's power, so each rail carries 461 mA.
+The partitions draw 67.4 mW each (bank, run B5) and 47.1 mW (probe, run P7), and the top's own cells about 6 mW
+(run T13).
 Sixteen engines draw 5.16 W, 7.38 A on each rail.
 These powers come from the workload run on typical-only SRAM models with the specification's macro powers, so they
 are estimates.
@@ -150,6 +165,10 @@ The port budgets count from the mean clock arrival at the engine's port register
 ``clk`` to the engine's clock pin with the insertion delay that its timing view gives.
 The spread between the earliest and the latest register of ``clk`` is wide in run T13, whose tree misses its
 port-skew window ("Open items").
+The tree at this commit copies each clock gate for every cluster of its registers and clocks each partition pin
+early by its partition's mean register arrival at every corner.
+On T13's placement it put 98% of the top's registers within 41 ps of each other at SS and 40 ps at FF (run T14,
+placement parasitics), so the insertion and its spread in the views change with the next top run.
 
 
 Boundary
@@ -188,6 +207,7 @@ Inputs are timed with a ``BUFx4`` driver and outputs with a 4 fF load, and hold 
 zero.
 Every ready and valid output comes from a register and no input reaches an output in the same cycle, so the engine
 adds no combinational path between the blocks around it.
+At this commit every table output is driven by a flop beside its pin (in run T13 through the port stage's select).
 A scan engine may wait for ``tblN_valid`` before it raises ``tblN_ready``, and it must accept gaps between the beats
 of a table.
 The data outputs are not reset and must be read only with their valid.
@@ -276,8 +296,10 @@ Each edge needs a channel for the wires to its pins: the east edge faces its fou
 query and index source.
 The chip's bump array continues across engines placed on a multiple of the 43.2 um bump pitch in both directions,
 with the checkerboard of VDD and VSS kept.
-The smallest such pitches are 518.4 um in x and 475.2 um in y, which leave channels of 4.9 um and 25.1 um, so
-engines in a row along x need more pitches than that for the channel beside the table ports.
+For the outline of run T13 the smallest such pitches are 518.4 um in x and 475.2 um in y, which leave channels of
+4.9 um and 25.1 um.
+For the outline at this commit (520.7 x 450.1 um) they are 561.6 um and 475.2 um, which leave 40.9 um and 25.1 um.
+The channel beside the table ports may need more pitches than that.
 The chip grid must land on the engine's M9 straps, whose bump points are given above, and it must carry 461 mA on
 each rail for each engine.
 Each engine gets its own ``ENGINE_ID`` from software.
@@ -334,23 +356,38 @@ Open items
 Every item below is open in the layouts behind these views, and each is listed with its figure in the README.
 
 * Only the probe is signed off (run P7).
-  The bank misses setup at SS by 95 ps on its write ports into the SRAMs and hold at FF by 17.9 ps on seven scan
-  hops, and its port skew is 61 ps against 45.5 ps (run B5).
+  The bank of the views misses setup at SS by 95 ps on its write ports into the SRAMs and hold at FF by 17.9 ps on
+  seven scan hops, and its port skew is 61 ps against 45.5 ps (run B5).
+* At the fixed outlines, with the write register in the bank, run B6 met setup (+36.1 ps), hold (+2.6 ps) and port
+  skew (21.0 ps) without an ECO, and run P8 met timing with 19 pins of one net over the slew limit (327.8 ps against
+  320 ps).
+  Neither is what the flow at this commit builds (the bank's SRAM branch, the slew margin, the ECO's parasitics),
+  and the views above are still those of runs B5 and P7.
 * The top (run T13) misses setup at SS by 166 ps (clock-gate enables and the write bus), its ``tbl2_data`` output
   budget by 84 ps and hold at FF by 203 ps (scan hops into the NW corner), and flat timing across the levels reads
   setup -224.6 ps and hold -202.9 ps.
   Its ``clk`` port skew is 96 ps at SS and 156 ps at FF against 45.5 ps.
+  At this commit the table outputs leave from registers at the pins, the bank registers its write inputs and the
+  tree is rebuilt, whose stage alone reads setup -87.7 ps and hold -34.7 ps on T13's placement (run T14, placement
+  estimates).
+  The top has not been placed, routed or signed off at this commit.
 * The top's IR drop is 14.09% on VDD and 9.74% on VSS against 2% (run T13).
   The flow at this commit moves the bumps onto the strap crossings and writes the partitions' supply pins in pieces,
   which on the grid stage reads at most 0.99% for each partition, but the top has not been routed with them, so
   the bumps above and the layout of T13 differ.
-* 129 clock pins of the top are over the 320 ps slew limit at SS (497 ps the worst), and 540 ports meet logic with
-  no buffer at the port.
-* The bank's and the probe's outlines at this commit (cores of 175.9 x 168.0 um and 99.4 x 220.0 um) differ from
-  those of runs B5 and P7 in the views, and the top's die follows them.
+* 129 clock pins of the top are over the 320 ps slew limit at SS (497 ps the worst, run T13), and 540 ports meet
+  logic with no buffer at the port.
+  The tree of run T14 has no clock pin over 250 ps at SS on its placement, and at this commit the west strip holds
+  one buffer for each query and index port at its pin.
+* The bank's and the probe's views (runs B5 and P7) have the outlines of the first pass, not the fixed outlines of
+  this commit (cores of 175.9 x 168.0 um and 99.4 x 220.0 um), and the top's die at this commit follows the fixed
+  ones.
 * The top's timing views were written from run T13 with the partitions' views of runs B5 and P7 loaded, while T13
   was routed against B4 and P6.
 * The SRAM models are typical only and have no layout in the kit, so SRAM timing is an estimate and the GDS holds
   them as empty cells.
-* 144 of 11,884 top registers carry names that differ from the RTL (synthesis merged and widened them), which a
-  flow that maps registers by name must allow for.
+* 144 of 11,884 top registers of run T13 carry names that differ from the RTL (synthesis merged and widened them),
+  which a flow that maps registers by name must allow for.
+  At this commit synthesis maps the request queue one entry at a time and keeps the intended duplicate registers,
+  and the command tag no longer holds copies of the list and bank bits, so every flop of the synthesized top is
+  named after an RTL register, but signoff's rtl check has not yet been run on a top at this commit.
