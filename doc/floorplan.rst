@@ -107,7 +107,8 @@ Top
 - The channels between the probe and the banks and between the two bank
   columns are plain: a 5.4 um keep-out beside each block removes their rows.
   Bank x positions are rounded down to the 0.432 um grid, so on these outlines
-  the channels come to about 5.0 um and 5.6 um, within the limit of 10 um.
+  the channels come to between 5.0 and 5.6 um, within the
+  limit of 10 um, and the floorplan check measures them on every placed top.
   They are kept at about 5 um or more, so that the probe's outputs have room
   where its east edge faces the banks.
 - Query and index pins are on the west edge on M6, each at the height of the
