@@ -437,7 +437,8 @@ Partition pins
 ==============
 
 The bank and the probe are handed over as hard blocks, so their pins are given here as well.
-Every pin is synchronous to ``clk``, and its budget is given in "Port budgets".
+Every pin except ``clk``, ``scan_en`` and ``test_mode`` is synchronous to ``clk``, and its budget is given in "Port
+budgets".
 Both partitions take ``rst`` (active high) from the top's second reset stage and register it once more, and both
 have the scan pins ``scan_en``, ``test_mode``, ``scan_in[3:0]`` and ``scan_out[3:0]``.
 
