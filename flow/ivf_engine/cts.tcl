@@ -278,7 +278,7 @@ step_done "setup repair"
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -digits 1 \
   -format end > $out/reports/4_cts_hold_before_repair.txt
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]} {
-  utl::warn FLW 92 "hold repair stopped at its buffer cap, the rest is left to the ECO: $message"
+  utl::warn FLW 93 "hold repair stopped at its buffer cap, the rest is left to the ECO: $message"
 }
 step_done "hold repair"
 detailed_placement -max_displacement {3500 350}
