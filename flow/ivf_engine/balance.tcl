@@ -213,12 +213,123 @@ utl::info FLW 72 [format "balanced: %d sinks from %.1f to %.1f ps, 5%% at %.1f, 
   [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {int(0.05 * [llength $arrivals])}]] \
   [lindex $arrivals [expr {int(0.95 * [llength $arrivals])}]]]
 
-# PARTITION PINS
-# Each pin gets a delay chain in front of its own feed driver, so that the
-# pin arrives by its partition's insertion ahead of the registers' mean. Both
-# are signoff's measure, midway between early and late. A delay buffer takes
-# less at FF by the partition's own ratio, and the count splits the miss
-# between the two corners.
+# PARTITION TAPS
+# A feed of its own from the band root shared only the trunk with the top's
+# registers, so the 5% derates on about 1,200 ps of unshared clock path cost
+# every partition pin some 60 ps of hold (run T15). Each pin's driver is hung
+# instead on the register tree node near it whose arrival is nearest the
+# registers' mean less the partition's insertion, at SS and at FF, and the
+# old feed is taken down to the trunk.
+set register_means [register_means]
+set tap_range 150.0
+
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkfeed_u_* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets {*}[tree_nets $output]
+      }
+    }
+  }
+  return $nets
+}
+
+proc manhattan_um {inst_a inst_b} {
+  lassign [$inst_a getLocation] xa ya
+  lassign [$inst_b getLocation] xb yb
+  return [ord::dbu_to_microns [expr {abs($xa - $xb) + abs($ya - $yb)}]]
+}
+
+set candidates {}
+foreach net [tree_nets $root_net] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lappend candidates [list $net [$driver getInst]]
+  }
+}
+
+set taps {}
+foreach pin $partition_pins {
+  set leaf [[[$pin getNet] getFirstOutput] getInst]
+  set master [[$pin getInst] getMaster]
+  set pin_arrivals [corner_arrivals [sta_pin $pin]]
+  set leaf_arrivals [corner_arrivals [sta_pin [$leaf findITerm A]]]
+  set best ""
+  set best_cost 1e30
+  foreach candidate $candidates {
+    lassign $candidate net driver
+    set distance [manhattan_um $driver $leaf]
+    if {$distance > $tap_range} {
+      continue
+    }
+    set node_arrivals [corner_arrivals [sta_pin [$driver findITerm Y]]]
+    set repeaters [expr {max(0, int(ceil($distance / 60.0)) - 1)}]
+    set cost [expr {0.1 * $distance}]
+    foreach name $corners {
+      set insertion [dict get $partition_insertion [$master getName] $name]
+      set leaf_delay [expr {[dict get $pin_arrivals $name] - [dict get $leaf_arrivals $name]}]
+      set miss [expr {[dict get $node_arrivals $name] + (1 + $repeaters) * $leaf_delay + $insertion \
+        - [dict get $register_means $name]}]
+      set cost [expr {$cost + abs($miss)}]
+    }
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 78 "[[$pin getInst] getName]: no clock tree node within $tap_range um of its feed driver"
+    continue
+  }
+  dict set taps $leaf $best
+}
+# A tap farther than 60 um gets repeaters of the feed's own kind on the way.
+dict for {leaf candidate} $taps {
+  lassign $candidate net driver
+  set distance [manhattan_um $driver $leaf]
+  set repeaters [expr {max(0, int(ceil($distance / 60.0)) - 1)}]
+  lassign [$driver getLocation] x0 y0
+  lassign [$leaf getLocation] x1 y1
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set fraction [expr {double($step) / ($repeaters + 1)}]
+    set x [ord::dbu_to_microns [expr {int($x0 + ($x1 - $x0) * $fraction)}]]
+    set y [ord::dbu_to_microns [expr {int($y0 + ($y1 - $y0) * $fraction)}]]
+    set net [feed_buffer [$leaf getName]_tap$step $x $y $net]
+  }
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $net
+  utl::info FLW 79 [format "%s hung on %s, %.0f um away, %d repeaters" [$leaf getName] [$driver getName] $distance $repeaters]
+}
+legalize_clock_cells
+
+# Feed drivers left without loads go, from the pins back to the trunk.
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$balance_block getInsts] {
+    if {![string match clkfeed_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [net_loads $output]] == 0} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+}
+estimate_parasitics -placement
+
+# The tap lands within a few delay steps of the target, and a short chain in
+# front of the pin's driver makes up the rest. The count splits the miss
+# between SS and FF, where a delay buffer takes less by the partition's own
+# ratio.
 set register_means [register_means]
 for {set pass 1} {$pass <= 2} {incr pass} {
 foreach pin $partition_pins {

@@ -114,8 +114,9 @@ step_done "register tree"
 # The feed runs from the clock port up the west channel into the band, and
 # along the band's middle, with one driver in front of each partition pin.
 # Its drivers stand at most 60 um apart, so its delay is in its cells and
-# scales from SS to FF as the partitions' own trees do. The balance below
-# clocks each pin early by its partition's insertion at SS.
+# scales from SS to FF as the partitions' own trees do. After the balance
+# each pin's driver is moved onto the register tree, and the feed is kept
+# only as the trunk of the builder's root.
 proc feed_buffer {name x y input} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
