@@ -274,6 +274,21 @@ step_done "figures"
 # Hold is repaired on the routed database by the ECO. Here the repair gets a
 # tenth of the design in buffers, so that a bad tree shows as a miss rather
 # than as the 8,348 buffers and most of the stage's time of run T13.
+# The tree's buffers are held for the repair. In run T15 the setup repair
+# swapped upper tree buffers to SLVT, and the registers' mean then fell by
+# 94 ps at SS against 45 ps at the partition pins. The gates stay free, since
+# the repair buffers their enables, and they are kept off other masters by
+# the dont-use list.
+set tree_cells {}
+foreach port {clk hclk} {
+  foreach iterm [clock_network_pins [[$block findBTerm $port] getNet]] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend tree_cells $inst
+    }
+  }
+}
 repair_timing -setup -setup_margin 10 -repair_tns 100
 step_done "setup repair"
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -digits 1 \
@@ -282,6 +297,9 @@ if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]
   utl::warn FLW 93 "hold repair stopped at its buffer cap, the rest is left to the ECO: $message"
 }
 step_done "hold repair"
+foreach inst $tree_cells {
+  $inst setDoNotTouch 0
+}
 detailed_placement -max_displacement {3500 350}
 check_placement -verbose
 
