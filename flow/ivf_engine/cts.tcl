@@ -293,6 +293,20 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 step_done "setup repair"
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -digits 1 \
   -format end > $out/reports/4_cts_hold_before_repair.txt
+set failing 0
+set worst 0.0
+foreach inst [macro_instances] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      set slack [get_property [sta_pin $iterm] slack_min]
+      if {$slack < 0} {
+        incr failing
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+}
+utl::info FLW 94 [format "partition pins before the hold repair: %d below zero, worst %.1f ps" $failing $worst]
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]} {
   utl::warn FLW 93 "hold repair stopped at its buffer cap, the rest is left to the ECO: $message"
 }
