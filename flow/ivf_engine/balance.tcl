@@ -167,7 +167,8 @@ utl::info FLW 70 "removed $removed delay buffers of the builder"
 
 # The target is the 99th percentile of the arrivals once the builder's delay
 # chains are out, and it stays fixed over the passes, so that each pass only
-# raises what is still early.
+# raises what is still early. A lower one (97th, run T16c) left the latest
+# branches up to 125 ps after the rest, and their hold went to -159 ps.
 set root_net [[$balance_block findBTerm clk] getNet]
 estimate_parasitics -placement
 set arrivals {}

@@ -59,6 +59,15 @@ proc points_middle {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
+proc drives_gates {inst} {
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A gate waits while a gate below it has not been cut yet.
 proc drives_open_gate {inst done} {
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -72,6 +81,7 @@ proc drives_open_gate {inst done} {
 
 set gate_block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+set parent_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set gate_count 0
 set clone_count 0
 set done {}
@@ -89,8 +99,21 @@ for {set round 1} {$round <= 4} {incr round} {
     lappend done [$inst getName]
     incr gate_count
     set output [[$inst findITerm GCLK] getNet]
+    # A gate in front of gates is an ICGx4 with clusters of six within 20 um.
+    # An ICGx2 with the usual clusters drove its eleven gates with a 233 ps
+    # slew and took 136 ps at SS (the stream stations, before balance in run
+    # T16a), and those branches set the balance target.
+    set master $gate_master
+    if {[drives_gates $inst]} {
+      set master $parent_master
+      set gate_cluster_size 6
+      set gate_cluster_span 20.0
+    } else {
+      set gate_cluster_size 24
+      set gate_cluster_span 40.0
+    }
     set clusters [split_points [gate_points $output]]
-    $inst swapMaster $gate_master
+    $inst swapMaster $master
     lassign [points_middle [lindex $clusters 0]] x y
     $inst setLocation $x $y
     set number 0
@@ -98,7 +121,7 @@ for {set round 1} {$round <= 4} {incr round} {
       incr number
       incr clone_count
       set name "[$inst getName]_clone$number"
-      set clone [odb::dbInst_create $gate_block $gate_master $name]
+      set clone [odb::dbInst_create $gate_block $master $name]
       lappend done $name
       lassign [points_middle $cluster] x y
       $clone setLocation $x $y
@@ -126,6 +149,8 @@ utl::info FLW 60 "$gate_count clock gates, $clone_count copies added next to the
 # FREE REGISTERS
 # The registers on the clock net itself get the same clusters, each behind
 # a buffer at its middle, so that the builder sees one kind of sink.
+set gate_cluster_size 24
+set gate_cluster_span 40.0
 set free_count 0
 set port_net [[$gate_block findBTerm clk] getNet]
 set free_points {}
