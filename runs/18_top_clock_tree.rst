@@ -117,14 +117,14 @@ Still open
 - Not run: global route, detailed route and signoff on this tree, so the flat port skew and signoff's slew and
   gate figures are not measured. The gate copies are not yet checked by signoff's equiv and rtl checks.
 
-Trial T15 and runs T16a to T16d
+Trial T15 and runs T16a to T16e
 -------------------------------
 
 Trial T15 is the tree stage on the current netlist (registered table outputs, the stall's strip copy, the west
-strip of port buffers, table pins in quarters) against the views of runs B6 and P8. Runs T16a to T16d repeat it on
-the same placement with the changes below, eight threads. Their figures are the flow's own (log and
-``reports/4_cts_*``, placement parasitics). Run T16a stopped in the setup repair and serves only for its state
-before the balance.
+strip of port buffers, table pins in quarters) against the views of runs B6 and P8. Runs T16a to T16e repeat it on
+the same placement with the changes below, eight threads, and run T16d is the flow as committed. Their figures are
+the flow's own (log and ``reports/4_cts_*``, placement parasitics). Run T16a stopped in the setup repair and serves
+only for its state before the balance.
 
 Causes
 ~~~~~~
@@ -171,6 +171,9 @@ Fixes
 
 A 97th percentile target (run T16c) lowered the mean a further 19 ps but left the latest branches up to 125 ps
 after the rest, and the hold of ``gen_band[3].u_stream_station.out_data[*]`` went to -158.9 ps, so the 99th stays.
+Run T16e weighed a late tap three times an early one. The partitions came to -23.2 to -3.7 ps at SS and -0.3 to
++13.3 ps at FF, the pins below zero to 444 (worst -29.1 ps), but setup went to -128.8 ps and -45,088 ps and the
+hold after the repair to -104.1 ps, so the taps stay weighed alike.
 
 Results
 ~~~~~~~
@@ -253,11 +256,12 @@ The worst enable (run T16b) comes from the table port, with half the period as i
     -68.8   library setup time
    -126.7   slack (VIOLATED)
 
-The gate copies are not the cause. The copy stands beside its 16 registers (7 by 9 um). The ready's path is. The port sits at (520.5, 87.2) um in the tbl3 quarter, but its
-buffer ``input590`` and the ready's logic stand at (464.7, 187.1) um, 156 um away and north of the quarter, and
-two long nets (``place21533``, ``wire28002``, 82 ps) carry the enable back south to the gates. That is 292 ps from
-the port to the enable pin. On the clock side the gate's pin is reached at 870.9 ps with the early derate, 190.6 ps
-before the reference register with the late one, and a path from an input delay gets no reconvergence credit. The placement that pulls the ready's logic away from
+The gate copies are not the cause. The copy stands beside its 16 registers (7 by 9 um). The ready's path is. The
+port sits at (520.5, 87.2) um in the tbl3 quarter, but its buffer ``input590`` and the ready's logic stand at
+(464.7, 187.1) um, 156 um away and north of the quarter, and two long nets (``place21533``, ``wire28002``, 82 ps)
+carry the enable back south to the gates. That is 292 ps from the port to the enable pin. On the clock side the
+gate's pin is reached at 870.9 ps with the early derate, 190.6 ps before the reference register with the late one,
+and a path from an input delay gets no reconvergence credit. The placement that pulls the ready's logic away from
 its quarter was not traced, and nothing was changed for it.
 
 Still open
