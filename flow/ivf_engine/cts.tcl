@@ -114,8 +114,9 @@ step_done "register tree"
 # The feed runs from the clock port up the west channel into the band, and
 # along the band's middle, with one driver in front of each partition pin.
 # Its drivers stand at most 60 um apart, so its delay is in its cells and
-# scales from SS to FF as the partitions' own trees do. The balance below
-# clocks each pin early by its partition's insertion at SS.
+# scales from SS to FF as the partitions' own trees do. After the balance
+# each pin's driver is moved onto the register tree, and the feed is kept
+# only as the trunk of the builder's root.
 proc feed_buffer {name x y input} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
@@ -273,14 +274,46 @@ step_done "figures"
 # Hold is repaired on the routed database by the ECO. Here the repair gets a
 # tenth of the design in buffers, so that a bad tree shows as a miss rather
 # than as the 8,348 buffers and most of the stage's time of run T13.
+# The tree's buffers are held for the repair. In run T15 the setup repair
+# swapped upper tree buffers to SLVT, and the registers' mean then fell by
+# 94 ps at SS against 45 ps at the partition pins. The gates stay free, since
+# the repair buffers their enables, and they are kept off other masters by
+# the dont-use list.
+set tree_cells {}
+foreach port {clk hclk} {
+  foreach iterm [clock_network_pins [[$block findBTerm $port] getNet]] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend tree_cells $inst
+    }
+  }
+}
 repair_timing -setup -setup_margin 10 -repair_tns 100
 step_done "setup repair"
 report_checks -path_delay min -group_path_count 40 -endpoint_path_count 1 -digits 1 \
   -format end > $out/reports/4_cts_hold_before_repair.txt
+set failing 0
+set worst 0.0
+foreach inst [macro_instances] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      set slack [get_property [sta_pin $iterm] slack_min]
+      if {$slack < 0} {
+        incr failing
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+}
+utl::info FLW 94 [format "partition pins before the hold repair: %d below zero, worst %.1f ps" $failing $worst]
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]} {
   utl::warn FLW 93 "hold repair stopped at its buffer cap, the rest is left to the ECO: $message"
 }
 step_done "hold repair"
+foreach inst $tree_cells {
+  $inst setDoNotTouch 0
+}
 detailed_placement -max_displacement {3500 350}
 check_placement -verbose
 
