@@ -241,6 +241,26 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0
      - 0
      - 12,058
+   * - B7
+     - ivf_bank
+     - 73881cd, built by ``make`` from synthesis
+     - GDS, signoff in full: SIGNOFF PASS
+     - +51.2
+     - 0
+     - +10.0 (met)
+     - 0
+     - 0
+     - 16,521
+   * - P9
+     - ivf_probe
+     - 73881cd, built by ``make`` from synthesis, ECO left out
+     - GDS, signoff in full: SIGNOFF PASS
+     - +13.1
+     - 0
+     - +9.0 (met)
+     - 0
+     - 0
+     - 12,059
    * - T8
      - ivf_engine
      - 1346f27, trial outside make
@@ -311,6 +331,26 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - not run
      - not run
      - not recorded
+   * - T15
+     - ivf_engine
+     - 73881cd with the tree stage of 6fd0d12, outside make, views of runs B6 and P8 (runs/18_top_clock_tree.rst)
+     - clock tree (hold repair stopped at its cap of 5,086 buffers)
+     - -130.4 (placement estimate)
+     - -76,506 (placement estimate)
+     - -127.2 (placement estimate)
+     - not run
+     - not run
+     - 151,978
+   * - T16d
+     - ivf_engine
+     - T15's placement, tree stage of 426e091 outside make (runs/18_top_clock_tree.rst)
+     - clock tree (hold repair stopped at its cap of 5,054 buffers)
+     - -125.0 (placement estimate)
+     - -42,886 (placement estimate)
+     - -96.7 (placement estimate)
+     - not run
+     - not run
+     - not recorded
 
 Records
 -------
@@ -339,3 +379,5 @@ Records
 - ``18_top_clock_tree.rst``: the top's tree rebuilt (run T14): gate copies by cluster, buffered branches, the
   partitions' insertion at each corner
 - ``19_outline_runs.rst``: runs B6 and P8, the bank with its write register and the probe at the fixed outlines
+- ``20_partitions_signed_off.rst``: runs B7 and P9, the bank and the probe built by ``make`` and signed off, with
+  their stage times

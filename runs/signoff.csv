@@ -2,19 +2,19 @@ name,figure,value
 ivf_bank,bench_latency_cycles,9
 ivf_bank,bench_latency_spread_cycles,0
 ivf_bank,bench_query_cycles,1025
-ivf_bank,cell_area_um2,2172.04
-ivf_bank,core_area_um2,29250.1
-ivf_bank,die_area_um2,29993.8
-ivf_bank,excepted_endpoints,18
+ivf_bank,cell_area_um2,2172.78
+ivf_bank,core_area_um2,29537
+ivf_bank,die_area_um2,30284.3
+ivf_bank,excepted_endpoints,20
 ivf_bank,exceptions,5
-ivf_bank,hold_slack_ns,-0.017878
+ivf_bank,hold_slack_ns,0.010045
 ivf_bank,max_delays_ns,5
 ivf_bank,period_ns,0.909
-ivf_bank,power_mw,67.3857
-ivf_bank,setup_slack_ns,-0.095254
-ivf_bank,synth_cells,8122
-ivf_bank,timed_endpoints,14131
-ivf_bank,wire_length_um,228816
+ivf_bank,power_mw,67.155
+ivf_bank,setup_slack_ns,0.051241
+ivf_bank,synth_cells,9166
+ivf_bank,timed_endpoints,16226
+ivf_bank,wire_length_um,224890
 ivf_engine,bench_latency_cycles,9
 ivf_engine,bench_latency_spread_cycles,0
 ivf_engine,bench_query_cycles,1025
@@ -34,16 +34,16 @@ ivf_engine,wire_length_um,1.2717e+06
 ivf_probe,bench_latency_cycles,9
 ivf_probe,bench_latency_spread_cycles,0
 ivf_probe,bench_query_cycles,1025
-ivf_probe,cell_area_um2,5416.51
-ivf_probe,core_area_um2,20687.8
-ivf_probe,die_area_um2,21370.8
+ivf_probe,cell_area_um2,5388.07
+ivf_probe,core_area_um2,21876.1
+ivf_probe,die_area_um2,22570.8
 ivf_probe,excepted_endpoints,66
 ivf_probe,exceptions,5
-ivf_probe,hold_slack_ns,0.011487
+ivf_probe,hold_slack_ns,0.00898
 ivf_probe,max_delays_ns,5
 ivf_probe,period_ns,0.909
-ivf_probe,power_mw,47.0897
-ivf_probe,setup_slack_ns,0.003623
+ivf_probe,power_mw,47.0503
+ivf_probe,setup_slack_ns,0.013104
 ivf_probe,synth_cells,30742
 ivf_probe,timed_endpoints,27619
-ivf_probe,wire_length_um,317244
+ivf_probe,wire_length_um,318796

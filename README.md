@@ -5,40 +5,39 @@ It takes INT8 queries of 128 dimensions, finds the 16 nearest of its 128 inverte
 them a 512-entry INT16 distance table for four product-quantization scan engines.
 The engine is built as three levels: the top `ivf_engine`, one probe partition `ivf_probe` and four copies of the
 bank partition `ivf_bank`, with 46 SRAM macros in all.
-The design is in its first full pass: every level is routed to GDS from `make` and has had a full `signoff`
-run, with every miss listed in `signoff/pending`, and flat timing across the levels has been reported
-(`scripts/flat_timing.py`). The probe partition is signed off (SIGNOFF PASS, run P7); the bank and the top
-are not.
-The flow at this commit holds changes that the top has not yet been rebuilt with (its grid and bumps, and the
-partitions' views of runs B5 and P7); the top's figures are run T13's, against the views of B4 and P6.
-The RTL is frozen at commit `cab3391`.
+The design is in its closure pass. The bank and the probe are signed off at their fixed outlines (SIGNOFF PASS,
+runs B7 and P9, built by `make` at commit `73881cd`). The top is not: its last routed layout (run T13) predates
+this commit's RTL, floorplan, clock tree and power grid, and at this commit it has reached its tree stage only
+(trials T15 and T16d). The RTL was frozen at commit `cab3391` and re-opened for the changes listed in the specification
+("RTL freeze"), each with its reason.
 
-![Routed top](runs/ivf_engine_final.png)
+![Routed top, run T13](runs/ivf_engine_final.png)
 
-![Routed bank](runs/ivf_bank_final.png)
+![Routed bank, run B7](runs/ivf_bank_final.png)
+
+![Routed probe, run P9](runs/ivf_probe_final.png)
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| `query_cycles` (cycles per query, sustained) | at most 1,150 | 1,025 | bench `workload` run, commit `cab3391` |
-| `latency_cycles` (list request to first table beat) | at most 11 | 9; 9 on every bank and port with the partitions' final netlists | bench `latency` run, `cab3391`; `make latency` on runs B5 and P7 |
-| `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run, `cab3391`; `make latency` on runs B5 and P7 |
-| setup slack at SS, 909 ps, 5% OCV, extracted, bank | 0 ps or better | -95 ps (64 endpoints, TNS -1,212 ps), write ports into the SRAMs | run B5, signoff |
-| hold slack at FF, bank | 0 ps or better | -17.9 ps (7 endpoints, scan hops into the sequencer) | run B5, signoff |
-| setup at SS and hold at FF, probe | 0 ps or better | met: setup +3.6 ps, hold +11.5 ps (-79 ps setup in run P6) | run P7, signoff |
-| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -166 ps (1,055 endpoints, TNS -48,010 ps), clock-gate enables and the write bus; output setup -84 ps; hold -203 ps (1,708 endpoints), scan hops | run T13, signoff |
-| flat timing across the levels (func) | 0 ps or better | setup -224.6 ps at SS (3,597 endpoints), write bus into `u_bank3`'s SRAMs; hold -202.9 ps at FF (2,360 endpoints) | run T13, `scripts/flat_timing.py` |
-| clock arrival spread at the top, 90% of sinks at SS (estimate) | | 22 ps (907 to 930 ps) | run T10 (tree stage) |
-| port skew at port registers (5% of the period) | at most 45.5 ps | bank 61 ps (7 of 696 registers); probe met; top 96 ps at SS, 156 ps at FF (7 of 6,889, `u_scheduler.rst_q`); across the levels 4,477 of 12,742 register pairs over, worst 234.6 ps | runs B5, P7, T13, signoff and `scripts/flat_timing.py` |
-| static IR drop | bank and probe 1%, top 2% | bank met (1.74% in run B4); probe met; top 14.09% (VDD, at `u_bank2`) and 9.74% (VSS) | runs B5, P7, T13, signoff |
-| DRC and LVS | clean | bank clean; probe clean (4 router spacing markers at stacked macros in run P6); top DRC (479 of 2,392 windows, as signoff samples a large die) and LVS clean | runs B5, P7, T13, signoff |
-| utilization of each partition | 56% | bank 56.6%, probe 59.2% | runs B4, P6, `scripts/check_floorplan.py` |
+| `query_cycles` (cycles per query, sustained) | at most 1,150 | 1,025 | bench `workload` run, signoff at every level, commit `73881cd` |
+| `latency_cycles` (list request to first table beat) | at most 11 | 9; 9 on every bank and port with the partitions' final netlists | bench `latency` run; `make latency` on runs B7 and P9 |
+| `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run; `make latency` on runs B7 and P9 |
+| setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | run B7, signoff |
+| setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | run P9, signoff |
+| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -166 ps (1,055 endpoints, TNS -48,010 ps); output setup -84 ps; hold -203 ps (1,708 endpoints). Tree stage at this commit: setup -125 ps, hold -96.7 ps after a capped repair (placement estimates) | run T13, signoff; trial T16d |
+| flat timing across the levels (func) | 0 ps or better | setup -224.6 ps at SS (3,597 endpoints); hold -202.9 ps at FF (2,360 endpoints) | run T13, `scripts/flat_timing.py` |
+| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps; top 96 ps at SS, 156 ps at FF; across the levels 4,477 of 12,742 register pairs over | runs B7, P9, T13, signoff and `scripts/flat_timing.py` |
+| static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46%; top 14.09% (VDD) and 9.74% (VSS); 0.99% at most on the grid stage with the new bumps (experiment) | runs B7, P9, T13, signoff; `scripts/ir_experiment.py` |
+| DRC and LVS | clean | bank and probe clean; top DRC (479 of 2,392 windows) and LVS clean | runs B7, P9, T13, signoff |
+| die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571; top 234,323 at this commit's floorplan (T13: 231,115) | runs B7, P9, signoff; trial T15 |
+| utilization of each partition | 56% | bank 55.9%, probe 55.1% | runs B7, P9, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
-| SLVT share | at most 25% | bank 0.1%, probe 0.1%, top 1.9% (routed) | runs B4, P6, T13, `scripts/vt_share.py` |
-| mutants caught (bars 26 of 30 and 14 of 20) | | top 29/30 and 18/20, probe 28/30 and 19/20, bank 30/30 and 19/20 | runs/04_function_signoff.rst, runs/06_probe_mutants.rst |
-| line and branch coverage | at least 90% | top 99.2% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | runs/04_function_signoff.rst |
-| cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 8,132, probe 30,748, top 32,184 synthesized | runs/01_first_synthesis.rst |
+| SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 1.9% (routed) | runs B7, P9, T13, `scripts/vt_share.py` |
+| mutants caught (bars 26 of 30 and 14 of 20) | | bank 30/30 and 19/20, probe 28/30 and 19/20 (runs B7, P9); top 29/30 and 18/20 (run T13's bench) | signoff |
+| line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | signoff, commit `73881cd` |
+| cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 9,166, probe 30,742, top 25,733 synthesized | runs B7, P9; runs/13_kept_registers.rst |
 | global route overflow at the top | 0 | 0 | run T10 |
 | detailed routing markers at the top | 0 | 0 after eight passes | run T13 |
 
@@ -94,90 +93,44 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 
 ## Open items and known weaknesses
 
-Only the probe is signed off (run P7). `make signoff` ran once on the layouts of runs B4, P6 and T13 (commit
-`342ab4d`): every stage was up to date by content, so it rebuilt nothing, and it ran the full `signoff run` at
-each level, every check of each in one run, and the project's own checks (runs/10_make_signoff.rst). There the
-three levels ended in OPEN, every failed item on `signoff/pending` with its figure, and the top's figures went
-into `runs/signoff.csv`. The partitions were then run again as B5 (OPEN) and P7 (PASS), each with a full
-`signoff run` of its own (runs/11_partition_trials.rst). No layout has yet been built by `make signoff` from an
-empty build folder (about eight hours on this machine).
+The partitions are closed at their fixed outlines by the flow of this commit (runs B7 and P9, each
+with a full `signoff run`). The top has not been routed since run T13: at this commit's RTL and floorplan it has
+reached its tree stage in trials T15 and T16d only, so its figures in the table above are T13's, taken against older
+partition views and an older floorplan. No layout has yet been built by `make signoff` from an empty build
+folder, and release 1.0 is not declared.
 
-- **Top timing (run T13):** the top is routed with no marker, DRC and LVS are clean, but it misses setup by
-  166 ps at SS (1,055 endpoints) and hold by 203 ps at FF (1,708), and flat timing across the levels reads setup
-  -224.6 ps and hold -202.9 ps. Three causes, each read from the paths:
-  - the top's tree clocks its clock gates about 300 ps before the registers that feed their enables (the
-    worst gate at 664 ps against its launching register at 981 ps at SS: the gated branch behind a gate takes
-    that delay), so an enable has about 600 ps where a register-to-register path has 909, and the request
-    queue's read selects reach the gates through six logic levels;
-  - the write bus into the east banks (`u_bank3`) is too long for the bus's budget, on top of the bank's own
-    -85 ps at its write-data inputs;
-  - the tree is balanced at SS, and the branches with long wire segments (the NW corner's command registers)
-    fall about 200 ps behind the others at FF, so scan hops into them miss hold. The top leaves its ECO out at
-    this pass, and hold repair at the top's global route did not finish.
-  The top's cells also crowd both ends of the band (runs/08_top_first_route.rst, runs T11 and T12).
-- **Top IR drop:** 14.09% on VDD (98.6 mV at `u_bank2`) and 9.74% on VSS against 2%. Traced with
-  `scripts/ir_experiment.py`, an experiment (not a check) on the T13 database that lets one partition alone draw
-  its power: `u_bank2` at 67 mW drops 87.5 mV as built. Two causes, each shown by a variant:
-  - the analysis feeds an instance through one node on each of its pin shapes, and the partitions' abstracts give
-    each M6 strap as one pin shape across the partition, so the bank's current enters the top's grid along one
-    column; with the bank's VDD pins taken in 10.8 um segments, as its own M5 straps draw the current along them,
-    the drop is 36.9 mV;
-  - the bumps stand a quarter pitch off the M8 straps, so their current runs along the M9 straps to the
-    crossings; with the bumps on the M8 and M9 crossings as well, the drop is 6.4 mV (0.9%).
-  Halving one layer's resistance (M7, M8, M9, V7) in the segmented case moved the drop by 3.9, 4.5, 11.7 and
-  0.1 mV. The flow now puts the bumps on the crossings, with each net's M8 and M9 straps half a pitch from the
-  other's so that VDD and VSS bumps stay apart, and writes the partitions' supply pins in pieces; on the grid
-  stage of the T13 floorplan every partition at its own power then reads at most 6.9 mV (0.99%), but the top has
-  not been placed, routed or signed off with them yet (runs/10_make_signoff.rst).
-- **Top clock slew and ports:** 129 clock pins over the 320 ps slew limit at SS (the worst 497 ps), behind BUFx6f
-  repeaters that drive 60 fF of the register tree's wire; 540 ports meet logic with no buffer, since the top's
-  global-route stage removes the buffer chains from ports into the partitions' pins (they overflowed the first
-  global route) and puts no single buffer back at the port; port skew 96 ps at SS and 156 ps at FF on
-  `u_scheduler.rst_q`.
-- **RTL against the top's netlist (signoff's rtl check):** 144 of 11,884 registers and 25 partition inputs are
-  paired with the wrong RTL bits, because synthesis widened the request queue's 32 entries into memory words of
-  16 entries and merged equal registers (the units' reset copies, command tag bits that copy list bits), so the
-  names no longer follow the RTL. The final netlist equals the synthesized one (equiv) and passes gatesim.
-  `memory -nowiden` ahead of synthesis gives names that follow the RTL (tried on the request queue alone); it
-  changes the top's netlist, so it waits for the next top synthesis.
-- **Memory of the machine:** the top's detailed route peaks at 17.5 GB and its signoff run's main process at
-  about 25 GB, with Yosys proofs of 12 to 17 GB beside it early in the run; on the machine's 47 GB the
-  out-of-memory killer ended the route twice and the sign-off run once when other jobs ran beside them, and in
-  the run of runs/10_make_signoff.rst it ended one Yosys process of the mutants check (the check then passed, 2 of
-  2 items) when a bank route had been started beside it. Run the top's route and sign-off alone.
-- **Platform wire settings:** reading the SDC sources the platform's wire settings again, whose clock wire
-  (51 ohm/um) is three times the M5 that the trees run on. Since run B5 every read sets M5 again; the top's
-  layout (run T13) predates that in its shared stages, and its tree stage already did so.
-- **Write-data inputs of the bank:** the write-data ports drive the SRAM data inputs directly, and the hold
-  buffers that the SRAMs' 50 ps hold at FF needs push those paths past the bank's share of the period at SS
-  (-85 ps in B4, -95 ps in B5). The same bus misses at the top. A register in the bank, SRAM clock branches that
-  drift with the registers' between corners, or a new budget split is needed.
-- **IR drop of the bank:** met in run B5, whose M5 straps are on a 2.7 um pitch; in B4 (5.4 um) the SRAMs' leaf
-  clock buffer in one of the four 5.94 um channels between the macro columns dropped 1.74%, 4.6 um along the rails
-  from the channel's one strap.
-- **Bank after run B5:** setup -95 ps over 64 endpoints (TNS -1,212 ps, against -85 ps over 185 and -3,564 ps in
-  B4), all from the write ports into the SRAMs: the SRAM branches' delay buffers put the SRAM clock before the
-  registers' mean at SS and after it at FF, so these paths need hold buffers at FF and lose setup at SS. Hold
-  -17.9 ps at FF on 7 scan hops into the sequencer, new in B5: the repair after the tree, now on the M5 clock
-  wire, inserted 96 hold buffers against 400 in B4 and left them short. Port skew 61 ps on the same 7 registers
-  (runs/11_partition_trials.rst).
-- **Probe:** signed off in run P7 (SIGNOFF PASS, 27 checks passed) with its stacked macros a row apart, the
-  clock wire set after each SDC read and slew margin at global route, and no ECO (`ECO := 0`, which it did not
-  need); its setup margin is 3.6 ps. Its utilization is 59.2% against 56% within 3 points (the project's
-  floorplan check fails on it). The outlines for 56% are in runs/07_first_full_pass.rst.
-- **Clock trees:** the tree builder's latency balancing is judged on estimates that put gated branches up to
-  180 ps late against the extraction; the ECO trims from extracted arrivals, and the bank still has 7 port
-  registers 62 ps early. The SRAM clock pins stay on the builder's macro tree (the register-tree placement that
-  was asked for failed in run B0, see doc/floorplan.rst).
-- **ECO repair:** `repair_timing` made no edit on extracted parasitics in the ECO, so the ECO only trims the
-  tree; the last hold misses were met in the bank by the repair before routing.
-- **Flow's own timing against signoff's:** on the bank's write-data paths the flow's final report reads +75 ps
-  where signoff reads -85 ps at SS (B4), and +71.8 ps against -95.3 ps in B5; the cause is not found yet.
-- **Random start state:** gatesim failed every run at time zero on RTL assertions judged before reset reached
-  them. The bench now holds the design's assertions off (`$assertoff`) until every unit has been in reset for 20
-  cycles, and gatesim passes at the bank and the probe on their synthesized and final netlists of runs B4 and P6 (every run, from
-  three random starts and from all ones). The RTL is unchanged: a guard register in the RTL would have changed the
-  bank's synthesized cell mix.
+- **Top tree and hold (trials T15 and T16d):** at this commit's netlist the tree stage's hold repair stops at
+  its cap of about 5,050 buffers, leaving -96.7 ps (T16d; -127.2 ps in T15), and setup at SS reads -125.0 ps
+  (TNS -42,886 ps) on placement estimates. Each partition pin now hangs on the register tree at the node whose
+  arrival matches the partition's insertion (T15 fed them through delay chains that shared only 218 ps of clock
+  path with the registers), the tree's buffers are held through the repairs, which had swapped them to SLVT and
+  pulled the register mean 94 ps early in T15, and a gate that drives gates is an ICGx4 with few copies. Still
+  open: 447 probe query and index pins need hold delay, since their launch is the port budget's reference
+  register and the top's 980 ps insertion at SS leaves 5% OCV on all of it; 436 scan hops behind late branches
+  (a stream-station branch behind four wire repeaters, the corner by the clock port), which the balance cannot
+  speed up; and `tbl3_ready` reaches its port stage's gate enables 125 ps late, because placement pulls the ready
+  logic 156 um out of its quarter of the strip (runs/18_top_clock_tree.rst).
+- **Top timing (run T13):** setup -166 ps at SS (1,055 endpoints), hold -203 ps at FF (1,708), flat timing
+  setup -224.6 ps and hold -202.9 ps. Since then the write bus ends on a register in each bank, every table
+  output leaves from a register at its pin, the clock gates are copied beside their registers (run T14), the
+  tree is built from buffers and balanced at both corners against each partition's insertion, and the top takes
+  an ECO on extracted parasitics; none of this has reached a routed top yet.
+- **Top IR drop (run T13):** 14.09% on VDD and 9.74% on VSS against 2%. The flow now puts the bumps on the
+  crossings of each net's M8 and M9 straps and writes the partitions' supply pins in pieces, which on the grid
+  stage of the T13 floorplan reads at most 0.99% with every partition at its own power
+  (`scripts/ir_experiment.py`, an experiment and not a check; runs/10_make_signoff.rst). Not yet routed or signed
+  off.
+- **Top clock slew and ports (run T13):** 129 clock pins over 320 ps and 540 ports without a buffer. T14 and T15
+  read no clock pin over 250 ps at the tree stage; the west strip now holds one buffer for each query and index
+  port at its pin (540 in T15's placement), and global route keeps that buffer.
+- **RTL against the top's netlist:** synthesis now maps the request queue one entry at a time and keeps the
+  intended duplicate registers, and no top flop name is left without its RTL register at synthesis
+  (runs/13_kept_registers.rst); signoff's rtl check has not run on a routed top since.
+- **Machine time:** the tree stage took 7.5 minutes in T16d against 1 h 44 min in T13. The top now runs on twelve
+  threads and takes its ECO; its global and detailed route have not been timed at this commit. Each tool run adds
+  its time and peak memory to `build/LEVEL/logs/stage_times.txt`.
+- **Memory of the machine:** the top's detailed route peaks at about 18 GB and its signoff run's main process at
+  about 25 GB, with Yosys proofs of 12 to 17 GB beside it early in the run. Run the top's route and sign-off alone.
 - **Term write in each stall cycle:** the `termstall` run (onebank case) sends each query to an idle probe, so its
   16 term writes fall at a fixed offset from its last beat, and streams the held tables of the query before through
   bank 0 across them. The first and last queries run with ready high and measure that offset from the gaps in the
@@ -221,17 +174,9 @@ empty build folder (about eight hours on this machine).
     equivalent. `ivf_probe_terms.sv:241` (part of the term unit's busy flag) is not: it moves every term write
     three cycles later, which changes the stream at the ports, but the specification gives the start of the term
     phase by dot word and no cycle count from a port, so the bench has no figure to hold it to.
-- **Coverage points left:** the `default` arm of the AHB slave's state machine, the low clamp of the coarse distance
-  (unreachable, since the norm is unsigned and `d` never falls below -2^22) and one line of the query intake.
-- **Architecture changes made in the RTL** without a design review of their own: `read_done` follows the last word
-  into the read data registers, the bank's extra freeze follows any write in a frozen cycle, the port stage is a
-  ring with one-hot read selects, the probe hands the counters its handshake events, and the AHB crossing takes a
-  request only after seeing it low since its own reset.
-- **Sizes:** the bank is 8,132 cells against its planned 20,000 and the probe 30,748 against 20,000; the probe's
-  core was widened to 94 um and the die to 513 x 450 um (doc/floorplan.rst).
-- **Hand-off views:** `make handoff` has been run on the layouts of runs B5, P7 and T13 (runs/15_handoff.rst), not
-  yet inside `make signoff`. The kit's extraction rules hold one corner, so the SPEF of SS, TT and FF carry the same
-  wire RC. The top's timing views were written with the partitions' views of B5 and P7, while T13 was routed against
-  B4 and P6, and the partitions' outlines at this commit differ from those of B5 and P7.
+- **Coverage points left:** the `default` arm of the AHB slave's state machine and one line of the probe's dot unit.
+- **Hand-off views:** `make handoff` has been run on the layouts of runs B5, P7 and T13 (runs/15_handoff.rst) and
+  on B6 for its resolved SDC, not yet inside `make signoff`. The kit's extraction rules hold one corner, so the
+  SPEF of SS, TT and FF carry the same wire RC.
 - **Macro timing views** are typical only, so every timing figure that involves an SRAM is an estimate with a 10%
   derate.
