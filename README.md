@@ -35,8 +35,8 @@ this commit's RTL, floorplan, clock tree and power grid, and at this commit it h
 | utilization of each partition | 56% | bank 55.9%, probe 55.1% | runs B7, P9, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
 | SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 1.9% (routed) | runs B7, P9, T13, `scripts/vt_share.py` |
-| mutants caught (bars 26 of 30 and 14 of 20) | | bank 30/30 and 19/20, probe 28/30 and 19/20 (runs B7, P9); top 29/30 and 18/20 (run T13's bench) | signoff |
-| line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | signoff, commit `73881cd` |
+| mutants caught (bars 26 of 30 and 14 of 20) | | top 28/30 and 18/20, bank 30/30 and 19/20, probe 28/30 and 19/20 | `make test` at commit `216469b` (CI run) |
+| line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | `make test` at commit `216469b` (CI run) |
 | cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 9,166, probe 30,742, top 25,733 synthesized | runs B7, P9; runs/13_kept_registers.rst |
 | global route overflow at the top | 0 | 0 | run T10 |
 | detailed routing markers at the top | 0 | 0 after eight passes | run T13 |
@@ -54,8 +54,9 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
   and the floorplan check, and closes with one line `N passed, N failed`.
 - `make gds LEVEL=ivf_bank` (or `ivf_probe`, `ivf_engine`) builds one level in `build/LEVEL/` through clock tree,
   routing, ECO, fill and GDS; `make abstract LEVEL=...` writes a partition's LEF and its Liberty at SS, TT and FF.
-  `make` builds every level, the partitions first, since the top reads their routed views. The top's detailed
-  route peaks at about 18 GB and its `signoff` run's main process at about 20 GB (run T13): run them alone.
+  `make` builds every level, the partitions first (four threads each), since the top reads their routed views;
+  the top then runs alone on twelve. The top's detailed route peaks at about 18 GB and its `signoff` run's main
+  process at about 25 GB (run T13): run them alone.
 - `make signoff` builds every level from a clean checkout to GDS, then runs `signoff run` at each level, the
   project's own checks and `make handoff` (`scripts/run_signoff.sh`), and closes with one line `N passed, N failed`.
   `SIGNOFF_RECORD=1` writes each level's figures to `runs/signoff.csv`, `SIGNOFF_JOBS` sets signoff's cores
@@ -151,7 +152,7 @@ folder, and release 1.0 is not declared.
   - `ivf_request_queue.sv:54`, one entry's write enable stuck on: results enter in whole hand-overs of 16 from a
     reset pointer, so only entries 0 and 16 can stand under a full queue (the run that fills the queue catches the
     same fault there), and any other entry is written only while it is empty. Equivalent at the ports.
-  - `ivf_command_station.sv:41`, the station's data enable stuck on: the bank reads the command fields only with
+  - `ivf_command_station.sv:42`, the station's data enable stuck on: the bank reads the command fields only with
     `cmd_valid`, or in reset, where they reach only data registers that its stream station takes with a valid beat,
     and each of those is reloaded before it is used. Equivalent at the ports.
   - `ivf_counters.sv:44`, bit 23 of TABLE_COUNT stuck at 0 (an earlier draw): not equivalent, but it needs over 8
@@ -165,7 +166,7 @@ folder, and release 1.0 is not declared.
   - `ivf_probe_csa.sv:14`, bit 1 of `u_level2b.sum` stuck at 0 in lane 7 of the term unit (the last top draw):
     that bit is 0 for every input, since rows 3 to 7 of the multiplier start at bit 3 or higher and the carry row of
     rows 3 to 5 at bit 4. Equivalent.
-  - At the bank's level, `ivf_bank.sv:185`, the reset qualifier of `out_valid` stuck off: the valid flag behind it
+  - At the bank's level, `ivf_bank.sv:215`, the reset qualifier of `out_valid` stuck off: the valid flag behind it
     is high at most in the first cycle of a reset, and the bank and its stream station take their reset from the
     same stage of the reset tree, so the station is in reset then. Its valid flag clears, and its data registers
     are reloaded with the next beat before they are used. Equivalent at the ports, where the bank is tested.
@@ -174,6 +175,13 @@ folder, and release 1.0 is not declared.
     equivalent. `ivf_probe_terms.sv:241` (part of the term unit's busy flag) is not: it moves every term write
     three cycles later, which changes the stream at the ports, but the specification gives the start of the term
     phase by dot word and no cycle count from a port, so the bench has no figure to hold it to.
+- **Own checks:** on runs B7 and P9 every check of the project's own passes. The top's own misses of run T13
+  (`flat_timing`, `shift_ivf_engine_ss`, `shift_ivf_engine_ff`) stand in `signoff/pending` under keys without a
+  colon. The slew at every pin of the clock trees, at every corner and mode, is measured by signoff's electrical
+  check on the final layout; the SDC sets no separate limit on clock paths, so the project adds no check of its
+  own there.
+- **Sizes:** the bank is 9,166 cells against its planned 20,000 and the probe 30,742 against 20,000 (synthesis,
+  runs B7 and P9); the outlines are fixed, and utilization is 55.9% and 55.1%.
 - **Coverage points left:** the `default` arm of the AHB slave's state machine and one line of the probe's dot unit.
 - **Hand-off views:** `make handoff` has been run on the layouts of runs B5, P7 and T13 (runs/15_handoff.rst) and
   on B6 for its resolved SDC, not yet inside `make signoff`. The kit's extraction rules hold one corner, so the
