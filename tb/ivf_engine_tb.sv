@@ -325,6 +325,7 @@ module ivf_engine_tb;
   int          pattern_low;
   int          pattern_offset;
   logic        ready_force_low [4];
+  int          refuse_bank;           // tables of this bank are refused at every port, -1 for none
   int          dip_beat [4];
   logic        dip_now [4];
   logic        hold_until_issue [4];
@@ -426,6 +427,7 @@ module ivf_engine_tb;
     lf_previous_data = 64'h0;
     pattern_low = 0;
     pattern_offset = 0;
+    refuse_bank = -1;
     total_tables = 0;
     total_beats = 0;
     stall_watch = 1'b0;
@@ -1101,6 +1103,9 @@ module ivf_engine_tb;
     end
 
     if (ready_force_low[p]) begin
+      ready = 1'b0;
+    end
+    if (refuse_bank >= 0 && port_busy[p] && result_list(port_result[p]) / 32 == refuse_bank) begin
       ready = 1'b0;
     end
     return ready;
@@ -2318,10 +2323,51 @@ module ivf_engine_tb;
     wait_idle(8000, "queries after the core reset");
     check_counters("after the core reset");
 
+    for (int b = 0; b < 4; b++) begin
+      reset_busy_bank(b);
+    end
+
     sweep_core_reset(1'b0, 1'b0);
     sweep_core_reset(1'b1, 1'b0);
     run_queries(0, 1, 5000);
     check_counters("after the reset sweep");
+  endtask
+
+  // A core reset of the shortest length while one bank streams a refused table and holds the next command. A bank
+  // that kept running through the reset would still have beats of the second table to send after it, which reach a
+  // port with no table requested.
+  task automatic reset_busy_bank(input int bank);
+    int first_issue;
+    int bank_tables;
+    int waited;
+    refuse_bank = bank;
+    first_issue = issue_count;
+    push_query(0);
+    bank_tables = 0;
+    waited = 0;
+    while (bank_tables < 2) begin
+      @(negedge clk);
+      bank_tables = 0;
+      for (int i = first_issue; i < issue_count; i++) begin
+        if (result_list(issue_result[i]) / 32 == bank) begin
+          bank_tables++;
+        end
+      end
+      waited++;
+      if (waited > 6000) begin
+        fatal($sformatf("bench: query 0 did not issue two tables of bank %0d", bank));
+      end
+    end
+
+    // the second command reaches the bank's command register
+    wait_cycles(8);
+    $display("%s: core reset at cycle %0d with two tables of bank %0d issued", test_name, cycle, bank);
+    core_reset(CORE_RESET_CYCLES);
+    refuse_bank = -1;
+    wait_cycles(40);
+    program_ctrl(random_engine(), 1'b1);
+    run_queries(0, query_count, 3000 * query_count);
+    check_counters("after a reset of a busy bank");
   endtask
 
   // FABRIC RESET
