@@ -145,7 +145,10 @@ folder, and release 1.0 is not declared.
   are out of reach, because signoff's design check fails a bench that reaches inside the design (`bench/inside`,
   also for a `bind`). A local run with every stall two cycles long failed with one error per position
   (runs/14_termstall_positions.rst).
-- **Mutant survivors,** each with the reason no short run can show it. All are reasoned, none proved:
+- **Mutant survivors,** each with the reason no short run can show it. All are reasoned, none proved. The CI draw
+  at `216469b` also left `ivf_reset_tree.sv:29` (`u_bank1`'s reset copy stuck at 0): no run reset the core while
+  a bank held a table and a waiting command, and `reset_core` now does so for every bank and fails on that mutant
+  (a scratch copy of the RTL, run by hand), so it is no longer listed below:
   - `ivf_slot_tracker.sv:63`, slot 3's full flag inverted while its terms are written: the probe hands results over
     only after all 16 term beats of a slot, so no request of that slot exists then, and the scheduler's slot-full
     check is a redundant guard under the probe's ordering.
