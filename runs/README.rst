@@ -351,6 +351,16 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - not run
      - not run
      - not recorded
+   * - T17
+     - ivf_engine
+     - 216469b, built by ``make`` against runs B7 and P9, still routing when this was written
+     - global route (tree 459 s, global route 364 s at twelve threads)
+     - -181.6 (global-route estimate; lf_data[23] to its port, then tbl3_ready into the port stage's gates)
+     - -97,982 (global-route estimate)
+     - -84.5 (global-route estimate)
+     - 0
+     - not run
+     - 151,864
 
 Records
 -------
