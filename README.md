@@ -35,8 +35,8 @@ this commit's RTL, floorplan, clock tree and power grid, and at this commit it h
 | utilization of each partition | 56% | bank 55.9%, probe 55.1% | runs B7, P9, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
 | SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 1.9% (routed) | runs B7, P9, T13, `scripts/vt_share.py` |
-| mutants caught (bars 26 of 30 and 14 of 20) | | top 28/30 and 18/20, bank 30/30 and 19/20, probe 28/30 and 19/20 | `make test` at commit `216469b` (CI run) |
-| line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | `make test` at commit `216469b` (CI run) |
+| mutants caught (bars 26 of 30 and 14 of 20) | | top 29/30 and 18/20, bank 30/30 and 19/20, probe 28/30 and 19/20 | `make test` at commit `80f1bd2` (CI run) |
+| line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | `make test` at commit `80f1bd2` (CI run) |
 | cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 9,166, probe 30,742, top 25,733 synthesized | runs B7, P9; runs/13_kept_registers.rst |
 | global route overflow at the top | 0 | 0 | run T10 |
 | detailed routing markers at the top | 0 | 0 after eight passes | run T13 |
