@@ -74,7 +74,7 @@ COMMON_TCL := flow/common.tcl flow/$(LEVEL)/config.mk
 # A level may bring its own clock-tree or global-route stage, which then
 # stamps only that stage.
 CTS_TCL := $(firstword $(wildcard flow/$(LEVEL)/cts.tcl) flow/cts.tcl)
-CTS_LEVEL_TCL := $(wildcard flow/$(LEVEL)/balance.tcl flow/$(LEVEL)/gate_clones.tcl flow/$(LEVEL)/tree_figures.tcl flow/$(LEVEL)/sram_branch.tcl)
+CTS_LEVEL_TCL := $(wildcard flow/$(LEVEL)/balance.tcl flow/$(LEVEL)/gate_clones.tcl flow/$(LEVEL)/tree_figures.tcl flow/$(LEVEL)/sram_branch.tcl flow/$(LEVEL)/port_cells.tcl)
 GRT_TCL := $(firstword $(wildcard flow/$(LEVEL)/global_route.tcl) flow/global_route.tcl)
 LEVEL_TCL := $(filter-out $(CTS_TCL) $(CTS_LEVEL_TCL) $(GRT_TCL),$(wildcard flow/$(LEVEL)/*.tcl))
 SCAN_SWAP := $(wildcard scripts/scan_swap.tcl)

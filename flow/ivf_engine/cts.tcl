@@ -12,6 +12,10 @@ proc step_done {name} {
 load_checkpoint 3_place
 set_flow_dont_use
 
+# PORT CELLS
+source $flow_dir/ivf_engine/port_cells.tcl
+step_done "port cells"
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 

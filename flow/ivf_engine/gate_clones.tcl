@@ -80,8 +80,8 @@ proc drives_open_gate {inst done} {
 }
 
 set gate_block [ord::get_db_block]
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
-set parent_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+set parent_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gate_count 0
 set clone_count 0
 set done {}
