@@ -80,6 +80,9 @@ proc drives_open_gate {inst done} {
 }
 
 set gate_block [ord::get_db_block]
+# The copies are LVT, as the tree's buffers are, so that they scale alike from
+# SS to FF and clock their registers soon after their own clock pin: a gate
+# is clocked ahead of its registers by its own delay, which its enable pays.
 set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
 set parent_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gate_count 0
