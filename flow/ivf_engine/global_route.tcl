@@ -5,6 +5,47 @@ set_flow_dont_use
 set_wire_rc -clock -layer M5
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 
+# PROBE PIN ACCESS
+# The top's M6 straps cross the west strip and end 0.104 um short of the
+# probe, at the height of the probe's M6 pins, so the stubs from the query
+# and index pins could reach those pins only through the straps' ends: all 48
+# markers left by the detailed router of run T18 were M6 shorts and
+# end-of-line keep-outs against VDD and VSS at x = 2.5 to 2.6 um. The strap
+# pieces in the strip beside the probe go, with the vias that land on them.
+# The strip's rails keep their supply through the M5 straps that run the
+# strip's whole height and meet the M6 straps above and below the probe.
+set strip_block [ord::get_db_block]
+set strip_probe [[$strip_block findInst u_probe] getBBox]
+set strip_m6 [[[ord::get_db] getTech] findLayer M6]
+proc strip_box_layers {box} {
+  if {![$box isVia]} {
+    return [list [$box getTechLayer]]
+  }
+  set via [$box getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$box getTechVia]
+  }
+  return [list [$via getBottomLayer] [$via getTopLayer]]
+}
+set strip_removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$strip_block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] > [$strip_probe xMin] || [$box yMin] < [$strip_probe yMin] || [$box yMax] > [$strip_probe yMax]} {
+        continue
+      }
+      if {[lsearch -exact [strip_box_layers $box] $strip_m6] >= 0} {
+        odb::dbSBox_destroy $box
+        incr strip_removed
+      }
+    }
+  }
+}
+if {$strip_removed == 0} {
+  utl::error FLW 98 "no M6 strap piece found in the west strip"
+}
+utl::info FLW 98 "$strip_removed M6 strap pieces and their vias removed from the west strip"
+
 # PORT CHAINS INTO THE PARTITIONS
 # The query and index ports lead straight into the probe's west pins. When
 # their buffers found rows only east of the probe, each such net crossed the
