@@ -64,6 +64,16 @@ from = ["hresetn"]
 to = ["u_ahb_slave.u_reset_sync.meta_n", "u_ahb_slave.u_reset_sync.sync_n"]
 reason = "the fabric reset asserts asynchronously into its own two-flop reset synchronizer only (Specification, section Resets)"
 
+# The held address phase of design review C1 is cleared by hresetn itself: a synchronous clear of one flop, whose
+# next value is low on both sides of the release edge because the bus is idle while hresetn rises. It is no
+# synchronizer, so it is listed as other, and the bench's reset_fabric case checks the transfer taken in the
+# release (Specification, section Top, AHB-Lite slave).
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave.held_valid"]
+reason = "the raw fabric reset clears the held address phase synchronously, and its input is low on both sides of the release edge since the bus is idle then (Specification, section Top, AHB-Lite slave; design review C1)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["req", "ack"]
