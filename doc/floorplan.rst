@@ -135,6 +135,15 @@ global-route stage then removed the buffers, which left 540 ports without one
 nearest the pin. The strip's width is taken from the east strip, so the die
 keeps the width that the columns give it.
 
+Every other port's own cells stand at its pin too: the top's tree stage
+moves each input port's buffer and each output port's chain of buffers and
+inverters there, and takes the chain's repair buffers out, so that the
+repair buffers each long port wire from its register or gate
+(``flow/ivf_engine/port_cells.tcl``). The registers stay where the placer put
+them: moving the list fetch's and the AHB slave's output registers into the
+corners beside their pins widened the register tree and delayed every
+register's clock by 140 ps at SS (runs/21_top_routed_at_fixed_outline.rst).
+
 The table ports were first split into halves (``tbl0`` and ``tbl1`` north,
 ``tbl2`` and ``tbl3`` south), and the placer put every table pin within
 140 um of the edge's middle, where the port stages crowded the band's east end
@@ -169,7 +178,7 @@ Layers and power grid
      - straps 0.12 um wide, 5.4 um pitch, over the top's own rows
    * - M6
      - straps 0.288 um wide, 5.4 um pitch, which are the supply pins
-     - straps 0.288 um wide, 5.4 um pitch
+     - straps 0.288 um wide, 5.4 um pitch, none in the west strip beside the probe
    * - M7
      - not used
      - straps 0.544 um wide, 10.8 um pitch, landing on the blocks' M6 pins
@@ -182,6 +191,14 @@ set in each level's ``config.mk``. The SRAM supply bars on M4 are tied to the
 M5 straps that cross them. The vias between M6 and
 M7 use a cut pitch of 0.34 by 0.08 um, and those between M8 and M9 a pitch of
 0.114 um, because the default via arrays break the V6 and V8 spacing rules.
+
+The top's M6 straps would cross the west strip and end 0.104 um short of the
+probe, at the height of its M6 pins, and the stubs from the query and index
+pins then reached those pins only through the straps' ends: run T18 kept 48
+router markers and one short there. The global-route stage removes the strap
+pieces in the strip beside the probe with their vias; the strip's rails keep
+the two M5 straps that run its whole height and meet the M6 straps above and
+below the probe (``flow/ivf_engine/global_route.tcl``).
 
 In the partitions the M5 straps start half a pitch inside the core, and the
 core straps run up to the macro edges, so every pair channel of the bank has

@@ -353,14 +353,35 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - not recorded
    * - T17
      - ivf_engine
-     - 216469b, built by ``make`` against runs B7 and P9, still routing when this was written
-     - global route (tree 459 s, global route 364 s at twelve threads)
+     - 216469b, built by ``make`` against runs B7 and P9
+     - detailed route, stopped after 51 passes with 73 markers (all M5 and M6, the west strip's straps)
      - -181.6 (global-route estimate; lf_data[23] to its port, then tbl3_ready into the port stage's gates)
      - -97,982 (global-route estimate)
      - -84.5 (global-route estimate)
      - 0
-     - not run
+     - 73 (stopped)
      - 151,864
+   * - T18
+     - ivf_engine
+     - ad13815, built by ``make`` (``ECO=0``) against runs B7 and P9 (runs/21_top_routed_at_fixed_outline.rst)
+     - signoff, SIGNOFF FAIL (19 passed)
+     - -125.2 (signoff; the table readies into their gate enables)
+     - -35,620 (signoff)
+     - -39.2 at SS, -35.8 at FF (signoff, no ECO)
+     - 0
+     - 48 router markers after 64 passes; signoff 54 DRC markers and 1 short, all the west strip's M6
+     - 151,944
+   * - T19
+     - ivf_engine
+     - 40b67da, run T18's tree stage, built by ``make`` from global route on; twice stopped by the out-of-memory
+       killer beside run T18's signoff, and started again
+     - detailed route
+     - -138.1 (global-route estimate)
+     - -91,310 (global-route estimate)
+     - -32.3 (global-route estimate)
+     - 0
+     - not finished
+     - 151,944
 
 Records
 -------
@@ -391,3 +412,5 @@ Records
 - ``19_outline_runs.rst``: runs B6 and P8, the bank with its write register and the probe at the fixed outlines
 - ``20_partitions_signed_off.rst``: runs B7 and P9, the bank and the probe built by ``make`` and signed off, with
   their stage times
+- ``21_top_routed_at_fixed_outline.rst``: runs T17 to T19, the top's port cells at their pins, the west strip's M6
+  straps against the probe's pins, and the first routed top at the fixed outline with its signoff

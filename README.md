@@ -6,12 +6,13 @@ them a 512-entry INT16 distance table for four product-quantization scan engines
 The engine is built as three levels: the top `ivf_engine`, one probe partition `ivf_probe` and four copies of the
 bank partition `ivf_bank`, with 46 SRAM macros in all.
 The design is in its closure pass. The bank and the probe are signed off at their fixed outlines (SIGNOFF PASS,
-runs B7 and P9, built by `make` at commit `73881cd`). The top is not: its last routed layout (run T13) predates
-this commit's RTL, floorplan, clock tree and power grid, and at this commit it has reached its tree stage only
-(trials T15 and T16d). The RTL was frozen at commit `cab3391` and re-opened for the changes listed in the specification
-("RTL freeze"), each with its reason.
+runs B7 and P9, built by `make` at commit `73881cd`). The top is not: run T18 (built by `make` at commit `ad13815`
+with its ECO left out) is routed at the fixed outline against the B7 and P9 views, and its signoff reads SIGNOFF FAIL
+with setup -125.2 ps, hold -39.2 ps, clock slew at TT and the west strip's M6 shorts open, while IR drop, port
+buffers and the rtl pairing now pass (runs/21_top_routed_at_fixed_outline.rst). The RTL was frozen at commit
+`cab3391` and re-opened for the changes listed in the specification ("RTL freeze"), each with its reason.
 
-![Routed top, run T13](runs/ivf_engine_final.png)
+![Routed top, run T18](runs/ivf_engine_final.png)
 
 ![Routed bank, run B7](runs/ivf_bank_final.png)
 
@@ -26,20 +27,21 @@ this commit's RTL, floorplan, clock tree and power grid, and at this commit it h
 | `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run; `make latency` on runs B7 and P9 |
 | setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | run B7, signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | run P9, signoff |
-| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -166 ps (1,055 endpoints, TNS -48,010 ps); output setup -84 ps; hold -203 ps (1,708 endpoints). Tree stage at this commit: setup -125 ps, hold -96.7 ps after a capped repair (placement estimates) | run T13, signoff; trial T16d |
+| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -125.2 ps (775 endpoints, TNS -35,620 ps), TT -27.5 ps; output setup -66.6 ps (1 endpoint); hold -35.8 ps at FF (98 endpoints), -39.2 ps at SS, with the ECO left out (T13: setup -166 ps, hold -203 ps) | run T18, signoff |
 | flat timing across the levels (func) | 0 ps or better | setup -224.6 ps at SS (3,597 endpoints); hold -202.9 ps at FF (2,360 endpoints) | run T13, `scripts/flat_timing.py` |
-| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps; top 96 ps at SS, 156 ps at FF; across the levels 4,477 of 12,742 register pairs over | runs B7, P9, T13, signoff and `scripts/flat_timing.py` |
-| static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46%; top 14.09% (VDD) and 9.74% (VSS); 0.99% at most on the grid stage with the new bumps (experiment) | runs B7, P9, T13, signoff; `scripts/ir_experiment.py` |
-| DRC and LVS | clean | bank and probe clean; top DRC (479 of 2,392 windows) and LVS clean | runs B7, P9, T13, signoff |
-| die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571; top 234,323 at this commit's floorplan (T13: 231,115) | runs B7, P9, signoff; trial T15 |
+| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps; top 58.5 ps at SS (8 of 2,411 port registers), met at TT and FF; across the levels 4,477 of 12,742 register pairs over (run T13) | runs B7, P9, T18, signoff; run T13, `scripts/flat_timing.py` |
+| static IR drop | bank and probe 1%, top 2% | met at every level: bank 0.23%, probe 0.46%, top 1.10% on VDD and VSS, 7.7 mV (T13: 14.09% and 9.74%) | runs B7, P9, T18, signoff |
+| clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met; top 90.8 ps, 2,131 of 11,980 pins over | runs B7, P9, T18, signoff |
+| DRC and LVS | clean | bank and probe clean; top 54 DRC markers (M6.AUX.3, M6.S.1 on 488 of 2,438 windows) and 1 short, all where the west strip's M6 straps met the probe's pins, which the flow now removes (run T19 not yet signed off) | runs B7, P9, T18, signoff |
+| die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571, top 234,320 (T13: 231,115) | runs B7, P9, T18, signoff |
 | utilization of each partition | 56% | bank 55.9%, probe 55.1% | runs B7, P9, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
-| SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 1.9% (routed) | runs B7, P9, T13, `scripts/vt_share.py` |
+| SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 0.4% (routed) | runs B7, P9, T18, `scripts/vt_share.py` |
 | mutants caught (bars 26 of 30 and 14 of 20) | | top 29/30 and 18/20, bank 30/30 and 19/20, probe 28/30 and 19/20 | `make test` at commit `80f1bd2` (CI run) |
 | line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | `make test` at commit `80f1bd2` (CI run) |
 | cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 9,166, probe 30,742, top 25,733 synthesized | runs B7, P9; runs/13_kept_registers.rst |
-| global route overflow at the top | 0 | 0 | run T10 |
-| detailed routing markers at the top | 0 | 0 after eight passes | run T13 |
+| global route overflow at the top | 0 | 0 | runs T17, T18 |
+| detailed routing markers at the top | 0 | 48 after 64 passes, all the west strip's M6 (T13: 0) | run T18 |
 
 ## Using it
 
@@ -55,8 +57,8 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 - `make gds LEVEL=ivf_bank` (or `ivf_probe`, `ivf_engine`) builds one level in `build/LEVEL/` through clock tree,
   routing, ECO, fill and GDS; `make abstract LEVEL=...` writes a partition's LEF and its Liberty at SS, TT and FF.
   `make` builds every level, the partitions first (four threads each), since the top reads their routed views;
-  the top then runs alone on twelve. The top's detailed route peaks at about 18 GB and its `signoff` run's main
-  process at about 25 GB (run T13): run them alone.
+  the top then runs alone on twelve. The top's detailed route peaks at about 23 GB and its `signoff` run's main
+  process at about 22 to 25 GB (runs T13, T18): run them alone.
 - `make signoff` builds every level from a clean checkout to GDS, then runs `signoff run` at each level, the
   project's own checks and `make handoff` (`scripts/run_signoff.sh`), and closes with one line `N passed, N failed`.
   `SIGNOFF_RECORD=1` writes each level's figures to `runs/signoff.csv`, `SIGNOFF_JOBS` sets signoff's cores
@@ -95,43 +97,42 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 ## Open items and known weaknesses
 
 The partitions are closed at their fixed outlines by the flow of this commit (runs B7 and P9, each
-with a full `signoff run`). The top has not been routed since run T13: at this commit's RTL and floorplan it has
-reached its tree stage in trials T15 and T16d only, so its figures in the table above are T13's, taken against older
-partition views and an older floorplan. No layout has yet been built by `make signoff` from an empty build
-folder, and release 1.0 is not declared.
+with a full `signoff run`). The top is routed at the fixed outline (run T18, built by `make` at `ad13815` with its
+ECO left out) and its signoff reads SIGNOFF FAIL; run T19, the flow of this commit from global route on, was still
+routing when this was written. No layout has yet been built by `make signoff` from an empty build folder, and
+release 1.0 is not declared.
 
-- **Top tree and hold (trials T15 and T16d):** at this commit's netlist the tree stage's hold repair stops at
-  its cap of about 5,050 buffers, leaving -96.7 ps (T16d; -127.2 ps in T15), and setup at SS reads -125.0 ps
-  (TNS -42,886 ps) on placement estimates. Each partition pin now hangs on the register tree at the node whose
-  arrival matches the partition's insertion (T15 fed them through delay chains that shared only 218 ps of clock
-  path with the registers), the tree's buffers are held through the repairs, which had swapped them to SLVT and
-  pulled the register mean 94 ps early in T15, and a gate that drives gates is an ICGx4 with few copies. Still
-  open: 447 probe query and index pins need hold delay, since their launch is the port budget's reference
-  register and the top's 980 ps insertion at SS leaves 5% OCV on all of it; 436 scan hops behind late branches
-  (a stream-station branch behind four wire repeaters, the corner by the clock port), which the balance cannot
-  speed up; and `tbl3_ready` reaches its port stage's gate enables 125 ps late, because placement pulls the ready
-  logic 156 um out of its quarter of the strip (runs/18_top_clock_tree.rst).
-- **Top timing (run T13):** setup -166 ps at SS (1,055 endpoints), hold -203 ps at FF (1,708), flat timing
-  setup -224.6 ps and hold -202.9 ps. Since then the write bus ends on a register in each bank, every table
-  output leaves from a register at its pin, the clock gates are copied beside their registers (run T14), the
-  tree is built from buffers and balanced at both corners against each partition's insertion, and the top takes
-  an ECO on extracted parasitics; none of this has reached a routed top yet.
-- **Top IR drop (run T13):** 14.09% on VDD and 9.74% on VSS against 2%. The flow now puts the bumps on the
-  crossings of each net's M8 and M9 straps and writes the partitions' supply pins in pieces, which on the grid
-  stage of the T13 floorplan reads at most 0.99% with every partition at its own power
-  (`scripts/ir_experiment.py`, an experiment and not a check; runs/10_make_signoff.rst). Not yet routed or signed
-  off.
-- **Top clock slew and ports (run T13):** 129 clock pins over 320 ps and 540 ports without a buffer. T14 and T15
-  read no clock pin over 250 ps at the tree stage; the west strip now holds one buffer for each query and index
-  port at its pin (540 in T15's placement), and global route keeps that buffer.
-- **RTL against the top's netlist:** synthesis now maps the request queue one entry at a time and keeps the
-  intended duplicate registers, and no top flop name is left without its RTL register at synthesis
-  (runs/13_kept_registers.rst); signoff's rtl check has not run on a routed top since.
-- **Machine time:** the tree stage took 7.5 minutes in T16d against 1 h 44 min in T13. The top now runs on twelve
-  threads and takes its ECO; its global and detailed route have not been timed at this commit. Each tool run adds
-  its time and peak memory to `build/LEVEL/logs/stage_times.txt`.
-- **Memory of the machine:** the top's detailed route peaks at about 18 GB and its signoff run's main process at
-  about 25 GB, with Yosys proofs of 12 to 17 GB beside it early in the run. Run the top's route and sign-off alone.
+- **Top setup (run T18, signoff):** -125.2 ps at SS over 775 endpoints (TNS -35,620 ps), -27.5 ps at TT over 16.
+  The worst end on the table readies' gate enables in their port stages: a ready arrives at half the period after
+  its pin, and each gate is clocked ahead of its registers by its own delay. Next come the hits of each bank into
+  each port's select (`station_freeze`, the stations' `rst_q` and `target_q` into `output_n`): each hit is formed in
+  the band and its buffer tree carries it 250 um east with loads all along (345 ps in run T17). Moving the ready
+  logic between its pins' cells and moving each high-fanout gate to the middle of its loads were tried and made
+  things worse (runs/21_top_routed_at_fixed_outline.rst); a strip copy of the hit's registers, as for the stall,
+  is the next idea and is not yet tried.
+- **Top hold and slew (run T18, signoff):** hold -35.8 ps at FF over 98 endpoints and -39.2 ps at SS over 10 (scan
+  hops inside the stream stations), and 78 signal pins over the 320 ps slew limit, the worst 446.5 ps. Run T18 left
+  out its ECO, which repairs both on the routed database, to leave time for its signoff.
+- **Top clock slew at TT (run T18):** 90.8 ps against 60 ps at 2,131 of 11,980 clock pins (median 46.6 ps). Each gate
+  copy drives up to 24 registers within 40 um; smaller clusters or a stronger copy are not yet tried.
+- **Top port skew (run T18):** 58.5 ps at SS against 45.5 ps at 8 of 2,411 port registers (the worst
+  `gen_port[1].u_port_stage.table_done`, 58 ps before the mean); met at TT and FF.
+- **West strip against the probe's pins (run T18):** the detailed router left 48 markers after all 64 passes, and
+  signoff found 54 DRC markers and 1 short, all M6 at x = 2.54 to 2.60 um: the top's M6 straps crossed the strip and
+  ended 0.104 um short of the probe's M6 pins. The top's global-route stage now removes those strap pieces (246
+  shapes with their vias; both supply nets stay connected). Run T19 tests it; no signoff has yet.
+- **Met at the top since run T13:** IR drop (1.10% against 2%, from 14.09%), a buffer at every port, and the rtl
+  pairing of registers and macro inputs (run T18, signoff). The crossings check found one unlisted crossing, the
+  synchronous clear of `u_ahb_slave.held_valid` from `hresetn` (design review C1), now listed with its reason.
+- **Top's own checks on run T18:** floorplan, scan chains and SLVT share pass (0.4% SLVT). Flat timing and the
+  shift-mode scan-input check were not re-run on it before this was written; their rows in `signoff/pending` are
+  still run T13's.
+- **Machine time:** on run T18, the tree stage took 577 s, global route 318 s, detailed route 4,197 s at twelve
+  threads (22.7 GB peak; all 64 passes, because of the strip's markers) and the final stage 131 s; its signoff
+  took 1 h 43 min. Each tool run adds its time and peak memory to `build/LEVEL/logs/stage_times.txt`.
+- **Memory of the machine:** the top's detailed route peaks at about 23 GB (run T18) and its signoff run's main
+  process at about 22 to 25 GB, with Yosys proofs of 12 to 17 GB beside it early in the run. A detailed route of the
+  top beside the top's signoff was stopped twice by the out-of-memory killer (run T19). Run them alone.
 - **Term write in each stall cycle:** the `termstall` run (onebank case) sends each query to an idle probe, so its
   16 term writes fall at a fixed offset from its last beat, and streams the held tables of the query before through
   bank 0 across them. The first and last queries run with ready high and measure that offset from the gaps in the
