@@ -296,12 +296,11 @@ Margins in flat timing
 worst setup slack at SS and hold slack at FF of the paths through each group of partition pins (its
 ``interfaces.txt``).
 The groups follow the tables above, with ``cmd_taken`` in the command group.
-The figures below are those of one run on the final netlists and SPEF of runs B5, P7 and T13, in which the top
-(T13) was routed against the views of runs B4 and P6, so they show where the boundaries stand, not a signed-off
-state.
-The release run replaces them.
+The figures below are those of one run on the final netlists and SPEF of runs B7, P9 and T18, in which the top
+(T18) was routed against the views of runs B7 and P9 with its ECO left out, so they show where the boundaries
+stand, not a signed-off state. The release run replaces them.
 
-.. list-table:: Worst slack in ps through each interface, ``func`` mode (flat timing, runs B5, P7, T13)
+.. list-table:: Worst slack in ps through each interface, ``func`` mode (flat timing, runs B7, P9, T18)
    :header-rows: 1
    :widths: 10 26 15 15 34
 
@@ -312,97 +311,93 @@ The release run replaces them.
      - Worst path
    * - bank
      - command (``cmd_*``, ``cmd_taken``)
-     - 198.8
-     - -177.4
-     - hold: ``u_bank0`` ``cmd_taken`` into the scheduler's ``bank_busy[0]``
+     - 75.8
+     - 24.9
+     -
    * - bank
      - write (``wr_*``)
-     - -228.8
-     - 69.0
-     - setup: the write-bus register to an SRAM data input of ``u_bank3``
+     - -13.9
+     - 70.5
+     - setup: the write bus's reset copy into ``u_bank3``'s write gate enable
    * - bank
      - stall
-     - -157.9
-     - 98.4
-     - setup: the stall copy to an SRAM address input of ``u_bank2``
+     - 97.5
+     - 41.5
+     -
    * - bank
      - table out (``out_*``)
-     - 92.5
-     - -23.1
-     - hold: ``u_bank3`` ``out_data`` into its stream station
+     - 51.1
+     - 21.9
+     -
    * - bank
      - ``read_done*``
-     - 23.7
-     - -86.7
-     - hold: ``u_bank0`` ``read_done_slot[0]`` into the slot tracker
+     - -121.9
+     - 153.8
+     - setup: ``u_bank3`` ``rst_q`` into the slot tracker's ``term_count``
    * - bank
      - reset (``rst``)
-     - -26.4
-     - 308.0
-     - setup: the band's reset stage to ``u_bank1``'s ``rst_q``
+     - 537.5
+     - 38.7
+     -
    * - bank
      - scan
-     - -20.8
-     - 142.1
-     - setup: ``scan_in[10]`` to the first flop of a ``u_bank1`` chain
+     - -58.6
+     - 183.5
+     - setup: the last flop of a ``u_bank1`` chain to ``scan_out[11]`` across the die
    * - probe
      - query (``qry_*``)
-     - 45.7
-     - -22.6
-     - hold: the engine's ``qry_data`` port into the query buffer
+     - -65.7
+     - -12.4
+     - setup: ``qry_valid`` into the probe's intake gate enable; hold: ``qry_data`` into the query buffer
    * - probe
      - index (``idx_*``)
-     - 33.1
-     - -22.2
-     - hold: the engine's ``idx_data`` port into the index registers
+     - -39.6
+     - -6.1
+     - setup: ``idx_valid`` into the index gate enable; hold: ``idx_data`` into the index registers
    * - probe
      - ``enable``
-     - 165.2
-     - 253.9
+     - 285.5
+     - 205.6
      -
    * - probe
      - results (``res_*``, ``busy``, beats, ``queue_room``)
-     - -83.6
-     - -77.4
-     - setup: ``busy`` into the AHB crossing, hold: into the queue level
+     - 35.9
+     - 40.2
+     -
    * - probe
      - write (``wr_*``, ``slot_free``)
-     - -30.3
-     - -35.0
-     - hold: ``wr_en`` into the write-bus register
+     - 76.5
+     - 31.4
+     -
    * - probe
      - reset (``rst``)
-     - 294.2
-     - 193.0
+     - 543.0
+     - 70.5
      -
    * - probe
      - scan
-     - 325.6
-     - 94.5
+     - 260.0
+     - 98.4
      -
 
 The bank's figure is the worst of its four instances.
-In ``shift`` every interface keeps more than 5,000 ps of setup, and its hold figures equal those of ``func``,
+In ``shift`` every interface keeps more than 4,900 ps of setup, and its hold figures equal those of ``func``,
 because the kit's scan flops time their data input in both modes.
 
-The layouts behind the table predate the bank's write register, so the write row shows the path from the band's
-register to the SRAMs that the bank's register has since cut.
 We read the table against the budgets as follows:
 
-* The write bus loses about 300 ps against the margins that its budget expected (31 and 45 ps).
-  The SRAMs' hold buffers and the SRAM clock, which arrives before the registers' mean at SS, take it inside the
-  bank (-95 ps in the bank's own sign-off, run B5), and the rest is the top's wire to ``u_bank3``.
-* The stall also freezes the SRAM read address, a path that the stall's inside column did not count, and that
-  path sets its figure.
-  Inside the bank it meets its share (the bank's setup miss is on the write ports alone), so the miss lies on the
-  top's side of the pin or in the clock arrival between the band's stall copy and the bank's SRAMs, which this run
-  does not separate.
-* Every hold miss ends at a top register or starts at an engine port, on the top's tree, which misses hold at FF on
-  its own as well (-203 ps, run T13).
-  The partitions meet hold on their own at FF, except the bank's scan hops (-17.9 ps, run B5).
-* The reset and scan setup misses (20 to 30 ps) stand against estimated margins of 534 ps (reset) and 298 ps (scan).
-  The same run finds 4,539 of 12,742 register pairs across the boundaries outside the 45.5 ps port-skew window (the
-  worst 234.6 ps), so the clock arrival between the levels is the first suspect.
+* The write row no longer shows the SRAMs: the bank's write register cuts the path at the pin, and what is left is
+  a reset copy into the write gate's enable (-13.9 ps).
+* The ``read_done`` row's miss starts at a bank's reset copy, whose fan-out into the slot tracker is the top's, and
+  the scan row's at a chain's last flop, whose wire to the south-west pins crosses the die; both lie on the top's
+  side of the pin.
+* The probe's query and index rows miss setup on the valid pins into the probe's gate enables and hold on their
+  data pins by 6 to 12 ps. Their outside needs are only the port buffer and the strip's stub, so the misses sit in
+  the clock arrival between the top's registers, which the port budgets count from, and the probe's.
+* The run finds 2,862 of 8,976 register pairs across the boundaries outside the 45.5 ps port-skew window, the worst
+  137.7 ps (T13: 4,477 of 12,742, the worst 234.6 ps). The worst pair ends on a clock gate inside a bank
+  (``u_bank0``'s read gate, from a stall copy), whose clock pin stands ahead of the bank's registers by its own
+  branch; the other pairs were not sorted by kind.
 
 
 Engine
