@@ -28,8 +28,8 @@ buffers and the rtl pairing now pass (runs/21_top_routed_at_fixed_outline.rst). 
 | setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | run B7, signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | run P9, signoff |
 | setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -125.2 ps (775 endpoints, TNS -35,620 ps), TT -27.5 ps; output setup -66.6 ps (1 endpoint); hold -35.8 ps at FF (98 endpoints), -39.2 ps at SS, with the ECO left out (T13: setup -166 ps, hold -203 ps) | run T18, signoff |
-| flat timing across the levels (func) | 0 ps or better | setup -224.6 ps at SS (3,597 endpoints); hold -202.9 ps at FF (2,360 endpoints) | run T13, `scripts/flat_timing.py` |
-| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps; top 58.5 ps at SS (8 of 2,411 port registers), met at TT and FF; across the levels 4,477 of 12,742 register pairs over (run T13) | runs B7, P9, T18, signoff; run T13, `scripts/flat_timing.py` |
+| flat timing across the levels (func) | 0 ps or better | setup -123.6 ps at SS (780 endpoints); hold -35.8 ps at FF (237 endpoints), ECO left out (T13: -224.6 and -202.9 ps) | runs B7, P9, T18, `scripts/flat_timing.py` |
+| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps; top 58.5 ps at SS (8 of 2,411 port registers), met at TT and FF; across the levels 2,862 of 8,976 register pairs over, the worst 137.7 ps | runs B7, P9, T18, signoff and `scripts/flat_timing.py` |
 | static IR drop | bank and probe 1%, top 2% | met at every level: bank 0.23%, probe 0.46%, top 1.10% on VDD and VSS, 7.7 mV (T13: 14.09% and 9.74%) | runs B7, P9, T18, signoff |
 | clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met; top 90.8 ps, 2,131 of 11,980 pins over | runs B7, P9, T18, signoff |
 | DRC and LVS | clean | bank and probe clean; top 54 DRC markers (M6.AUX.3, M6.S.1 on 488 of 2,438 windows) and 1 short, all where the west strip's M6 straps met the probe's pins, which the flow now removes (run T19 not yet signed off) | runs B7, P9, T18, signoff |
@@ -124,9 +124,11 @@ release 1.0 is not declared.
 - **Met at the top since run T13:** IR drop (1.10% against 2%, from 14.09%), a buffer at every port, and the rtl
   pairing of registers and macro inputs (run T18, signoff). The crossings check found one unlisted crossing, the
   synchronous clear of `u_ahb_slave.held_valid` from `hresetn` (design review C1), now listed with its reason.
-- **Top's own checks on run T18:** floorplan, scan chains and SLVT share pass (0.4% SLVT). Flat timing and the
-  shift-mode scan-input check were not re-run on it before this was written; their rows in `signoff/pending` are
-  still run T13's.
+- **Top's own checks on run T18:** floorplan, scan chains and SLVT share pass (0.4% SLVT). Flat timing fails with
+  the top's own misses (setup -123.6 ps at SS, hold -35.8 ps at FF, ECO left out) and 2,862 of 8,976 register pairs
+  across the boundaries outside the port-skew window (worst 137.7 ps, from 234.6 ps in T13), and the shift-mode
+  scan-input check fails on the same scan hops (-39.2 ps at SS, -35.8 ps at FF); doc/budgets.rst gives the margin
+  of each partition interface. The scan-shift simulation was not run on run T18.
 - **Machine time:** on run T18, the tree stage took 577 s, global route 318 s, detailed route 4,197 s at twelve
   threads (22.7 GB peak; all 64 passes, because of the strip's markers) and the final stage 131 s; its signoff
   took 1 h 43 min. Each tool run adds its time and peak memory to `build/LEVEL/logs/stage_times.txt`.
