@@ -83,7 +83,13 @@ set gate_block [ord::get_db_block]
 # The copies are LVT, as the tree's buffers are, so that they scale alike from
 # SS to FF and clock their registers soon after their own clock pin: a gate
 # is clocked ahead of its registers by its own delay, which its enable pays.
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+# They are ICGx4s: with ICGx2s the registers' clock pins read up to 90.8 ps at
+# TT against signoff's 60 ps (run T18), and on the same placement ICGx4 copies
+# cut the worst clock slew from 114.5 to 62.6 ps at SS and setup from -107.5 to
+# -89.6 ps (tree stage, placement estimates). Smaller clusters with ICGx2s
+# (12 within 24 um) reached 81.2 ps but doubled the gates and their enable
+# misses (TNS -36.6 to -73.7 ns).
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set parent_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gate_count 0
 set clone_count 0
