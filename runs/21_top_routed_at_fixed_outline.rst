@@ -173,6 +173,50 @@ off), by class:
 The record check failed as well, because ``runs/signoff.csv`` holds run T13's figures for the top and run T18 ran
 without ``--record``.
 
+Clock slew at TT: trials T18e and T18f
+--------------------------------------
+
+Run T18's signoff read up to 90.8 ps at the registers' clock pins at TT against 60 ps (2,131 of 11,980 pins; median
+46.6 ps, and 0.70 times the SS figure throughout). Most sit behind gate copies, each an ICGx2 for up to 24
+registers within 40 um. Two tree-stage trials on run T18's placement, four threads, flow figures on placement
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - gate copies
+     - worst clock slew at SS
+     - setup WNS / TNS (ps)
+     - hold (ps)
+     - gate enables below zero
+   * - T18d (run T18's tree)
+     - 879, ICGx2, up to 24 within 40 um
+     - 114.5 ps
+     - -107.5 / -36,562
+     - -34.1
+     - 437
+   * - T18e
+     - 1,674, ICGx2, up to 12 within 24 um
+     - 81.2 ps
+     - -135.4 / -73,652
+     - -32.3
+     - 861 (before repair)
+   * - T18f
+     - 879, ICGx4, up to 24 within 40 um
+     - 62.6 ps (at a gate's clock pin)
+     - -89.6 / -25,712
+     - -33.1
+     - 431
+
+Twice the copies meant twice the early gates whose enables miss, so T18e is left out. T18f's stronger copies lower
+both the slew and each gate's lead over its registers, and the flow now uses them (commit 0d52b8f). On T18's ratio
+of signoff to estimate (127.5 against 114.5 ps at SS) and of TT to SS (0.70), T18f would read about 49 ps at TT;
+no signoff has measured it yet.
+
+Run T20 (commit 0d52b8f) is run T18's placement with ICGx4 copies and the strip's straps removed, built by ``make``
+from the tree stage on.
+
 Run T19 (commit 40b67da)
 ------------------------
 
