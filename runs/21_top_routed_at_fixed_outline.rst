@@ -220,4 +220,21 @@ from the tree stage on.
 Run T19 (commit 40b67da)
 ------------------------
 
-Run T18's placement and tree with the strip's straps removed, from global route on, ECO included.
+Run T18's placement and tree with the strip's straps removed, from global route on, ECO included. Its detailed
+route was stopped twice by the out-of-memory killer while run T18's signoff ran beside it (each time the route,
+marked as the one to go, was at about 20 GB and the signoff's main process at about 22 GB), and was started again
+once the signoff had ended.
+
+- Global route 318 s, no overflow, the same figures as T18's (the strap pieces change no signal route's timing):
+  246 strap pieces and vias removed.
+- Detailed route: 25,472 markers after the first pass, then 5,506, 4,951, 420, 56, 16, 5, 5 and 0 after the ninth
+  pass (T18: 48 after all 64). 2,673 s at twelve threads, with the trials below sharing the machine; 22.5 GB peak.
+- ECO: stopped in its first repair with ``RSZ-0074`` (``Failed to build tree from global routes for pin
+  '_33069_/Y' and net '_19740_' ... found route to 1 pins, expected 2``), in the incremental global route that
+  the ECO builds from the guides stored with the routed database. The top's ECO had never run before (T13 left it
+  out, T17 did not reach it, T18 skipped it). A trial of the same ECO on T19's routed database with its round
+  starting from a fresh global route (outside ``make``, three threads) stopped at the same pin after the same
+  warnings (``RSZ-0075 makeBufferedNet failed for driver _33400_/Y``), so the stored guides are not the cause: the
+  setup repair's buffering on the table ready's gates (``_33069_``, ``_33070_``, ``_33400_``) meets a net whose
+  pins lie within two routing cells. Not yet mended; until it is, the top's ECO stage fails and ``make`` stops
+  there.

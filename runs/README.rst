@@ -373,14 +373,14 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 151,944
    * - T19
      - ivf_engine
-     - 40b67da, run T18's tree stage, built by ``make`` from global route on; twice stopped by the out-of-memory
-       killer beside run T18's signoff, and started again
-     - detailed route
+     - 40b67da, run T18's tree stage, built by ``make`` from global route on; its route twice stopped by the
+       out-of-memory killer beside run T18's signoff, then run alone
+     - ECO, stopped by ``RSZ-0074`` in its setup repair
      - -138.1 (global-route estimate)
      - -91,310 (global-route estimate)
      - -32.3 (global-route estimate)
      - 0
-     - not finished
+     - 0 after nine passes (2,673 s)
      - 151,944
 
 Records

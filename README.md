@@ -98,8 +98,9 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 
 The partitions are closed at their fixed outlines by the flow of this commit (runs B7 and P9, each
 with a full `signoff run`). The top is routed at the fixed outline (run T18, built by `make` at `ad13815` with its
-ECO left out) and its signoff reads SIGNOFF FAIL; run T19, the flow of this commit from global route on, was still
-routing when this was written. No layout has yet been built by `make signoff` from an empty build folder, and
+ECO left out) and its signoff reads SIGNOFF FAIL. Run T19 routed T18's tree with no marker and then stopped in
+its ECO (`RSZ-0074` in the setup repair on the table ready's gates, also from a fresh global route), so at
+this commit `make` stops in the top's ECO stage (runs/21_top_routed_at_fixed_outline.rst). No layout has yet been built by `make signoff` from an empty build folder, and
 release 1.0 is not declared.
 
 - **Top setup (run T18, signoff):** -125.2 ps at SS over 775 endpoints (TNS -35,620 ps), -27.5 ps at TT over 16.
@@ -120,7 +121,8 @@ release 1.0 is not declared.
 - **West strip against the probe's pins (run T18):** the detailed router left 48 markers after all 64 passes, and
   signoff found 54 DRC markers and 1 short, all M6 at x = 2.54 to 2.60 um: the top's M6 straps crossed the strip and
   ended 0.104 um short of the probe's M6 pins. The top's global-route stage now removes those strap pieces (246
-  shapes with their vias; both supply nets stay connected). Run T19 tests it; no signoff has yet.
+  shapes with their vias; both supply nets stay connected), and run T19's detailed route then ended with no marker
+  after nine passes (2,673 s). No signoff has measured it yet.
 - **Met at the top since run T13:** IR drop (1.10% against 2%, from 14.09%), a buffer at every port, and the rtl
   pairing of registers and macro inputs (run T18, signoff). The crossings check found one unlisted crossing, the
   synchronous clear of `u_ahb_slave.held_valid` from `hresetn` (design review C1), now listed with its reason.
