@@ -71,12 +71,13 @@ endef
 STAMP_SETTINGS = $(LEVEL) $(SDC) $(MACROS) $(BLOCKS) $(SYNTH_PARAMS) $(SYNTH_VT) $(THREADS)
 
 COMMON_TCL := flow/common.tcl flow/$(LEVEL)/config.mk
-# A level may bring its own clock-tree or global-route stage, which then
+# A level may bring its own clock-tree, global-route or ECO stage, which then
 # stamps only that stage.
 CTS_TCL := $(firstword $(wildcard flow/$(LEVEL)/cts.tcl) flow/cts.tcl)
 CTS_LEVEL_TCL := $(wildcard flow/$(LEVEL)/balance.tcl flow/$(LEVEL)/gate_clones.tcl flow/$(LEVEL)/tree_figures.tcl flow/$(LEVEL)/sram_branch.tcl flow/$(LEVEL)/port_cells.tcl)
 GRT_TCL := $(firstword $(wildcard flow/$(LEVEL)/global_route.tcl) flow/global_route.tcl)
-LEVEL_TCL := $(filter-out $(CTS_TCL) $(CTS_LEVEL_TCL) $(GRT_TCL),$(wildcard flow/$(LEVEL)/*.tcl))
+ECO_TCL := $(firstword $(wildcard flow/$(LEVEL)/eco.tcl) flow/eco.tcl)
+LEVEL_TCL := $(filter-out $(CTS_TCL) $(CTS_LEVEL_TCL) $(GRT_TCL) $(ECO_TCL),$(wildcard flow/$(LEVEL)/*.tcl))
 SCAN_SWAP := $(wildcard scripts/scan_swap.tcl)
 SCAN_STITCH := $(wildcard scripts/scan_stitch.tcl)
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/$(block).lef build/$(block)/$(block)_ss.lib build/$(block)/$(block)_tt.lib build/$(block)/$(block)_ff.lib)
@@ -170,7 +171,7 @@ $(OUT)/5_2_route.odb: $(OUT)/route.stamp
 # ECO
 # The last misses are repaired on extracted parasitics. The changed nets lose
 # their wires, and the detailed router then runs over the whole block again.
-$(OUT)/eco.stamp: $(OUT)/5_2_route.odb flow/eco.tcl $(COMMON_TCL) $(SDC) FORCE
+$(OUT)/eco.stamp: $(OUT)/5_2_route.odb $(ECO_TCL) flow/eco.tcl $(COMMON_TCL) $(SDC) FORCE
 	$(write_stamp)
 
 # A level may leave the ECO out (ECO := 0 in its config.mk, which every stamp
@@ -180,7 +181,7 @@ $(OUT)/5_3_eco.odb: $(OUT)/eco.stamp
 ifeq ($(ECO),0)
 	cp $(OUT)/5_2_route.odb $@
 else
-	$(MULTI_CORNER) $(OPENROAD) -log $(OUT)/logs/5_3_eco.log flow/eco.tcl
+	$(MULTI_CORNER) $(OPENROAD) -log $(OUT)/logs/5_3_eco.log $(ECO_TCL)
 endif
 
 # FILL, NETLIST AND PARASITICS
