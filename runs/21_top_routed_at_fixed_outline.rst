@@ -236,5 +236,10 @@ once the signoff had ended.
   starting from a fresh global route (outside ``make``, three threads) stopped at the same pin after the same
   warnings (``RSZ-0075 makeBufferedNet failed for driver _33400_/Y``), so the stored guides are not the cause: the
   setup repair's buffering on the table ready's gates (``_33069_``, ``_33070_``, ``_33400_``) meets a net whose
-  pins lie within two routing cells. Not yet mended; until it is, the top's ECO stage fails and ``make`` stops
-  there.
+  pins lie within two routing cells. Two more trials on the same database: without the incremental router the
+  repair crashed in ``Resizer::makeBufferedNetGroute``, and with ``-skip_buffering`` it crashed as well (signal
+  11 both times). The top now has its own ECO stage (``flow/ivf_engine/eco.tcl``, commit 75737f9): the common
+  ECO with the electrical repair in place of the setup repair. In its trial on T19's database the repairs ran to
+  their end: 21 slew misses and 19 buffers, then the hold repair found 424 endpoints and inserted one buffer
+  (``RSZ-0064``, unable to repair all hold checks within margin). The trial was stopped before its detailed route
+  to leave the memory to run T20, so the stage has not run whole, and the hold repair's single buffer is open.

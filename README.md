@@ -99,8 +99,9 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 The partitions are closed at their fixed outlines by the flow of this commit (runs B7 and P9, each
 with a full `signoff run`). The top is routed at the fixed outline (run T18, built by `make` at `ad13815` with its
 ECO left out) and its signoff reads SIGNOFF FAIL. Run T19 routed T18's tree with no marker and then stopped in
-its ECO (`RSZ-0074` in the setup repair on the table ready's gates, also from a fresh global route), so at
-this commit `make` stops in the top's ECO stage (runs/21_top_routed_at_fixed_outline.rst). No layout has yet been built by `make signoff` from an empty build folder, and
+its ECO (`RSZ-0074` in the setup repair on the table ready's gates; the repair also crashed in two variants),
+so the top's ECO stage now runs the electrical repair in place of the setup repair; it has not yet run whole, and
+in its trial the hold repair inserted one buffer for 424 endpoints (runs/21_top_routed_at_fixed_outline.rst). No layout has yet been built by `make signoff` from an empty build folder, and
 release 1.0 is not declared.
 
 - **Top setup (run T18, signoff):** -125.2 ps at SS over 775 endpoints (TNS -35,620 ps), -27.5 ps at TT over 16.
