@@ -114,7 +114,10 @@ release 1.0 is not declared.
   is the next idea and is not yet tried.
 - **Top hold and slew (run T18, signoff):** hold -35.8 ps at FF over 98 endpoints and -39.2 ps at SS over 10 (scan
   hops inside the stream stations), and 78 signal pins over the 320 ps slew limit, the worst 446.5 ps. Run T18 left
-  out its ECO, which repairs both on the routed database, to leave time for its signoff.
+  out its ECO to leave time for its signoff. The top's ECO stage now runs the electrical repair and the hold
+  repair; in a trial on run T19's database the electrical repair mended 21 slew misses with 19 buffers, and the
+  hold repair inserted one buffer for 424 endpoints and gave up (`RSZ-0064`), so hold at the top has no working
+  repair yet.
 - **Top clock slew at TT (run T18):** 90.8 ps against 60 ps at 2,131 of 11,980 clock pins (median 46.6 ps). Each gate
   copy drives up to 24 registers within 40 um; smaller clusters or a stronger copy are not yet tried.
 - **Top port skew (run T18):** 58.5 ps at SS against 45.5 ps at 8 of 2,411 port registers (the worst
