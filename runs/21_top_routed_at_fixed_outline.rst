@@ -214,8 +214,24 @@ both the slew and each gate's lead over its registers, and the flow now uses the
 of signoff to estimate (127.5 against 114.5 ps at SS) and of TT to SS (0.70), T18f would read about 49 ps at TT;
 no signoff has measured it yet.
 
-Run T20 (commit 0d52b8f) is run T18's placement with ICGx4 copies and the strip's straps removed, built by ``make``
-from the tree stage on.
+Run T20 (commit 0d52b8f)
+------------------------
+
+Run T18's placement with ICGx4 copies and the strip's straps removed, built by ``make`` from the tree stage on,
+with its ECO left out (``make ECO=0``) to leave time for a signoff run of the timing, clock, electrical and routing
+checks alone (``signoff run ... --only clocks,slack,electrical,routing``, 3,574 s). The ECO stage that the top now
+has (commit 75737f9) came after its start.
+
+- Tree stage 629 s (the T18f trial's figures: setup -89.6 ps, TNS -25,712 ps, hold -33.1 ps), global route 339 s
+  with no overflow (-123.2 ps, TNS -59,811 ps, hold -31.5 ps), detailed route 2,860 s: 25,944 markers after the
+  first pass and 0 after the eighth, 22.7 GB peak. Final (flow, extracted): -112.4 ps, TNS -26,968 ps, hold
+  -32.1 ps.
+- Signoff (partial, SIGNOFF FAIL as a partial run): clock slew at TT met (run T18: 90.8 ps at 2,131 pins); routing
+  clean; setup -112.4 ps at SS over 696 endpoints (TNS -26.9 ns), now led by ``u_bank1/read_done`` into the slot
+  tracker, and met at TT (T18: -27.5 ps); output setup -13.1 ps at one scan output; hold -32.1 ps at SS over 5 and
+  -31.6 ps at FF over 83 endpoints; port skew 58.4 ps at SS (9 of 2,411 port registers), met at TT and FF; signal
+  slew 543.1 ps at 113 pins, the repair before routing's long wires, which the ECO's electrical repair is for.
+- Not run on T20: DRC, LVS, IR, crossings and the rest of signoff, and the project's own checks.
 
 Run T19 (commit 40b67da)
 ------------------------

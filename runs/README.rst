@@ -383,6 +383,18 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0 after nine passes (2,673 s)
      - 151,944
 
+   * - T20
+     - ivf_engine
+     - 0d52b8f (ICGx4 gate copies, the strip's straps removed), run T18's placement, built by ``make``
+       (``ECO=0``) from the tree stage on
+     - signoff of clocks, slack, electrical and routing (partial)
+     - -112.4 (signoff; ``u_bank1/read_done`` into the slot tracker)
+     - -26,940 (signoff)
+     - -32.1 at SS, -31.6 at FF (signoff, no ECO)
+     - 0
+     - 0 after eight passes (2,860 s); signoff's routing check clean
+     - 151,958
+
 Records
 -------
 

@@ -6,11 +6,12 @@ them a 512-entry INT16 distance table for four product-quantization scan engines
 The engine is built as three levels: the top `ivf_engine`, one probe partition `ivf_probe` and four copies of the
 bank partition `ivf_bank`, with 46 SRAM macros in all.
 The design is in its closure pass. The bank and the probe are signed off at their fixed outlines (SIGNOFF PASS,
-runs B7 and P9, built by `make` at commit `73881cd`). The top is not: run T18 (built by `make` at commit `ad13815`
-with its ECO left out) is routed at the fixed outline against the B7 and P9 views, and its signoff reads SIGNOFF FAIL
-with setup -125.2 ps, hold -39.2 ps, clock slew at TT and the west strip's M6 shorts open, while IR drop, port
-buffers and the rtl pairing now pass (runs/21_top_routed_at_fixed_outline.rst). The RTL was frozen at commit
-`cab3391` and re-opened for the changes listed in the specification ("RTL freeze"), each with its reason.
+runs B7 and P9, built by `make` at commit `73881cd`). The top is not: runs T18 and T20 (built by `make` at commits
+`ad13815` and `0d52b8f` with the ECO left out) are routed at the fixed outline against the B7 and P9 views. T18's
+full signoff reads SIGNOFF FAIL, with IR drop, port buffers and the rtl pairing now met; T20's signoff of its
+timing, clock, electrical and routing checks reads setup -112.4 ps and hold -32.1 ps, with clock slew and routing
+now met (runs/21_top_routed_at_fixed_outline.rst). The RTL was frozen at commit `cab3391` and re-opened for the
+changes listed in the specification ("RTL freeze"), each with its reason.
 
 ![Routed top, run T18](runs/ivf_engine_final.png)
 
@@ -27,12 +28,12 @@ buffers and the rtl pairing now pass (runs/21_top_routed_at_fixed_outline.rst). 
 | `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run; `make latency` on runs B7 and P9 |
 | setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | run B7, signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | run P9, signoff |
-| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -125.2 ps (775 endpoints, TNS -35,620 ps), TT -27.5 ps; output setup -66.6 ps (1 endpoint); hold -35.8 ps at FF (98 endpoints), -39.2 ps at SS, with the ECO left out (T13: setup -166 ps, hold -203 ps) | run T18, signoff |
+| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -112.4 ps (696 endpoints, TNS -26,940 ps), met at TT; output setup -13.1 ps (1 endpoint); hold -31.6 ps at FF (83 endpoints), -32.1 ps at SS, with the ECO left out (T18: setup -125.2 ps; T13: -166 ps and hold -203 ps) | run T20, signoff (timing, clock, electrical and routing checks) |
 | flat timing across the levels (func) | 0 ps or better | setup -123.6 ps at SS (780 endpoints); hold -35.8 ps at FF (237 endpoints), ECO left out (T13: -224.6 and -202.9 ps) | runs B7, P9, T18, `scripts/flat_timing.py` |
-| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps; top 58.5 ps at SS (8 of 2,411 port registers), met at TT and FF; across the levels 2,862 of 8,976 register pairs over, the worst 137.7 ps | runs B7, P9, T18, signoff and `scripts/flat_timing.py` |
+| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps; top 58.4 ps at SS (9 of 2,411 port registers), met at TT and FF; across the levels 2,862 of 8,976 register pairs over, the worst 137.7 ps (run T18) | runs B7, P9, T20, signoff; run T18, `scripts/flat_timing.py` |
 | static IR drop | bank and probe 1%, top 2% | met at every level: bank 0.23%, probe 0.46%, top 1.10% on VDD and VSS, 7.7 mV (T13: 14.09% and 9.74%) | runs B7, P9, T18, signoff |
-| clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met; top 90.8 ps, 2,131 of 11,980 pins over | runs B7, P9, T18, signoff |
-| DRC and LVS | clean | bank and probe clean; top 54 DRC markers (M6.AUX.3, M6.S.1 on 488 of 2,438 windows) and 1 short, all where the west strip's M6 straps met the probe's pins, which the flow now removes (run T19 not yet signed off) | runs B7, P9, T18, signoff |
+| clock slew at the registers' clock pins, TT | at most 60 ps | met at every level (top: T18 read 90.8 ps at 2,131 pins before the ICGx4 gate copies) | runs B7, P9, T20, signoff |
+| DRC and LVS | clean | bank and probe clean; top: run T18 had 54 DRC markers and 1 short, all where the west strip's M6 straps met the probe's pins; run T20, with those straps removed, routes clean in signoff's routing check, and DRC and LVS were not run on it | runs B7, P9, T18, T20, signoff |
 | die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571, top 234,320 (T13: 231,115) | runs B7, P9, T18, signoff |
 | utilization of each partition | 56% | bank 55.9%, probe 55.1% | runs B7, P9, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
@@ -41,7 +42,7 @@ buffers and the rtl pairing now pass (runs/21_top_routed_at_fixed_outline.rst). 
 | line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | `make test` at commit `80f1bd2` (CI run) |
 | cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 9,166, probe 30,742, top 25,733 synthesized | runs B7, P9; runs/13_kept_registers.rst |
 | global route overflow at the top | 0 | 0 | runs T17, T18 |
-| detailed routing markers at the top | 0 | 48 after 64 passes, all the west strip's M6 (T13: 0) | run T18 |
+| detailed routing markers at the top | 0 | 0 after eight passes (T18: 48 after all 64, the west strip's M6) | run T20 |
 
 ## Using it
 
@@ -97,36 +98,37 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 ## Open items and known weaknesses
 
 The partitions are closed at their fixed outlines by the flow of this commit (runs B7 and P9, each
-with a full `signoff run`). The top is routed at the fixed outline (run T18, built by `make` at `ad13815` with its
-ECO left out) and its signoff reads SIGNOFF FAIL. Run T19 routed T18's tree with no marker and then stopped in
-its ECO (`RSZ-0074` in the setup repair on the table ready's gates; the repair also crashed in two variants),
-so the top's ECO stage now runs the electrical repair in place of the setup repair; it has not yet run whole, and
-in its trial the hold repair inserted one buffer for 424 endpoints (runs/21_top_routed_at_fixed_outline.rst). No layout has yet been built by `make signoff` from an empty build folder, and
-release 1.0 is not declared.
+with a full `signoff run`). The top is routed at the fixed outline (runs T18 and T20, built by `make` with the ECO
+left out) and its signoff reads SIGNOFF FAIL. Run T19 routed T18's tree with no marker and then stopped in its ECO
+(`RSZ-0074` in the setup repair on the table ready's gates; the repair also crashed in two variants), so the top's
+ECO stage now runs the electrical repair in place of the setup repair; it has not yet run whole, and in its trial
+the hold repair inserted one buffer for 424 endpoints (runs/21_top_routed_at_fixed_outline.rst). No layout has yet
+been built by `make signoff` from an empty build folder, and release 1.0 is not declared.
 
-- **Top setup (run T18, signoff):** -125.2 ps at SS over 775 endpoints (TNS -35,620 ps), -27.5 ps at TT over 16.
-  The worst end on the table readies' gate enables in their port stages: a ready arrives at half the period after
-  its pin, and each gate is clocked ahead of its registers by its own delay. Next come the hits of each bank into
-  each port's select (`station_freeze`, the stations' `rst_q` and `target_q` into `output_n`): each hit is formed in
-  the band and its buffer tree carries it 250 um east with loads all along (345 ps in run T17). Moving the ready
-  logic between its pins' cells and moving each high-fanout gate to the middle of its loads were tried and made
-  things worse (runs/21_top_routed_at_fixed_outline.rst); a strip copy of the hit's registers, as for the stall,
-  is the next idea and is not yet tried.
-- **Top hold and slew (run T18, signoff):** hold -35.8 ps at FF over 98 endpoints and -39.2 ps at SS over 10 (scan
-  hops inside the stream stations), and 78 signal pins over the 320 ps slew limit, the worst 446.5 ps. Run T18 left
-  out its ECO to leave time for its signoff. The top's ECO stage now runs the electrical repair and the hold
-  repair; in a trial on run T19's database the electrical repair mended 21 slew misses with 19 buffers, and the
-  hold repair inserted one buffer for 424 endpoints and gave up (`RSZ-0064`), so hold at the top has no working
+- **Top setup (run T20, signoff):** -112.4 ps at SS over 696 endpoints (TNS -26,940 ps), met at TT (T18: -125.2 ps
+  over 775, and -27.5 ps at TT). The worst now starts at `u_bank1/read_done` into the slot tracker; then come the
+  table readies' gate enables in their port stages (a ready arrives at half the period after its pin, and each
+  gate is clocked ahead of its registers by its own delay) and the hits of each bank into each port's select
+  (`station_freeze`, the stations' `rst_q` and `target_q` into `output_n`): each hit is formed in the band and its
+  buffer tree carries it 250 um east with loads all along (345 ps in run T17). Moving the ready logic between its
+  pins' cells and moving each high-fanout gate to the middle of its loads were tried and made things worse
+  (runs/21_top_routed_at_fixed_outline.rst); a ready-free gate enable with a ready-steered hold mux, and strip
+  copies of the hit's registers as for the stall, are the next ideas and are not yet tried.
+- **Top hold and slew (run T20, signoff):** hold -31.6 ps at FF over 83 endpoints and -32.1 ps at SS over 5 (scan
+  hops inside the stream stations), and 113 signal pins over the 320 ps slew limit, the worst 543.1 ps. Runs T18 and
+  T20 left out the ECO to leave time for their signoff. The top's ECO stage now runs the electrical repair and the
+  hold repair; in a trial on run T19's database the electrical repair mended 21 slew misses with 19 buffers, and
+  the hold repair inserted one buffer for 424 endpoints and gave up (`RSZ-0064`), so hold at the top has no working
   repair yet.
-- **Top clock slew at TT (run T18):** 90.8 ps against 60 ps at 2,131 of 11,980 clock pins (median 46.6 ps). Each gate
-  copy drives up to 24 registers within 40 um; smaller clusters or a stronger copy are not yet tried.
-- **Top port skew (run T18):** 58.5 ps at SS against 45.5 ps at 8 of 2,411 port registers (the worst
+- **Top clock slew at TT:** met in run T20 (signoff), whose gate copies are ICGx4s; run T18's ICGx2 copies read
+  90.8 ps against 60 ps at 2,131 of 11,980 clock pins.
+- **Top port skew (run T20):** 58.4 ps at SS against 45.5 ps at 9 of 2,411 port registers (the worst
   `gen_port[1].u_port_stage.table_done`, 58 ps before the mean); met at TT and FF.
-- **West strip against the probe's pins (run T18):** the detailed router left 48 markers after all 64 passes, and
+- **West strip against the probe's pins:** in run T18 the detailed router left 48 markers after all 64 passes, and
   signoff found 54 DRC markers and 1 short, all M6 at x = 2.54 to 2.60 um: the top's M6 straps crossed the strip and
   ended 0.104 um short of the probe's M6 pins. The top's global-route stage now removes those strap pieces (246
-  shapes with their vias; both supply nets stay connected), and run T19's detailed route then ended with no marker
-  after nine passes (2,673 s). No signoff has measured it yet.
+  shapes with their vias; both supply nets stay connected); runs T19 and T20 then routed with no marker after nine
+  and eight passes, and T20 passes signoff's routing check. DRC and LVS have not been run on T20.
 - **Met at the top since run T13:** IR drop (1.10% against 2%, from 14.09%), a buffer at every port, and the rtl
   pairing of registers and macro inputs (run T18, signoff). The crossings check found one unlisted crossing, the
   synchronous clear of `u_ahb_slave.held_valid` from `hresetn` (design review C1), now listed with its reason.
@@ -135,9 +137,10 @@ release 1.0 is not declared.
   across the boundaries outside the port-skew window (worst 137.7 ps, from 234.6 ps in T13), and the shift-mode
   scan-input check fails on the same scan hops (-39.2 ps at SS, -35.8 ps at FF); doc/budgets.rst gives the margin
   of each partition interface. The scan-shift simulation was not run on run T18.
-- **Machine time:** on run T18, the tree stage took 577 s, global route 318 s, detailed route 4,197 s at twelve
-  threads (22.7 GB peak; all 64 passes, because of the strip's markers) and the final stage 131 s; its signoff
-  took 1 h 43 min. Each tool run adds its time and peak memory to `build/LEVEL/logs/stage_times.txt`.
+- **Machine time:** on run T20, the tree stage took 629 s, global route 339 s, detailed route 2,860 s at twelve
+  threads (22.7 GB peak; 4,197 s in run T18, whose strip markers kept the router to all 64 passes) and the final
+  stage 159 s; run T18's full signoff took 1 h 43 min. Each tool run adds its time and peak memory to
+  `build/LEVEL/logs/stage_times.txt`.
 - **Memory of the machine:** the top's detailed route peaks at about 23 GB (run T18) and its signoff run's main
   process at about 22 to 25 GB, with Yosys proofs of 12 to 17 GB beside it early in the run. A detailed route of the
   top beside the top's signoff was stopped twice by the out-of-memory killer (run T19). Run them alone.
