@@ -132,11 +132,11 @@ been built by `make signoff` from an empty build folder, and release 1.0 is not 
 - **Met at the top since run T13:** IR drop (1.10% against 2%, from 14.09%), a buffer at every port, and the rtl
   pairing of registers and macro inputs (run T18, signoff). The crossings check found one unlisted crossing, the
   synchronous clear of `u_ahb_slave.held_valid` from `hresetn` (design review C1), now listed with its reason.
-- **Top's own checks on run T18:** floorplan, scan chains and SLVT share pass (0.4% SLVT). Flat timing fails with
+- **Top's own checks on run T18:** floorplan, scan chains and SLVT share pass (0.4% SLVT). None has run on T20. Flat timing fails with
   the top's own misses (setup -123.6 ps at SS, hold -35.8 ps at FF, ECO left out) and 2,862 of 8,976 register pairs
   across the boundaries outside the port-skew window (worst 137.7 ps, from 234.6 ps in T13), and the shift-mode
   scan-input check fails on the same scan hops (-39.2 ps at SS, -35.8 ps at FF); doc/budgets.rst gives the margin
-  of each partition interface. The scan-shift simulation was not run on run T18.
+  of each partition interface. The scan-shift simulation on T18's netlist passes (every chain, 24 checks).
 - **Machine time:** on run T20, the tree stage took 629 s, global route 339 s, detailed route 2,860 s at twelve
   threads (22.7 GB peak; 4,197 s in run T18, whose strip markers kept the router to all 64 passes) and the final
   stage 159 s; run T18's full signoff took 1 h 43 min. Each tool run adds its time and peak memory to
