@@ -231,7 +231,15 @@ has (commit 75737f9) came after its start.
   tracker, and met at TT (T18: -27.5 ps); output setup -13.1 ps at one scan output; hold -32.1 ps at SS over 5 and
   -31.6 ps at FF over 83 endpoints; port skew 58.4 ps at SS (9 of 2,411 port registers), met at TT and FF; signal
   slew 543.1 ps at 113 pins, the repair before routing's long wires, which the ECO's electrical repair is for.
-- Not run on T20: DRC, LVS, IR, crossings and the rest of signoff, and the project's own checks.
+- The project's own checks on T20: floorplan, scan chains and SLVT share (0.9%) pass. Flat timing against B7 and
+  P9: setup -106.0 ps at SS (704 endpoints), hold -31.6 ps at FF (328), 2,784 of 8,976 register pairs over the
+  port-skew window (worst 159.4 ps); by interface it moves the bank's write row to -89.9 ps (a reset copy into
+  ``u_bank1``'s write gate, -13.9 ps in T18) and the ``read_done`` row to -106.0 ps (-121.9 ps).
+- Not run on T20: DRC, LVS, IR, crossings and the rest of signoff, and the shift-mode and scan-shift checks.
+- The top's ECO stage (commit 75737f9) on T20's routed database, outside ``make`` at twelve threads: the
+  electrical repair found 19 slew misses and inserted 20 buffers, and the hold repair found 390 endpoints and
+  inserted 7 buffers before it gave up (``RSZ-0064``); the run was still in its detailed route when this was
+  written.
 
 Run T19 (commit 40b67da)
 ------------------------

@@ -29,7 +29,7 @@ changes listed in the specification ("RTL freeze"), each with its reason.
 | setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | run B7, signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | run P9, signoff |
 | setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -112.4 ps (696 endpoints, TNS -26,940 ps), met at TT; output setup -13.1 ps (1 endpoint); hold -31.6 ps at FF (83 endpoints), -32.1 ps at SS, with the ECO left out (T18: setup -125.2 ps; T13: -166 ps and hold -203 ps) | run T20, signoff (timing, clock, electrical and routing checks) |
-| flat timing across the levels (func) | 0 ps or better | setup -123.6 ps at SS (780 endpoints); hold -35.8 ps at FF (237 endpoints), ECO left out (T13: -224.6 and -202.9 ps) | runs B7, P9, T18, `scripts/flat_timing.py` |
+| flat timing across the levels (func) | 0 ps or better | setup -106.0 ps at SS (704 endpoints); hold -31.6 ps at FF (328 endpoints), ECO left out (T18: -123.6 and -35.8 ps; T13: -224.6 and -202.9 ps) | runs B7, P9, T20, `scripts/flat_timing.py` |
 | port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps; top 58.4 ps at SS (9 of 2,411 port registers), met at TT and FF; across the levels 2,862 of 8,976 register pairs over, the worst 137.7 ps (run T18) | runs B7, P9, T20, signoff; run T18, `scripts/flat_timing.py` |
 | static IR drop | bank and probe 1%, top 2% | met at every level: bank 0.23%, probe 0.46%, top 1.10% on VDD and VSS, 7.7 mV (T13: 14.09% and 9.74%) | runs B7, P9, T18, signoff |
 | clock slew at the registers' clock pins, TT | at most 60 ps | met at every level (top: T18 read 90.8 ps at 2,131 pins before the ICGx4 gate copies) | runs B7, P9, T20, signoff |
@@ -37,7 +37,7 @@ changes listed in the specification ("RTL freeze"), each with its reason.
 | die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571, top 234,320 (T13: 231,115) | runs B7, P9, T18, signoff |
 | utilization of each partition | 56% | bank 55.9%, probe 55.1% | runs B7, P9, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
-| SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 0.4% (routed) | runs B7, P9, T18, `scripts/vt_share.py` |
+| SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 0.9% (routed) | runs B7, P9, T20, `scripts/vt_share.py` |
 | mutants caught (bars 26 of 30 and 14 of 20) | | top 29/30 and 18/20, bank 30/30 and 19/20, probe 28/30 and 19/20 | `make test` at commit `80f1bd2` (CI run) |
 | line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | `make test` at commit `80f1bd2` (CI run) |
 | cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 9,166, probe 30,742, top 25,733 synthesized | runs B7, P9; runs/13_kept_registers.rst |
@@ -132,11 +132,12 @@ been built by `make signoff` from an empty build folder, and release 1.0 is not 
 - **Met at the top since run T13:** IR drop (1.10% against 2%, from 14.09%), a buffer at every port, and the rtl
   pairing of registers and macro inputs (run T18, signoff). The crossings check found one unlisted crossing, the
   synchronous clear of `u_ahb_slave.held_valid` from `hresetn` (design review C1), now listed with its reason.
-- **Top's own checks on run T18:** floorplan, scan chains and SLVT share pass (0.4% SLVT). None has run on T20. Flat timing fails with
-  the top's own misses (setup -123.6 ps at SS, hold -35.8 ps at FF, ECO left out) and 2,862 of 8,976 register pairs
-  across the boundaries outside the port-skew window (worst 137.7 ps, from 234.6 ps in T13), and the shift-mode
-  scan-input check fails on the same scan hops (-39.2 ps at SS, -35.8 ps at FF); doc/budgets.rst gives the margin
-  of each partition interface. The scan-shift simulation on T18's netlist passes (every chain, 24 checks).
+- **Top's own checks on runs T18 and T20:** floorplan, scan chains and SLVT share pass on both (0.9% SLVT in
+  T20). Flat timing fails with the top's own misses: on T20 setup -106.0 ps at SS and hold -31.6 ps at FF, with
+  2,784 of 8,976 register pairs across the boundaries outside the port-skew window (worst 159.4 ps); on T18
+  -123.6 ps, -35.8 ps and 2,862 pairs (worst 137.7 ps, from 234.6 ps in T13). On T18 the shift-mode scan-input check
+  fails on the same scan hops (-39.2 ps at SS, -35.8 ps at FF), and the scan-shift simulation passes (every chain,
+  24 checks); neither has run on T20. doc/budgets.rst gives the margin of each partition interface on T18.
 - **Machine time:** on run T20, the tree stage took 629 s, global route 339 s, detailed route 2,860 s at twelve
   threads (22.7 GB peak; 4,197 s in run T18, whose strip markers kept the router to all 64 passes) and the final
   stage 159 s; run T18's full signoff took 1 h 43 min. Each tool run adds its time and peak memory to
