@@ -75,10 +75,14 @@ module ivf_port_stage #(
 
   // 4:1 SELECT
   // A beat is taken only from a station that advances in this cycle, so a
-  // frozen station never hands its beat over twice.
+  // frozen station never hands its beat over twice. Only one station targets
+  // a port at a time, so the data, tag and distance are selected by the
+  // targets alone, and the freeze reaches only the last flag and the push.
+  // Those fields are loaded only with a push.
   for (genvar b = 0; b < 4; b++) begin : gen_offer
     assign hit[b] = station_target[b][PORT] & ~station_freeze[b];
-    assign offered[b] = {WIDTH{hit[b]}} & {station_last[b], station_tag[b], station_dist[b], station_data[b]};
+    assign offered[b] = {hit[b] & station_last[b],
+                         {(WIDTH-1){station_target[b][PORT]}} & {station_tag[b], station_dist[b], station_data[b]}};
   end
 
   assign incoming = offered[0] | offered[1] | offered[2] | offered[3];
@@ -167,10 +171,13 @@ module ivf_port_stage #(
     end
 
     // ring entries
+    // The next entry in write order takes every pushed beat, so the ready
+    // stays off these gate enables. A beat that goes straight to the output
+    // register lands only in an entry of an empty ring, which nothing reads.
     for (genvar e = 0; e < 2; e++) begin : gen_entry
       ivf_clock_gate u_entry_gate (
         .clk       (clk),
-        .enable    (keep & write_select[e]),
+        .enable    (push & write_select[e]),
         .test_mode (test_mode),
         .gclk      (entry_clock[e])
       );
@@ -229,7 +236,9 @@ module ivf_port_stage #(
     if (!rst_q) begin
       assert (!(keep && ring_count == 2'd2 && !take));
       assert ($onehot0(hit));
+      assert ($onehot0({station_target[3][PORT], station_target[2][PORT], station_target[1][PORT], station_target[0][PORT]}));
       assert (ring_empty || valid);
+      assert (!keep || push);
     end
   end
 

@@ -27,16 +27,19 @@ module ivf_stream_station (
 
   // FREEZE
   // The reset opens the gate, so a station frozen by a stall still clears.
+  // The targets clear on the reset input too, a cycle ahead of the local
+  // copy, so they leave the station with no reset term in front of the port
+  // selects.
   ivf_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (~freeze | rst_q),
+    .enable    (~freeze | rst | rst_q),
     .test_mode (test_mode),
     .gclk      (gclk)
   );
 
   // STATION
   always_ff @(posedge gclk) begin
-    if (rst_q) begin
+    if (rst || rst_q) begin
       target_q <= 4'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
@@ -54,6 +57,6 @@ module ivf_stream_station (
     end
   end
 
-  assign out_target = target_q & ~{4{rst_q}};
+  assign out_target = target_q;
 
 endmodule

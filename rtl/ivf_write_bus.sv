@@ -20,8 +20,10 @@ module ivf_write_bus (
   end
 
   // ENABLES
+  // They clear on the reset input too, a cycle ahead of the local copy, so
+  // they reach the banks with no reset term after the register.
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst || rst_q) begin
       en_q <= 4'b0;
     end else begin
       en_q <= in_en;
@@ -37,6 +39,6 @@ module ivf_write_bus (
     end
   end
 
-  assign out_en = en_q & ~{4{rst_q}};
+  assign out_en = en_q;
 
 endmodule
