@@ -305,7 +305,10 @@ Band
 
 Crossbar and ports
    One 4:1 select per port, driven by the scan port that each beat carries, feeds the port stage.
-   Only one bank targets a port at a time.
+   Only one bank targets a port at a time, because a port is in flight for one bank until its table's last beat has
+   left the stream station, and an RTL assertion checks it at every port.
+   The data, tag and distance are therefore selected by the stations' targets alone, and the freeze reaches only the
+   last flag and the push, which decide whether the beat is taken.
    The selects freeze on the strip copies of the second stall registers, which stand in the east strip beside them
    (section "Backpressure").
 
@@ -551,10 +554,13 @@ still receives the first beat.
 ``tblN_ready`` reaches only flops of its own port stage, through at most two gates:
 
 * the enables of the clock gates (``ivf_clock_gate``) of the output register, one per 64-bit slice
-* the enables of the clock gates of the two ring entries, one per entry and 64-bit slice
 * the one-hot read selects, one copy per slice, and the ring's count, read index and write select
 * the valid and last flops of the output register, copy 1 and the table completion flag
 
+The clock gates of the ring entries open with every pushed beat, for the entry that the write select names, whatever
+the ready does.
+A beat that goes straight into the output register then lands in that entry as well, but only while the ring is
+empty, so the copy is never read and the write select does not move.
 No ready input reaches a table output in the same cycle.
 The valid and last flops clear on the stage's reset input as well as on its local reset copy, a cycle earlier,
 so ``tblN_valid`` is low in every cycle in which the stage is in reset.
