@@ -14,44 +14,48 @@ module ivf_slot_tracker (
   logic [3:0] free_q;
   logic [3:0] full_q;
   logic [3:0][3:0] term_count;               // beats of the slot, modulo 16
-  logic [3:0][3:0] read_count;               // tables of the slot read, modulo 16
+  logic [3:0][3:0] read_count;               // tables of the slot read before the last cycle, modulo 16
+  logic [3:0][3:0] read_late;                // [slot][bank], reads of the last cycle
   logic [3:0] term_hit;
   logic [3:0][3:0] read_hit;                 // [slot][bank]
+  logic [3:0][3:0] read_known;               // tables of the slot read before this cycle
   logic [3:0][2:0] read_total;               // tables of the slot read in this cycle
-  logic [3:0][4:0] read_exact;               // the same, one-hot
-  logic [3:0][4:0][3:0] read_sum;            // read_count plus each possible number
-  logic [3:0][4:0] read_last;                // that number completes the sixteen tables
-  logic [3:0][3:0] read_next;
+  logic [3:0][4:1] read_least;               // at least that many
+  logic [3:0][4:1] read_need;                // that many complete the sixteen tables
   logic [3:0] done;
-  logic [3:0] reads_seen;
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
   end
 
   // EVENTS PER SLOT
-  // The bank pins arrive late, so the number of reads is decoded one-hot and
-  // only selects among sums and completion flags formed from the counts.
+  // The bank pins arrive late, so they are counted a cycle later, and in
+  // their own cycle they only meet the number of tables still needed, as
+  // thresholds.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       term_hit[s] = term_valid & (term_slot == 2'(s));
       for (int b = 0; b < 4; b++) begin
         read_hit[s][b] = read_done[b] & (read_done_slot[b] == 2'(s));
       end
+      read_known[s] = read_count[s] + 4'(read_late[s][0]) + 4'(read_late[s][1]) + 4'(read_late[s][2])
+                    + 4'(read_late[s][3]);
       read_total[s] = 3'(read_hit[s][0]) + 3'(read_hit[s][1]) + 3'(read_hit[s][2]) + 3'(read_hit[s][3]);
-      for (int k = 0; k <= 4; k++) begin
-        read_exact[s][k] = read_total[s] == 3'(k);
-      end
-      read_next[s] = '0;
+      read_least[s][1] = |read_hit[s];
+      read_least[s][2] = |{read_hit[s][0] & read_hit[s][1], read_hit[s][0] & read_hit[s][2],
+                           read_hit[s][0] & read_hit[s][3], read_hit[s][1] & read_hit[s][2],
+                           read_hit[s][1] & read_hit[s][3], read_hit[s][2] & read_hit[s][3]};
+      read_least[s][3] = |{read_hit[s][0] & read_hit[s][1] & read_hit[s][2],
+                           read_hit[s][0] & read_hit[s][1] & read_hit[s][3],
+                           read_hit[s][0] & read_hit[s][2] & read_hit[s][3],
+                           read_hit[s][1] & read_hit[s][2] & read_hit[s][3]};
+      read_least[s][4] = &read_hit[s];
       done[s] = 1'b0;
-      for (int k = 0; k <= 4; k++) begin
-        read_sum[s][k] = read_count[s] + 4'(k);
-        read_last[s][k] = k > 0 && read_count[s] == 4'(16 - k);
-        read_next[s] |= read_sum[s][k] & {4{read_exact[s][k]}};
-        done[s] |= read_last[s][k] & read_exact[s][k];
+      for (int k = 1; k <= 4; k++) begin
+        read_need[s][k] = read_known[s] == 4'(16 - k);
+        done[s] |= read_need[s][k] & read_least[s][k];
       end
       done[s] &= full_q[s];
-      reads_seen[s] = ~read_exact[s][0];
     end
   end
 
@@ -67,15 +71,19 @@ module ivf_slot_tracker (
       full_q <= 4'h0;
       term_count <= '0;
       read_count <= '0;
+      read_late <= '0;
     end else begin
-      read_count <= read_next;
+      read_late <= read_hit;
+      read_count <= read_known;
       for (int s = 0; s < 4; s++) begin
+        if (term_hit[s]) begin
+          term_count[s] <= term_count[s] + 4'd1;
+        end
         if (done[s]) begin
           free_q[s] <= 1'b1;
           full_q[s] <= 1'b0;
         end else if (term_hit[s]) begin
           free_q[s] <= 1'b0;
-          term_count[s] <= term_count[s] + 4'd1;
           if (term_count[s] == 4'd15) begin
             full_q[s] <= 1'b1;
           end
@@ -88,13 +96,16 @@ module ivf_slot_tracker (
   assign slot_full = full_q;
 
   // CHECKS
+  // A slot's reads come only while it is full, so the reads that completed
+  // it are counted after it is free and leave both counts at zero.
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       assert ((term_hit & full_q) == 4'b0);
       for (int s = 0; s < 4; s++) begin
-        assert (full_q[s] || !reads_seen[s]);
+        assert (full_q[s] || read_hit[s] == 4'b0);
         assert (!full_q[s] || term_count[s] == 4'd0);
-        assert ({1'b0, read_count[s]} + 5'(read_total[s]) <= 5'd16);
+        assert (full_q[s] || free_q[s] || read_late[s] != 4'b0 || read_count[s] == 4'd0);
+        assert ({1'b0, read_known[s]} + 5'(read_total[s]) <= 5'd16);
       end
     end
   end
