@@ -48,6 +48,10 @@ yosys proc
 setattr -set keep 1 w:* a:keep %i {%ci1:+$dff[Q]} {t:$dff} %i
 setattr -unset keep w:*
 
+# Nets marked ready_term are terms formed from flops for each value of a late input, and stay nets, so that ABC keeps
+# the late input as the last select behind them instead of merging it into their logic.
+setattr -set keep 1 w:* a:ready_term %i
+
 # REQUEST QUEUE
 # The queue is mapped one entry at a time, because the memory pass of synth
 # would join its 32 entries into wider words and the flops would no longer

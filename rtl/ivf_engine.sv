@@ -147,6 +147,8 @@ module ivf_engine (
   logic [3:0][31:0] out_dist;
   logic [3:0][511:0] out_data;
   logic [3:0][3:0] station_target;
+  logic [3:0][8:0][3:0] station_target_copy;   // [bank][slice][port]
+  logic [3:0][3:0][8:0] port_target;           // [port][bank][slice]
   logic [3:0] station_last;
   logic [3:0][15:0] station_tag;
   logic [3:0][31:0] station_dist;
@@ -343,6 +345,7 @@ module ivf_engine (
       .in_dist    (out_dist[b]),
       .in_data    (out_data[b]),
       .out_target (station_target[b]),
+      .out_target_copy (station_target_copy[b]),
       .out_last   (station_last[b]),
       .out_tag    (station_tag[b]),
       .out_dist   (station_dist[b]),
@@ -483,6 +486,12 @@ module ivf_engine (
   assign port_ready = {tbl3_ready, tbl2_ready, tbl1_ready, tbl0_ready};
 
   for (genvar p = 0; p < 4; p++) begin : gen_port
+    for (genvar b = 0; b < 4; b++) begin : gen_bank
+      for (genvar c = 0; c < 9; c++) begin : gen_slice
+        assign port_target[p][b][c] = station_target_copy[b][c][p];
+      end
+    end
+
     ivf_port_stage #(
       .PORT (p)
     ) u_port_stage (
@@ -490,6 +499,7 @@ module ivf_engine (
       .rst            (unit_rst[RESET_PORT + p]),
       .test_mode      (test_mode),
       .station_target (station_target),
+      .slice_target   (port_target[p]),
       .station_freeze (strip_stall),
       .station_last   (station_last),
       .station_tag    (station_tag),

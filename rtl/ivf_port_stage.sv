@@ -8,6 +8,7 @@ module ivf_port_stage #(
 
   // stream stations of the four banks
   input  logic [3:0][3:0]    station_target,   // [bank][port]
+  input  logic [3:0][8:0]    slice_target,     // [bank][slice], copies of this port's targets
   input  logic [3:0]         station_freeze,   // strip copy of the second stall, per bank
   input  logic [3:0]         station_last,
   input  logic [3:0][15:0]   station_tag,
@@ -33,7 +34,7 @@ module ivf_port_stage #(
   (* keep *) logic rst_q;  // own reset copy
   logic [3:0] hit;
   logic push;
-  logic [3:0][WIDTH-1:0] offered;
+  logic [3:0][WIDTH-2:0] fields;                 // tag, dist, data
   logic [WIDTH-1:0] incoming;
 
   logic [1:0][WIDTH-1:0] entry;                  // ring behind the output register
@@ -57,17 +58,21 @@ module ivf_port_stage #(
   logic ring_read_next;
   logic [2:0] read_select_next;
 
-  logic load_wait;                               // each term with tbl_ready low, then high
-  logic keep_wait;
-  logic keep_ready;
-  logic take_wait;
-  logic take_ready;
-  logic [1:0] count_wait;
-  logic [1:0] count_ready;
-  logic read_wait;
-  logic read_ready;
-  logic [2:0] select_wait;
-  logic [2:0] select_ready;
+  // Each term for tbl_ready low, then high. Synthesis keeps them as nets, so
+  // the ready stays the last select in front of each flop and gate enable.
+  (* ready_term *) logic load_wait;
+  (* ready_term *) logic keep_wait;
+  (* ready_term *) logic keep_ready;
+  (* ready_term *) logic take_wait;
+  (* ready_term *) logic take_ready;
+  (* ready_term *) logic [1:0] count_wait;
+  (* ready_term *) logic [1:0] count_ready;
+  (* ready_term *) logic read_wait;
+  (* ready_term *) logic read_ready;
+  (* ready_term *) logic [2:0] select_wait;
+  (* ready_term *) logic [2:0] select_ready;
+  (* ready_term *) logic output_offer;                // a beat for the output register
+  (* ready_term *) logic output_wait;
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
@@ -77,16 +82,14 @@ module ivf_port_stage #(
   // A beat is taken only from a station that advances in this cycle, so a
   // frozen station never hands its beat over twice. Only one station targets
   // a port at a time, so the data, tag and distance are selected by the
-  // targets alone, and the freeze reaches only the last flag and the push.
-  // Those fields are loaded only with a push.
+  // targets alone, each slice by its own copies, and the freeze reaches only
+  // the last flag and the push. Those fields are loaded only with a push.
   for (genvar b = 0; b < 4; b++) begin : gen_offer
     assign hit[b] = station_target[b][PORT] & ~station_freeze[b];
-    assign offered[b] = {hit[b] & station_last[b],
-                         {(WIDTH-1){station_target[b][PORT]}} & {station_tag[b], station_dist[b], station_data[b]}};
+    assign fields[b] = {station_tag[b], station_dist[b], station_data[b]};
   end
 
-  assign incoming = offered[0] | offered[1] | offered[2] | offered[3];
-
+  assign incoming[WIDTH-1] = |(hit & station_last);
   assign push = |hit;
 
   // HANDSHAKE
@@ -113,6 +116,9 @@ module ivf_port_stage #(
   assign read_ready = ring_read ^ take_ready;
   assign select_wait = (count_wait == 2'd0) ? 3'b001 : {read_wait, ~read_wait, 1'b0};
   assign select_ready = (count_ready == 2'd0) ? 3'b001 : {read_ready, ~read_ready, 1'b0};
+
+  assign output_offer = push | ~ring_empty;
+  assign output_wait = load_wait & output_offer;
 
   assign load = tbl_ready | load_wait;
   assign keep = tbl_ready ? keep_ready : keep_wait;
@@ -148,6 +154,11 @@ module ivf_port_stage #(
     logic output_clock;
     logic [1:0] entry_clock;
 
+    assign incoming[OUTPUT_HIGH:LOW] = (fields[0][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){slice_target[0][s]}})
+                                     | (fields[1][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){slice_target[1][s]}})
+                                     | (fields[2][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){slice_target[2][s]}})
+                                     | (fields[3][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){slice_target[3][s]}});
+
     always_ff @(posedge clk) begin
       if (rst_q) begin
         read_select[s] <= 3'b001;
@@ -159,7 +170,7 @@ module ivf_port_stage #(
     // output register
     ivf_clock_gate u_output_gate (
       .clk       (clk),
-      .enable    (load & (push | ~ring_empty)),
+      .enable    ((tbl_ready & output_offer) | output_wait),
       .test_mode (test_mode),
       .gclk      (output_clock)
     );
@@ -196,7 +207,7 @@ module ivf_port_stage #(
       valid_n <= 1'b1;
       last_n <= 1'b1;
     end else if (load) begin
-      valid_n <= ~(push | ~ring_empty);
+      valid_n <= ~output_offer;
       if (ring_empty) begin
         last_n <= ~incoming[WIDTH-1];
       end else if (ring_read) begin

@@ -1,5 +1,7 @@
 // Band register of one bank's table stream, frozen with the bank.
-module ivf_stream_station (
+module ivf_stream_station #(
+  parameter int COPIES = 9                // target copies, one per port slice
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_mode,
@@ -11,6 +13,7 @@ module ivf_stream_station (
   input  logic [31:0]  in_dist,
   input  logic [511:0] in_data,
   output logic [3:0]   out_target,      // valid, one-hot by scan port
+  output logic [COPIES-1:0][3:0] out_target_copy,  // the same, for each slice of the port selects
   output logic         out_last,
   output logic [15:0]  out_tag,
   output logic [31:0]  out_dist,
@@ -20,6 +23,7 @@ module ivf_stream_station (
   (* keep *) logic rst_q;  // own reset copy
   logic gclk;
   logic [3:0] target_q;
+  (* keep *) logic [COPIES-1:0][3:0] target_copy;  // equal to target_q
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
@@ -48,6 +52,22 @@ module ivf_stream_station (
     end
   end
 
+  // TARGET COPIES
+  // Each slice of each port select takes its data by a copy of its own, which
+  // the placer draws into the east strip beside its loads, so no target wire
+  // fans out over a whole port stage in the cycle.
+  for (genvar c = 0; c < COPIES; c++) begin : gen_copy
+    always_ff @(posedge gclk) begin
+      if (rst || rst_q) begin
+        target_copy[c] <= 4'b0;
+      end else begin
+        for (int p = 0; p < 4; p++) begin
+          target_copy[c][p] <= in_valid & (in_port == 2'(p));
+        end
+      end
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (in_valid) begin
       out_last <= in_last;
@@ -58,5 +78,15 @@ module ivf_stream_station (
   end
 
   assign out_target = target_q;
+  assign out_target_copy = target_copy;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      for (int c = 0; c < COPIES; c++) begin
+        assert (target_copy[c] == target_q);
+      end
+    end
+  end
 
 endmodule
