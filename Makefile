@@ -77,7 +77,8 @@ CTS_TCL := $(firstword $(wildcard flow/$(LEVEL)/cts.tcl) flow/cts.tcl)
 CTS_LEVEL_TCL := $(wildcard flow/$(LEVEL)/balance.tcl flow/$(LEVEL)/gate_clones.tcl flow/$(LEVEL)/tree_figures.tcl flow/$(LEVEL)/sram_branch.tcl flow/$(LEVEL)/port_cells.tcl)
 GRT_TCL := $(firstword $(wildcard flow/$(LEVEL)/global_route.tcl) flow/global_route.tcl)
 ECO_TCL := $(firstword $(wildcard flow/$(LEVEL)/eco.tcl) flow/eco.tcl)
-LEVEL_TCL := $(filter-out $(CTS_TCL) $(CTS_LEVEL_TCL) $(GRT_TCL) $(ECO_TCL),$(wildcard flow/$(LEVEL)/*.tcl))
+ECO_LEVEL_TCL := $(wildcard flow/$(LEVEL)/eco_steps.tcl)
+LEVEL_TCL := $(filter-out $(CTS_TCL) $(CTS_LEVEL_TCL) $(GRT_TCL) $(ECO_TCL) $(ECO_LEVEL_TCL),$(wildcard flow/$(LEVEL)/*.tcl))
 SCAN_SWAP := $(wildcard scripts/scan_swap.tcl)
 SCAN_STITCH := $(wildcard scripts/scan_stitch.tcl)
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/$(block).lef build/$(block)/$(block)_ss.lib build/$(block)/$(block)_tt.lib build/$(block)/$(block)_ff.lib)
@@ -171,7 +172,7 @@ $(OUT)/5_2_route.odb: $(OUT)/route.stamp
 # ECO
 # The last misses are repaired on extracted parasitics. The changed nets lose
 # their wires, and the detailed router then runs over the whole block again.
-$(OUT)/eco.stamp: $(OUT)/5_2_route.odb $(ECO_TCL) flow/eco.tcl $(COMMON_TCL) $(SDC) FORCE
+$(OUT)/eco.stamp: $(OUT)/5_2_route.odb $(ECO_TCL) $(ECO_LEVEL_TCL) flow/eco.tcl $(COMMON_TCL) $(SDC) FORCE
 	$(write_stamp)
 
 # A level may leave the ECO out (ECO := 0 in its config.mk, which every stamp

@@ -1,25 +1,88 @@
-# TOP ECO
-# The top runs the common ECO (flow/eco.tcl) with an electrical repair in
-# place of its setup repair. On run T19's routed database the setup repair
-# stopped with RSZ-0074 ("found route to 1 pins, expected 2", at the table
-# ready's gates _33069_, _33070_ and _33400_) inside the incremental global
-# route; from a fresh global route it stopped the same way, without that
-# router it crashed in Resizer::makeBufferedNetGroute, and with -skip_buffering
-# it crashed as well (trials outside make, three threads). The top's setup
-# misses are the gate enables and select trees that the tree stage leaves,
-# which no repair on the routed database mends; its slew misses (78 signal
-# pins over 320 ps in run T18) are the electrical repair's. The hold repair
-# is unchanged. On T19's database this stage's repairs ran to their end (21
-# slew misses, 19 buffers); the hold repair then found 424 endpoints and
-# inserted one buffer (RSZ-0064), and the trial was stopped before its
-# detailed route, so the stage has not yet run whole.
-rename repair_timing ::top_eco_repair_timing
-proc repair_timing {args} {
-  if {[lsearch -exact $args -setup] >= 0} {
-    utl::info FLW 99 "ECO: electrical repair in place of the setup repair"
-    repair_design
-    return
-  }
-  uplevel 1 [list ::top_eco_repair_timing {*}$args]
+# Top ECO: slew and hold repair on extracted parasitics, then an incremental route.
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/ivf_engine/eco_steps.tcl
+
+load_checkpoint 5_2_route
+set_flow_dont_use
+set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set reports $out/reports
+
+# BEFORE
+set hold_margin 10
+extracted_timing before
+set hold_start [hold_endpoints $hold_margin]
+utl::info FLW 110 "[llength $hold_start] endpoints under the $hold_margin ps hold margin"
+
+# EDITS
+set snapshot [layout_snapshot]
+global_route -start_incremental
+
+# No setup repair runs here. On run T19's routed database it stopped with
+# RSZ-0074 ("found route to 1 pins, expected 2", at the table ready's gates
+# _33069_, _33070_ and _33400_) inside the incremental global route, and the
+# same from a fresh global route; without that router it crashed in
+# Resizer::makeBufferedNetGroute, and with -skip_buffering as well. The
+# setup misses are the gate enables and select trees left by the tree stage,
+# which no repair on the routed database mends.
+count_added repair_design {
+  repair_design
 }
-source $::env(FLOW_DIR)/eco.tcl
+
+# The stock hold repair inserts some 470 buffers on run T20's database and
+# then stops a few endpoints short of the margin with RSZ-0064. Its closing
+# RSZ-0032 count is that of the last pass alone, which read as a repair that
+# gave up after a handful of buffers. A loop that buffers each endpoint left
+# under the margin at its own load pin, with its setup checked, takes the rest.
+count_added repair_hold {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+}
+count_added mend_hold {
+  mend_hold $hold_margin
+}
+
+# PLACEMENT
+# Cells that existed before the edits are locked while the new and resized
+# ones are legalized around them.
+set cells_before [lindex $snapshot 0]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# INCREMENTAL ROUTE
+# Only nets on added, resized or moved cells lose their wires. A net that
+# lost a load to a new buffer is among them through the buffer's input.
+set changed [changed_nets $snapshot]
+foreach net $changed {
+  destroy_wire $net
+}
+utl::info FLW 111 "[llength $changed] nets lose their wires"
+
+# The kept wires count against the capacity here, so a few overflows are
+# left to the detailed router, whose markers are what counts.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+# A pin that the kept wires leave without an access point stops the router
+# with DRT-1231. The nets on that pin's cell then lose their wires as well
+# and the router runs again.
+set markers [route_changed_nets 4]
+if {$markers != 0} {
+  utl::error FLW 112 "$markers markers remain after the ECO route, see $reports/5_3_eco_drc.rpt"
+}
+
+# AFTER
+# The database is written before extraction, which drops the router's
+# patches (run B3 lost its minimum-area patches that way).
+save_checkpoint 5_3_eco
+extracted_timing after

@@ -1,0 +1,227 @@
+# Steps of the top's ECO stage.
+
+# TIMING REPORTS
+proc extracted_timing {name} {
+  global platform reports out
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/5_3_eco_$name.spef
+  read_parasitics $out/5_3_eco_$name.spef
+  refresh_constraints
+
+  set report [open $reports/5_3_eco_$name.txt w]
+  puts $report [format "%-7s %12s %12s %12s %12s" corner "setup (ps)" "TNS (ps)" "hold (ps)" "hold TNS (ps)"]
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach {measure min_max} {worst_slack_scene max total_negative_slack_scene_cmd max
+                               worst_slack_scene min total_negative_slack_scene_cmd min} {
+      lappend figures [sta::format_time [sta::$measure $scene $min_max] 1]
+    }
+    puts $report [format "%-7s %12s %12s %12s %12s" $corner {*}$figures]
+  }
+  foreach {step count} $::inserted {
+    puts $report "$step: $count cells added"
+  }
+  close $report
+  utl::info FLW 113 "$name: [join [split [string trim [exec cat $reports/5_3_eco_$name.txt]] \n] {; }]"
+}
+
+set inserted {}
+
+proc count_added {step script} {
+  global block inserted
+  set before [llength [$block getInsts]]
+  uplevel 1 $script
+  lappend inserted $step [expr {[llength [$block getInsts]] - $before}]
+}
+
+# HOLD
+# Endpoints under the margin at either corner, worst first.
+proc hold_endpoints {margin} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return [lsort -real -index 1 $ends]
+}
+
+proc remove_hold_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Each endpoint under the margin gets delay buffers at its own load pin,
+# one at a time, until its hold slack reaches the margin. A buffer that
+# takes the endpoint's setup slack to zero or below is taken out again and
+# the endpoint is left as it is. The hold cells of the kit (HB1xp67 to
+# HB4xp67) match the flow's dont-use list, so the smallest buffer of the
+# slowest threshold voltage serves as delay cell.
+proc mend_hold {margin} {
+  global block
+  set cell BUFx2_ASAP7_75t_R
+  set limit 8
+  set dbu [$block getDbUnitsPerMicron]
+  set mended 0
+  set missed {}
+  foreach end [hold_endpoints $margin] {
+    lassign $end name slack
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend missed "$name (port) $slack"
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup <= 0} {
+      lappend missed "$name (setup $setup) $slack"
+      continue
+    }
+
+    set start $slack
+    set steps 0
+    while {$slack < $margin} {
+      if {$steps == $limit} {
+        lappend missed "$name (after $limit buffers) $slack"
+        break
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold -net_name eco_hold_net]
+      set setup [get_property $pin slack_max]
+      if {$setup <= 0} {
+        remove_hold_buffer [sta::sta_to_db_inst $buffer]
+        lappend missed "$name (setup $setup with one more buffer) $slack"
+        break
+      }
+      set slack [get_property $pin slack_min]
+      incr steps
+      incr mended
+    }
+    utl::info FLW 121 "$name: hold [format %.1f $start] to [format %.1f $slack] ps with $steps buffers, setup [format %.1f $setup] ps"
+  }
+
+  utl::info FLW 114 "$mended delay buffers ($cell) added, [llength $missed] endpoints left under the margin"
+  foreach line $missed {
+    utl::info FLW 115 "  left: $line"
+  }
+}
+
+# CHANGED NETS
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $names]
+}
+
+proc layout_snapshot {} {
+  global block
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [net_pins $net]
+    }
+  }
+  return [list $cells $pins]
+}
+
+# A net changes when its pins change or when one of its cells is added,
+# moved, flipped or resized.
+proc changed_nets {snapshot} {
+  global block
+  lassign $snapshot cells pins
+  set changed [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net])} {
+      dict set changed $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed [$net getName] $net
+        }
+      }
+    }
+  }
+  return [dict values $changed]
+}
+
+proc destroy_wire {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# DETAILED ROUTE
+proc detailed_route_eco {} {
+  global reports
+  detailed_route \
+    -output_drc $reports/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -or_seed 7 \
+    -verbose 1
+}
+
+# Returns the marker count after the last iteration of the last pass.
+proc route_changed_nets {passes} {
+  global block
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set start [clock seconds]
+    set failed [catch {tee -variable routed detailed_route_eco} message]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $routed]
+    if {!$failed} {
+      set counts [regexp -all -inline {Number of violations = ([0-9]+)} $routed]
+      if {[llength $counts] == 0} {
+        utl::error FLW 116 "the detailed route reported no marker count"
+      }
+      set markers [lindex $counts end]
+      utl::info FLW 117 "detailed route pass $pass: [expr {[clock seconds] - $start}] s, $markers markers"
+      return $markers
+    }
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+      error $message
+    }
+
+    set nets [dict create]
+    foreach {match pin_name} $pins {
+      set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 118 "no cell for pin $pin_name"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    foreach net [dict values $nets] {
+      destroy_wire $net
+    }
+    utl::info FLW 119 "detailed route pass $pass: [expr {[clock seconds] - $start}] s, DRT-1231 at [expr {[llength $pins] / 2}] pins, [dict size $nets] more nets lose their wires"
+  }
+  utl::error FLW 120 "the detailed route still stops with DRT-1231 after $passes passes"
+}
