@@ -71,11 +71,11 @@ utl::info FLW 111 "[llength $changed] nets lose their wires"
 
 # The kept wires count against the capacity here, so a few overflows are
 # left to the detailed router, whose markers are what counts.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_eco_congestion.rpt
+guide_unrouted_nets $reports/5_3_eco_congestion.rpt
 
 # A pin that the kept wires leave without an access point stops the router
-# with DRT-1231. The nets on that pin's cell then lose their wires as well
-# and the router runs again.
+# with DRT-1231. The nets on that pin's cell then lose their wires as well,
+# get guides again and the router runs once more.
 set markers [route_changed_nets 4]
 if {$markers != 0} {
   utl::error FLW 112 "$markers markers remain after the ECO route, see $reports/5_3_eco_drc.rpt"

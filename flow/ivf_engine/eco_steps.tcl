@@ -175,6 +175,25 @@ proc destroy_wire {net} {
   }
 }
 
+# GUIDES
+# The detailed router routes every net that has guides, over the wires of
+# the others, so the global route's guides are kept only for nets without
+# wires. With every guide kept, a trial had 299,882 markers a fifth of the
+# way through the first iteration.
+proc guide_unrouted_nets {congestion_report} {
+  global block
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } elseif {[llength [$net getGuides]] > 0} {
+      incr guided
+    }
+  }
+  utl::info FLW 122 "$guided nets keep their guides"
+}
+
 # DETAILED ROUTE
 proc detailed_route_eco {} {
   global reports
@@ -187,7 +206,7 @@ proc detailed_route_eco {} {
 
 # Returns the marker count after the last iteration of the last pass.
 proc route_changed_nets {passes} {
-  global block
+  global block reports
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set start [clock seconds]
     set failed [catch {tee -variable routed detailed_route_eco} message]
@@ -218,9 +237,11 @@ proc route_changed_nets {passes} {
         }
       }
     }
+    global_route -start_incremental
     foreach net [dict values $nets] {
       destroy_wire $net
     }
+    guide_unrouted_nets $reports/5_3_eco_congestion_$pass.rpt
     utl::info FLW 119 "detailed route pass $pass: [expr {[clock seconds] - $start}] s, DRT-1231 at [expr {[llength $pins] / 2}] pins, [dict size $nets] more nets lose their wires"
   }
   utl::error FLW 120 "the detailed route still stops with DRT-1231 after $passes passes"
