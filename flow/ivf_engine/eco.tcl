@@ -60,23 +60,24 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# INCREMENTAL ROUTE
-# Only nets on added, resized or moved cells lose their wires. A net that
-# lost a load to a new buffer is among them through the buffer's input.
+# ROUTE
+# Every signal wire goes and the detailed router runs over the whole block,
+# because the router cannot keep the wires of a routed database that it reads
+# back. On run T20's, with only the 969 changed nets unrouted and guided, its
+# first iteration passed 1.6 million markers on the kept wires at 40% and
+# 22.8 GB, where T20's own route had 25,944 after its first iteration.
 set changed [changed_nets $snapshot]
-foreach net $changed {
-  destroy_wire $net
+utl::info FLW 111 "[llength $changed] nets changed"
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    destroy_wire $net
+  }
 }
-utl::info FLW 111 "[llength $changed] nets lose their wires"
 
-# The kept wires count against the capacity here, so a few overflows are
+# The old routes count against the capacity here, so a few overflows are
 # left to the detailed router, whose markers are what counts.
-guide_unrouted_nets $reports/5_3_eco_congestion.rpt
-
-# A pin that the kept wires leave without an access point stops the router
-# with DRT-1231. The nets on that pin's cell then lose their wires as well,
-# get guides again and the router runs once more.
-set markers [route_changed_nets 4]
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_eco_congestion.rpt
+set markers [detailed_route_markers]
 if {$markers != 0} {
   utl::error FLW 112 "$markers markers remain after the ECO route, see $reports/5_3_eco_drc.rpt"
 }

@@ -175,74 +175,15 @@ proc destroy_wire {net} {
   }
 }
 
-# GUIDES
-# The detailed router routes every net that has guides, over the wires of
-# the others, so the global route's guides are kept only for nets without
-# wires. With every guide kept, a trial had 299,882 markers a fifth of the
-# way through the first iteration.
-proc guide_unrouted_nets {congestion_report} {
-  global block
-  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-  set guided 0
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-    } elseif {[llength [$net getGuides]] > 0} {
-      incr guided
-    }
-  }
-  utl::info FLW 122 "$guided nets keep their guides"
-}
-
 # DETAILED ROUTE
-proc detailed_route_eco {} {
+# Returns the marker count after the router's last iteration.
+proc detailed_route_markers {} {
   global reports
-  detailed_route \
-    -output_drc $reports/5_3_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -or_seed 7 \
-    -verbose 1
-}
-
-# Returns the marker count after the last iteration of the last pass.
-proc route_changed_nets {passes} {
-  global block reports
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set start [clock seconds]
-    set failed [catch {tee -variable routed detailed_route_eco} message]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $routed]
-    if {!$failed} {
-      set counts [regexp -all -inline {Number of violations = ([0-9]+)} $routed]
-      if {[llength $counts] == 0} {
-        utl::error FLW 116 "the detailed route reported no marker count"
-      }
-      set markers [lindex $counts end]
-      utl::info FLW 117 "detailed route pass $pass: [expr {[clock seconds] - $start}] s, $markers markers"
-      return $markers
-    }
-    if {$message ne "DRT-1231" || [llength $pins] == 0} {
-      error $message
-    }
-
-    set nets [dict create]
-    foreach {match pin_name} $pins {
-      set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-      if {$inst eq "NULL"} {
-        utl::error FLW 118 "no cell for pin $pin_name"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    global_route -start_incremental
-    foreach net [dict values $nets] {
-      destroy_wire $net
-    }
-    guide_unrouted_nets $reports/5_3_eco_congestion_$pass.rpt
-    utl::info FLW 119 "detailed route pass $pass: [expr {[clock seconds] - $start}] s, DRT-1231 at [expr {[llength $pins] / 2}] pins, [dict size $nets] more nets lose their wires"
+  tee -variable routed [list detailed_route -output_drc $reports/5_3_eco_drc.rpt \
+    -droute_end_iter 64 -or_seed 7 -verbose 1]
+  set counts [regexp -all -inline {Number of violations = ([0-9]+)} $routed]
+  if {[llength $counts] == 0} {
+    utl::error FLW 116 "the detailed route reported no marker count"
   }
-  utl::error FLW 120 "the detailed route still stops with DRT-1231 after $passes passes"
+  return [lindex $counts end]
 }
