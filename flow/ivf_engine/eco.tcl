@@ -1,4 +1,4 @@
-# Top ECO: slew and hold repair on extracted parasitics, then an incremental route.
+# Top ECO: slew and hold repair on extracted parasitics, then the block routed again.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/ivf_engine/eco_steps.tcl
 

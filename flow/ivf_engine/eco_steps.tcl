@@ -8,8 +8,7 @@ proc extracted_timing {name} {
   read_parasitics $out/5_3_eco_$name.spef
   refresh_constraints
 
-  set report [open $reports/5_3_eco_$name.txt w]
-  puts $report [format "%-7s %12s %12s %12s %12s" corner "setup (ps)" "TNS (ps)" "hold (ps)" "hold TNS (ps)"]
+  set lines [list [format "%-7s %12s %12s %12s %12s" corner "setup (ps)" "TNS (ps)" "hold (ps)" "hold TNS (ps)"]]
   foreach corner {ss ff} {
     set scene [sta::find_scene $corner]
     set figures {}
@@ -17,13 +16,16 @@ proc extracted_timing {name} {
                                worst_slack_scene min total_negative_slack_scene_cmd min} {
       lappend figures [sta::format_time [sta::$measure $scene $min_max] 1]
     }
-    puts $report [format "%-7s %12s %12s %12s %12s" $corner {*}$figures]
+    lappend lines [format "%-7s %12s %12s %12s %12s" $corner {*}$figures]
   }
   foreach {step count} $::inserted {
-    puts $report "$step: $count cells added"
+    lappend lines "$step: $count cells added"
   }
+
+  set report [open $reports/5_3_eco_$name.txt w]
+  puts $report [join $lines \n]
   close $report
-  utl::info FLW 113 "$name: [join [split [string trim [exec cat $reports/5_3_eco_$name.txt]] \n] {; }]"
+  utl::info FLW 113 "$name: [join $lines {; }]"
 }
 
 set inserted {}
