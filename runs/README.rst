@@ -426,3 +426,5 @@ Records
   their stage times
 - ``21_top_routed_at_fixed_outline.rst``: runs T17 to T19, the top's port cells at their pins, the west strip's M6
   straps against the probe's pins, and the first routed top at the fixed outline with its signoff
+- ``22_top_eco_trials.rst``: the top's ECO stage on run T20's database, the hold repair's real buffer count, and the
+  detailed route with the wires kept, dropped or fixed
