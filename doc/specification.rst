@@ -56,6 +56,11 @@ The closure re-opened the RTL for the changes below, each with the report or rev
        command tag no longer holds bits that copy the list and bank.
      - Synthesis merged equal registers, so 144 register names and 25 partition inputs did not follow the RTL in
        signoff's rtl check of run T13.
+   * - The request queue holds the head's bank and slot in flops of its own, which the issue decision reads (see
+       "Top", "Request queue").
+     - In the signoff timing of run T20 at SS, ``u_request_queue.read_select[24]`` reached a gate enable of the
+       list-fetch register through the 32:1 head select and ``issue`` at -51.7 ps, and ``read_select[4]`` at
+       -14.2 ps.
 
 
 Arithmetic and number formats
@@ -279,6 +284,11 @@ Request queue
    fill-level flags, in the manner of "SWISS ARMY FIFO with fill level output" (Description and its flag outputs).
    Its room flag to the probe is registered and high while 16 entries are free after the hand-over in progress.
    The flag leaves out a pop in the same cycle, so it can rise one cycle late but is never high without room.
+   The head's bank and slot are also held in flops of their own, which the scheduler's issue decision reads, so the
+   32:1 select of the head entry is not on that path.
+   A pop loads them from the entry after the head, and the push inputs load them when a push meets an empty queue or
+   a pop at level one.
+   The other head fields come from the select, and every head field is defined only while ``head_valid`` is high.
 
 Scheduler
    Strict queue order.
@@ -290,6 +300,8 @@ Scheduler
    * the list-fetch register is empty
    * ``CTRL.ENABLE`` is set
 
+   The head's bank and slot come from the queue's registered copy, so the issue depends on flops through a few
+   gates only.
    The issue pops the queue and marks the bank and the port busy.
    A bank stays busy until its ``cmd_taken``, and a port until its table is done (see "Interface", section
    "List-fetch request").
@@ -915,6 +927,9 @@ Our own scripts cover what the ``signoff`` command does not:
 * a latency simulation of the top's RTL with the partitions' final netlists, in which the ``everyport`` case puts
   every bank on every port and each count must be 9, equal, and within the limit
 * a short four-state simulation (Icarus) in which no control output is unknown after reset
+* a proof by k-induction (SymbiYosys, ``formal/prove_queue.sh``) that the request queue with its registered head
+  fields gives the same outputs as the queue of commit ``3e9fe82`` without them, the head fields while
+  ``head_valid`` is high
 * flat timing across the hierarchy with extracted parasitics
 * utilization, channels, SLVT share, port skew, insertion delay and clock-tree slew
 * the CI check of the placed design and the flow settings against the floorplan and scan targets

@@ -32,6 +32,10 @@ module ivf_request_queue (
   logic [DEPTH-1:0] write_select;    // one-hot pointers
   logic [DEPTH-1:0] read_select;
   logic [48:0] head;
+  logic [1:0] head_bank_q;           // head_list[6:5]
+  logic [1:0] head_slot_q;
+  logic [1:0] after_bank;
+  logic [1:0] after_slot;
   logic [5:0] level_q;
   logic [5:0] level_up;
   logic [5:0] level_down;
@@ -64,7 +68,10 @@ module ivf_request_queue (
     end
   end
 
-  assign {head_slot, head_tag, head_dist, head_list} = head;
+  assign head_list = {head_bank_q, head[4:0]};
+  assign head_dist = head[38:7];
+  assign head_tag = head[46:39];
+  assign head_slot = head_slot_q;
 
   // POINTERS AND FILL LEVEL
   // The pop comes late in the cycle from the scheduler, so every update that
@@ -91,6 +98,36 @@ module ivf_request_queue (
       level_q <= pop ? level_down : level_up;
       empty_q <= ~push & (empty_q | (pop & level_one));
       full_q <= ~pop & (full_q | (push & level_below_full));
+    end
+  end
+
+  // HEAD BANK AND SLOT
+  // The scheduler's issue decision reads these two fields from flops, so the
+  // 32:1 head select is off the path into its gate enables. A pop loads the
+  // entry after the head, or at level one the push inputs, which hold the new
+  // head if there is one. An empty queue follows the push inputs.
+  // The copy has a reset although no output needs it: clock gating passes over
+  // flops with a synchronous reset, so the late pop stays at the D inputs
+  // instead of becoming a gate enable.
+  always_comb begin
+    after_bank = '0;
+    after_slot = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      after_bank = after_bank | ({2{read_select[(i + DEPTH - 1) % DEPTH]}} & entry[i][6:5]);
+      after_slot = after_slot | ({2{read_select[(i + DEPTH - 1) % DEPTH]}} & entry[i][48:47]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      head_bank_q <= 2'd0;
+      head_slot_q <= 2'd0;
+    end else if (pop) begin
+      head_bank_q <= level_one ? push_list[6:5] : after_bank;
+      head_slot_q <= level_one ? push_slot : after_slot;
+    end else if (empty_q) begin
+      head_bank_q <= push_list[6:5];
+      head_slot_q <= push_slot;
     end
   end
 
@@ -127,6 +164,8 @@ module ivf_request_queue (
     if (!rst_q) begin
       assert (!(push && full_q));
       assert (!(pop && empty_q));
+      assert (empty_q || head_bank_q == head[6:5]);
+      assert (empty_q || head_slot_q == head[48:47]);
     end
   end
 
