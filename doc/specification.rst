@@ -929,7 +929,8 @@ Our own scripts cover what the ``signoff`` command does not:
 * a short four-state simulation (Icarus) in which no control output is unknown after reset
 * a proof by k-induction (SymbiYosys, ``formal/prove_queue.sh``) that the request queue with its registered head
   fields gives the same outputs as the queue of commit ``3e9fe82`` without them, the head fields while
-  ``head_valid`` is high
+  ``head_valid`` is high, and that with the scheduler behind either queue every output of the scheduler is the same
+  in every cycle
 * flat timing across the hierarchy with extracted parasitics
 * utilization, channels, SLVT share, port skew, insertion delay and clock-tree slew
 * the CI check of the placed design and the flow settings against the floorplan and scan targets

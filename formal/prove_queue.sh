@@ -15,14 +15,19 @@ if [ "${1:-}" = "--reference" ]; then
   } > formal/ivf_request_queue_reference.sv
 fi
 
-# PROOF
-# The status is PASS only when the base case and the induction both pass, so a
-# counterexample, an undecided induction, a time-out or a tool error all fail.
+# PROOFS
+# The queue alone with a free pop, then the queue with the scheduler, whose
+# outputs are all compared in every cycle. A status is PASS only when the base
+# case and the induction both pass, so a counterexample, an undecided induction,
+# a time-out or a tool error all fail.
 out=build/formal
 mkdir -p "$out"
-sby -f -d "$out/queue_equivalence" formal/queue_equivalence.sby > "$out/queue_equivalence.log" 2>&1 || true
-grep -E "summary: +(failed|successful)|DONE" "$out/queue_equivalence.log" || true
-
-status=$(cat "$out/queue_equivalence/status" 2>/dev/null || echo "no status")
-echo "queue equivalence: $status"
-[[ $status == PASS* ]]
+failed=0
+for proof in queue_equivalence scheduler_equivalence; do
+  sby -f -d "$out/$proof" "formal/$proof.sby" > "$out/$proof.log" 2>&1 || true
+  grep -E "summary: +(failed|successful)|DONE" "$out/$proof.log" || true
+  status=$(cat "$out/$proof/status" 2>/dev/null || echo "no status")
+  echo "$proof: $status"
+  [[ $status == PASS* ]] || failed=1
+done
+exit $failed

@@ -91,7 +91,7 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's floorplan |
 | `scripts/` | scan insertion and stitching, the project's own checks, the test driver and an IR experiment |
 | `signoff/` | sign-off configurations and the locked limits |
-| `formal/` | the proof that the request queue's outputs equal those of its version before the registered head fields |
+| `formal/` | the proofs that the request queue, alone and with the scheduler, gives the outputs of its version before the registered head fields |
 | `designs/` | each level's design description, written by `scripts/make_designs.py` |
 | `doc/` | specification, interface, port budgets, floorplan, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
