@@ -106,8 +106,8 @@ module ivf_request_queue (
   // 32:1 head select is off the path into its gate enables. A pop loads the
   // entry after the head, or at level one the push inputs, which hold the new
   // head if there is one. An empty queue follows the push inputs.
-  // The copy has a reset although no output needs it: clock gating passes over
-  // flops with a synchronous reset, so the late pop stays at the D inputs
+  // The copy is reset although no output needs it, because clock gating passes
+  // over flops with a synchronous reset. The late pop then stays at D inputs
   // instead of becoming a gate enable.
   always_comb begin
     after_bank = '0;
