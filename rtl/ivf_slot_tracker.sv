@@ -32,31 +32,32 @@ module ivf_slot_tracker (
   // The bank pins arrive late, so they are counted a cycle later, and in
   // their own cycle they only meet the number of tables still needed, as
   // thresholds.
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      term_hit[s] = term_valid & (term_slot == 2'(s));
-      for (int b = 0; b < 4; b++) begin
-        read_hit[s][b] = read_done[b] & (read_done_slot[b] == 2'(s));
-      end
-      read_known[s] = read_count[s] + 4'(read_late[s][0]) + 4'(read_late[s][1]) + 4'(read_late[s][2])
-                    + 4'(read_late[s][3]);
-      read_total[s] = 3'(read_hit[s][0]) + 3'(read_hit[s][1]) + 3'(read_hit[s][2]) + 3'(read_hit[s][3]);
-      read_least[s][1] = |read_hit[s];
-      read_least[s][2] = |{read_hit[s][0] & read_hit[s][1], read_hit[s][0] & read_hit[s][2],
-                           read_hit[s][0] & read_hit[s][3], read_hit[s][1] & read_hit[s][2],
-                           read_hit[s][1] & read_hit[s][3], read_hit[s][2] & read_hit[s][3]};
-      read_least[s][3] = |{read_hit[s][0] & read_hit[s][1] & read_hit[s][2],
-                           read_hit[s][0] & read_hit[s][1] & read_hit[s][3],
-                           read_hit[s][0] & read_hit[s][2] & read_hit[s][3],
-                           read_hit[s][1] & read_hit[s][2] & read_hit[s][3]};
-      read_least[s][4] = &read_hit[s];
-      done[s] = 1'b0;
-      for (int k = 1; k <= 4; k++) begin
-        read_need[s][k] = read_known[s] == 4'(16 - k);
-        done[s] |= read_need[s][k] & read_least[s][k];
-      end
-      done[s] &= full_q[s];
+  for (genvar s = 0; s < 4; s++) begin : gen_slot
+    assign term_hit[s] = term_valid & (term_slot == 2'(s));
+
+    for (genvar b = 0; b < 4; b++) begin : gen_bank
+      assign read_hit[s][b] = read_done[b] & (read_done_slot[b] == 2'(s));
     end
+
+    assign read_known[s] = read_count[s] + 4'(read_late[s][0]) + 4'(read_late[s][1]) + 4'(read_late[s][2])
+                         + 4'(read_late[s][3]);
+    assign read_total[s] = 3'(read_hit[s][0]) + 3'(read_hit[s][1]) + 3'(read_hit[s][2]) + 3'(read_hit[s][3]);
+
+    assign read_least[s][1] = |read_hit[s];
+    assign read_least[s][2] = |{read_hit[s][0] & read_hit[s][1], read_hit[s][0] & read_hit[s][2],
+                                read_hit[s][0] & read_hit[s][3], read_hit[s][1] & read_hit[s][2],
+                                read_hit[s][1] & read_hit[s][3], read_hit[s][2] & read_hit[s][3]};
+    assign read_least[s][3] = |{read_hit[s][0] & read_hit[s][1] & read_hit[s][2],
+                                read_hit[s][0] & read_hit[s][1] & read_hit[s][3],
+                                read_hit[s][0] & read_hit[s][2] & read_hit[s][3],
+                                read_hit[s][1] & read_hit[s][2] & read_hit[s][3]};
+    assign read_least[s][4] = &read_hit[s];
+
+    for (genvar k = 1; k <= 4; k++) begin : gen_need
+      assign read_need[s][k] = read_known[s] == 4'(16 - k);
+    end
+
+    assign done[s] = full_q[s] & |(read_need[s] & read_least[s]);
   end
 
   // SLOT STATE

@@ -61,9 +61,7 @@ module ivf_stream_station #(
       if (rst || rst_q) begin
         target_copy[c] <= 4'b0;
       end else begin
-        for (int p = 0; p < 4; p++) begin
-          target_copy[c][p] <= in_valid & (in_port == 2'(p));
-        end
+        target_copy[c] <= {4{in_valid}} & (4'b0001 << in_port);
       end
     end
   end
