@@ -40,6 +40,7 @@ module ivf_port_stage #(
   logic [1:0][WIDTH-1:0] entry;                  // ring behind the output register
   logic [WIDTH-2:0] output_n;                    // output register, held inverted, the last flag apart
   (* keep *) logic [SLICES-1:0][2:0] read_select;  // one-hot source of the output register, a copy for each slice
+  logic [SLICES-1:0][3:0] output_source;         // the same or the held beat, after the ready
   logic [1:0] write_select;                      // one-hot ring entry for the next kept beat
   logic [1:0] ring_count;
   logic ring_read;                               // ring entry that holds the oldest beat
@@ -168,17 +169,25 @@ module ivf_port_stage #(
     end
 
     // output register
+    // Its gate opens for every beat on offer, and the ready picks between the
+    // new beat and the held one at the flops' inputs, where it has the whole
+    // cycle after the pin instead of a gate enable's. The held beat is a
+    // fourth term of the select, not an enable, which synthesis would turn
+    // into a second clock gate.
     ivf_clock_gate u_output_gate (
       .clk       (clk),
-      .enable    ((tbl_ready & output_offer) | output_wait),
+      .enable    (output_offer),
       .test_mode (test_mode),
       .gclk      (output_clock)
     );
 
+    assign output_source[s] = load ? {1'b0, read_select[s]} : 4'b1000;
+
     always_ff @(posedge output_clock) begin
-      output_n[OUTPUT_HIGH:LOW] <= ~((incoming[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][0]}})
-                                   | (entry[0][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][1]}})
-                                   | (entry[1][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][2]}}));
+      output_n[OUTPUT_HIGH:LOW] <= ~((incoming[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){output_source[s][0]}})
+                                   | (entry[0][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){output_source[s][1]}})
+                                   | (entry[1][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){output_source[s][2]}})
+                                   | (~output_n[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){output_source[s][3]}}));
     end
 
     // ring entries
