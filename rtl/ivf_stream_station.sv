@@ -24,6 +24,7 @@ module ivf_stream_station #(
   logic gclk;
   logic [3:0] target_q;
   (* keep *) logic [COPIES-1:0][3:0] target_copy;  // equal to target_q
+  logic [3:0] target_next;
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
@@ -55,14 +56,15 @@ module ivf_stream_station #(
   // TARGET COPIES
   // Each slice of each port select takes its data by a copy of its own, which
   // the placer draws into the east strip beside its loads, so no target wire
-  // fans out over a whole port stage in the cycle.
+  // fans out over a whole port stage in the cycle. The copies stand apart
+  // from the station's gate, whose branch would otherwise reach across the
+  // die to each of them, so they run on the free clock and hold through a
+  // term of their own inputs while the station is frozen.
+  assign target_next = {4{in_valid}} & (4'b0001 << in_port);
+
   for (genvar c = 0; c < COPIES; c++) begin : gen_copy
-    always_ff @(posedge gclk) begin
-      if (rst || rst_q) begin
-        target_copy[c] <= 4'b0;
-      end else begin
-        target_copy[c] <= {4{in_valid}} & (4'b0001 << in_port);
-      end
+    always_ff @(posedge clk) begin
+      target_copy[c] <= {4{~(rst | rst_q)}} & ((target_next & {4{~freeze}}) | (target_copy[c] & {4{freeze}}));
     end
   end
 
