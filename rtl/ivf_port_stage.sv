@@ -40,7 +40,7 @@ module ivf_port_stage #(
   logic [1:0][WIDTH-1:0] entry;                  // ring behind the output register
   logic [WIDTH-2:0] output_n;                    // output register, held inverted, the last flag apart
   (* keep *) logic [SLICES-1:0][2:0] read_select;  // one-hot source of the output register, a copy for each slice
-  logic [SLICES-1:0][3:0] output_source;         // the same or the held beat, after the ready
+  (* ready_term *) logic [WIDTH-2:0] output_next_n;  // the output register's next beat, before the ready
   logic [1:0] write_select;                      // one-hot ring entry for the next kept beat
   logic [1:0] ring_count;
   logic ring_read;                               // ring entry that holds the oldest beat
@@ -171,9 +171,9 @@ module ivf_port_stage #(
     // output register
     // Its gate opens for every beat on offer, and the ready picks between the
     // new beat and the held one at the flops' inputs, where it has the whole
-    // cycle after the pin instead of a gate enable's. The held beat is a
-    // fourth term of the select, not an enable, which synthesis would turn
-    // into a second clock gate.
+    // cycle after the pin instead of a gate enable's. The new beat is kept as
+    // a net, so the ready is the last select, and the choice is written as
+    // terms, not as an enable, which synthesis would turn into a second gate.
     ivf_clock_gate u_output_gate (
       .clk       (clk),
       .enable    (output_offer),
@@ -181,13 +181,13 @@ module ivf_port_stage #(
       .gclk      (output_clock)
     );
 
-    assign output_source[s] = load ? {1'b0, read_select[s]} : 4'b1000;
+    assign output_next_n[OUTPUT_HIGH:LOW] = ~((incoming[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][0]}})
+                                            | (entry[0][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][1]}})
+                                            | (entry[1][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][2]}}));
 
     always_ff @(posedge output_clock) begin
-      output_n[OUTPUT_HIGH:LOW] <= ~((incoming[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){output_source[s][0]}})
-                                   | (entry[0][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){output_source[s][1]}})
-                                   | (entry[1][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){output_source[s][2]}})
-                                   | (~output_n[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){output_source[s][3]}}));
+      output_n[OUTPUT_HIGH:LOW] <= (output_next_n[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){load}})
+                                 | (output_n[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){~load}});
     end
 
     // ring entries
