@@ -563,15 +563,12 @@ The stall is taken from a port that holds a beat, not from the ready pin alone.
 An empty port therefore does not stall its bank, and a scan engine that raises ready only after it sees valid
 still receives the first beat.
 
-``tblN_ready`` reaches no clock-gate enable, only flops of its own port stage:
+``tblN_ready`` reaches only flops of its own port stage, through at most two gates:
 
-* the output register, where it chooses between the new beat and the held one as a fourth term of each slice's
-  select
+* the enables of the clock gates (``ivf_clock_gate``) of the output register, one per 64-bit slice
 * the one-hot read selects, one copy per slice, and the ring's count, read index and write select
 * the valid and last flops of the output register, copy 1 and the table completion flag
 
-The clock gates (``ivf_clock_gate``) of the output register, one per 64-bit slice, open whenever a beat is on offer,
-from the 4:1 select or the ring, whatever the ready does.
 The clock gates of the ring entries open with every pushed beat, for the entry that the write select names, whatever
 the ready does.
 A beat that goes straight into the output register then lands in that entry as well, but only while the ring is

@@ -40,7 +40,6 @@ module ivf_port_stage #(
   logic [1:0][WIDTH-1:0] entry;                  // ring behind the output register
   logic [WIDTH-2:0] output_n;                    // output register, held inverted, the last flag apart
   (* keep *) logic [SLICES-1:0][2:0] read_select;  // one-hot source of the output register, a copy for each slice
-  (* ready_term *) logic [WIDTH-2:0] output_next_n;  // the output register's next beat, before the ready
   logic [1:0] write_select;                      // one-hot ring entry for the next kept beat
   logic [1:0] ring_count;
   logic ring_read;                               // ring entry that holds the oldest beat
@@ -169,25 +168,17 @@ module ivf_port_stage #(
     end
 
     // output register
-    // Its gate opens for every beat on offer, and the ready picks between the
-    // new beat and the held one at the flops' inputs, where it has the whole
-    // cycle after the pin instead of a gate enable's. The new beat is kept as
-    // a net, so the ready is the last select, and the choice is written as
-    // terms, not as an enable, which synthesis would turn into a second gate.
     ivf_clock_gate u_output_gate (
       .clk       (clk),
-      .enable    (output_offer),
+      .enable    ((tbl_ready & output_offer) | output_wait),
       .test_mode (test_mode),
       .gclk      (output_clock)
     );
 
-    assign output_next_n[OUTPUT_HIGH:LOW] = ~((incoming[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][0]}})
-                                            | (entry[0][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][1]}})
-                                            | (entry[1][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][2]}}));
-
     always_ff @(posedge output_clock) begin
-      output_n[OUTPUT_HIGH:LOW] <= (output_next_n[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){load}})
-                                 | (output_n[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){~load}});
+      output_n[OUTPUT_HIGH:LOW] <= ~((incoming[OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][0]}})
+                                   | (entry[0][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][1]}})
+                                   | (entry[1][OUTPUT_HIGH:LOW] & {(OUTPUT_HIGH-LOW+1){read_select[s][2]}}));
     end
 
     // ring entries
