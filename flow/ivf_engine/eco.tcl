@@ -34,8 +34,16 @@ count_added repair_design {
 # RSZ-0032 count is that of the last pass alone, which read as a repair that
 # gave up after a handful of buffers. A loop that buffers each endpoint left
 # under the margin at its own load pin, with its setup checked, takes the rest.
+# On run T21 the stock repair put two buffers on tbl0_ready's shared net
+# ahead of every output gate enable (100 ps), and the worst setup went from
+# -85.3 to -119.9 ps, so nets on setup paths under the margin are kept from it.
+set setup_margin 10
+set protected [protect_setup_paths $setup_margin]
 count_added repair_hold {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+}
+if {[llength $protected] > 0} {
+  unset_dont_touch $protected
 }
 count_added mend_hold {
   mend_hold $hold_margin

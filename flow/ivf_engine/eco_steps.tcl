@@ -47,6 +47,37 @@ proc hold_endpoints {margin} {
   return [lsort -real -index 1 $ends]
 }
 
+# Nets on a path under the setup margin take no hold buffer from the stock
+# repair, which otherwise buffers a shared net, such as a table ready ahead
+# of all its gate enables, for the sake of one late flop behind it.
+proc protect_setup_paths {margin} {
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    if {[catch {get_property $path points} points]} {
+      continue
+    }
+    foreach point $points {
+      if {[catch {get_property $point pin} pin] || $pin eq "NULL"} {
+        continue
+      }
+      if {[catch {get_nets -quiet -of_objects $pin} found]} {
+        continue
+      }
+      foreach net $found {
+        if {$net ne "NULL" && ![catch {get_full_name $net} name]} {
+          dict set nets $name $net
+        }
+      }
+    }
+  }
+  set protected [dict values $nets]
+  if {[llength $protected] > 0} {
+    set_dont_touch $protected
+  }
+  utl::info FLW 117 "[llength $protected] nets on paths under the $margin ps setup margin kept from the hold repair"
+  return $protected
+}
+
 proc remove_hold_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
