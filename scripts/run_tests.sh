@@ -81,6 +81,10 @@ for level in ivf_engine ivf_probe; do
   record "vt_share_$level" $?
 done
 
+# EQUIVALENCE OF THE REGISTERED QUEUE HEAD
+formal/prove_queue.sh >"$out/formal_queue.log" 2>&1
+record formal_queue $?
+
 # FLOORPLAN, SCAN TARGETS AND CHAIN RULES OF THE PLACED BANK
 python3 scripts/check_floorplan.py ivf_bank >"$out/floorplan_ivf_bank.log" 2>&1
 record floorplan_ivf_bank $?
