@@ -394,6 +394,58 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0
      - 0 after eight passes (2,860 s); signoff's routing check clean
      - 151,958
+   * - T21
+     - ivf_engine
+     - 3e9fe82 (the slot tracker's one-hot read count, ready-free ring gates, the port selects by target, reset-free
+       band outputs) with the ECO stage of 0331872, built by ``make``
+     - signoff
+     - -119.0 (signoff; ``tbl0_ready`` into an output gate copy)
+     - -13,350 (signoff)
+     - met at SS, -10.4 at FF (signoff, ECO included)
+     - 0
+     - 0 after five passes, and after the ECO's route; signoff's DRC and LVS clean
+     - 151,929
+   * - T22
+     - ivf_engine
+     - d017fc6 (the slot tracker's late count, per-slice target copies, the ready's terms kept as nets)
+     - global route
+     - -135.4 (flow; the readies into the output gates)
+     - -13,455 (flow)
+     - -130.2 (flow)
+     - 0
+     - not run
+     - not measured
+   * - T23
+     - ivf_engine
+     - 69455f0 (the ready chooses the held beat at the output flops), four threads
+     - tree stage
+     - -91.1 (flow)
+     - -155,693 (flow)
+     - -5.9 (flow)
+     - not run
+     - not run
+     - not measured
+   * - T24
+     - ivf_engine
+     - 343a1cf (as T23 with the choice after a kept select, target copies on the free clock, the registered queue
+       head), four threads
+     - global route
+     - -131.4 (flow)
+     - -175,485 (flow)
+     - -39.9 (flow)
+     - 0
+     - not run
+     - not measured
+   * - T25
+     - ivf_engine
+     - 53635ea (T22 with the target copies on the free clock and the registered queue head), four threads
+     - global route
+     - -100.0 (flow; the readies into the output gates)
+     - -12,343 (flow)
+     - -108.6 (flow)
+     - 0
+     - not run
+     - not measured
 
 Records
 -------
@@ -428,3 +480,5 @@ Records
   straps against the probe's pins, and the first routed top at the fixed outline with its signoff
 - ``22_top_eco_trials.rst``: the top's ECO stage on run T20's database, the hold repair's real buffer count, and the
   detailed route with the wires kept, dropped or fixed
+- ``23_top_port_paths.rst``: runs T21 to T25, the slot tracker, the port-stage paths of the table readies, the
+  target copies, the ECO run whole and its hold repair on the readies' nets

@@ -6,14 +6,13 @@ them a 512-entry INT16 distance table for four product-quantization scan engines
 The engine is built as three levels: the top `ivf_engine`, one probe partition `ivf_probe` and four copies of the
 bank partition `ivf_bank`, with 46 SRAM macros in all.
 The design is in its closure pass. The bank and the probe are signed off at their fixed outlines (SIGNOFF PASS,
-runs B7 and P9, built by `make` at commit `73881cd`). The top is not: runs T18 and T20 (built by `make` at commits
-`ad13815` and `0d52b8f` with the ECO left out) are routed at the fixed outline against the B7 and P9 views. T18's
-full signoff reads SIGNOFF FAIL, with IR drop, port buffers and the rtl pairing now met; T20's signoff of its
-timing, clock, electrical and routing checks reads setup -112.4 ps and hold -32.1 ps, with clock slew and routing
-now met (runs/21_top_routed_at_fixed_outline.rst). The RTL was frozen at commit `cab3391` and re-opened for the
-changes listed in the specification ("RTL freeze"), each with its reason.
+runs B7 and P9, built by `make` at commit `73881cd`). The top is not: run T21 (built by `make` at commit `3e9fe82`
+with the ECO stage of `0331872`, against the B7 and P9 views) is routed at the fixed outline with its ECO, and its
+full signoff reads SIGNOFF FAIL with setup -119.0 ps, hold -10.4 ps at FF, IR drop 3.35% and clock slew 67.1 ps at
+TT, and DRC, LVS and port skew now met (runs/23_top_port_paths.rst). The RTL was frozen at commit `cab3391` and
+re-opened for the changes listed in the specification ("RTL freeze"), each with its reason.
 
-![Routed top, run T18](runs/ivf_engine_final.png)
+![Routed top, run T21](runs/ivf_engine_final.png)
 
 ![Routed bank, run B7](runs/ivf_bank_final.png)
 
@@ -28,21 +27,21 @@ changes listed in the specification ("RTL freeze"), each with its reason.
 | `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run; `make latency` on runs B7 and P9 |
 | setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | run B7, signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | run P9, signoff |
-| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -112.4 ps (696 endpoints, TNS -26,940 ps), met at TT; output setup -13.1 ps (1 endpoint); hold -31.6 ps at FF (83 endpoints), -32.1 ps at SS, with the ECO left out (T18: setup -125.2 ps; T13: -166 ps and hold -203 ps) | run T20, signoff (timing, clock, electrical and routing checks) |
-| flat timing across the levels (func) | 0 ps or better | setup -106.0 ps at SS (704 endpoints); hold -31.6 ps at FF (328 endpoints), ECO left out (T18: -123.6 and -35.8 ps; T13: -224.6 and -202.9 ps) | runs B7, P9, T20, `scripts/flat_timing.py` |
-| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps; top 58.4 ps at SS (9 of 2,411 port registers), met at TT and FF; across the levels 2,862 of 8,976 register pairs over, the worst 137.7 ps (run T18) | runs B7, P9, T20, signoff; run T18, `scripts/flat_timing.py` |
-| static IR drop | bank and probe 1%, top 2% | met at every level: bank 0.23%, probe 0.46%, top 1.10% on VDD and VSS, 7.7 mV (T13: 14.09% and 9.74%) | runs B7, P9, T18, signoff |
-| clock slew at the registers' clock pins, TT | at most 60 ps | met at every level (top: T18 read 90.8 ps at 2,131 pins before the ICGx4 gate copies) | runs B7, P9, T20, signoff |
-| DRC and LVS | clean | bank and probe clean; top: run T18 had 54 DRC markers and 1 short, all where the west strip's M6 straps met the probe's pins; run T20, with those straps removed, routes clean in signoff's routing check, and DRC and LVS were not run on it | runs B7, P9, T18, T20, signoff |
+| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -119.0 ps (406 endpoints, TNS -13,350 ps); output setup -11.6 ps (1 endpoint); hold met at SS, -10.4 ps at FF (7 endpoints, all `idx_valid` into the probe) (T20, ECO left out: -112.4 ps over 696 and -31.6 ps; T13: -166 ps and -203 ps) | run T21, signoff |
+| flat timing across the levels (func) | 0 ps or better | setup -116.1 ps at SS (457 endpoints); hold -15.7 ps at FF (9 endpoints) (T20: -106.0 and -31.6 ps; T13: -224.6 and -202.9 ps) | runs B7, P9, T21, `scripts/flat_timing.py` |
+| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps, top met at every corner (T20: 58.4 ps at SS); across the levels 1,918 of 8,756 register pairs over, the worst 224.9 ps | runs B7, P9, T21, signoff; run T21, `scripts/flat_timing.py` |
+| static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46%; top 3.35% on VDD and VSS at the ECO's hold buffers in the west strip (T18, before the strip's M6 straps were removed and with no ECO: 1.10%; T13: 14.09%) | runs B7, P9, T21, T18, signoff |
+| clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met; top 67.1 ps at 72 of 11,972 pins, the request queue's entries (T20: met) | runs B7, P9, T21, signoff |
+| DRC and LVS | clean | clean at every level (top: DRC on signoff's sample of 488 of 2,438 windows; T18 had 54 M6 markers and 1 short in the west strip) | runs B7, P9, T21, signoff |
 | die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571, top 234,320 (T13: 231,115) | runs B7, P9, T18, signoff |
 | utilization of each partition | 56% | bank 55.9%, probe 55.1% | runs B7, P9, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
-| SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 0.9% (routed) | runs B7, P9, T20, `scripts/vt_share.py` |
+| SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 1.0% (routed) | runs B7, P9, T21, `scripts/vt_share.py` |
 | mutants caught (bars 26 of 30 and 14 of 20) | | top 29/30 and 18/20, bank 30/30 and 19/20, probe 28/30 and 19/20 | `make test` at commit `80f1bd2` (CI run) |
 | line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | `make test` at commit `80f1bd2` (CI run) |
-| cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 9,166, probe 30,742, top 25,733 synthesized | runs B7, P9; runs/13_kept_registers.rst |
-| global route overflow at the top | 0 | 0 | runs T17, T18 |
-| detailed routing markers at the top | 0 | 0 after eight passes (T18: 48 after all 64, the west strip's M6) | run T20 |
+| cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 9,166, probe 30,742, top 25,116 synthesized at this commit (run T21: 24,887) | runs B7, P9; runs/13_kept_registers.rst |
+| global route overflow at the top | 0 | 0 | runs T17, T18, T21 to T24 |
+| detailed routing markers at the top | 0 | 0 after five passes, and after the ECO's route (T18: 48 after all 64, the west strip's M6) | run T21 |
 
 ## Using it
 
@@ -99,53 +98,53 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 ## Open items and known weaknesses
 
 The partitions are closed at their fixed outlines by the flow of this commit (runs B7 and P9, each
-with a full `signoff run`). The top is routed at the fixed outline (runs T18 and T20, built by `make` with the ECO
-left out) and its signoff reads SIGNOFF FAIL. Run T19 routed T18's tree with no marker and then stopped in its ECO
-(`RSZ-0074` in the setup repair on the table ready's gates; the repair also crashed in two variants), so the top's
-ECO stage now runs the electrical repair in place of the setup repair; it has not yet run whole, and in its trial
-the hold repair inserted one buffer for 424 endpoints (runs/21_top_routed_at_fixed_outline.rst). No layout has yet
-been built by `make signoff` from an empty build folder, and release 1.0 is not declared.
+with a full `signoff run`). The top is routed at the fixed outline with its ECO (run T21, built by `make`), and its
+signoff reads SIGNOFF FAIL. This commit's RTL and flow differ from T21's in the slot tracker, the port selects'
+target copies, the registered queue head and the ECO's hold repair; they have been built to global route only
+(runs T22 to T25, not routed). No layout has yet been built by `make signoff` from an empty build folder, and
+release 1.0 is not declared.
 
-- **Top setup (run T20, signoff):** -112.4 ps at SS over 696 endpoints (TNS -26,940 ps), met at TT (T18: -125.2 ps
-  over 775, and -27.5 ps at TT). The worst now starts at `u_bank1/read_done` into the slot tracker; then come the
-  table readies' gate enables in their port stages (a ready arrives at half the period after its pin, and each
-  gate is clocked ahead of its registers by its own delay) and the hits of each bank into each port's select
-  (`station_freeze`, the stations' `rst_q` and `target_q` into `output_n`): each hit is formed in the band and its
-  buffer tree carries it 250 um east with loads all along (345 ps in run T17). Moving the ready logic between its
-  pins' cells and moving each high-fanout gate to the middle of its loads were tried and made things worse
-  (runs/21_top_routed_at_fixed_outline.rst); a ready-free gate enable with a ready-steered hold mux, and strip
-  copies of the hit's registers as for the stall, are the next ideas and are not yet tried.
-- **Top hold and slew (run T20, signoff):** hold -31.6 ps at FF over 83 endpoints and -32.1 ps at SS over 5 (scan
-  hops inside the stream stations), and 113 signal pins over the 320 ps slew limit, the worst 543.1 ps. Runs T18 and
-  T20 left out the ECO to leave time for their signoff. The top's ECO stage now runs the electrical repair and the
-  hold repair; in a trial on run T19's database the electrical repair mended 21 slew misses with 19 buffers, and
-  the hold repair inserted one buffer for 424 endpoints and gave up (`RSZ-0064`), so hold at the top has no working
-  repair yet.
-- **Top clock slew at TT:** met in run T20 (signoff), whose gate copies are ICGx4s; run T18's ICGx2 copies read
-  90.8 ps against 60 ps at 2,131 of 11,980 clock pins.
-- **Top port skew (run T20):** 58.4 ps at SS against 45.5 ps at 9 of 2,411 port registers (the worst
-  `gen_port[1].u_port_stage.table_done`, 58 ps before the mean); met at TT and FF.
-- **West strip against the probe's pins:** in run T18 the detailed router left 48 markers after all 64 passes, and
-  signoff found 54 DRC markers and 1 short, all M6 at x = 2.54 to 2.60 um: the top's M6 straps crossed the strip and
-  ended 0.104 um short of the probe's M6 pins. The top's global-route stage now removes those strap pieces (246
-  shapes with their vias; both supply nets stay connected); runs T19 and T20 then routed with no marker after nine
-  and eight passes, and T20 passes signoff's routing check. DRC and LVS have not been run on T20.
-- **Met at the top since run T13:** IR drop (1.10% against 2%, from 14.09%), a buffer at every port, and the rtl
-  pairing of registers and macro inputs (run T18, signoff). The crossings check found one unlisted crossing, the
-  synchronous clear of `u_ahb_slave.held_valid` from `hresetn` (design review C1), now listed with its reason.
-- **Top's own checks on runs T18 and T20:** floorplan, scan chains and SLVT share pass on both (0.9% SLVT in
-  T20). Flat timing fails with the top's own misses: on T20 setup -106.0 ps at SS and hold -31.6 ps at FF, with
-  2,784 of 8,976 register pairs across the boundaries outside the port-skew window (worst 159.4 ps); on T18
-  -123.6 ps, -35.8 ps and 2,862 pairs (worst 137.7 ps, from 234.6 ps in T13). On T18 the shift-mode scan-input check
-  fails on the same scan hops (-39.2 ps at SS, -35.8 ps at FF), and the scan-shift simulation passes (every chain,
-  24 checks); neither has run on T20. doc/budgets.rst gives the margin of each partition interface on T18.
-- **Machine time:** on run T20, the tree stage took 629 s, global route 339 s, detailed route 2,860 s at twelve
-  threads (22.7 GB peak; 4,197 s in run T18, whose strip markers kept the router to all 64 passes) and the final
-  stage 159 s; run T18's full signoff took 1 h 43 min. Each tool run adds its time and peak memory to
-  `build/LEVEL/logs/stage_times.txt`.
-- **Memory of the machine:** the top's detailed route peaks at about 23 GB (run T18) and its signoff run's main
-  process at about 22 to 25 GB, with Yosys proofs of 12 to 17 GB beside it early in the run. A detailed route of the
-  top beside the top's signoff was stopped twice by the out-of-memory killer (run T19). Run them alone.
+- **Top setup (run T21, signoff):** -119.0 ps at SS over 406 endpoints (TNS -13.35 ns; T20: -112.4 ps over 696,
+  -26.9 ns). Every worst path is a table ready into its port stage's output gate copies: a ready arrives at half the
+  period after its pin, each gate copy is clocked ahead of its flops, and the ECO's stock hold repair had put two
+  buffers (103 ps) on `tbl0_ready`'s net. Before the ECO the flow read -85.3 ps, led by `u_bank1/read_done` into the
+  slot tracker. Since T21 the slot tracker counts a cycle's reads a cycle later, the port selects take their data by
+  per-slice target copies, the queue head's bank and slot are registered, and the ECO keeps setup paths' nets from
+  the stock hold repair. At global route (run T25, four threads) the readies are then the only class below -60 ps:
+  -100.0 ps into the output gates and -82.6 ps into `write_select`. The same RTL placed the readies' logic at -63.9 ps
+  in T21 and -135.2 ps in T22, so each port stage's control logic has to be placed by its ready pin; no run does that
+  yet. Moving the ready to the 2,240 output flops instead of the gates was tried (runs T23, T24) and reverted: it
+  cost TNS -155 to -175 ns and 5,500 cells (runs/23_top_port_paths.rst).
+- **Top clock tree:** the registers' mean clock at SS was 1,007 ps in T21 and 1,058 to 1,105 ps in T22 to T25, where
+  the request queue's entries and the command and list-fetch registers set the balance's target. Each port path loses
+  about a tenth of that insertion between the late mean that its budget counts from and its flop's early clock.
+  Clock slew at TT is 67.1 ps at 72 pins of the request queue's entries in T21 (met in T20).
+- **Top hold (run T21, signoff):** met at SS; -3.4 ps at TT and -10.4 ps at FF over 7 endpoints, all `idx_valid`
+  into the probe, whose setup (-4.7 ps in the flow) leaves no room for a hold buffer. The ECO's stock hold repair
+  inserts hundreds of buffers and ends with `RSZ-0064`; its closing count is that of its last pass only
+  (runs/22_top_eco_trials.rst).
+- **Top IR drop (run T21):** 3.35% on VDD and VSS against 2% at the ECO's hold buffers in the west strip beside the
+  probe, whose M6 straps the global-route stage removes so that the probe's M6 pins can be reached (run T18, with
+  the straps and no ECO: 1.10%). The strip has to be kept free of repair cells, or fed otherwise.
+- **Top signal slew (run T21):** 417.3 ps against 320 ps at 59 pins at SS after the ECO's electrical repair (T20,
+  no ECO: 113 pins, 543.1 ps).
+- **ECO route:** the ECO destroys every signal wire and routes the whole top again (3,691 s in T21), because the
+  router reports markers on the wires of a routed database that it reads back; routes with the wires kept did not
+  finish (runs/22_top_eco_trials.rst).
+- **Met at the top:** DRC and LVS (run T21, signoff's DRC sample of 488 windows), port skew at every corner (T21), a
+  buffer at every port and the rtl pairing (since T18), and the crossings check.
+- **Top's own checks on run T21:** floorplan, scan chains, SLVT share (1.0%), the scan-shift simulation and the
+  shift-mode scan-input check at SS pass. The shift check at FF fails at -9.8 ps (6 scan hops in the stream
+  stations), and flat timing fails with setup -116.1 ps at SS, hold -15.7 ps at FF and 1,918 of 8,756 register pairs
+  across the boundaries outside the port-skew window (worst 224.9 ps). The four-state check fails on T21's RTL,
+  whose slot tracker Icarus rejects; it passes from commit `26df2c1` on. doc/budgets.rst gives the margin of each
+  partition interface on T18.
+- **Machine time:** on run T21 at twelve threads, the tree stage took 583 s, global route 287 s, detailed route
+  3,604 s (with other runs on the machine) and the ECO 3,691 s, most of it its detailed route (23.7 GB peak); its full
+  signoff took 2 h 2 min (7,300 s). Each tool run adds its time and peak memory to `build/LEVEL/logs/stage_times.txt`.
+- **Memory of the machine:** the top's detailed route and the ECO's peak at about 22 to 24 GB and the top's signoff
+  run's main process at about 20 to 25 GB, with Yosys proofs of 12 to 17 GB beside it early in the run. A detailed
+  route of the top beside the top's signoff was stopped twice by the out-of-memory killer (run T19). Run them alone.
 - **Term write in each stall cycle:** the `termstall` run (onebank case) sends each query to an idle probe, so its
   16 term writes fall at a fixed offset from its last beat, and streams the held tables of the query before through
   bank 0 across them. The first and last queries run with ready high and measure that offset from the gaps in the
@@ -163,10 +162,10 @@ been built by `make signoff` from an empty build folder, and release 1.0 is not 
   at `216469b` also left `ivf_reset_tree.sv:29` (`u_bank1`'s reset copy stuck at 0): no run reset the core while
   a bank held a table and a waiting command, and `reset_core` now does so for every bank and fails on that mutant
   (a scratch copy of the RTL, run by hand), so it is no longer listed below:
-  - `ivf_slot_tracker.sv:63`, slot 3's full flag inverted while its terms are written: the probe hands results over
+  - `ivf_slot_tracker.sv:89`, slot 3's full flag inverted while its terms are written: the probe hands results over
     only after all 16 term beats of a slot, so no request of that slot exists then, and the scheduler's slot-full
     check is a redundant guard under the probe's ordering.
-  - `ivf_request_queue.sv:54`, one entry's write enable stuck on: results enter in whole hand-overs of 16 from a
+  - `ivf_request_queue.sv:58`, one entry's write enable stuck on: results enter in whole hand-overs of 16 from a
     reset pointer, so only entries 0 and 16 can stand under a full queue (the run that fills the queue catches the
     same fault there), and any other entry is written only while it is empty. Equivalent at the ports.
   - `ivf_command_station.sv:42`, the station's data enable stuck on: the bank reads the command fields only with
