@@ -321,6 +321,8 @@ Crossbar and ports
    left the stream station, and an RTL assertion checks it at every port.
    The data, tag and distance are therefore selected by the stations' targets alone, and the freeze reaches only the
    last flag and the push, which decide whether the beat is taken.
+   Each of the nine 64-bit slices of a select reads its own copy of every station's targets, held in the station on
+   the free clock and equal to the targets in every cycle (asserted).
    The selects freeze on the strip copies of the second stall registers, which stand in the east strip beside them
    (section "Backpressure").
 
