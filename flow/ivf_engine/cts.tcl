@@ -15,6 +15,8 @@ set_flow_dont_use
 # PORT CELLS
 source $flow_dir/ivf_engine/port_cells.tcl
 step_done "port cells"
+source $flow_dir/ivf_engine/ready_cells.tcl
+step_done "ready cells"
 
 set block [ord::get_db_block]
 set db [ord::get_db]
