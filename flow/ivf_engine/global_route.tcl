@@ -12,11 +12,38 @@ set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 # markers left by the detailed router of run T18 were M6 shorts and
 # end-of-line keep-outs against VDD and VSS at x = 2.5 to 2.6 um. The strap
 # pieces in the strip beside the probe go, with the vias that land on them.
-# The strip's rails keep their supply through the M5 straps that run the
-# strip's whole height and meet the M6 straps above and below the probe.
+# Only the pieces within 2 um (in height) of one of the probe's west pins
+# go: those pins stand in one band of 69 um, and the strip's rails kept their
+# supply only through the M5 straps that run the strip's whole height, so
+# with every piece removed the ECO's hold buffers beside the probe dropped
+# 3.35% on VDD and VSS (run T21's signoff).
 set strip_block [ord::get_db_block]
-set strip_probe [[$strip_block findInst u_probe] getBBox]
+set strip_probe_inst [$strip_block findInst u_probe]
+set strip_probe [$strip_probe_inst getBBox]
 set strip_m6 [[[ord::get_db] getTech] findLayer M6]
+set strip_margin [ord::microns_to_dbu 2.0]
+set strip_pins {}
+foreach iterm [$strip_probe_inst getITerms] {
+  if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pin_box [$iterm getBBox]
+  if {[$pin_box xMin] - [$strip_probe xMin] <= [ord::microns_to_dbu 0.5]} {
+    lappend strip_pins [list [expr {[$pin_box yMin] - $strip_margin}] [expr {[$pin_box yMax] + $strip_margin}]]
+  }
+}
+if {[llength $strip_pins] == 0} {
+  utl::error FLW 98 "no west pin of the probe found"
+}
+proc strip_near_pin {box} {
+  global strip_pins
+  foreach span $strip_pins {
+    if {[$box yMax] >= [lindex $span 0] && [$box yMin] <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc strip_box_layers {box} {
   if {![$box isVia]} {
     return [list [$box getTechLayer]]
@@ -34,6 +61,9 @@ foreach net_name {VDD VSS} {
       if {[$box xMax] > [$strip_probe xMin] || [$box yMin] < [$strip_probe yMin] || [$box yMax] > [$strip_probe yMax]} {
         continue
       }
+      if {![strip_near_pin $box]} {
+        continue
+      }
       if {[lsearch -exact [strip_box_layers $box] $strip_m6] >= 0} {
         odb::dbSBox_destroy $box
         incr strip_removed
@@ -44,7 +74,7 @@ foreach net_name {VDD VSS} {
 if {$strip_removed == 0} {
   utl::error FLW 98 "no M6 strap piece found in the west strip"
 }
-utl::info FLW 98 "$strip_removed M6 strap pieces and their vias removed from the west strip"
+utl::info FLW 98 "$strip_removed M6 strap pieces and their vias removed from the west strip, beside [llength $strip_pins] probe pins"
 
 # PORT CHAINS INTO THE PARTITIONS
 # The query and index ports lead straight into the probe's west pins. When
