@@ -90,6 +90,20 @@ set gate_block [ord::get_db_block]
 # (12 within 24 um) reached 81.2 ps but doubled the gates and their enable
 # misses (TNS -36.6 to -73.7 ns).
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# A cluster of more than 16 registers gets an ICGx5: an ICGx4 with 24
+# registers over 19 by 21 um read 67.1 ps at TT at its registers' clock pins,
+# against signoff's 60 ps (the request queue's entries, run T21).
+set large_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set large_cluster 16
+set large_count 0
+proc cluster_master {master cluster} {
+  global gate_master large_master large_cluster large_count
+  if {$master eq $gate_master && [llength $cluster] > $large_cluster} {
+    incr large_count
+    return $large_master
+  }
+  return $master
+}
 set parent_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gate_count 0
 set clone_count 0
@@ -122,7 +136,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set gate_cluster_span 40.0
     }
     set clusters [split_points [gate_points $output]]
-    $inst swapMaster $master
+    $inst swapMaster [cluster_master $master [lindex $clusters 0]]
     lassign [points_middle [lindex $clusters 0]] x y
     $inst setLocation $x $y
     set number 0
@@ -130,7 +144,7 @@ for {set round 1} {$round <= 4} {incr round} {
       incr number
       incr clone_count
       set name "[$inst getName]_clone$number"
-      set clone [odb::dbInst_create $gate_block $master $name]
+      set clone [odb::dbInst_create $gate_block [cluster_master $master $cluster] $name]
       lappend done $name
       lassign [points_middle $cluster] x y
       $clone setLocation $x $y
@@ -153,7 +167,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 global_connect
-utl::info FLW 60 "$gate_count clock gates, $clone_count copies added next to their registers"
+utl::info FLW 60 "$gate_count clock gates, $clone_count copies added next to their registers, $large_count of them ICGx5s"
 
 # FREE REGISTERS
 # The registers on the clock net itself get the same clusters, each behind
