@@ -313,9 +313,13 @@ foreach inst [macro_instances] {
   }
 }
 utl::info FLW 94 [format "partition pins before the hold repair: %d below zero, worst %.1f ps" $failing $worst]
+set ready_nets [ready_cone_nets]
+set_dont_touch $ready_nets
+utl::info FLW 99 "[llength $ready_nets] nets of the ready cones kept from the hold repair"
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]} {
   utl::warn FLW 93 "hold repair stopped at its buffer cap, the rest is left to the ECO: $message"
 }
+unset_dont_touch $ready_nets
 step_done "hold repair"
 foreach inst $tree_cells {
   $inst setDoNotTouch 0

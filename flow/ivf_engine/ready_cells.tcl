@@ -244,3 +244,46 @@ utl::info FLW 98 "$ready_moved ready cells moved to their pins, $ready_removed c
 
 detailed_placement -max_displacement {3500 350}
 check_placement -verbose
+
+# The nets from each ready pin through its cone, found again after the
+# repairs have buffered them. The tree stage's hold repair leaves them alone:
+# on run T25 it had put ten hold buffers into tbl1_ready's cone, and a hold
+# buffer on a shared ready net delays every gate enable behind it (run T21's
+# ECO). Hold at the cone's flops and gates is the ECO's, at each load pin with
+# its setup checked.
+# Returns the timer's nets.
+proc ready_cone_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  for {set port 0} {$port < 4} {incr port} {
+    set front [list [[$block findBTerm tbl${port}_ready] getNet]]
+    set seen {}
+    for {set depth 0} {$depth < 24 && [llength $front] > 0} {incr depth} {
+      set next {}
+      foreach net $front {
+        if {[dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver ne ""} {
+          lappend nets {*}[get_nets -of_objects [sta_pin $driver]]
+        } else {
+          lappend nets {*}[get_nets [$net getName]]
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && ![ready_is_sequential [$iterm getInst]]} {
+            lappend next {*}[ready_outputs [$iterm getInst]]
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return $nets
+}
