@@ -6,18 +6,21 @@
 # its select gates and came back to the output gates beside the pin through
 # six repair buffers (292 ps from pin to gate enable, -100 ps at global
 # route), and the same netlist placed it at -64 ps in run T21 and -135 ps in
-# run T22. The ready's last selects therefore go to the pin:
-# - the cells that the ready reaches through logic alone, up to the gate
-#   enables and flops (its cone), lose their repair buffers and move to the
-#   pin;
-# - the port stage's control flops that the cone feeds (ring count and read
-#   pointer, write select, valid, last, stall, completion) move with them;
-# - each slice's read select copy moves to the middle of its slice's output
-#   register;
-# - the logic that forms the cone's other inputs from registers, up to three
-#   levels back and unless another port's cone needs it too, moves to the pin.
-# Those terms come from registers and have the whole period; the ready has
-# half of it. The tree stage's repairs buffer the new wires that follow.
+# run T22. The cells that the ready reaches through logic alone (its cone)
+# therefore lose their repair buffers, and those that lead to the output
+# gates' enables alone go to the pin.
+# Two wider moves were tried on the tree stage of run T26 and left out:
+# - the terms that the cone selects between, moved to the pin as well,
+#   strung the station freeze copies' 15 levels of logic over 250 um of wire
+#   (-95.0 ps into the read selects); they come from registers and keep the
+#   whole period where they are formed, beside the stations;
+# - the control flops (ring count and pointer, write select, valid, last,
+#   stall, completion) at the pin and each read select copy at its slice's
+#   output register made new clusters on the free clock at the strip's far
+#   ends: the tree's last 1% of sinks came 147 ps later, and the balance took
+#   every register's clock from 1,057.7 to 1,195.7 ps at SS; the completion
+#   flop at port 0's pin also missed the counters by 103.8 ps.
+# The tree stage's repairs buffer the new wires that follow.
 # Needs port_spot from port_cells.tcl.
 
 set ready_block [ord::get_db_block]
@@ -60,20 +63,9 @@ proc ready_driver_inst {net} {
   return ""
 }
 
-proc ready_prefix {port} {
-  return "gen_port\\\[$port\\\].u_port_stage."
-}
-
-proc ready_in_stage {inst port} {
-  set prefix [ready_prefix $port]
-  return [string equal -length [string length $prefix] $prefix [$inst getName]]
-}
-
 set ready_moved 0
 set ready_removed 0
 set ready_cones {}
-set ready_backs {}
-set ready_endpoints {}
 set ready_spots {}
 
 # THE READY'S CONE
@@ -89,7 +81,6 @@ for {set port 0} {$port < 4} {incr port} {
 
   set front [list [$bterm getNet]]
   set cone {}
-  set ends {}
   for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
     set next {}
     foreach net $front {
@@ -99,9 +90,6 @@ for {set port 0} {$port < 4} {incr port} {
         }
         set inst [$iterm getInst]
         if {[ready_is_sequential $inst]} {
-          if {[lsearch -exact $ends $inst] < 0} {
-            lappend ends $inst
-          }
           continue
         }
         if {[lsearch -exact $cone $inst] >= 0} {
@@ -114,7 +102,6 @@ for {set port 0} {$port < 4} {incr port} {
     set front $next
   }
   dict set ready_cones $port $cone
-  dict set ready_endpoints $port $ends
 }
 
 # REPAIR BUFFERS IN THE CONES
@@ -142,46 +129,42 @@ dict for {port cone} $ready_cones {
   dict set ready_cones $port $kept
 }
 
-# THE TERMS BEHIND THE CONES
-# Up to three levels of logic back from each cone cell's other inputs, through
-# no buffer or inverter of a wide net; a cell that two ports' cones reach stays.
-set back_owner {}
-dict for {port cone} $ready_cones {
-  set cone_nets {}
-  foreach inst $cone {
-    lappend cone_nets {*}[ready_outputs $inst]
-  }
-  set front $cone
-  set back {}
-  for {set depth 0} {$depth < 3 && [llength $front] > 0} {incr depth} {
+# MOVES
+# A cone cell whose every endpoint is an output gate's enable goes to the pin;
+# the gate copies stand beside their registers along the pin's quarter of the
+# east strip. Cells that also feed flops stay where the placer put them.
+proc ready_gate_only {inst} {
+  set front [ready_outputs $inst]
+  set seen {}
+  for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
     set next {}
-    foreach inst $front {
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      if {[llength [$net getBTerms]] > 0} {
+        return 0
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
           continue
         }
-        set net [$iterm getNet]
-        if {[lsearch -exact $cone_nets $net] >= 0 || [ready_load_count $net] > 8} {
+        set load [$iterm getInst]
+        if {[ready_is_sequential $load]} {
+          if {![string match ICG* [[$load getMaster] getName]] || [[$iterm getMTerm] getName] ne "ENA"} {
+            return 0
+          }
           continue
         }
-        set driver [ready_driver_inst $net]
-        if {$driver eq "" || [ready_is_sequential $driver]} {
-          continue
-        }
-        if {[lsearch -exact $cone $driver] >= 0 || [lsearch -exact $back $driver] >= 0} {
-          continue
-        }
-        lappend back $driver
-        lappend next $driver
-        dict lappend back_owner [$driver getName] $port
+        lappend next {*}[ready_outputs $load]
       }
     }
     set front $next
   }
-  dict set ready_backs $port $back
+  return 1
 }
 
-# MOVES
 proc ready_place {inst x y} {
   global ready_moved
   $inst setLocation $x $y
@@ -191,54 +174,15 @@ proc ready_place {inst x y} {
 
 dict for {port cone} $ready_cones {
   lassign [dict get $ready_spots $port] x y
+  set moved 0
   foreach inst [lrange $cone 1 end] {
-    ready_place $inst $x $y
-  }
-  set shared 0
-  foreach inst [dict get $ready_backs $port] {
-    if {[llength [lsort -unique [dict get $back_owner [$inst getName]]]] > 1} {
-      incr shared
-      continue
+    if {[ready_gate_only $inst]} {
+      ready_place $inst $x $y
+      incr moved
     }
-    ready_place $inst $x $y
   }
-  set flops 0
-  set selects 0
-  foreach inst [dict get $ready_endpoints $port] {
-    if {![ready_in_stage $inst $port] || [string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set name [$inst getName]
-    set prefix [ready_prefix $port]
-    if {[regexp {^read_select\\\[([0-9]+)\\\]} [string range $name [string length $prefix] end] -> bit]} {
-      # The copy of slice s drives that slice's output register.
-      set slice [expr {$bit / 3}]
-      set low [expr {$slice * 64}]
-      set high [expr {min($low + 63, 559)}]
-      set sx 0
-      set sy 0
-      set count 0
-      for {set i $low} {$i <= $high} {incr i} {
-        set flop [$ready_block findInst "${prefix}output_n\\\[$i\\\]\$_DFF_P_"]
-        if {$flop eq "NULL"} {
-          continue
-        }
-        lassign [$flop getLocation] fx fy
-        incr sx $fx
-        incr sy $fy
-        incr count
-      }
-      if {$count > 0} {
-        ready_place $inst [expr {$sx / $count}] [expr {$sy / $count}]
-        incr selects
-      }
-      continue
-    }
-    ready_place $inst $x $y
-    incr flops
-  }
-  utl::info FLW 97 [format "tbl%d_ready: %d cone cells, %d term cells (%d shared left), %d control flops, %d select copies" \
-    $port [expr {[llength $cone] - 1}] [expr {[llength [dict get $ready_backs $port]] - $shared}] $shared $flops $selects]
+  utl::info FLW 97 [format "tbl%d_ready: %d cone cells, %d of them before the gate enables alone, moved" \
+    $port [expr {[llength $cone] - 1}] $moved]
 }
 utl::info FLW 98 "$ready_moved ready cells moved to their pins, $ready_removed cone buffers removed"
 
