@@ -7,9 +7,9 @@
 # six repair buffers (292 ps from pin to gate enable, -100 ps at global
 # route), and the same netlist placed it at -64 ps in run T21 and -135 ps in
 # run T22. The cells that the ready reaches through logic alone (its cone)
-# therefore lose their repair buffers, and those that lead to the output
-# gates' enables alone go to the pin.
-# Two wider moves were tried on the tree stage of run T26 and left out:
+# therefore lose their repair buffers, and the output gates take their enable
+# from a gate of their own at the pin (below).
+# Wider moves were tried on the tree stage of run T26 and left out:
 # - the terms that the cone selects between, moved to the pin as well,
 #   strung the station freeze copies' 15 levels of logic over 250 um of wire
 #   (-95.0 ps into the read selects); they come from registers and keep the
@@ -19,7 +19,10 @@
 #   output register made new clusters on the free clock at the strip's far
 #   ends: the tree's last 1% of sinks came 147 ps later, and the balance took
 #   every register's clock from 1,057.7 to 1,195.7 ps at SS; the completion
-#   flop at port 0's pin also missed the counters by 103.8 ps.
+#   flop at port 0's pin also missed the counters by 103.8 ps;
+# - moving only the cone cells that lead to the gate enables alone moved one
+#   AND gate a port, behind the OR of the ready with load_wait that the valid
+#   and last flops share in the band.
 # The tree stage's repairs buffer the new wires that follow.
 # Needs port_spot from port_cells.tcl.
 
@@ -129,62 +132,84 @@ dict for {port cone} $ready_cones {
   dict set ready_cones $port $kept
 }
 
-# MOVES
-# A cone cell whose every endpoint is an output gate's enable goes to the pin;
-# the gate copies stand beside their registers along the pin's quarter of the
-# east strip. Cells that also feed flops stay where the placer put them.
-proc ready_gate_only {inst} {
-  set front [ready_outputs $inst]
-  set seen {}
-  for {set depth 0} {$depth < 16 && [llength $front] > 0} {incr depth} {
-    set next {}
-    foreach net $front {
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      if {[llength [$net getBTerms]] > 0} {
-        return 0
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set load [$iterm getInst]
-        if {[ready_is_sequential $load]} {
-          if {![string match ICG* [[$load getMaster] getName]] || [[$iterm getMTerm] getName] ne "ENA"} {
-            return 0
-          }
-          continue
-        }
-        lappend next {*}[ready_outputs $load]
+# GATE ENABLES AT THE PIN
+# The output gates' enable is (ready & offer) | wait, where offer and wait are
+# terms formed from registers that synthesis keeps as nets. Synthesis shares
+# (ready | load_wait) with the valid and last flops and ANDs it with offer,
+# so the ready had to reach the band and come back. Each port's gates now take
+# their enable from an AO21 of their own at the pin, fed by the pin's buffer
+# and the two terms; the shared logic keeps its other loads, and cells left
+# with no load go.
+set ready_master [[ord::get_db] findMaster AO21x2_ASAP7_75t_L]
+set ready_dead 0
+
+proc ready_remove_unloaded {net} {
+  global ready_dead
+  while {$net ne "NULL" && [llength [port_signal_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+    set driver [ready_driver_inst $net]
+    if {$driver eq "" || [ready_is_sequential $driver]} {
+      return
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
       }
     }
-    set front $next
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr ready_dead
+    foreach input $inputs {
+      ready_remove_unloaded $input
+    }
+    return
   }
-  return 1
-}
-
-proc ready_place {inst x y} {
-  global ready_moved
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr ready_moved
 }
 
 dict for {port cone} $ready_cones {
   lassign [dict get $ready_spots $port] x y
-  set moved 0
-  foreach inst [lrange $cone 1 end] {
-    if {[ready_gate_only $inst]} {
-      ready_place $inst $x $y
-      incr moved
+  set pin_net [[lindex $cone 0] findITerm Y]
+  set pin_net [$pin_net getNet]
+  set stage "gen_port\\\[$port\\\].u_port_stage"
+  set offer [$ready_block findNet "$stage.output_offer"]
+  set wait [$ready_block findNet "$stage.output_wait"]
+  if {$offer eq "NULL" || $wait eq "NULL"} {
+    utl::error FLW 96 "$stage: the output_offer and output_wait nets are missing"
+  }
+  set gate [odb::dbInst_create $ready_block $ready_master "ready_enable_$port"]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A1] connect $pin_net
+  [$gate findITerm A2] connect $offer
+  [$gate findITerm B] connect $wait
+  set enable [odb::dbNet_create $ready_block "ready_enable_${port}_net"]
+  [$gate findITerm Y] connect $enable
+  set old_nets {}
+  set gates 0
+  foreach inst [$ready_block getInsts] {
+    set name [$inst getName]
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string equal -length [string length "$stage.gen_slice"] "$stage.gen_slice" $name]
+        || ![string match "*.u_output_gate.u_icg" $name]} {
+      continue
+    }
+    set ena [$inst findITerm ENA]
+    set old [$ena getNet]
+    $ena disconnect
+    $ena connect $enable
+    incr gates
+    if {$old ne "NULL" && [lsearch -exact $old_nets $old] < 0} {
+      lappend old_nets $old
     }
   }
-  utl::info FLW 97 [format "tbl%d_ready: %d cone cells, %d of them before the gate enables alone, moved" \
-    $port [expr {[llength $cone] - 1}] $moved]
+  if {$gates == 0} {
+    utl::error FLW 96 "$stage: no output gate found"
+  }
+  foreach old $old_nets {
+    ready_remove_unloaded $old
+  }
+  utl::info FLW 97 "tbl${port}_ready: [expr {[llength $cone] - 1}] cone cells, $gates output gates on an enable at the pin"
 }
-utl::info FLW 98 "$ready_moved ready cells moved to their pins, $ready_removed cone buffers removed"
+utl::info FLW 98 "$ready_removed cone buffers removed, $ready_dead cells left without a load removed"
 
 detailed_placement -max_displacement {3500 350}
 check_placement -verbose
