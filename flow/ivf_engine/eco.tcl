@@ -18,6 +18,9 @@ utl::info FLW 110 "[llength $hold_start] endpoints under the $hold_margin ps hol
 set snapshot [layout_snapshot]
 global_route -start_incremental
 
+# Flops that a ready reaches late move toward the logic that drives them.
+move_late_flops
+
 # No setup repair runs here. On run T19's routed database it stopped with
 # RSZ-0074 ("found route to 1 pins, expected 2", at the table ready's gates
 # _33069_, _33070_ and _33400_) inside the incremental global route, and the
@@ -50,14 +53,15 @@ count_added mend_hold {
 }
 
 # PLACEMENT
-# Cells that existed before the edits are locked while the new and resized
-# ones are legalized around them.
+# Cells that existed before the edits are locked while the new, moved and
+# resized ones are legalized around them.
 set cells_before [lindex $snapshot 0]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]
+      && [lindex [dict get $cells_before $name] 0] eq [$inst getLocation]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

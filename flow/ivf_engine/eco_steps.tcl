@@ -220,3 +220,110 @@ proc detailed_route_markers {} {
   }
   return [lindex $counts end]
 }
+
+# LATE FLOPS
+# A flop that its D input reaches late, from a table ready at half the
+# period, while its outputs keep a whole period and slack to spare, stands
+# where the placer put it beside its loads: in run T26 port 3's completion
+# flop stood 200 um from the ready's last gate (-56.3 ps into its D at global
+# route) with +203 ps on its output. Such a flop moves 60% of the way toward
+# the logic that drives its D, by 25 um at most: the register tree stays as
+# it is, and a flop moved 149 um took its clock leaf's wire along (the same
+# completion flop's output went from +203 to -75 ps, trial on run T26's
+# global route). The repair and the route that follow buffer the new wires.
+proc move_late_flops {} {
+  global block
+  set moved 0
+  set reach [expr {25 * [$block getDbUnitsPerMicron]}]
+  # Names first: the paths hold pins that the edits below destroy.
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  foreach end_name $ends {
+    set end [get_pins -quiet $end_name]
+    if {$end eq "" || [catch {sta::sta_to_db_pin $end} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set slack [get_property $end slack_max]
+    if {$slack >= 0} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
+    set spare 1e9
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        set name [string map {[ \\[ ] \\]} [string map {\\ ""} [$inst getName]]]
+        set spare [expr {min($spare, [get_property [get_pins "$name/[[$out getMTerm] getName]"] slack_max])}]
+      }
+    }
+    if {$spare < 2 * (-$slack) + 20} {
+      utl::info FLW 122 "[$inst getName]: setup [format %.1f $slack] ps, outputs [format %.1f $spare] ps, left"
+      continue
+    }
+    # The buffers between the D pin and the logic that drives it.
+    set net [$iterm getNet]
+    set chain {}
+    while {1} {
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver $pin
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set source [$driver getInst]
+      if {![string match BUF* [[$source getMaster] getName]] || [llength [port_loads $net]] != 1} {
+        break
+      }
+      lappend chain $source
+      set net [[$source findITerm A] getNet]
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    # The buffers strung on the D wire stay, spread evenly between the
+    # driver and the flop's new place, so that no net is destroyed under the
+    # incremental router and the timer.
+    set source [$driver getInst]
+    lassign [$inst getLocation] fx fy
+    set box [$source getBBox]
+    set sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set sy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set f 0.6
+    set span [expr {abs($sx - $fx) + abs($sy - $fy)}]
+    if {$f * $span > $reach} {
+      set f [expr {double($reach) / $span}]
+    }
+    set x [expr {int($fx + $f * ($sx - $fx))}]
+    set y [expr {int($fy + $f * ($sy - $fy))}]
+    $inst setLocation $x $y
+    set count [llength $chain]
+    set index 0
+    foreach buffer $chain {
+      incr index
+      set f [expr {double($index) / ($count + 1)}]
+      $buffer setLocation [expr {int($x + $f * ($sx - $x))}] [expr {int($y + $f * ($sy - $y))}]
+    }
+    incr moved
+    utl::info FLW 123 [format "%s: setup %.1f ps, outputs %.1f ps, moved %.1f um toward %s, %d buffers on the way" \
+      [$inst getName] $slack $spare [expr {(abs($x - $fx) + abs($y - $fy)) / double([$block getDbUnitsPerMicron])}] \
+      [$source getName] [llength $chain]]
+  }
+  utl::info FLW 124 "$moved late flops moved toward their D drivers"
+}
+
+proc port_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
