@@ -22,21 +22,38 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export FLOW_DIR := flow
 export RTL_FILES
 
-.PHONY: all signoff latency handoff views synth ports floorplan pdn global_place place cts global_route route eco final gds abstract image clean_level test designs FORCE
+.PHONY: all partitions signoff latency handoff views synth ports floorplan pdn global_place place cts global_route route eco final gds abstract image clean_level test designs FORCE
 .DELETE_ON_ERROR:
 
 # ALL LEVELS
-# The top reads the partitions through their placed abstracts, so it comes last.
-# The top reads the partitions' routed views, so they are built first.
-all:
-	$(foreach level,$(PARTITIONS),$(MAKE) LEVEL=$(level) gds abstract image &&) true
+# The top reads the partitions' routed views, so they are built first, side by
+# side at four threads each (each level's output in build/make_LEVEL.log); the
+# top then runs alone at twelve. The run-time libraries are expanded once
+# before, so that the two builds never write them together.
+all: partitions
 	$(MAKE) LEVEL=ivf_engine gds image
+
+partitions:
+	@mkdir -p build
+	$(MAKE) LEVEL=ivf_bank $(LIB_DIR)/.expanded
+	$(MAKE) LEVEL=ivf_bank gds abstract image > build/make_ivf_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) LEVEL=ivf_probe gds abstract image > build/make_ivf_probe.log 2>&1 & probe=$$!; \
+	wait $$bank; bank_status=$$?; wait $$probe; probe_status=$$?; \
+	echo "ivf_bank: exit $$bank_status, ivf_probe: exit $$probe_status"; \
+	[ $$bank_status -eq 0 ] && [ $$probe_status -eq 0 ]
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then signoff at each level, the
-# project's own checks and the hand-off views.
-signoff: all
-	scripts/run_signoff.sh
+# project's own checks and the hand-off views. The partitions' signoff and own
+# checks run beside the top's build; the top's signoff runs alone, for its
+# memory.
+signoff: partitions
+	@mkdir -p build/checks
+	rm -f build/checks/partitions.result
+	scripts/run_signoff.sh partitions > build/checks/partitions.out 2>&1 & checks=$$!; \
+	$(MAKE) LEVEL=ivf_engine gds image; top_status=$$?; \
+	wait $$checks; cat build/checks/partitions.out; \
+	[ $$top_status -eq 0 ] && scripts/run_signoff.sh top
 
 # LATENCY ON THE PARTITIONS' NETLISTS
 # The top's RTL with every bank and the probe taken from their final netlists, each bank's tables on each port.

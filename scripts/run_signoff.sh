@@ -1,7 +1,24 @@
 #!/usr/bin/env bash
 # Runs signoff at every level on the built layouts, then the project's own checks, and closes with one line.
+#
+#   scripts/run_signoff.sh              every level, one after the other
+#   scripts/run_signoff.sh partitions   the bank and the probe: signoff, own checks, latency on their netlists
+#   scripts/run_signoff.sh top          the top: signoff, own checks, flat timing, hand-off views; its closing
+#                                       line counts the partitions' phase too, from build/checks/partitions.result
+#
+# make signoff runs the partitions' phase beside the top's build, since neither needs the other, and the top's
+# phase once the top is built. A phase that has no result file of the other counts that phase as failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+phase=${1:-all}
+case "$phase" in
+  all | partitions | top) ;;
+  *)
+    echo "unknown phase $phase (all, partitions or top)" >&2
+    exit 2
+    ;;
+esac
 
 out=build/checks
 mkdir -p "$out"
@@ -21,17 +38,19 @@ record() {
   fi
 }
 
-# SIGNOFF AT EVERY LEVEL
+# SIGNOFF AT A LEVEL
 # The top's levels check needs each partition's own run, so the partitions go first. OPEN counts as
 # run, since every miss that it leaves stands in the level's pending list. SIGNOFF_RECORD=1 writes each
-# run's figures to runs/signoff.csv.
-for level in ivf_bank ivf_probe ivf_engine; do
-  signoff run "signoff/$level.toml" --out "build/signoff/$level" -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_RECORD:+--record} >"$out/signoff_$level.log" 2>&1
-  status=$?
+# run's figures to runs/signoff.csv. The partitions' runs take SIGNOFF_PARTITION_JOBS jobs (3), since
+# the top's build runs beside them; the top's run takes SIGNOFF_JOBS (8) and runs alone.
+signoff_level() {
+  local level=$1 jobs=$2
+  signoff run "signoff/$level.toml" --out "build/signoff/$level" -j "$jobs" ${SIGNOFF_RECORD:+--record} >"$out/signoff_$level.log" 2>&1
+  local status=$?
   grep -Eq '^SIGNOFF (PASS|OPEN)' "$out/signoff_$level.log" || status=1
   tail -n 1 "$out/signoff_$level.log"
   record "signoff_$level" "$status"
-done
+}
 
 # OWN CHECKS
 run_check() {
@@ -41,7 +60,8 @@ run_check() {
   record "$name" $?
 }
 
-for level in ivf_bank ivf_probe ivf_engine; do
+own_checks() {
+  local level=$1
   run_check "floorplan_$level" python3 scripts/check_floorplan.py "$level" --db "build/$level/6_final.odb"
   run_check "chains_$level" python3 scripts/check_chains.py "$level" --db "build/$level/6_final.odb"
   run_check "vt_share_$level" python3 scripts/vt_share.py "build/$level/6_final.v"
@@ -50,13 +70,47 @@ for level in ivf_bank ivf_probe ivf_engine; do
   for corner in ss ff; do
     run_check "shift_${level}_$corner" env LEVEL="$level" CORNER="$corner" sta -no_splash -exit scripts/check_shift.tcl
   done
-done
+}
+
+if [ "$phase" = partitions ] || [ "$phase" = all ]; then
+  rm -f "$out/partitions.result"
+  for level in ivf_bank ivf_probe; do
+    signoff_level "$level" "${SIGNOFF_PARTITION_JOBS:-3}"
+  done
+  for level in ivf_bank ivf_probe; do
+    own_checks "$level"
+  done
+
+  # LATENCY ON THE PARTITIONS' NETLISTS
+  run_check latency python3 scripts/latency_netlist.py --bank build/ivf_bank/6_final.v --probe build/ivf_probe/6_final.v
+
+  echo "$passed $failed ${names[*]}" >"$out/partitions.result"
+fi
+
+if [ "$phase" = partitions ]; then
+  echo "partitions: $passed passed, $failed failed${names:+ (${names[*]})}"
+  [ "$failed" -eq 0 ]
+  exit
+fi
+
+if [ "$phase" = top ]; then
+  if [ -f "$out/partitions.result" ]; then
+    read -r part_passed part_failed part_names <"$out/partitions.result"
+    passed=$((passed + part_passed))
+    failed=$((failed + part_failed))
+    [ -n "${part_names:-}" ] && names+=($part_names)
+  else
+    echo "FAIL partitions (no $out/partitions.result: the partitions' phase did not run)"
+    failed=$((failed + 1))
+    names+=(partitions)
+  fi
+fi
+
+signoff_level ivf_engine "${SIGNOFF_JOBS:-8}"
+own_checks ivf_engine
 
 # FLAT TIMING AND PORT SKEW ACROSS THE LEVELS
 run_check flat_timing python3 scripts/flat_timing.py
-
-# LATENCY ON THE PARTITIONS' NETLISTS
-run_check latency python3 scripts/latency_netlist.py --bank build/ivf_bank/6_final.v --probe build/ivf_probe/6_final.v
 
 # HAND-OFF VIEWS
 # Written from the layouts above and read back once by the tools that take them.
