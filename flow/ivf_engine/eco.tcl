@@ -28,8 +28,12 @@ move_late_flops
 # Resizer::makeBufferedNetGroute, and with -skip_buffering as well. The
 # setup misses are the gate enables and select trees left by the tree stage,
 # which no repair on the routed database mends.
+# The repair is timed on the wires from before the edits, and the route that
+# follows is done afresh: in run T21, 59 signal pins ended over the slew limit
+# (417 ps against 320 ps at SS) after a repair that had met it, so it works to
+# 30% under the limits.
 count_added repair_design {
-  repair_design
+  repair_design -slew_margin 30 -cap_margin 30
 }
 
 # The stock hold repair inserts some 470 buffers on run T20's database and
