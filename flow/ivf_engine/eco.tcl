@@ -46,12 +46,16 @@ count_added repair_design {
 # -85.3 to -119.9 ps, so nets on setup paths under the margin are kept from it.
 set setup_margin 10
 set protected [protect_setup_paths $setup_margin]
+set ready_nets [eco_ready_cone_nets]
+set_dont_touch $ready_nets
+utl::info FLW 125 "[llength $ready_nets] nets of the ready cones kept from the hold repair"
 count_added repair_hold {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 }
 if {[llength $protected] > 0} {
   unset_dont_touch $protected
 }
+unset_dont_touch $ready_nets
 count_added mend_hold {
   mend_hold $hold_margin
 }

@@ -327,3 +327,54 @@ proc port_loads {net} {
   }
   return $loads
 }
+
+# READY CONES
+# The nets from each table ready's pin through the logic that it reaches, up
+# to the flops and gate enables. The stock hold repair leaves them alone: on
+# run T26 it put four buffers (270 ps) on tbl1_ready's cone, where the setup
+# slack was above the margin that protect_setup_paths keeps, and the worst
+# setup went from -46.1 to -144.9 ps. Hold at those flops and gates is
+# mend_hold's, at each load pin with its setup checked. (The tree stage keeps
+# the same nets from its own hold repair, ready_cells.tcl.)
+proc eco_ready_cone_nets {} {
+  global block
+  set nets {}
+  for {set port 0} {$port < 4} {incr port} {
+    set front [list [[$block findBTerm tbl${port}_ready] getNet]]
+    set seen {}
+    for {set depth 0} {$depth < 24 && [llength $front] > 0} {incr depth} {
+      set next {}
+      foreach net $front {
+        if {[dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+          if {[$iterm isInputSignal]} {
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            if {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+              foreach out [$load getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                  lappend next [$out getNet]
+                }
+              }
+            }
+          }
+        }
+        if {$driver ne ""} {
+          set name [string map {[ \\[ ] \\]} [string map {\\ ""} [[$driver getInst] getName]]]
+          lappend nets {*}[get_nets -of_objects [get_pins "$name/[[$driver getMTerm] getName]"]]
+        } else {
+          lappend nets {*}[get_nets [$net getName]]
+        }
+      }
+      set front $next
+    }
+  }
+  return $nets
+}
