@@ -446,6 +446,18 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0
      - not run
      - not measured
+   * - T26
+     - ivf_engine
+     - fae2a67 (RTL of T25; each port's gate enable at its ready pin, the ready cones kept from the hold repairs,
+       late flops moved in the ECO, ICGx5 for large clusters, the west strip's straps kept away from the probe's
+       pins), built by ``make``
+     - T26_STAGE
+     - T26_WNS
+     - T26_TNS
+     - T26_HOLD
+     - 0
+     - 0 after the detailed route (3,191 s) and after the ECO's route (eight passes); T26_DRC
+     - T26_AREA
 
 Records
 -------
@@ -482,3 +494,5 @@ Records
   detailed route with the wires kept, dropped or fixed
 - ``23_top_port_paths.rst``: runs T21 to T25, the slot tracker, the port-stage paths of the table readies, the
   target copies, the ECO run whole and its hold repair on the readies' nets
+- ``24_top_ready_at_pin.rst``: run T26, the table readies' gate enables at their pins, the ready cones kept from
+  the hold repairs, late flops moved in the ECO, the west strip's supply and ``make signoff``'s order

@@ -6,13 +6,15 @@ them a 512-entry INT16 distance table for four product-quantization scan engines
 The engine is built as three levels: the top `ivf_engine`, one probe partition `ivf_probe` and four copies of the
 bank partition `ivf_bank`, with 46 SRAM macros in all.
 The design is in its closure pass. The bank and the probe are signed off at their fixed outlines (SIGNOFF PASS,
-runs B7 and P9, built by `make` at commit `73881cd`). The top is not: run T21 (built by `make` at commit `3e9fe82`
-with the ECO stage of `0331872`, against the B7 and P9 views) is routed at the fixed outline with its ECO, and its
-full signoff reads SIGNOFF FAIL with setup -119.0 ps, hold -10.4 ps at FF, IR drop 3.35% and clock slew 67.1 ps at
-TT, and DRC, LVS and port skew now met (runs/23_top_port_paths.rst). The RTL was frozen at commit `cab3391` and
-re-opened for the changes listed in the specification ("RTL freeze"), each with its reason.
+runs B7 and P9, built by `make` at commit `73881cd`, and again at this commit's flow in run T26's checkout). The top
+is not: run T26 (this commit's RTL and flow, built by `make`, against the B7 and P9 views) is routed at the fixed
+outline with its ECO, and signoff's timing, electrical, power and IR checks on it read setup -53.9 ps over 43
+endpoints (run T21: -119.0 ps over 406), output setup -56.1 ps on two scan outputs, hold -20.3 ps at FF over 22
+endpoints and signal slew over the limit at 12 pins; TOP_CLOCK_IR (runs/24_top_ready_at_pin.rst). Run T21 is the
+last top with a full signoff (SIGNOFF FAIL; DRC, LVS and port skew met). The RTL was frozen at commit `cab3391`
+and re-opened for the changes listed in the specification ("RTL freeze"), each with its reason.
 
-![Routed top, run T21](runs/ivf_engine_final.png)
+![Routed top, run T26](runs/ivf_engine_final.png)
 
 ![Routed bank, run B7](runs/ivf_bank_final.png)
 
@@ -27,21 +29,21 @@ re-opened for the changes listed in the specification ("RTL freeze"), each with 
 | `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run; `make latency` on runs B7 and P9 |
 | setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | run B7, signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | run P9, signoff |
-| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -119.0 ps (406 endpoints, TNS -13,350 ps); output setup -11.6 ps (1 endpoint); hold met at SS, -10.4 ps at FF (7 endpoints, all `idx_valid` into the probe) (T20, ECO left out: -112.4 ps over 696 and -31.6 ps; T13: -166 ps and -203 ps) | run T21, signoff |
-| flat timing across the levels (func) | 0 ps or better | setup -116.1 ps at SS (457 endpoints); hold -15.7 ps at FF (9 endpoints) (T20: -106.0 and -31.6 ps; T13: -224.6 and -202.9 ps) | runs B7, P9, T21, `scripts/flat_timing.py` |
-| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps, top met at every corner (T20: 58.4 ps at SS); across the levels 1,918 of 8,756 register pairs over, the worst 224.9 ps | runs B7, P9, T21, signoff; run T21, `scripts/flat_timing.py` |
-| static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46%; top 3.35% on VDD and VSS at the ECO's hold buffers in the west strip (T18, before the strip's M6 straps were removed and with no ECO: 1.10%; T13: 14.09%) | runs B7, P9, T21, T18, signoff |
-| clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met; top 67.1 ps at 72 of 11,972 pins, the request queue's entries (T20: met) | runs B7, P9, T21, signoff |
-| DRC and LVS | clean | clean at every level (top: DRC on signoff's sample of 488 of 2,438 windows; T18 had 54 M6 markers and 1 short in the west strip) | runs B7, P9, T21, signoff |
+| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -53.9 ps (43 endpoints, TNS -601.6 ps, the table readies into port 1's read select copies); output setup -56.1 ps (2 scan outputs of `u_bank1`); hold -23.0 ps at SS (2 endpoints), -20.3 ps at FF (22 endpoints, TNS -132.9 ps, led by `tbl2_ready` into port 2's read select copies) (T21: -119.0 ps over 406, -11.6 ps, -10.4 ps; T13: -166 ps and -203 ps) | run T26, signoff's timing checks |
+| flat timing across the levels (func) | 0 ps or better | setup -55.9 ps at SS (76 endpoints); hold -18.6 ps at FF (11 endpoints), -20.1 ps at SS (3) (T21: -116.1 and -15.7 ps; T13: -224.6 and -202.9 ps) | runs B7, P9, T26, `scripts/flat_timing.py` |
+| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps, top TOP_SKEW; across the levels 1,582 of 9,062 register pairs over, the worst 183.5 ps (T21: 1,918 of 8,756, 224.9 ps) | runs B7, P9, T26, signoff; run T26, `scripts/flat_timing.py` |
+| static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46%; top TOP_IR (T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | runs B7, P9, T26, signoff |
+| clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met; top TOP_CLKSLEW (T21: 67.1 ps at 72 of 11,972 pins, the request queue's entries) | runs B7, P9, T26, signoff |
+| DRC and LVS | clean | clean at every level (top: DRC on signoff's sample of 488 of 2,438 windows; T18 had 54 M6 markers and 1 short in the west strip); not run on T26, whose routes end with 0 markers | runs B7, P9, T21, signoff |
 | die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571, top 234,320 (T13: 231,115) | runs B7, P9, T18, signoff |
 | utilization of each partition | 56% | bank 55.9%, probe 55.1% | runs B7, P9, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
-| SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 1.0% (routed) | runs B7, P9, T21, `scripts/vt_share.py` |
+| SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 0.6% (routed) | runs B7, P9, T26, `scripts/vt_share.py` |
 | mutants caught (bars 26 of 30 and 14 of 20) | | top 29/30 and 18/20, bank 30/30 and 19/20, probe 28/30 and 19/20 | `make test` at commit `80f1bd2` (CI run) |
 | line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | `make test` at commit `80f1bd2` (CI run) |
 | cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 9,166, probe 30,742, top 25,116 synthesized at this commit (run T21: 24,887) | runs B7, P9; runs/13_kept_registers.rst |
-| global route overflow at the top | 0 | 0 | runs T17, T18, T21 to T24 |
-| detailed routing markers at the top | 0 | 0 after five passes, and after the ECO's route (T18: 48 after all 64, the west strip's M6) | run T21 |
+| global route overflow at the top | 0 | 0 | runs T17, T18, T21 to T26 |
+| detailed routing markers at the top | 0 | 0 after the detailed route and after the ECO's route (T18: 48 after all 64, the west strip's M6) | runs T21, T26 |
 
 ## Using it
 
@@ -56,13 +58,17 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
   and the floorplan check, and closes with one line `N passed, N failed`.
 - `make gds LEVEL=ivf_bank` (or `ivf_probe`, `ivf_engine`) builds one level in `build/LEVEL/` through clock tree,
   routing, ECO, fill and GDS; `make abstract LEVEL=...` writes a partition's LEF and its Liberty at SS, TT and FF.
-  `make` builds every level, the partitions first (four threads each), since the top reads their routed views;
-  the top then runs alone on twelve. The top's detailed route peaks at about 23 GB and its `signoff` run's main
+  `make` builds every level, the two partitions first and side by side (four threads each, `make partitions`,
+  each level's output in `build/make_LEVEL.log`), since the top reads their routed views; the top then runs alone
+  on twelve. The top's detailed route peaks at about 23 GB and its `signoff` run's main
   process at about 22 to 25 GB (runs T13, T18): run them alone.
-- `make signoff` builds every level from a clean checkout to GDS, then runs `signoff run` at each level, the
-  project's own checks and `make handoff` (`scripts/run_signoff.sh`), and closes with one line `N passed, N failed`.
-  `SIGNOFF_RECORD=1` writes each level's figures to `runs/signoff.csv`, `SIGNOFF_JOBS` sets signoff's cores
-  (default 8).
+- `make signoff` builds every level from a clean checkout to GDS and runs `signoff run` at each level, the
+  project's own checks, the latency bench on the partitions' netlists and `make handoff` (`scripts/run_signoff.sh`),
+  and closes with one line `N passed, N failed`. Once the partitions are built, their signoff, own checks and the
+  latency bench (`scripts/run_signoff.sh partitions`, output in `build/checks/partitions.out`) run beside the top's
+  build; the top's signoff, own checks, flat timing and hand-off views (`scripts/run_signoff.sh top`) follow alone.
+  `SIGNOFF_RECORD=1` writes each level's figures to `runs/signoff.csv`; `SIGNOFF_JOBS` sets the top's signoff cores
+  (default 8) and `SIGNOFF_PARTITION_JOBS` the partitions' (default 3).
 - `make latency` runs the top's RTL with `u_bank0` to `u_bank3` and `u_probe` taken from
   `build/ivf_bank/6_final.v` and `build/ivf_probe/6_final.v` (Icarus, no delays, scan held off), and measures the
   cycles from each accepted list request to its first table beat for every bank on every port
@@ -97,51 +103,48 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 
 ## Open items and known weaknesses
 
-The partitions are closed at their fixed outlines by the flow of this commit (runs B7 and P9, each
-with a full `signoff run`). The top is routed at the fixed outline with its ECO (run T21, built by `make`), and its
-signoff reads SIGNOFF FAIL. This commit's RTL and flow differ from T21's in the slot tracker, the port selects'
-target copies, the registered queue head and the ECO's hold repair; they have been built to global route only
-(runs T22 to T25, not routed). No layout has yet been built by `make signoff` from an empty build folder, and
-release 1.0 is not declared.
+The partitions are closed at their fixed outlines by the flow of this commit (runs B7 and P9, each with a full
+`signoff run`, passed again in run T26's checkout). The top is routed at the fixed outline with its ECO by this
+commit's flow (run T26, built by `make`); signoff's timing, electrical, power and IR checks on it fail as below, and
+its DRC, LVS and function checks were not run on T26 (run T21, the last top with a full signoff, read SIGNOFF FAIL).
+No layout has yet been built by `make signoff` from an empty build folder, and release 1.0 is not declared.
 
-- **Top setup (run T21, signoff):** -119.0 ps at SS over 406 endpoints (TNS -13.35 ns; T20: -112.4 ps over 696,
-  -26.9 ns). Every worst path is a table ready into its port stage's output gate copies: a ready arrives at half the
-  period after its pin, each gate copy is clocked ahead of its flops, and the ECO's stock hold repair had put two
-  buffers (103 ps) on `tbl0_ready`'s net. Before the ECO the flow read -85.3 ps, led by `u_bank1/read_done` into the
-  slot tracker. Since T21 the slot tracker counts a cycle's reads a cycle later, the port selects take their data by
-  per-slice target copies, the queue head's bank and slot are registered, and the ECO keeps setup paths' nets from
-  the stock hold repair. At global route (run T25, four threads) the readies are then the only class below -60 ps:
-  -100.0 ps into the output gates and -82.6 ps into `write_select`. The same RTL placed the readies' logic at -63.9 ps
-  in T21 and -135.2 ps in T22, so each port stage's control logic has to be placed by its ready pin; no run does that
-  yet. Moving the ready to the 2,240 output flops instead of the gates was tried (runs T23, T24) and reverted: it
-  cost TNS -155 to -175 ns and 5,500 cells (runs/23_top_port_paths.rst).
-- **Top clock tree:** the registers' mean clock at SS was 1,007 ps in T21 and 1,058 to 1,105 ps in T22 to T25, where
-  the request queue's entries and the command and list-fetch registers set the balance's target. Each port path loses
-  about a tenth of that insertion between the late mean that its budget counts from and its flop's early clock.
-  Clock slew at TT is 67.1 ps at 72 pins of the request queue's entries in T21 (met in T20).
-- **Top hold (run T21, signoff):** met at SS; -3.4 ps at TT and -10.4 ps at FF over 7 endpoints, all `idx_valid`
-  into the probe, whose setup (-4.7 ps in the flow) leaves no room for a hold buffer. The ECO's stock hold repair
-  inserts hundreds of buffers and ends with `RSZ-0064`; its closing count is that of its last pass only
-  (runs/22_top_eco_trials.rst).
-- **Top IR drop (run T21):** 3.35% on VDD and VSS against 2% at the ECO's hold buffers in the west strip beside the
-  probe, whose M6 straps the global-route stage removes so that the probe's M6 pins can be reached (run T18, with
-  the straps and no ECO: 1.10%). The strip has to be kept free of repair cells, or fed otherwise.
-- **Top signal slew (run T21):** 417.3 ps against 320 ps at 59 pins at SS after the ECO's electrical repair (T20,
-  no ECO: 113 pins, 543.1 ps).
-- **ECO route:** the ECO destroys every signal wire and routes the whole top again (3,691 s in T21), because the
-  router reports markers on the wires of a routed database that it reads back; routes with the wires kept did not
-  finish (runs/22_top_eco_trials.rst).
-- **Met at the top:** DRC and LVS (run T21, signoff's DRC sample of 488 windows), port skew at every corner (T21), a
-  buffer at every port and the rtl pairing (since T18), and the crossings check.
-- **Top's own checks on run T21:** floorplan, scan chains, SLVT share (1.0%), the scan-shift simulation and the
-  shift-mode scan-input check at SS pass. The shift check at FF fails at -9.8 ps (6 scan hops in the stream
-  stations), and flat timing fails with setup -116.1 ps at SS, hold -15.7 ps at FF and 1,918 of 8,756 register pairs
-  across the boundaries outside the port-skew window (worst 224.9 ps). The four-state check fails on T21's RTL,
-  whose slot tracker Icarus rejects; it passes from commit `26df2c1` on. doc/budgets.rst gives the margin of each
-  partition interface on T18.
-- **Machine time:** on run T21 at twelve threads, the tree stage took 583 s, global route 287 s, detailed route
-  3,604 s (with other runs on the machine) and the ECO 3,691 s, most of it its detailed route (23.7 GB peak); its full
-  signoff took 2 h 2 min (7,300 s). Each tool run adds its time and peak memory to `build/LEVEL/logs/stage_times.txt`.
+- **Top setup (run T26, signoff):** -53.9 ps at SS over 43 endpoints (TNS -601.6 ps; T21: -119.0 ps over 406,
+  -13.35 ns). The output gates of each port now take their enable from a gate of their own at the ready pin
+  (placed by the tree stage, `flow/ivf_engine/ready_cells.tcl`), which met every gate enable. The misses left are
+  the readies into the read select copies of ports 1 and 2 (-51.6 ps over 26 and -20.2 ps in the flow after the
+  ECO, not yet traced: the global route read -15.9 ps at worst there), the queue head's slot into a gate enable
+  (-11.0 ps) and `qry_valid` into the probe (-10.3 ps). Output setup: two of `u_bank1`'s scan outputs cross the die
+  to the south-west pins (-56.1 ps, 5% of the period outside; T21: -11.6 ps).
+- **Top hold (run T26, signoff):** -23.0 ps at SS over 2 endpoints, -21.3 ps at TT over 8, -20.3 ps at FF over 22
+  (TNS -132.9 ps): the readies into port 2's read select copies, whose setup one more delay buffer would break
+  (the ECO's loop leaves them), `idx_valid` into the probe (-11.6 ps in the flow; its setup is -0.4 ps, and the
+  probe's pin asks for 195.6 ps of hold after its clock pin at SS, a window that the top alone cannot give: the
+  probe's own input budget has to change), and three scan hops in the stream stations (-9.3 ps at FF, the same as
+  the shift-mode check below).
+- **Top clock tree:** the registers' mean clock at SS is 1,057 ps (T26, tree stage), set by the request queue's
+  entries and the command and list-fetch registers; every port path loses about a tenth of that insertion to the
+  5% derates. TOP_CLOCK_LINE
+- **Top IR drop:** TOP_IR_LINE
+- **Top signal slew (run T26, signoff):** 498.5 ps against 320 ps at 12 pins at SS (T21: 417.3 ps at 59 pins), the
+  worst at `wire32424/A`, after the ECO's electrical repair at 30% margin; not traced.
+- **ECO:** the ECO destroys every signal wire and routes the whole top again (3,852 s in T26), because the router
+  reports markers on the wires of a routed database that it reads back (runs/22_top_eco_trials.rst). Its stock hold
+  repair ends with `RSZ-0064`. Run T26's first ECO let that repair buffer `tbl1_ready`'s cone (-144.9 ps); the ready
+  cones' nets are now kept from it (runs/24_top_ready_at_pin.rst).
+- **Met at the top (run T21, full signoff):** DRC and LVS (signoff's DRC sample of 488 windows), port skew at every
+  corner, a buffer at every port and the rtl pairing (since T18), and the crossings check.
+- **Top's own checks on run T26:** floorplan, scan chains, SLVT share (0.6%), four-state, the scan-shift simulation
+  and the shift-mode scan-input check at SS pass. The shift check at FF fails at -9.3 ps (3 scan hops in the stream
+  stations; T21: -9.8 ps over 6), and flat timing fails with setup -55.9 ps at SS, hold -18.6 ps at FF and -20.1 ps
+  at SS, and 1,582 of 9,062 register pairs across the boundaries outside the port-skew window (worst 183.5 ps,
+  `gen_band[0].u_stall_copy.stall` to `u_bank0`'s read gate). doc/budgets.rst gives the margin of each partition
+  interface on T18.
+- **Machine time:** on run T26 at twelve threads, synthesis to placement took about 12 minutes, the tree stage 486 s,
+  global route 364 s, detailed route 3,191 s and the ECO 3,852 s, most of it its detailed route (23.5 GB peak); run
+  T21's full signoff took 2 h 2 min. `make signoff` builds the partitions side by side and runs their signoff beside
+  the top's build: about 6 h from an empty build folder by those stage times, not yet run. Each tool run adds its
+  time and peak memory to `build/LEVEL/logs/stage_times.txt`.
 - **Memory of the machine:** the top's detailed route and the ECO's peak at about 22 to 24 GB and the top's signoff
   run's main process at about 20 to 25 GB, with Yosys proofs of 12 to 17 GB beside it early in the run. A detailed
   route of the top beside the top's signoff was stopped twice by the out-of-memory killer (run T19). Run them alone.
@@ -191,9 +194,8 @@ release 1.0 is not declared.
     equivalent. `ivf_probe_terms.sv:241` (part of the term unit's busy flag) is not: it moves every term write
     three cycles later, which changes the stream at the ports, but the specification gives the start of the term
     phase by dot word and no cycle count from a port, so the bench has no figure to hold it to.
-- **Own checks:** on runs B7 and P9 every check of the project's own passes. The top's own misses of run T13
-  (`flat_timing`, `shift_ivf_engine_ss`, `shift_ivf_engine_ff`) stand in `signoff/pending` under keys without a
-  colon. The slew at every pin of the clock trees, at every corner and mode, is measured by signoff's electrical
+- **Own checks:** on runs B7 and P9 every check of the project's own passes. The top's own misses of run T26
+  (`flat_timing`, `shift_ivf_engine_ff`) stand in `signoff/pending` under keys without a colon. The slew at every pin of the clock trees, at every corner and mode, is measured by signoff's electrical
   check on the final layout; the SDC sets no separate limit on clock paths, so the project adds no check of its
   own there.
 - **Sizes:** the bank is 9,166 cells against its planned 20,000 and the probe 30,742 against 20,000 (synthesis,
