@@ -183,10 +183,11 @@ run on T26. By class, against run T21's full signoff:
      - 498.5 ps at 12 pins at SS, 7 at TT, 5 at FF (``wire32424/A``)
    * - clock slew at TT and port skew
      - 67.1 ps at 72 pins; port skew met
-     - T26_CLOCKS
+     - clock slew at TT met; port skew 61.6 ps at SS over 51 of 2,412 port registers (port 3's output
+       registers, ``gen_port[3].u_port_stage.output_n[353]``), 56.1 ps at TT, 53.7 ps at FF
    * - IR drop
      - 3.35% on VDD and VSS
-     - T26_IR
+     - 1.64% on VDD (11.5 mV at x = 2.5 um, y = 236.3 um, the west strip), 1.02% on VSS
    * - corners, parasitics, power
      - passed
      - passed

@@ -451,13 +451,13 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - fae2a67 (RTL of T25; each port's gate enable at its ready pin, the ready cones kept from the hold repairs,
        late flops moved in the ECO, ICGx5 for large clusters, the west strip's straps kept away from the probe's
        pins), built by ``make``
-     - T26_STAGE
-     - T26_WNS
-     - T26_TNS
-     - T26_HOLD
+     - signoff's timing, electrical, power and IR checks
+     - -53.9 (signoff; ``tbl1_ready`` into a read select copy)
+     - -601.6 (signoff)
+     - -23.0 at SS, -20.3 at FF (signoff, ECO included)
      - 0
-     - 0 after the detailed route (3,191 s) and after the ECO's route (eight passes); T26_DRC
-     - T26_AREA
+     - 0 after the detailed route (3,191 s) and after the ECO's route (eight passes); signoff's DRC and LVS not run
+     - 151,740
 
 Records
 -------

@@ -10,7 +10,8 @@ runs B7 and P9, built by `make` at commit `73881cd`, and again at this commit's 
 is not: run T26 (this commit's RTL and flow, built by `make`, against the B7 and P9 views) is routed at the fixed
 outline with its ECO, and signoff's timing, electrical, power and IR checks on it read setup -53.9 ps over 43
 endpoints (run T21: -119.0 ps over 406), output setup -56.1 ps on two scan outputs, hold -20.3 ps at FF over 22
-endpoints and signal slew over the limit at 12 pins; TOP_CLOCK_IR (runs/24_top_ready_at_pin.rst). Run T21 is the
+endpoints, signal slew over the limit at 12 pins and port skew 61.6 ps at 51 port registers; clock slew at TT and
+the IR drop (1.64% on VDD, 1.02% on VSS) are now met (runs/24_top_ready_at_pin.rst). Run T21 is the
 last top with a full signoff (SIGNOFF FAIL; DRC, LVS and port skew met). The RTL was frozen at commit `cab3391`
 and re-opened for the changes listed in the specification ("RTL freeze"), each with its reason.
 
@@ -31,9 +32,9 @@ and re-opened for the changes listed in the specification ("RTL freeze"), each w
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | run P9, signoff |
 | setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -53.9 ps (43 endpoints, TNS -601.6 ps, the table readies into port 1's read select copies); output setup -56.1 ps (2 scan outputs of `u_bank1`); hold -23.0 ps at SS (2 endpoints), -20.3 ps at FF (22 endpoints, TNS -132.9 ps, led by `tbl2_ready` into port 2's read select copies) (T21: -119.0 ps over 406, -11.6 ps, -10.4 ps; T13: -166 ps and -203 ps) | run T26, signoff's timing checks |
 | flat timing across the levels (func) | 0 ps or better | setup -55.9 ps at SS (76 endpoints); hold -18.6 ps at FF (11 endpoints), -20.1 ps at SS (3) (T21: -116.1 and -15.7 ps; T13: -224.6 and -202.9 ps) | runs B7, P9, T26, `scripts/flat_timing.py` |
-| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps, top TOP_SKEW; across the levels 1,582 of 9,062 register pairs over, the worst 183.5 ps (T21: 1,918 of 8,756, 224.9 ps) | runs B7, P9, T26, signoff; run T26, `scripts/flat_timing.py` |
-| static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46%; top TOP_IR (T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | runs B7, P9, T26, signoff |
-| clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met; top TOP_CLKSLEW (T21: 67.1 ps at 72 of 11,972 pins, the request queue's entries) | runs B7, P9, T26, signoff |
+| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps, top 61.6 ps at SS (51 of 2,412 port registers over, port 3's output registers; 56.1 ps at TT, 53.7 ps at FF; met in T21); across the levels 1,582 of 9,062 register pairs over, the worst 183.5 ps (T21: 1,918 of 8,756, 224.9 ps) | runs B7, P9, T26, signoff; run T26, `scripts/flat_timing.py` |
+| static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46%; top 1.64% on VDD at the west strip beside the probe, 1.02% on VSS (T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | runs B7, P9, T26, signoff |
+| clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met; top met (T21: 67.1 ps at 72 of 11,972 pins, the request queue's entries) | runs B7, P9, T26, signoff |
 | DRC and LVS | clean | clean at every level (top: DRC on signoff's sample of 488 of 2,438 windows; T18 had 54 M6 markers and 1 short in the west strip); not run on T26, whose routes end with 0 markers | runs B7, P9, T21, signoff |
 | die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571, top 234,320 (T13: 231,115) | runs B7, P9, T18, signoff |
 | utilization of each partition | 56% | bank 55.9%, probe 55.1% | runs B7, P9, `scripts/check_floorplan.py` |
@@ -124,8 +125,12 @@ No layout has yet been built by `make signoff` from an empty build folder, and r
   the shift-mode check below).
 - **Top clock tree:** the registers' mean clock at SS is 1,057 ps (T26, tree stage), set by the request queue's
   entries and the command and list-fetch registers; every port path loses about a tenth of that insertion to the
-  5% derates. TOP_CLOCK_LINE
-- **Top IR drop:** TOP_IR_LINE
+  5% derates. Clock slew at TT is met (run T26; T21: 67.1 ps at 72 pins, before the ICGx5 copies). Port skew
+  fails in run T26 at 61.6 ps at SS (51 of 2,412 port registers, port 3's output registers in the south-east corner
+  of the east strip clocked late; met in T21); not traced.
+- **Top IR drop (run T26, signoff), met:** 1.64% on VDD (11.5 mV, at the west strip beside the probe) against 2%, with
+  the strip's M6 strap pieces removed only beside the probe's pins; 1.02% on VSS. Met; the margin at the strip is
+  small.
 - **Top signal slew (run T26, signoff):** 498.5 ps against 320 ps at 12 pins at SS (T21: 417.3 ps at 59 pins), the
   worst at `wire32424/A`, after the ECO's electrical repair at 30% margin; not traced.
 - **ECO:** the ECO destroys every signal wire and routes the whole top again (3,852 s in T26), because the router
