@@ -159,7 +159,7 @@ Signoff
 
 ``signoff run signoff/ivf_engine.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,power,ir
 -j 8`` on run T26 against runs B7 and P9 (in run T26's checkout, beside the project's own checks). The full run (2 h on
-run T21) did not fit this session's time; DRC, LVS, routing, the function and logic checks and the record were not
+run T21) was not run for lack of machine time; DRC, LVS, routing, the function and logic checks and the record were not
 run on T26. By class, against run T21's full signoff:
 
 .. list-table::
