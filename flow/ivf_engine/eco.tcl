@@ -14,6 +14,20 @@ extracted_timing before
 set hold_start [hold_endpoints $hold_margin]
 utl::info FLW 110 "[llength $hold_start] endpoints under the $hold_margin ps hold margin"
 
+# PARASITICS OF THE EDITED NETS
+# The extracted parasitics stand for the nets as routed. A net that the
+# repairs below create or change needs an estimate of its own: with the
+# extracted parasitics alone the resizer had none ("EST-0027 no estimated
+# parasitics. Using wire load models", run T26), so it timed those nets
+# without their wire. Its electrical repair then put a BUFx2 in front of
+# 160 um of scan-output wire that a BUFx12f had driven (u_bank1's scan_out[3]
+# to scan_out[11]: +111 ps as it saw it, -58.4 ps once routed, against +6.4 ps
+# before the ECO; with the placement estimate it takes a BUFx16f and reads
+# +10.7 ps), and a hold buffer at one of port 1's read select copies read
+# 48.0 ps at SS, against 61.2 ps with the wire in front of it. The nets that
+# keep their routes keep their extracted parasitics.
+est::set_parasitics_src placement
+
 # EDITS
 set snapshot [layout_snapshot]
 global_route -start_incremental
