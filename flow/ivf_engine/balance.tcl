@@ -165,15 +165,238 @@ foreach inst [$balance_block getInsts] {
 }
 utl::info FLW 70 "removed $removed delay buffers of the builder"
 
+# LATE SUBTREES
+# The builder's topology is not its geometry. In run T26 the registers beside
+# the clock pin (the counters, the AHB crossing, the read data and the reset
+# tree, in the south-west corner) were clocked through about 1,000 um of tree
+# wire that ran up to the root and back, and port 3's slice 5 output gates
+# through a branch of the west half. Those 2% of the sinks came 130 to 160 ps
+# after the 97th percentile, and the balance's target, the 99th percentile,
+# raised every other branch by as much. Each subtree whose every sink comes
+# more than 20 ps after the 97th percentile is hung instead on a node of the
+# free clock within 150 um of it, with repeaters every 60 um and delay
+# buffers in front, so that its sinks land at the 99th percentile of the
+# other sinks; the balance's target below leaves them out. Its old branch
+# goes where nothing else hangs on it.
+proc manhattan_um {inst_a inst_b} {
+  lassign [$inst_a getLocation] xa ya
+  lassign [$inst_b getLocation] xb yb
+  return [ord::dbu_to_microns [expr {abs($xa - $xb) + abs($ya - $yb)}]]
+}
+
+proc subtree_earliest {net} {
+  global arrival_cache
+  set earliest 1e30
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
+      set output [[tree_output $inst] getNet]
+      if {$output ne "NULL"} {
+        set earliest [expr {min($earliest, [subtree_earliest $output])}]
+      }
+    } else {
+      set earliest [expr {min($earliest, [dict get $arrival_cache $iterm])}]
+    }
+  }
+  return $earliest
+}
+
+proc late_roots {net limit} {
+  set roots {}
+  foreach load [net_loads $net] {
+    set inst [$load getInst]
+    if {![is_tree_cell $inst] || [[$load getMTerm] getName] ni {A CLK}} {
+      continue
+    }
+    set output [[tree_output $inst] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    if {[subtree_earliest $output] > $limit} {
+      lappend roots $inst
+    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend roots {*}[late_roots $output $limit]
+    }
+  }
+  return $roots
+}
+
+# Nets of the free clock below a net: a subtree is never hung behind a gate.
+proc subtree_nets {net} {
+  set nets [list $net]
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set output [[tree_output $inst] getNet]
+      if {$output ne "NULL"} {
+        lappend nets {*}[subtree_nets $output]
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+set late_root_net [[$balance_block findBTerm clk] getNet]
+estimate_parasitics -placement
+cache_arrivals $late_root_net
+set late_arrivals {}
+dict for {iterm arrival} $arrival_cache {
+  if {$arrival > -1e20} {
+    lappend late_arrivals $arrival
+  }
+}
+set late_arrivals [lsort -real $late_arrivals]
+set late_goal [lindex $late_arrivals [expr {int(0.97 * ([llength $late_arrivals] - 1))}]]
+set late_limit [expr {$late_goal + 20.0}]
+set late_range 150.0
+set late_step 25.0
+set roots [late_roots $late_root_net $late_limit]
+utl::info FLW 83 [format "97th percentile %.1f ps: %d subtrees with every sink after %.1f ps" \
+  $late_goal [llength $roots] $late_limit]
+
+set excluded [dict create]
+set late_sinks [dict create]
+foreach root $roots {
+  foreach net [subtree_nets [[tree_output $root] getNet]] {
+    dict set excluded [$net getName] 1
+  }
+  foreach iterm [all_sinks [[tree_output $root] getNet]] {
+    dict set late_sinks $iterm 1
+  }
+}
+set other_arrivals {}
+dict for {iterm arrival} $arrival_cache {
+  if {$arrival > -1e20 && ![dict exists $late_sinks $iterm]} {
+    lappend other_arrivals $arrival
+  }
+}
+set other_arrivals [lsort -real $other_arrivals]
+set late_goal [lindex $other_arrivals [expr {int(0.99 * ([llength $other_arrivals] - 1))}]]
+set late_limit [expr {$late_goal + 20.0}]
+utl::info FLW 86 [format "the other sinks' 99th percentile: %.1f ps" $late_goal]
+set late_candidates {}
+foreach net [subtree_nets $late_root_net] {
+  if {[dict exists $excluded [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend late_candidates [list $net [$driver getInst] [pin_arrival $driver]]
+  }
+}
+
+set plans {}
+foreach root $roots {
+  set input [tree_input $root]
+  set output [[tree_output $root] getNet]
+  set depth [expr {[branch_latest $output] - [pin_arrival $input]}]
+  set best ""
+  set best_cost 1e30
+  foreach candidate $late_candidates {
+    lassign $candidate net driver arrival
+    set distance [manhattan_um $driver $root]
+    if {$distance > $late_range} {
+      continue
+    }
+    set repeaters [expr {max(0, int(ceil($distance / 60.0)) - 1)}]
+    set landing [expr {$arrival + ($repeaters + 1) * $late_step + $depth}]
+    if {$landing > $late_limit} {
+      continue
+    }
+    set cost [expr {abs($landing - $late_goal) + 0.1 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $driver $distance $repeaters $landing]
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 84 [format "%s: no tree node within %.0f um lands its sinks by %.1f ps" \
+      [$root getName] $late_range $late_limit]
+    continue
+  }
+  lappend plans $root $best [branch_latest $output]
+}
+
+# A subtree of the port stages' registers lands at the goal, since their
+# clocks are held to the port registers' mean. Any other lands 40 ps after
+# it: the south-west corner's counters end paths from every port stage across
+# the die (table_done into tables_q: -50 ps at global route with the corner
+# at the goal in trials T27a and T27b), which the old branch had clocked
+# 42 ps after the registers' mean at global route (run T26), while the
+# corner's enable register, which starts paths into the band's gate enables,
+# kept +28.3 ps there after routing.
+proc late_offset {root} {
+  foreach iterm [all_sinks [[tree_output $root] getNet]] {
+    if {[string match *u_port_stage* [[$iterm getInst] getName]]} {
+      return 0.0
+    }
+  }
+  return 40.0
+}
+
+set delays {}
+foreach {root best latest} $plans {
+  lassign $best net driver distance repeaters landing
+  set input [tree_input $root]
+  set old [$input getNet]
+  lassign [$driver getLocation] x0 y0
+  lassign [$root getLocation] x1 y1
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set fraction [expr {double($step) / ($repeaters + 1)}]
+    set x [ord::dbu_to_microns [expr {int($x0 + ($x1 - $x0) * $fraction)}]]
+    set y [ord::dbu_to_microns [expr {int($y0 + ($y1 - $y0) * $fraction)}]]
+    set net [feed_buffer [$root getName]_retap$step $x $y $net]
+  }
+  $input disconnect
+  $input connect $net
+  set count [expr {max(0, int(round(($late_goal + [late_offset $root] - $landing) / $delay_step)))}]
+  lappend delays $input $count
+  # The old branch goes up to the first cell that still drives something.
+  set gone 0
+  while {$old ne "NULL" && [llength [net_loads $old]] == 0} {
+    set feeder [$old getFirstOutput]
+    if {$feeder eq "NULL"} {
+      break
+    }
+    set cell [$feeder getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      break
+    }
+    set next [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $old
+    incr gone
+    set old $next
+  }
+  utl::info FLW 85 [format "%s (sinks by %.1f ps) hung on %s, %.0f um away, %d repeaters and %d delay buffers, to land by %.1f ps; %d cells of its old branch removed" \
+    [$root getName] $latest [$driver getName] $distance $repeaters $count [expr {$landing + $count * $delay_step}] $gone]
+}
+legalize_clock_cells
+# The delay buffers go in once the wiring above is estimated, since the
+# resizer's buffer insertion stops on nets that odb changed under it
+# (EST-0104).
+estimate_parasitics -placement
+foreach {input count} $delays {
+  if {$count > 0} {
+    insert_delay $input $count
+  }
+}
+
 # The target is the 99th percentile of the arrivals once the builder's delay
 # chains are out, and it stays fixed over the passes, so that each pass only
 # raises what is still early. A lower one (97th, run T16c) left the latest
 # branches up to 125 ps after the rest, and their hold went to -159 ps.
+# The sinks of the subtrees hung above stay out of it, so that one landed
+# after the goal does not raise the rest (trial T27c).
 set root_net [[$balance_block findBTerm clk] getNet]
 estimate_parasitics -placement
 set arrivals {}
 foreach iterm [all_sinks $root_net] {
-  if {![[[$iterm getInst] getMaster] isBlock]} {
+  if {![[[$iterm getInst] getMaster] isBlock] && ![dict exists $late_sinks $iterm]} {
     lappend arrivals [sink_arrival $iterm]
   }
 }
@@ -236,12 +459,6 @@ proc tree_nets {net} {
     }
   }
   return $nets
-}
-
-proc manhattan_um {inst_a inst_b} {
-  lassign [$inst_a getLocation] xa ya
-  lassign [$inst_b getLocation] xb yb
-  return [ord::dbu_to_microns [expr {abs($xa - $xb) + abs($ya - $yb)}]]
 }
 
 set candidates {}
