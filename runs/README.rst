@@ -458,6 +458,47 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0
      - 0 after the detailed route (3,191 s) and after the ECO's route (eight passes); signoff's DRC and LVS not run
      - 151,740
+   * - T27a
+     - ivf_engine
+     - 04357bf with late subtrees hung near the rest, landing before the 97th percentile (trial, T26's placement),
+       four threads
+     - global route
+     - -50.0 (flow; ``table_done`` into the counters)
+     - -175.7 (flow)
+     - -69.7 (flow)
+     - 0
+     - not run
+     - not measured
+   * - T27b
+     - ivf_engine
+     - as T27a, landing at the other sinks' 99th percentile (trial), two threads
+     - global route
+     - -50.6 (flow)
+     - -443.6 (flow)
+     - -65.6 (flow)
+     - 0
+     - not run
+     - not measured
+   * - T27c
+     - ivf_engine
+     - as T27b, the south-west corner 40 ps later (trial), two threads
+     - tree stage (stopped: the target followed the corner)
+     - -32.9 (flow)
+     - -32.9 (flow)
+     - -90.6 (flow)
+     - not run
+     - not run
+     - not measured
+   * - T27d
+     - ivf_engine
+     - 9acefb2 (as T27c, the hung subtrees left out of the target; trial on T26's placement), two threads
+     - global route
+     - -29.3 (flow; a scan input into port 3's output chain)
+     - -186.6 (flow)
+     - -100.1 (flow)
+     - 0
+     - not run
+     - 151,567
 
 Records
 -------
@@ -496,3 +537,6 @@ Records
   target copies, the ECO run whole and its hold repair on the readies' nets
 - ``24_top_ready_at_pin.rst``: run T26, the table readies' gate enables at their pins, the ready cones kept from
   the hold repairs, late flops moved in the ECO, the west strip's supply and ``make signoff``'s order
+- ``25_top_causes_and_tree_target.rst``: run T26's misses traced (the ECO's repairs without a wire model, the read
+  select copies, port 3's late output registers) and the tree's target set by two late subtrees (trials T27a to
+  T27d)
