@@ -114,29 +114,42 @@ No layout has yet been built by `make signoff` from an empty build folder, and r
   -13.35 ns). The output gates of each port now take their enable from a gate of their own at the ready pin
   (placed by the tree stage, `flow/ivf_engine/ready_cells.tcl`), which met every gate enable. The misses left are
   the readies into the read select copies of ports 1 and 2 (-51.6 ps over 26 and -20.2 ps in the flow after the
-  ECO, not yet traced: the global route read -15.9 ps at worst there), the queue head's slot into a gate enable
+  ECO; +38.7 ps before it at the worst copy): the ECO's hold loop judged each buffer at a copy without the wire in
+  front of it (48.0 ps where that wire made 61.2 ps, runs/25_top_causes_and_tree_target.rst), and the copies stand
+  45 um from the logic that drives them; then the queue head's slot into a gate enable
   (-11.0 ps) and `qry_valid` into the probe (-10.3 ps). Output setup: two of `u_bank1`'s scan outputs cross the die
-  to the south-west pins (-56.1 ps, 5% of the period outside; T21: -11.6 ps).
+  to the south-west pins (-56.1 ps, 5% of the period outside; T21: -11.6 ps); the worst read +6.4 ps before the
+  ECO, whose electrical repair put a BUFx2 in front of its 160 um wire (see ECO below).
 - **Top hold (run T26, signoff):** -23.0 ps at SS over 2 endpoints, -21.3 ps at TT over 8, -20.3 ps at FF over 22
   (TNS -132.9 ps): the readies into port 2's read select copies, whose setup one more delay buffer would break
   (the ECO's loop leaves them), `idx_valid` into the probe (-11.6 ps in the flow; its setup is -0.4 ps, and the
   probe's pin asks for 195.6 ps of hold after its clock pin at SS, a window that the top alone cannot give: the
   probe's own input budget has to change), and three scan hops in the stream stations (-9.3 ps at FF, the same as
   the shift-mode check below).
-- **Top clock tree:** the registers' mean clock at SS is 1,057 ps (T26, tree stage), set by the request queue's
-  entries and the command and list-fetch registers; every port path loses about a tenth of that insertion to the
-  5% derates. Clock slew at TT is met (run T26; T21: 67.1 ps at 72 pins, before the ICGx5 copies). Port skew
-  fails in run T26 at 61.6 ps at SS (51 of 2,412 port registers, port 3's output registers in the south-east corner
-  of the east strip clocked late; met in T21); not traced.
+- **Top clock tree:** the registers' mean clock at SS is 1,057 ps (T26, tree stage), and every port path loses
+  about a tenth of that insertion to the 5% derates. The balance raises every branch to the 99th percentile of the
+  sinks, and in T26 two subtrees set it some 150 ps after the rest: the south-west corner beside the clock pin,
+  clocked through about 1,000 um of tree wire, and port 3's slice 5 output gates, on a branch of the tree's west
+  half. The latter are also T26's port-skew miss (61.6 ps at SS, 51 of 2,412 port registers; met in T21). Since
+  commit `9acefb2` the tree stage hangs such subtrees on a node beside them and leaves them out of the target:
+  on T26's placement (trial T27d, tree stage and global route only) the target fell from 1,156.8 to 1,014.9 ps,
+  the registers' mean to 922.7 ps at SS, and the global route read -29.3 ps (TNS -186.6 ps) against T26's
+  -56.3 ps (-340.9 ps) (runs/25_top_causes_and_tree_target.rst). Not yet routed. Clock slew at TT is met (run
+  T26; T21: 67.1 ps at 72 pins, before the ICGx5 copies).
 - **Top IR drop (run T26, signoff), met:** 1.64% on VDD (11.5 mV, at the west strip beside the probe) against 2%, with
   the strip's M6 strap pieces removed only beside the probe's pins; 1.02% on VSS. Met; the margin at the strip is
   small.
 - **Top signal slew (run T26, signoff):** 498.5 ps against 320 ps at 12 pins at SS (T21: 417.3 ps at 59 pins), the
-  worst at `wire32424/A`, after the ECO's electrical repair at 30% margin; not traced.
+  worst at `wire32424/A`. Each is the input of a buffer that a BUFx2 of the ECO's electrical repair drives across
+  110 to 180 um (see ECO below).
 - **ECO:** the ECO destroys every signal wire and routes the whole top again (3,852 s in T26), because the router
   reports markers on the wires of a routed database that it reads back (runs/22_top_eco_trials.rst). Its stock hold
   repair ends with `RSZ-0064`. Run T26's first ECO let that repair buffer `tbl1_ready`'s cone (-144.9 ps); the ready
-  cones' nets are now kept from it (runs/24_top_ready_at_pin.rst).
+  cones' nets are now kept from it (runs/24_top_ready_at_pin.rst). In T26 its repairs timed the nets that they
+  made or changed without their wire (`EST-0027`, wire load models, next to the extracted SPEF), which left the 12
+  slew pins, the scan-output miss and the read select copies' buffers above. Since commit `04357bf` they take the
+  placement estimate for those nets (on T26's routed database the scan output's new repeater is then a BUFx16f,
+  +10.7 ps); not yet run through the ECO's route.
 - **Met at the top (run T21, full signoff):** DRC and LVS (signoff's DRC sample of 488 windows), port skew at every
   corner, a buffer at every port and the rtl pairing (since T18), and the crossings check.
 - **Top's own checks on run T26:** floorplan, scan chains, SLVT share (0.6%), four-state, the scan-shift simulation
