@@ -9,34 +9,49 @@ Every signal, register, budget and transfer rule is given in "Interface", and th
 "Floorplan".
 
 The engine is not signed off.
-The figures below come from the hand-off views of runs B5 (bank), P7 (probe) and T13 (top), as
-``build/handoff/manifest.csv`` names them, and are printed by ``scripts/integration_figures.py``, which the
-release run refreshes.
-Run T13 was routed against the views of runs B4 and P6, and the flow at this commit holds changes to the top's grid
-and bumps that T13 was not built with (see "Open items").
-
-The top at this commit differs from run T13 in ways that move these figures:
-
-* its outline is 520.7 x 450.1 um, with the partitions at their fixed outlines and a west strip of rows (1.62 um)
-  between the west edge and the probe, which holds one buffer for each query and index port at its pin
-* each table port takes a quarter of the east edge, ``tbl0`` at the top, in place of the halves of run T13
-* every table output leaves from a flop of its port's output register beside its pin
-* its clock tree is rebuilt (run T14, on T13's placement, not routed)
-
-The pin map by side and layer, the clock insertion, the top's scan chains and the bumps will change with the next
-top run, and every figure below names the run that it comes from.
+The bank (run B7) and the probe (run P9) pass signoff at their fixed outlines.
+The top of run T26 is routed with its ECO at the fixed outline against the views of B7 and P9, and it misses the
+timing and electrical targets listed under "Open items".
+The views behind these notes were written by ``make handoff RUN_NAMES="ivf_bank=B7 ivf_probe=P9 ivf_engine=T26"``
+from those three routed databases, and ``build/handoff/manifest.csv`` names the run behind each file.
+Unless a figure says otherwise, it is printed by ``scripts/integration_figures.py`` from these views and from each
+run's scan chain list.
 
 
 Outline and pins
 ================
 
-The engine's outline is 520.7 x 450.1 um at this commit, and 513.486 x 450.090 um in run T13.
-Its signal pins lie on all four edges, on M4 to M6, and its supply pins are M9 straps across the whole outline.
-The table gives the pins of run T13.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 24 14 36
+
+   * - Level
+     - Run
+     - Outline (um)
+     - Signal pins
+     - Sides and layers
+   * - ``ivf_engine``
+     - T26
+     - 520.614 x 450.090
+     - 2,998
+     - all four edges, M4 to M6
+   * - ``ivf_bank``
+     - B7
+     - 178.038 x 170.100
+     - 1,162
+     - south, 705 on M3 and 457 on M5
+   * - ``ivf_probe``
+     - P9
+     - 101.574 x 222.210
+     - 1,137
+     - 540 west and 597 east, all on M6
+
+Every pin lies on one edge and one layer.
+The engine's pins in run T26 are placed as follows, with the span of each group read from the same LEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 10 66
+   :widths: 10 10 10 70
 
    * - Side
      - Layer
@@ -45,46 +60,45 @@ The table gives the pins of run T13.
    * - west
      - M6
      - 540
-     - ``qry_*``, ``idx_*``, each at the height of the probe pin that it feeds
+     - ``qry_*`` at y 191.0 to 225.0 um and ``idx_*`` at y 225.1 to 334.9 um, each pin at the height of the probe
+       pin that it feeds
    * - east
      - M4
-     - 1,176
-     - ``tbl0`` to ``tbl3``, ``tbl0`` and ``tbl1`` in the north half, ``tbl2`` and ``tbl3`` in the south half
-       (each port in its own quarter, ``tbl0`` at the top, at this commit)
+     - 1,302
+     - ``tbl0`` to ``tbl3``, 563 pins a port, each in its own quarter of the edge: ``tbl0`` at y 337.1 to 371.9 um,
+       ``tbl1`` at 225.1 to 259.8 um, ``tbl2`` at 189.9 to 225.0 um and ``tbl3`` at 77.9 to 113.1 um
    * - east
      - M6
-     - 1,076
+     - 950
      - as on M4
    * - north
      - M5
      - 66
-     - ``lf_*``, over the north-west corner
+     - ``lf_*`` at x 98.0 to 104.2 um, over the north-west corner
    * - south
      - M5
      - 140
-     - AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_*``, ``test_mode``, under the south-west corner
-   * - all
-     -
-     - 2,998
-     -
+     - AHB-Lite, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_*`` and ``test_mode`` at x 1.1 to 104.2 um,
+       under the south-west corner
 
-The counts are read from the abstract LEF of run T13, in which every pin lies on one side and one layer.
-The split of the table pins between M4 and M6 is the pin placer's, and it will differ at the next top run.
+The split of the table pins between M4 and M6 is the pin placer's, and it can change with any top run.
 
 
 Blockages
 =========
 
-The abstract LEF obstructs M1 to M9 over the whole outline, so no chip wire crosses the engine on any layer.
+The engine's LEF obstructs M1 to M9 over the whole outline, so no chip wire crosses the engine on any layer.
 Signals to the engine end on its edge pins, and the chip's own routes run in the channels between engines.
 The top routes signals on M2 to M7 and keeps M8 and M9 for its power mesh, whose M9 straps are the supply pins.
+The partitions' LEFs obstruct M1 to M6, so the top crosses them only on M7, whose straps land on their M6 supply pins.
 
 
 Power grid and bumps
 ====================
 
-The top carries a mesh of 1.6 um straps on M8 and M9 at a 43.2 um pitch, fed from bumps on the M9 straps, and each
-partition carries its own grid up to M6 under the top's M7 straps.
+The top carries a mesh of 1.6 um straps on M8 and M9 at a 43.2 um pitch, and each partition carries its own grid
+up to M6 under the top's M7 straps.
+The supply pins are the twelve M9 straps of each net, which run the full height of the engine.
 Each net's M8 and M9 straps lie half a pitch from the other net's, so every bump stands on a crossing of its own
 net's straps, and the VDD and VSS bumps form a checkerboard 30.5 um apart.
 
@@ -101,28 +115,58 @@ net's straps, and the VDD and VSS bumps form a checkerboard 30.5 um apart.
      - 120
      - 12 x 10, 43.2 um pitch
      - 27.68, 27.68 um
-     - 3.84 mA
+     - 3.87 mA
    * - VSS
      - 132
      - 12 x 11, 43.2 um pitch
      - 6.08, 6.08 um
-     - 3.49 mA
+     - 3.51 mA
 
-The bump points are those of ``signoff/ivf_engine_bumps.toml``, which the flow's grid stage wrote on the floorplan
-of run T13 with the grid of the flow at this commit.
-Run T13 itself was built before that grid, with its bumps a quarter pitch off the M8 straps.
-The file is written again from the grid at the next top run, on the outline of this commit.
-The currents take signoff's power figure of the engine at TT (0.7 V) in run T13, 322.8 mW for the whole engine with
-each partition at its own run's power, so each rail carries 461 mA.
-The partitions draw 67.4 mW each (bank, run B5) and 47.1 mW (probe, run P7), and the top's own cells about 6 mW
-(run T13).
-Sixteen engines draw 5.16 W, 7.38 A on each rail.
+The bump points are those of ``signoff/ivf_engine_bumps.toml``, which ``scripts/bump_sources.py`` writes from the
+top's grid.
+Read off the database of run T26, the script gives the same 252 points.
+
+The currents come from signoff's power figures at TT (0.7 V), each from its own run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 22 32
+
+   * - Part
+     - Run
+     - Power
+     - Current on each of VDD and VSS
+   * - ``ivf_bank``, each of four
+     - B7
+     - 67.155 mW
+     - 95.9 mA
+   * - ``ivf_probe``
+     - P9
+     - 47.050 mW
+     - 67.2 mA
+   * - the top's own cells
+     - T26
+     - 9.06 mW
+     - 12.9 mA
+   * - whole engine
+     - T26
+     - 324.73 mW
+     - 463.9 mA
+
+The engine's figure is the power check of signoff's report on run T26, which counts the partitions at their own
+runs' power (315.67 mW of the 324.73 mW).
+``scripts/integration_figures.py`` reads the engine's power from ``runs/signoff.csv``, whose engine row holds
+an earlier top run's figure (8.87 mW), so its bump currents are not used here and the engine's current was worked
+from the report.
+Sixteen engines draw 5.20 W, 7.42 A on each rail.
 These powers come from the workload run on typical-only SRAM models with the specification's macro powers, so they
 are estimates.
 
 The specification's static IR-drop limit of 3% per rail is shared between the levels, 1% in each partition and 2%
 in the top, measured from the bumps.
-The chip's grid and package above the bumps must therefore be budgeted on their own.
+Signoff reads 0.23% in the bank (B7), 0.46% in the probe (P9) and, in the top, 1.64% on VDD (11.5 mV, in the west
+strip beside the probe) and 1.02% on VSS (T26).
+The chip's grid and package above the bumps must be budgeted on their own.
 
 
 Clocks
@@ -140,35 +184,46 @@ Clocks
      - 400 MHz, asynchronous to ``clk``, the clock of the AHB-Lite bus that reaches the engine, 100 MHz in scan
        shift
 
-The engine's timing views carry the insertion delay of each clock port as its clock-tree paths.
-The table gives the earliest and the latest register of each clock in ps, read from the Liberty views of run T13,
-one corner a session.
+The timing views carry the insertion delay of each clock port as its clock-tree paths.
+The table gives the shortest and the longest of them in ps, with the mean clock arrival at the registers behind
+the port in parentheses, which the abstract stage writes beside each level's views (``flow/insertion.tcl``).
+Each corner's view is written in a session of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 25 25 25 25
 
-   * - Clock
+   * - Clock port
      - SS (0.63 V, 100 C)
      - TT (0.70 V, 25 C)
      - FF (0.77 V, 0 C)
-   * - ``clk``
-     - 497 to 1,034
-     - 376 to 869
-     - 305 to 774
-   * - ``hclk``
-     - 71 to 134
-     - 53 to 93
-     - 43 to 71
+   * - ``clk``, engine (T26)
+     - 739.5 to 1,059.1 (987.2)
+     - 557.3 to 857.0 (739.0)
+     - 451.5 to 683.6 (594.9)
+   * - ``hclk``, engine (T26)
+     - 65.0 to 87.7
+     - 48.6 to 61.9
+     - 39.4 to 48.4
+   * - ``clk``, bank (B7)
+     - 156.7 to 299.8 (236.3)
+     - 117.9 to 212.2 (175.8)
+     - 95.9 to 164.8 (141.4)
+   * - ``clk``, probe (P9)
+     - 208.3 to 319.5 (265.9)
+     - 157.8 to 232.2 (199.3)
+     - 128.7 to 184.0 (160.8)
+
+The partitions' means from this hand-off equal those of their own runs, against which the top's tree of run T26
+clocks each partition pin early, so that the partitions' registers share the top's mean.
+Signoff's clock check on run T26 reads a mean ``clk`` arrival of 995.8, 744.3 and 598.6 ps and a mean ``hclk``
+arrival of 84.5, 61.9 and 49.5 ps at SS, TT and FF.
 
 The port budgets count from the mean clock arrival at the engine's port registers, so the chip's tree must bring
 ``clk`` to the engine's clock pin with the insertion delay that its timing view gives.
-The spread between the earliest and the latest register of ``clk`` is wide in run T13, whose tree misses its
-port-skew window ("Open items").
-The tree at this commit copies each clock gate for every cluster of its registers and clocks each partition pin
-early by its partition's mean register arrival at every corner.
-On T13's placement it put 98% of the top's registers within 41 ps of each other at SS and 40 ps at FF (run T14,
-placement parasitics), so the insertion and its spread in the views change with the next top run.
+In run T26, 51 of the 2,412 port registers lie outside the port-skew window of 45.5 ps at SS, all of them
+``tbl3`` output registers in the south-east corner of the east strip, clocked up to 61.6 ps from the mean
+("Open items").
 
 
 Boundary
@@ -207,7 +262,7 @@ Inputs are timed with a ``BUFx4`` driver and outputs with a 4 fF load, and hold 
 zero.
 Every ready and valid output comes from a register and no input reaches an output in the same cycle, so the engine
 adds no combinational path between the blocks around it.
-At this commit every table output is driven by a flop beside its pin (in run T13 through the port stage's select).
+Every table output is driven by a flop of its port's output register beside its pin.
 A scan engine may wait for ``tblN_valid`` before it raises ``tblN_ready``, and it must accept gaps between the beats
 of a table.
 The data outputs are not reset and must be read only with their valid.
@@ -270,21 +325,21 @@ The engine has 24 chains, each on its own ``scan_in`` and ``scan_out`` pin and e
    * - ``[3:0]``
      - ``u_probe``
      - ``clk``
-     - 1,563, 1,564, 1,563, 1,564 (run P7)
+     - 1,563, 1,564, 1,563, 1,564 (run P9)
    * - ``[7:4]`` to ``[19:16]``
      - ``u_bank0`` to ``u_bank3``
      - ``clk``
-     - 606 each (run B5)
+     - 736, 737, 737, 737 in every bank (run B7)
    * - ``[22:20]``
      - top
      - ``clk``
-     - 3,962, 3,963, 3,963 (run T13)
+     - 4,022, 4,023, 4,023 (run T26)
    * - ``[23]``
      - top
      - ``hclk``
-     - 52 (run T13)
+     - 56 (run T26)
 
-The longest chain takes 39.6 us to load at 100 MHz.
+The longest chain takes 40.2 us to load at 100 MHz.
 The chains are stitched after placement, and each run lists its chains' order in ``build/LEVEL/scan_chains.txt``.
 
 
@@ -296,11 +351,10 @@ Each edge needs a channel for the wires to its pins: the east edge faces its fou
 query and index source.
 The chip's bump array continues across engines placed on a multiple of the 43.2 um bump pitch in both directions,
 with the checkerboard of VDD and VSS kept.
-For the outline of run T13 the smallest such pitches are 518.4 um in x and 475.2 um in y, which leave channels of
-4.9 um and 25.1 um.
-For the outline at this commit (520.7 x 450.1 um) they are 561.6 um and 475.2 um, which leave 40.9 um and 25.1 um.
+For the outline of run T26 the smallest such pitches are 561.6 um in x (13 bump pitches) and 475.2 um in y (11),
+which leave channels of 40.99 um and 25.11 um.
 The channel beside the table ports may need more pitches than that.
-The chip grid must land on the engine's M9 straps, whose bump points are given above, and it must carry 461 mA on
+The chip grid must land on the engine's M9 straps at the bump points given above, and it must carry 463.9 mA on
 each rail for each engine.
 Each engine gets its own ``ENGINE_ID`` from software.
 
@@ -340,6 +394,14 @@ reads each back once by the tool that takes it.
      - ``func``, ``shift``
      - constraints of each mode, written out as resolved on the routed database
 
+On runs B7, P9 and T26 the manifest lists 33 views, eleven a level, and every read-back passed.
+The top's GDS holds 179 cells within its LEF outline, and its netlist links 43,333 instances and 2,998 ports
+against the partitions' views (the bank's netlist 15,261 instances, the probe's 38,858).
+The partitions' LEF and Liberty views from this hand-off are identical to those that run T26 was built and checked
+against.
+The whole hand-off took 16.5 minutes at two threads, and its largest session, the top's timing model at SS, peaked at
+3.5 GB (``build/LEVEL/logs/stage_times.txt``).
+
 The SRAM models are typical only, so every timing view that involves an SRAM carries a 10% derate and is an
 estimate.
 The kit's extraction rules hold one process corner, so the three SPEF files carry the same wire RC, and only the
@@ -347,47 +409,38 @@ cells change with the corner.
 The project's SDC take each port budget from the routed tree's mean clock arrival, so the hand-off SDC are written
 as resolved on the routed database, with the reference register of each budget named, and must be read with
 propagated clocks.
+The partitions' abstracts give their M6 supply straps in pieces of about 10.8 um, so that the top's IR analysis
+feeds each partition along its straps.
 The top's netlist instantiates ``ivf_bank`` and ``ivf_probe``, whose netlists and views are in their own folders.
 
 
 Open items
 ==========
 
-Every item below is open in the layouts behind these views, and each is listed with its figure in the README.
+Each item below holds for the layouts behind these views and is listed with its figure in the README.
 
-* Only the probe is signed off (run P7).
-  The bank of the views misses setup at SS by 95 ps on its write ports into the SRAMs and hold at FF by 17.9 ps on
-  seven scan hops, and its port skew is 61 ps against 45.5 ps (run B5).
-* At the fixed outlines, with the write register in the bank, run B6 met setup (+36.1 ps), hold (+2.6 ps) and port
-  skew (21.0 ps) without an ECO, and run P8 met timing with 19 pins of one net over the slew limit (327.8 ps against
-  320 ps).
-  Neither is what the flow at this commit builds (the bank's SRAM branch, the slew margin, the ECO's parasitics),
-  and the views above are still those of runs B5 and P7.
-* The top (run T13) misses setup at SS by 166 ps (clock-gate enables and the write bus), its ``tbl2_data`` output
-  budget by 84 ps and hold at FF by 203 ps (scan hops into the NW corner), and flat timing across the levels reads
-  setup -224.6 ps and hold -202.9 ps.
-  Its ``clk`` port skew is 96 ps at SS and 156 ps at FF against 45.5 ps.
-  At this commit the table outputs leave from registers at the pins, the bank registers its write inputs and the
-  tree is rebuilt, whose stage alone reads setup -87.7 ps and hold -34.7 ps on T13's placement (run T14, placement
-  estimates).
-  The top has not been placed, routed or signed off at this commit.
-* The top's IR drop is 14.09% on VDD and 9.74% on VSS against 2% (run T13).
-  The flow at this commit moves the bumps onto the strap crossings and writes the partitions' supply pins in pieces,
-  which on the grid stage reads at most 0.99% for each partition, but the top has not been routed with them, so
-  the bumps above and the layout of T13 differ.
-* 129 clock pins of the top are over the 320 ps slew limit at SS (497 ps the worst, run T13), and 540 ports meet
-  logic with no buffer at the port.
-  The tree of run T14 has no clock pin over 250 ps at SS on its placement, and at this commit the west strip holds
-  one buffer for each query and index port at its pin.
-* The bank's and the probe's views (runs B5 and P7) have the outlines of the first pass, not the fixed outlines of
-  this commit (cores of 175.9 x 168.0 um and 99.4 x 220.0 um), and the top's die at this commit follows the fixed
-  ones.
-* The top's timing views were written from run T13 with the partitions' views of runs B5 and P7 loaded, while T13
-  was routed against B4 and P6.
-* The SRAM models are typical only and have no layout in the kit, so SRAM timing is an estimate and the GDS holds
-  them as empty cells.
-* 144 of 11,884 top registers of run T13 carry names that differ from the RTL (synthesis merged and widened them),
-  which a flow that maps registers by name must allow for.
-  At this commit synthesis maps the request queue one entry at a time and keeps the intended duplicate registers,
-  and the command tag no longer holds copies of the list and bank bits, so every flop of the synthesized top is
-  named after an RTL register, but signoff's rtl check has not yet been run on a top at this commit.
+* The top is not signed off.
+  On run T26 signoff ran its corner, parasitic, timing, clock, electrical, constraint, power and IR checks only.
+  DRC, LVS, routing, antenna and the function and logic checks were not run on it, and they were last met on run
+  T21 (DRC on signoff's sample of 488 windows), the last top with a full signoff (SIGNOFF FAIL).
+* Setup at SS misses by 53.9 ps over 43 endpoints (TNS -601.6 ps) in run T26, led by ``tbl1_ready`` into port 1's
+  read select copies.
+  Two scan outputs of ``u_bank1`` miss their 5% output budget by 56.1 ps in ``func`` mode.
+  Scan data move only in ``shift``, where the worst setup at SS is +3.53 ns.
+* Hold misses by 23.0 ps at SS, 21.3 ps at TT and 20.3 ps at FF (22 endpoints, TNS -132.9 ps) in run T26.
+  The misses start at ``tbl2_ready`` (into port 2's read select copies) and at ``idx_valid`` (into the probe),
+  both timed with a minimum external delay of zero, and three scan hops in the stream stations miss by 9.3 ps at
+  FF in both modes.
+* Port skew at the top is 61.6 ps at SS, 56.1 ps at TT and 53.7 ps at FF against 45.5 ps, at 50 to 51 of port 3's
+  output registers (run T26, not traced).
+  Flat timing across the levels reads setup -55.9 ps at SS and hold -18.6 ps at FF and -20.1 ps at SS, and 1,582 of
+  9,062 register pairs across the partition boundaries lie outside the port-skew window (worst 183.5 ps, runs B7,
+  P9 and T26).
+* Signal slew is 498.5 ps against 320 ps at 12 pins at SS (run T26, after the ECO's electrical repair, not traced).
+* The top's IR drop is met with a small margin at the west strip beside the probe (1.64% against 2%, run T26).
+* The probe's ``idx_valid`` pin asks for 195.6 ps of hold after its clock pin at SS, more than the top can give, so
+  the probe's own input budget has to change, and with it the probe's views.
+* No layout has been built by ``make signoff`` from an empty build folder, and release 1.0 is not declared.
+  A release run rebuilds every level, and its top can move every figure of run T26 above.
+* The SRAM models are typical only and have no layout in the kit, so SRAM timing and power are estimates and the
+  GDS holds the SRAMs as empty cells.
