@@ -296,11 +296,10 @@ Margins in flat timing
 worst setup slack at SS and hold slack at FF of the paths through each group of partition pins (its
 ``interfaces.txt``).
 The groups follow the tables above, with ``cmd_taken`` in the command group.
-The figures below are those of one run on the final netlists and SPEF of runs B7, P9 and T18, in which the top
-(T18) was routed against the views of runs B7 and P9 with its ECO left out, so they show where the boundaries
-stand, not a signed-off state. The release run replaces them.
+The figures below come from the release run R1 (``make signoff`` at commit ``4c7bbc5``), whose layouts are those
+of runs B7, P9 and T26. The top is not signed off, so they show where the boundaries stand, not a signed-off state.
 
-.. list-table:: Worst slack in ps through each interface, ``func`` mode (flat timing, runs B7, P9, T18)
+.. list-table:: Worst slack in ps through each interface, ``func`` mode (flat timing, release run R1)
    :header-rows: 1
    :widths: 10 26 15 15 34
 
@@ -311,73 +310,73 @@ stand, not a signed-off state. The release run replaces them.
      - Worst path
    * - bank
      - command (``cmd_*``, ``cmd_taken``)
-     - 75.8
-     - 24.9
+     - 119.7
+     - 16.4
      -
    * - bank
      - write (``wr_*``)
-     - -13.9
-     - 70.5
-     - setup: the write bus's reset copy into ``u_bank3``'s write gate enable
-   * - bank
-     - stall
-     - 97.5
-     - 41.5
+     - 42.5
+     - 57.9
      -
    * - bank
+     - stall
+     - -27.9
+     - 70.5
+     - setup: ``u_bank0``'s stall copy into an SRAM address of ``u_bank0``
+   * - bank
      - table out (``out_*``)
-     - 51.1
-     - 21.9
+     - 60.9
+     - 1.9
      -
    * - bank
      - ``read_done*``
-     - -121.9
-     - 153.8
-     - setup: ``u_bank3`` ``rst_q`` into the slot tracker's ``term_count``
+     - 20.3
+     - 42.5
+     -
    * - bank
      - reset (``rst``)
-     - 537.5
-     - 38.7
+     - 491.0
+     - 47.6
      -
    * - bank
      - scan
-     - -58.6
-     - 183.5
+     - -44.3
+     - 124.2
      - setup: the last flop of a ``u_bank1`` chain to ``scan_out[11]`` across the die
    * - probe
      - query (``qry_*``)
-     - -65.7
-     - -12.4
-     - setup: ``qry_valid`` into the probe's intake gate enable; hold: ``qry_data`` into the query buffer
+     - -21.0
+     - 3.5
+     - setup: ``qry_valid`` into the probe's intake gate enable
    * - probe
      - index (``idx_*``)
-     - -39.6
-     - -6.1
-     - setup: ``idx_valid`` into the index gate enable; hold: ``idx_data`` into the index registers
+     - -11.7
+     - -18.6
+     - setup: ``idx_valid`` into the index gate enable; hold: ``idx_valid`` into ``u_intake.idx_ready_q``
    * - probe
      - ``enable``
-     - 285.5
-     - 205.6
+     - 252.0
+     - 232.6
      -
    * - probe
      - results (``res_*``, ``busy``, beats, ``queue_room``)
-     - 35.9
-     - 40.2
-     -
+     - 7.4
+     - -0.6
+     - hold: ``res_dist[19]`` into the request queue's entry 0
    * - probe
      - write (``wr_*``, ``slot_free``)
-     - 76.5
-     - 31.4
+     - 43.2
+     - 24.2
      -
    * - probe
      - reset (``rst``)
-     - 543.0
-     - 70.5
+     - 520.0
+     - 68.6
      -
    * - probe
      - scan
-     - 260.0
-     - 98.4
+     - 252.4
+     - 90.1
      -
 
 The bank's figure is the worst of its four instances.
@@ -386,18 +385,18 @@ because the kit's scan flops time their data input in both modes.
 
 We read the table against the budgets as follows:
 
-* The write row no longer shows the SRAMs: the bank's write register cuts the path at the pin, and what is left is
-  a reset copy into the write gate's enable (-13.9 ps).
-* The ``read_done`` row's miss starts at a bank's reset copy, whose fan-out into the slot tracker is the top's, and
-  the scan row's at a chain's last flop, whose wire to the south-west pins crosses the die; both lie on the top's
-  side of the pin.
-* The probe's query and index rows miss setup on the valid pins into the probe's gate enables and hold on their
-  data pins by 6 to 12 ps. Their outside needs are only the port buffer and the strip's stub, so the misses sit in
-  the clock arrival between the top's registers, which the port budgets count from, and the probe's.
-* The run finds 2,862 of 8,976 register pairs across the boundaries outside the 45.5 ps port-skew window, the worst
-  137.7 ps (T13: 4,477 of 12,742, the worst 234.6 ps). The worst pair ends on a clock gate inside a bank
-  (``u_bank0``'s read gate, from a stall copy), whose clock pin stands ahead of the bank's registers by its own
-  branch; the other pairs were not sorted by kind.
+* The write row ends on the bank's write register, with 42.5 ps to spare at SS and 57.9 ps of hold at FF.
+* The stall row's miss is ``u_bank0``'s stall copy in the band into an SRAM address inside ``u_bank0``, and the scan
+  row's is a chain's last flop, whose wire to the south-west pins crosses the die; both lie on the top's side of the
+  pin. The scan output's miss comes from the top's ECO, which put a BUFx2 in front of that wire
+  (runs/25_top_causes_and_tree_target.rst).
+* The probe's query and index rows miss setup on the valid pins into the probe's gate enables, and the index row
+  misses hold on ``idx_valid`` into the probe's ``idx_ready_q`` by 18.6 ps. Their outside needs are only the port
+  buffer and the strip's stub, so the misses sit in the clock arrival between the top's registers, which the port
+  budgets count from, and the probe's. The index pin's hold needs the probe's own input budget changed.
+* The run finds 1,582 of 9,062 register pairs across the boundaries outside the 45.5 ps port-skew window, the worst
+  183.5 ps, ``gen_band[0].u_stall_copy.stall`` to ``u_bank0``'s read gate, whose clock pin stands ahead of the
+  bank's registers by its own branch; the other pairs were not sorted by kind.
 
 
 Engine

@@ -14,6 +14,8 @@ The top of run T26 is routed with its ECO at the fixed outline against the views
 timing and electrical targets listed under "Open items".
 The views behind these notes were written by ``make handoff RUN_NAMES="ivf_bank=B7 ivf_probe=P9 ivf_engine=T26"``
 from those three routed databases, and ``build/handoff/manifest.csv`` names the run behind each file.
+Release 1.0 (commit ``4c7bbc5``) was built by its release run R1 from an empty build folder, with the same DEF and
+netlist at every level as runs B7, P9 and T26, so these figures are also those of release 1.0.
 Unless a figure says otherwise, it is printed by ``scripts/integration_figures.py`` from these views and from each
 run's scan chain list.
 
@@ -420,9 +422,9 @@ Open items
 Each item below holds for the layouts behind these views and is listed with its figure in the README.
 
 * The top is not signed off.
-  On run T26 signoff ran its corner, parasitic, timing, clock, electrical, constraint, power and IR checks only.
-  DRC, LVS, routing, antenna and the function and logic checks were not run on it, and they were last met on run
-  T21 (DRC on signoff's sample of 488 windows), the last top with a full signoff (SIGNOFF FAIL).
+  Signoff's full run on it in release run R1 passes DRC (on its sample of 488 windows), LVS, IR drop, clock slew,
+  power and the function checks, and fails its routing check on one M3 corner-spacing violation (``_09096_`` and
+  ``net26143`` at 379.0, 233.1 um) besides the timing, clock and electrical misses below.
 * Setup at SS misses by 53.9 ps over 43 endpoints (TNS -601.6 ps) in run T26, led by ``tbl1_ready`` into port 1's
   read select copies.
   Two scan outputs of ``u_bank1`` miss their 5% output budget by 56.1 ps in ``func`` mode.
@@ -432,15 +434,16 @@ Each item below holds for the layouts behind these views and is listed with its 
   both timed with a minimum external delay of zero, and three scan hops in the stream stations miss by 9.3 ps at
   FF in both modes.
 * Port skew at the top is 61.6 ps at SS, 56.1 ps at TT and 53.7 ps at FF against 45.5 ps, at 50 to 51 of port 3's
-  output registers (run T26, not traced).
+  output registers (run T26), whose branch the tree builder took from the tree's west half.
   Flat timing across the levels reads setup -55.9 ps at SS and hold -18.6 ps at FF and -20.1 ps at SS, and 1,582 of
   9,062 register pairs across the partition boundaries lie outside the port-skew window (worst 183.5 ps, runs B7,
   P9 and T26).
-* Signal slew is 498.5 ps against 320 ps at 12 pins at SS (run T26, after the ECO's electrical repair, not traced).
+* Signal slew is 498.5 ps against 320 ps at 12 pins at SS (run T26), each the input of a buffer that a BUFx2 of the
+  ECO's electrical repair drives across 110 to 180 um.
 * The top's IR drop is met with a small margin at the west strip beside the probe (1.64% against 2%, run T26).
 * The probe's ``idx_valid`` pin asks for 195.6 ps of hold after its clock pin at SS, more than the top can give, so
   the probe's own input budget has to change, and with it the probe's views.
-* No layout has been built by ``make signoff`` from an empty build folder, and release 1.0 is not declared.
-  A release run rebuilds every level, and its top can move every figure of run T26 above.
+* The flow after release 1.0 changes the top's tree stage and ECO for these causes; a top built by it will move
+  the top's figures above, and its views must replace these.
 * The SRAM models are typical only and have no layout in the kit, so SRAM timing and power are estimates and the
   GDS holds the SRAMs as empty cells.

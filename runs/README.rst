@@ -499,6 +499,36 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0
      - not run
      - 151,567
+   * - R1
+     - ivf_bank
+     - 4c7bbc5 (release 1.0), ``make signoff`` from a clean checkout; the layout of B7
+     - signoff, full
+     - +51.2 (signoff)
+     - 0
+     - +10.0 at FF (signoff)
+     - 0
+     - 0 (signoff's DRC)
+     - 30,284 (die)
+   * - R1
+     - ivf_probe
+     - 4c7bbc5 (release 1.0); the layout of P9
+     - signoff, full
+     - +13.1 (signoff)
+     - 0
+     - +9.0 at FF (signoff)
+     - 0
+     - 0 (signoff's DRC)
+     - 22,571 (die)
+   * - R1
+     - ivf_engine
+     - 4c7bbc5 (release 1.0); the layout of T26
+     - signoff, full (SIGNOFF FAIL)
+     - -53.9 (signoff)
+     - -601.6 (signoff)
+     - -23.0 at SS, -20.3 at FF (signoff)
+     - 0
+     - 0 (signoff's DRC sample); one M3 corner-spacing violation in signoff's routing check
+     - 234,323 (die)
 
 Records
 -------
@@ -540,3 +570,5 @@ Records
 - ``25_top_causes_and_tree_target.rst``: run T26's misses traced (the ECO's repairs without a wire model, the read
   select copies, port 3's late output registers) and the tree's target set by two late subtrees (trials T27a to
   T27d)
+- ``26_release_run.rst``: release run R1, ``make signoff`` from a clean checkout at commit ``4c7bbc5``, its stage
+  times and verdicts, and its layouts against runs B7, P9 and T26
