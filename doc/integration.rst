@@ -157,9 +157,8 @@ The currents come from signoff's power figures at TT (0.7 V), each from its own 
 
 The engine's figure is the power check of signoff's report on run T26, which counts the partitions at their own
 runs' power (315.67 mW of the 324.73 mW).
-``scripts/integration_figures.py`` reads the engine's power from ``runs/signoff.csv``, whose engine row holds
-an earlier top run's figure (8.87 mW), so its bump currents are not used here and the engine's current was worked
-from the report.
+``scripts/integration_figures.py`` reads the same figure from ``runs/signoff.csv``, which release run R1 recorded,
+and prints these currents from the hand-off of run R1 as well.
 Sixteen engines draw 5.20 W, 7.42 A on each rail.
 These powers come from the workload run on typical-only SRAM models with the specification's macro powers, so they
 are estimates.

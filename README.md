@@ -5,15 +5,16 @@ It takes INT8 queries of 128 dimensions, finds the 16 nearest of its 128 inverte
 them a 512-entry INT16 distance table for four product-quantization scan engines.
 The engine is built as three levels: the top `ivf_engine`, one probe partition `ivf_probe` and four copies of the
 bank partition `ivf_bank`, with 46 SRAM macros in all.
-The design is in its closure pass. The bank and the probe are signed off at their fixed outlines (SIGNOFF PASS,
-runs B7 and P9, built by `make` at commit `73881cd`, and again at this commit's flow in run T26's checkout). The top
-is not: run T26 (this commit's RTL and flow, built by `make`, against the B7 and P9 views) is routed at the fixed
-outline with its ECO, and signoff's timing, electrical, power and IR checks on it read setup -53.9 ps over 43
-endpoints (run T21: -119.0 ps over 406), output setup -56.1 ps on two scan outputs, hold -20.3 ps at FF over 22
-endpoints, signal slew over the limit at 12 pins and port skew 61.6 ps at 51 port registers; clock slew at TT and
-the IR drop (1.64% on VDD, 1.02% on VSS) are now met (runs/24_top_ready_at_pin.rst). Run T21 is the
-last top with a full signoff (SIGNOFF FAIL; DRC, LVS and port skew met). The RTL was frozen at commit `cab3391`
-and re-opened for the changes listed in the specification ("RTL freeze"), each with its reason.
+Release 1.0 is commit `4c7bbc5`. Its release run R1, one `make signoff` from a clean checkout and an empty build
+folder, built every level again with the layouts of runs B7, P9 and T26 (the same DEF and netlist checksums) and
+judged them (runs/26_release_run.rst). The bank and the probe are signed off at their fixed outlines (SIGNOFF PASS).
+The top is not (SIGNOFF FAIL): setup -53.9 ps over 43 endpoints, output setup -56.1 ps on two scan outputs, hold
+-23.0 ps at SS and -20.3 ps at FF, signal slew over the limit at 12 pins, port skew 61.6 ps at 51 port registers,
+and one M3 corner-spacing violation in signoff's routing check; its DRC, LVS, IR drop, clock slew, power and
+function checks pass. The commits after the release change the top's tree stage and ECO for the causes traced on
+that layout (runs/25_top_causes_and_tree_target.rst), tried at the tree stage and global route only. The RTL was
+frozen at commit `cab3391` and re-opened for the changes listed in the specification ("RTL freeze"), each with its
+reason.
 
 ![Routed top, run T26](runs/ivf_engine_final.png)
 
@@ -26,25 +27,40 @@ and re-opened for the changes listed in the specification ("RTL freeze"), each w
 | target | limit | result | run |
 |---|---|---|---|
 | `query_cycles` (cycles per query, sustained) | at most 1,150 | 1,025 | bench `workload` run, signoff at every level, commit `73881cd` |
-| `latency_cycles` (list request to first table beat) | at most 11 | 9; 9 on every bank and port with the partitions' final netlists | bench `latency` run; `make latency` on runs B7 and P9 |
-| `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run; `make latency` on runs B7 and P9 |
-| setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | run B7, signoff |
-| setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | run P9, signoff |
-| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -53.9 ps (43 endpoints, TNS -601.6 ps, the table readies into port 1's read select copies); output setup -56.1 ps (2 scan outputs of `u_bank1`); hold -23.0 ps at SS (2 endpoints), -20.3 ps at FF (22 endpoints, TNS -132.9 ps, led by `tbl2_ready` into port 2's read select copies) (T21: -119.0 ps over 406, -11.6 ps, -10.4 ps; T13: -166 ps and -203 ps) | run T26, signoff's timing checks |
-| flat timing across the levels (func) | 0 ps or better | setup -55.9 ps at SS (76 endpoints); hold -18.6 ps at FF (11 endpoints), -20.1 ps at SS (3) (T21: -116.1 and -15.7 ps; T13: -224.6 and -202.9 ps) | runs B7, P9, T26, `scripts/flat_timing.py` |
-| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps, top 61.6 ps at SS (51 of 2,412 port registers over, port 3's output registers; 56.1 ps at TT, 53.7 ps at FF; met in T21); across the levels 1,582 of 9,062 register pairs over, the worst 183.5 ps (T21: 1,918 of 8,756, 224.9 ps) | runs B7, P9, T26, signoff; run T26, `scripts/flat_timing.py` |
-| static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46%; top 1.64% on VDD at the west strip beside the probe, 1.02% on VSS (T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | runs B7, P9, T26, signoff |
-| clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met; top met (T21: 67.1 ps at 72 of 11,972 pins, the request queue's entries) | runs B7, P9, T26, signoff |
-| DRC and LVS | clean | clean at every level (top: DRC on signoff's sample of 488 of 2,438 windows; T18 had 54 M6 markers and 1 short in the west strip); not run on T26, whose routes end with 0 markers | runs B7, P9, T21, signoff |
-| die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571, top 234,320 (T13: 231,115) | runs B7, P9, T18, signoff |
-| utilization of each partition | 56% | bank 55.9%, probe 55.1% | runs B7, P9, `scripts/check_floorplan.py` |
+| `latency_cycles` (list request to first table beat) | at most 11 | 9; 9 on every bank and port with the partitions' final netlists, the farthest banks from the east edge (`u_bank0`, `u_bank2`) included | bench `latency` run; `make latency` in release run R1 (netlists of B7 and P9) |
+| `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run; `make latency` in release run R1 |
+| setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | release run R1 (layout of B7), signoff |
+| setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | release run R1 (layout of P9), signoff |
+| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -53.9 ps (43 endpoints, TNS -601.6 ps, the table readies into port 1's read select copies); output setup -56.1 ps (2 scan outputs of `u_bank1`); hold -23.0 ps at SS (2 endpoints), -20.3 ps at FF (22 endpoints, TNS -132.9 ps, led by `tbl2_ready` into port 2's read select copies) (T21: -119.0 ps over 406, -11.6 ps, -10.4 ps; T13: -166 ps and -203 ps) | release run R1 (layout of T26), signoff |
+| flat timing across the levels (func) | 0 ps or better | setup -55.9 ps at SS (76 endpoints); hold -18.6 ps at FF (11 endpoints), -20.1 ps at SS (3) (T21: -116.1 and -15.7 ps; T13: -224.6 and -202.9 ps) | release run R1, `scripts/flat_timing.py` |
+| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps, top 61.6 ps at SS (51 of 2,412 port registers over, port 3's output registers; 56.1 ps at TT, 53.7 ps at FF; met in T21); across the levels 1,582 of 9,062 register pairs over, the worst 183.5 ps (T21: 1,918 of 8,756, 224.9 ps) | release run R1, signoff and `scripts/flat_timing.py` |
+| static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46%; top 1.64% on VDD at the west strip beside the probe, 1.02% on VSS (T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | release run R1, signoff |
+| clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met; top met (T21: 67.1 ps at 72 of 11,972 pins, the request queue's entries) | release run R1, signoff |
+| DRC and LVS | clean | DRC and LVS clean at every level (top: DRC on signoff's sample of 488 of 2,438 windows); signoff's routing check finds one M3 corner-spacing violation at the top (`_09096_` and `net26143` at 379.0, 233.1 um) where the detailed router's own check found none | release run R1, signoff |
+| die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571, top 234,323 (T13: 231,115) | release run R1, signoff |
+| utilization of each partition | 56% | bank 55.9%, probe 55.1% | release run R1, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
-| SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 0.6% (routed) | runs B7, P9, T26, `scripts/vt_share.py` |
-| mutants caught (bars 26 of 30 and 14 of 20) | | top 29/30 and 18/20, bank 30/30 and 19/20, probe 28/30 and 19/20 | `make test` at commit `80f1bd2` (CI run) |
-| line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | `make test` at commit `80f1bd2` (CI run) |
-| cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 9,166, probe 30,742, top 25,116 synthesized at this commit (run T21: 24,887) | runs B7, P9; runs/13_kept_registers.rst |
+| SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 0.6% (routed) | release run R1, `scripts/vt_share.py` |
+| mutants caught (bars 26 of 30 and 14 of 20) | | top 29/30 and 19/20, bank 30/30 and 19/20, probe 28/30 and 19/20 | release run R1, signoff |
+| line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | release run R1, signoff |
+| cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 9,166, probe 30,742, top 25,111 synthesized (run T21: 24,887) | release run R1; runs/13_kept_registers.rst |
 | global route overflow at the top | 0 | 0 | runs T17, T18, T21 to T26 |
-| detailed routing markers at the top | 0 | 0 after the detailed route and after the ECO's route (T18: 48 after all 64, the west strip's M6) | runs T21, T26 |
+| detailed routing markers at the top | 0 | 0 after the detailed route and after the ECO's route (T18: 48 after all 64, the west strip's M6) | runs T21, T26, release run R1 |
+
+## Release 1.0
+
+Release 1.0 is commit `4c7bbc5`. Its figures come from the release run R1: `make signoff SIGNOFF_RECORD=1` on a
+fresh clone of that commit with an empty build folder, from 13:08 to 18:40 (5 h 31 min), which closed with
+`24 passed, 3 failed (signoff_ivf_engine shift_ivf_engine_ff flat_timing)` (runs/26_release_run.rst).
+
+- Signed off: `ivf_bank` and `ivf_probe`, SIGNOFF PASS with 27 checks each, every own check and the latency bench on
+  their netlists (17 of 17).
+- Not signed off: `ivf_engine`, SIGNOFF FAIL with 24 checks passed, its routing check failed (one M3
+  corner-spacing violation) and its slack, clock and electrical checks open under `signoff/pending`. Its own
+  checks `flat_timing` and `shift_ivf_engine_ff` fail as listed under "Open items".
+- `make handoff` wrote and read back every view of every level.
+- The layouts are those of runs B7, P9 and T26, so the figures of this README are those of run R1; they were
+  compared line by line with the run's reports.
 
 ## Using it
 
@@ -80,7 +96,7 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
   each corner and the SDC of both modes as resolved on the routed database. Each view is read back once by the tool that
   takes it (KLayout for the GDS, OpenROAD for the rest, a reader's warning counting as a failure), and
   `build/handoff/manifest.csv` names each file's level, kind, corner or mode and run
-  (`RUN_NAMES="ivf_bank=B5 ivf_probe=P7 ivf_engine=T13"`, else the commit). `make signoff` runs it last.
+  (`RUN_NAMES="ivf_bank=B7 ivf_probe=P9 ivf_engine=T26"`, else the commit, with "with changes" when the checkout differs from it). `make signoff` runs it last.
 - `python3 scripts/integration_figures.py` prints the figures of doc/integration.rst from the build and its
   hand-off views.
 - `python3 model/make_cases.py` writes the test cases in `tests/cases/`.
@@ -104,11 +120,10 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 
 ## Open items and known weaknesses
 
-The partitions are closed at their fixed outlines by the flow of this commit (runs B7 and P9, each with a full
-`signoff run`, passed again in run T26's checkout). The top is routed at the fixed outline with its ECO by this
-commit's flow (run T26, built by `make`); signoff's timing, electrical, power and IR checks on it fail as below, and
-its DRC, LVS and function checks were not run on T26 (run T21, the last top with a full signoff, read SIGNOFF FAIL).
-No layout has yet been built by `make signoff` from an empty build folder, and release 1.0 is not declared.
+The partitions are closed at their fixed outlines (runs B7 and P9, built again in release run R1 and signed off
+there). The top is routed at the fixed outline with its ECO (run T26, built again in release run R1), and signoff's
+full run on it fails as below. The figures are those of run R1, whose top is T26's layout; the flow after the
+release (commits `04357bf` and `9acefb2`) has not yet been routed.
 
 - **Top setup (run T26, signoff):** -53.9 ps at SS over 43 endpoints (TNS -601.6 ps; T21: -119.0 ps over 406,
   -13.35 ns). The output gates of each port now take their enable from a gate of their own at the ready pin
@@ -150,18 +165,23 @@ No layout has yet been built by `make signoff` from an empty build folder, and r
   slew pins, the scan-output miss and the read select copies' buffers above. Since commit `04357bf` they take the
   placement estimate for those nets (on T26's routed database the scan output's new repeater is then a BUFx16f,
   +10.7 ps); not yet run through the ECO's route.
-- **Met at the top (run T21, full signoff):** DRC and LVS (signoff's DRC sample of 488 windows), port skew at every
-  corner, a buffer at every port and the rtl pairing (since T18), and the crossings check.
-- **Top's own checks on run T26:** floorplan, scan chains, SLVT share (0.6%), four-state, the scan-shift simulation
+- **Top routing check (release run R1, signoff):** one M3 corner-spacing violation between `_09096_` and
+  `net26143` at (379.0, 233.1) um, which the detailed router's own check of the ECO's route did not report; not
+  traced. The release commit had no pending row for it, so signoff's routing check failed there; `signoff/pending`
+  lists it since.
+- **Met at the top (release run R1, full signoff):** DRC (signoff's sample of 488 of 2,438 windows), LVS, IR drop,
+  clock slew, power, the equivalence, gate-level simulation, bench, coverage and mutant checks, a buffer at every
+  port and the rtl pairing, and the crossings check.
+- **Top's own checks (release run R1, as on run T26):** floorplan, scan chains, SLVT share (0.6%), four-state, the scan-shift simulation
   and the shift-mode scan-input check at SS pass. The shift check at FF fails at -9.3 ps (3 scan hops in the stream
   stations; T21: -9.8 ps over 6), and flat timing fails with setup -55.9 ps at SS, hold -18.6 ps at FF and -20.1 ps
   at SS, and 1,582 of 9,062 register pairs across the boundaries outside the port-skew window (worst 183.5 ps,
   `gen_band[0].u_stall_copy.stall` to `u_bank0`'s read gate). doc/budgets.rst gives the margin of each partition
-  interface on T18.
-- **Machine time:** on run T26 at twelve threads, synthesis to placement took about 12 minutes, the tree stage 486 s,
-  global route 364 s, detailed route 3,191 s and the ECO 3,852 s, most of it its detailed route (23.5 GB peak); run
-  T21's full signoff took 2 h 2 min. `make signoff` builds the partitions side by side and runs their signoff beside
-  the top's build: about 6 h from an empty build folder by those stage times, not yet run. Each tool run adds its
+  interface in run R1.
+- **Machine time:** release run R1's `make signoff` took 5 h 31 min from an empty build folder: the partitions side by
+  side in 94 minutes (the probe's detailed route 4,473 s), the top's build in 118 minutes (detailed route 2,757 s
+  at 21.7 GB, ECO 2,767 s at 23.5 GB) with the partitions' signoff beside it, the top's signoff in 86 minutes and
+  its own checks, flat timing and hand-off views in 34 minutes (flat timing done at 18:26, the hand-off views in 14 minutes) (runs/26_release_run.rst). Each tool run adds its
   time and peak memory to `build/LEVEL/logs/stage_times.txt`.
 - **Memory of the machine:** the top's detailed route and the ECO's peak at about 22 to 24 GB and the top's signoff
   run's main process at about 20 to 25 GB, with Yosys proofs of 12 to 17 GB beside it early in the run. A detailed
@@ -212,15 +232,15 @@ No layout has yet been built by `make signoff` from an empty build folder, and r
     equivalent. `ivf_probe_terms.sv:241` (part of the term unit's busy flag) is not: it moves every term write
     three cycles later, which changes the stream at the ports, but the specification gives the start of the term
     phase by dot word and no cycle count from a port, so the bench has no figure to hold it to.
-- **Own checks:** on runs B7 and P9 every check of the project's own passes. The top's own misses of run T26
+- **Own checks:** on the bank and the probe every check of the project's own passes (release run R1). The top's own misses of run R1
   (`flat_timing`, `shift_ivf_engine_ff`) stand in `signoff/pending` under keys without a colon. The slew at every pin of the clock trees, at every corner and mode, is measured by signoff's electrical
   check on the final layout; the SDC sets no separate limit on clock paths, so the project adds no check of its
   own there.
 - **Sizes:** the bank is 9,166 cells against its planned 20,000 and the probe 30,742 against 20,000 (synthesis,
   runs B7 and P9); the outlines are fixed, and utilization is 55.9% and 55.1%.
 - **Coverage points left:** the `default` arm of the AHB slave's state machine and one line of the probe's dot unit.
-- **Hand-off views:** `make handoff` has been run on the layouts of runs B5, P7 and T13 (runs/15_handoff.rst) and
-  on B6 for its resolved SDC, not yet inside `make signoff`. The kit's extraction rules hold one corner, so the
-  SPEF of SS, TT and FF carry the same wire RC.
+- **Hand-off views:** release run R1's `make signoff` wrote and read back every view of every level (33 views,
+  build/handoff/manifest.csv). The kit's extraction rules hold one corner, so the SPEF of SS, TT and FF carry the
+  same wire RC.
 - **Macro timing views** are typical only, so every timing figure that involves an SRAM is an estimate with a 10%
   derate.
