@@ -135,4 +135,4 @@ corner on ``clkbuf_1_0_1_clk`` (76 um, one repeater).
   the request queue (-35 to -50 ps), which the ECO's loop takes; 422 endpoints under zero (T26: 626), and
   ``tbl2_ready`` into port 2's read select copies -2.9 ps.
 
-Not yet known: how the routed top, its ECO and signoff read with both changes. The next closure run builds them.
+Run T27, the top built by ``make`` at twelve threads at commit ``f6c69d9`` (both changes) against the partitions of release run R1, stands at global route with exactly T27d's figures (-29.3 / -186.6 ps, hold -100.1 ps, no overflow). Not yet known: how its detailed route, its ECO and signoff read; its build continues from the global-route database.

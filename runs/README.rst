@@ -499,6 +499,17 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0
      - not run
      - 151,567
+   * - T27
+     - ivf_engine
+     - f6c69d9 (the ECO on the placement estimate, late subtrees hung near the rest), built by ``make`` against
+       the partitions of R1
+     - global route (continues)
+     - -29.3 (flow)
+     - -186.6 (flow)
+     - -100.1 (flow)
+     - 0
+     - not run
+     - 151,567
    * - R1
      - ivf_bank
      - 4c7bbc5 (release 1.0), ``make signoff`` from a clean checkout; the layout of B7
