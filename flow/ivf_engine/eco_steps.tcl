@@ -95,18 +95,56 @@ proc remove_hold_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
-# Each endpoint under the margin gets delay buffers at its own load pin,
-# one at a time, until its hold slack reaches the margin. A buffer that
-# takes the endpoint's setup slack to zero or below is taken out again and
-# the endpoint is left as it is. The hold cells of the kit (HB1xp67 to
-# HB4xp67) match the flow's dont-use list, so the smallest buffer of the
-# slowest threshold voltage serves as delay cell.
+# Each endpoint under the margin gets delay buffers one at a time, until its
+# hold slack reaches the margin. A buffer goes first at the endpoint's own pin
+# and, where that takes the setup slack through the pin to zero or below, at
+# the next cell input back along the endpoint's worst hold path, where the
+# hold path has left the setup path. In run T27 the table readies reached
+# port 2's read select copies through an OA211 whose other input carried the
+# setup path, so a buffer at the copies' D pins broke setup (-12.8 ps) while
+# one at the OA211's ready input left that path alone. Inputs fed from a port
+# keep the port buffer as their only driver, and pins of flops, gates and
+# partitions are passed over. The hold cells of the kit (HB1xp67 to HB4xp67)
+# match the flow's dont-use list, so the smallest buffer of the slowest
+# threshold voltage serves as delay cell.
+proc hold_path_loads {pin} {
+  global block
+  set path [find_timing_paths -to $pin -path_delay min]
+  set loads [list $pin]
+  if {$path eq ""} {
+    return $loads
+  }
+  foreach point [lreverse [get_property $path points]] {
+    set load [get_property $point pin]
+    set name [get_full_name $load]
+    if {$name eq [get_full_name $pin] || [get_ports -quiet $name] ne ""
+        || [get_property $load direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $load]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lappend loads $load
+  }
+  return $loads
+}
+
 proc mend_hold {margin} {
   global block
   set cell BUFx2_ASAP7_75t_R
   set limit 8
   set dbu [$block getDbUnitsPerMicron]
   set mended 0
+  set forks 0
   set missed {}
   foreach end [hold_endpoints $margin] {
     lassign $end name slack
@@ -115,37 +153,51 @@ proc mend_hold {margin} {
       lappend missed "$name (port) $slack"
       continue
     }
-    set setup [get_property $pin slack_max]
-    if {$setup <= 0} {
-      lappend missed "$name (setup $setup) $slack"
-      continue
-    }
-
+    set slack [get_property $pin slack_min]
     set start $slack
     set steps 0
+    set note ""
     while {$slack < $margin} {
       if {$steps == $limit} {
-        lappend missed "$name (after $limit buffers) $slack"
+        set note "after $limit buffers"
         break
       }
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_hold -net_name eco_hold_net]
-      set setup [get_property $pin slack_max]
-      if {$setup <= 0} {
-        remove_hold_buffer [sta::sta_to_db_inst $buffer]
-        lappend missed "$name (setup $setup with one more buffer) $slack"
+      set placed ""
+      set note "no load pin on its hold path keeps setup"
+      foreach load [hold_path_loads $pin] {
+        if {[get_property $load slack_max] <= 0} {
+          continue
+        }
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name eco_hold -net_name eco_hold_net]
+        set setup [get_property $load slack_max]
+        set after [get_property $pin slack_min]
+        if {$setup <= 0 || $after <= $slack} {
+          remove_hold_buffer [sta::sta_to_db_inst $buffer]
+          continue
+        }
+        set placed $load
         break
       }
-      set slack [get_property $pin slack_min]
+      if {$placed eq ""} {
+        break
+      }
+      if {[get_full_name $placed] ne $name} {
+        incr forks
+      }
+      set slack $after
       incr steps
       incr mended
     }
-    utl::info FLW 121 "$name: hold [format %.1f $start] to [format %.1f $slack] ps with $steps buffers, setup [format %.1f $setup] ps"
+    if {$slack < $margin} {
+      lappend missed "$name ($note) [format %.1f $slack]"
+    }
+    utl::info FLW 121 "$name: hold [format %.1f $start] to [format %.1f $slack] ps with $steps buffers, setup [format %.1f [get_property $pin slack_max]] ps"
   }
 
-  utl::info FLW 114 "$mended delay buffers ($cell) added, [llength $missed] endpoints left under the margin"
+  utl::info FLW 114 "$mended delay buffers ($cell) added, $forks of them back along the hold path, [llength $missed] endpoints left under the margin"
   foreach line $missed {
     utl::info FLW 115 "  left: $line"
   }
