@@ -50,6 +50,9 @@ count_added repair_design {
   repair_design -slew_margin 30 -cap_margin 30
 }
 
+# Repeater runs on paths under the setup margin are spread along their wire.
+respace_repeaters 10
+
 # The stock hold repair inserts some 470 buffers on run T20's database and
 # then stops a few endpoints short of the margin with RSZ-0064. Its closing
 # RSZ-0032 count is that of the last pass alone, which read as a repair that

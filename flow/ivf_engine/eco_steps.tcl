@@ -97,7 +97,8 @@ proc remove_hold_buffer {inst} {
 
 # Each endpoint under the margin gets delay buffers one at a time, until its
 # hold slack reaches the margin. A buffer goes first at the endpoint's own pin
-# and, where that takes the setup slack through the pin to zero or below, at
+# and, where that takes the setup slack through the pin under the same margin
+# (legalizing the stacked buffers cost up to 30 ps in a trial on run T27), at
 # the next cell input back along the endpoint's worst hold path, where the
 # hold path has left the setup path. In run T27 the table readies reached
 # port 2's read select copies through an OA211 whose other input carried the
@@ -163,9 +164,9 @@ proc mend_hold {margin} {
         break
       }
       set placed ""
-      set note "no load pin on its hold path keeps setup"
+      set note "no load pin on its hold path keeps the setup margin"
       foreach load [hold_path_loads $pin] {
-        if {[get_property $load slack_max] <= 0} {
+        if {[get_property $load slack_max] <= $margin} {
           continue
         }
         lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
@@ -174,11 +175,13 @@ proc mend_hold {margin} {
           -buffer_name eco_hold -net_name eco_hold_net]
         set setup [get_property $load slack_max]
         set after [get_property $pin slack_min]
-        if {$setup <= 0 || $after <= $slack} {
+        if {$setup <= $margin || $after <= $slack} {
           remove_hold_buffer [sta::sta_to_db_inst $buffer]
           continue
         }
         set placed $load
+        utl::info FLW 128 [format "%s: buffer at %s, hold %.1f to %.1f ps, setup there %.1f ps" \
+          $name [get_full_name $load] $slack $after $setup]
         break
       }
       if {$placed eq ""} {
@@ -368,6 +371,129 @@ proc move_late_flops {} {
       [$source getName] [llength $chain]]
   }
   utl::info FLW 124 "$moved late flops moved toward their D drivers"
+}
+
+# REPEATER SPACING
+# The repeaters on a long single-load wire keep the places that an earlier
+# repair gave them, and the ECO's repair adds to them without moving any. In
+# run T27 u_bank1's scan output reached scan_out[11] through nine repeaters
+# over about 560 um, two of them 6 um apart and then 142 um of bare wire
+# (-38.2 ps at SS). Every run of two or more single-load buffers on a path
+# under the setup margin is spread evenly along the line through its own
+# places, from the pin that drives it to the pin that it drives. Port buffers
+# stay at their pins. The moved nets keep their extracted parasitics in the
+# timer until the route, so the step comes after the electrical repair (which
+# would otherwise buffer a gap that is gone).
+proc wire_buffer {iterm} {
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+    return ""
+  }
+  set input [$iterm getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] > 0
+      || [llength [$output getBTerms]] > 0 || [llength [port_loads $output]] != 1} {
+    return ""
+  }
+  return $inst
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc respace_repeaters {margin} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set runs {}
+  set seen [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set run {}
+    foreach point [concat [get_property $path points] {{}}] {
+      set buffer ""
+      if {$point ne ""} {
+        set pin [get_property $point pin]
+        if {[get_ports -quiet [get_full_name $pin]] eq ""} {
+          set iterm [sta::sta_to_db_pin $pin]
+          if {$iterm ne "NULL" && $iterm ne ""} {
+            set buffer [wire_buffer $iterm]
+          }
+        }
+        if {$buffer eq "" && [get_property $pin direction] ne "input"} {
+          continue
+        }
+      }
+      if {$buffer ne "" && ![dict exists $seen [$buffer getName]]} {
+        lappend run $buffer
+        dict set seen [$buffer getName] 1
+        continue
+      }
+      if {[llength $run] >= 2} {
+        lappend runs $run
+      }
+      set run {}
+    }
+  }
+
+  set moved 0
+  foreach run $runs {
+    # The line from the driver's pin through each repeater to the load's pin.
+    set first [[lindex $run 0] findITerm A]
+    set last [[lindex $run end] findITerm Y]
+    set driver ""
+    foreach iterm [[$first getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set load [lindex [port_loads [$last getNet]] 0]
+    if {$driver eq "" || $load eq ""} {
+      continue
+    }
+    set points [list [lrange [$driver getAvgXY] 1 2]]
+    foreach buffer $run {
+      lappend points [inst_center $buffer]
+    }
+    lappend points [lrange [$load getAvgXY] 1 2]
+    set lengths {}
+    set total 0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] x0 y0
+      lassign [lindex $points $i] x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      lappend lengths $length
+      set total [expr {$total + $length}]
+    }
+    set count [llength $run]
+    set step [expr {double($total) / ($count + 1)}]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$longest < 1.5 * $step} {
+      continue
+    }
+    set index 0
+    foreach buffer $run {
+      incr index
+      set distance [expr {$index * $step}]
+      set segment 0
+      while {$segment < [llength $lengths] - 1 && $distance > [lindex $lengths $segment]} {
+        set distance [expr {$distance - [lindex $lengths $segment]}]
+        incr segment
+      }
+      lassign [lindex $points $segment] x0 y0
+      lassign [lindex $points [expr {$segment + 1}]] x1 y1
+      set f [expr {[lindex $lengths $segment] > 0 ? min(1.0, $distance / [lindex $lengths $segment]) : 0}]
+      set box [$buffer getBBox]
+      set x [expr {int($x0 + $f * ($x1 - $x0)) - [$box getDX] / 2}]
+      set y [expr {int($y0 + $f * ($y1 - $y0)) - [$box getDY] / 2}]
+      $buffer setLocation $x $y
+    }
+    incr moved
+    utl::info FLW 126 [format "%d repeaters from %s/%s to %s/%s spread over %.1f um (longest gap %.1f um)" \
+      $count [[$driver getInst] getName] [[$driver getMTerm] getName] [[$load getInst] getName] \
+      [[$load getMTerm] getName] [expr {double($total) / $dbu}] [expr {double($longest) / $dbu}]]
+  }
+  utl::info FLW 127 "$moved repeater runs spread evenly"
 }
 
 proc port_loads {net} {
