@@ -78,6 +78,8 @@ count_added mend_hold {
 }
 
 # PLACEMENT
+clear_partitions
+
 # Cells that existed before the edits are locked while the new, moved and
 # resized ones are legalized around them.
 set cells_before [lindex $snapshot 0]

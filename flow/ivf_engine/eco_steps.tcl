@@ -496,6 +496,67 @@ proc respace_repeaters {margin} {
   utl::info FLW 127 "$moved repeater runs spread evenly"
 }
 
+# PARTITION OUTLINES
+# The resizer places repair buffers on the Steiner tree of their net, which
+# can run across a partition, and the legalizer then takes such a cell to the
+# nearest free site it finds, which may lie on the partition's far side. In
+# the trial on run T27's database 28 new or moved cells stood inside a bank or
+# the probe before legalizing, and two went to the 1.6 um strip of rows at the
+# die's west edge beside the probe in T27 (wire32421 and wire32393, 480 ps of
+# slew at SS). Each such cell moves to the nearest point of a row at least
+# 10 um long, since the rows stop at every partition and channel.
+proc clear_partitions {} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend outlines [$inst getBBox]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] >= 10 * $dbu} {
+      lappend rows [list [$box xMin] [$box xMax] [$box yMin]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIXED LOCKED FIRM}} {
+      continue
+    }
+    lassign [inst_center $inst] cx cy
+    set inside 0
+    foreach box $outlines {
+      if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    set width [[$inst getBBox] getDX]
+    set best ""
+    set best_distance 1e30
+    foreach row $rows {
+      lassign $row x0 x1 y
+      set x [expr {min(max($cx - $width / 2, $x0), $x1 - $width)}]
+      set distance [expr {abs($x + $width / 2 - $cx) + abs($y - $cy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $x $y]
+      }
+    }
+    if {$best ne ""} {
+      $inst setLocation {*}$best
+      incr moved
+    }
+  }
+  utl::info FLW 129 "$moved cells moved out of the partitions' outlines"
+}
+
 proc port_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
