@@ -503,13 +503,13 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - ivf_engine
      - f6c69d9 (the ECO on the placement estimate, late subtrees hung near the rest), built by ``make`` against
        the partitions of R1
-     - global route (continues)
-     - -29.3 (flow)
-     - -186.6 (flow)
-     - -100.1 (flow)
+     - signoff, full (SIGNOFF FAIL)
+     - -36.1 (signoff; ``scan_out[11]``), -15.5 inside (21 endpoints)
+     - -140.3 (signoff)
+     - +12.5 at SS, -8.4 at FF (signoff)
      - 0
-     - not run
-     - 151,567
+     - 0 after the detailed route (2,180 s) and the ECO's route; signoff's DRC sample, LVS and routing rules clean
+     - 234,323 (die)
    * - R1
      - ivf_bank
      - 4c7bbc5 (release 1.0), ``make signoff`` from a clean checkout; the layout of B7
@@ -583,3 +583,5 @@ Records
   T27d)
 - ``26_release_run.rst``: release run R1, ``make signoff`` from a clean checkout at commit ``4c7bbc5``, its stage
   times and verdicts, and its layouts against runs B7, P9 and T26
+- ``28_top_run_t27.rst``: run T27, the late subtrees and the ECO's wire model routed and signed off, what is left
+  and the three ECO steps that follow from it
