@@ -11,12 +11,15 @@ judged them (runs/26_release_run.rst). The bank and the probe are signed off at 
 The top is not (SIGNOFF FAIL): setup -53.9 ps over 43 endpoints, output setup -56.1 ps on two scan outputs, hold
 -23.0 ps at SS and -20.3 ps at FF, signal slew over the limit at 12 pins, port skew 61.6 ps at 51 port registers,
 and one M3 corner-spacing violation in signoff's routing check; its DRC, LVS, IR drop, clock slew, power and
-function checks pass. The commits after the release change the top's tree stage and ECO for the causes traced on
-that layout (runs/25_top_causes_and_tree_target.rst), tried at the tree stage and global route only. The RTL was
+function checks pass. After the release, run T27 (the flow of `f6c69d9`: the tree stage's late subtrees hung near the rest and the ECO
+on the placement estimate, from the causes traced on T26) was routed and signed off in full: SIGNOFF FAIL, with
+setup -15.5 ps over 21 endpoints, output setup -36.1 ps at one scan output, hold met at SS and -8.4 ps at FF,
+slew over the limit at 5 pins and port skew 64.0 ps at 3 port registers, and every other check passed, the
+routing rules included (runs/28_top_run_t27.rst). The RTL was
 frozen at commit `cab3391` and re-opened for the changes listed in the specification ("RTL freeze"), each with its
 reason.
 
-![Routed top, run T26](runs/ivf_engine_final.png)
+![Routed top, run T27](runs/ivf_engine_final.png)
 
 ![Routed bank, run B7](runs/ivf_bank_final.png)
 
@@ -31,12 +34,12 @@ reason.
 | `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run; `make latency` in release run R1 |
 | setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | release run R1 (layout of B7), signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | release run R1 (layout of P9), signoff |
-| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -53.9 ps (43 endpoints, TNS -601.6 ps, the table readies into port 1's read select copies); output setup -56.1 ps (2 scan outputs of `u_bank1`); hold -23.0 ps at SS (2 endpoints), -20.3 ps at FF (22 endpoints, TNS -132.9 ps, led by `tbl2_ready` into port 2's read select copies) (T21: -119.0 ps over 406, -11.6 ps, -10.4 ps; T13: -166 ps and -203 ps) | release run R1 (layout of T26), signoff |
-| flat timing across the levels (func) | 0 ps or better | setup -55.9 ps at SS (76 endpoints); hold -18.6 ps at FF (11 endpoints), -20.1 ps at SS (3) (T21: -116.1 and -15.7 ps; T13: -224.6 and -202.9 ps) | release run R1, `scripts/flat_timing.py` |
-| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps, top 61.6 ps at SS (51 of 2,412 port registers over, port 3's output registers; 56.1 ps at TT, 53.7 ps at FF; met in T21); across the levels 1,582 of 9,062 register pairs over, the worst 183.5 ps (T21: 1,918 of 8,756, 224.9 ps) | release run R1, signoff and `scripts/flat_timing.py` |
-| static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46%; top 1.64% on VDD at the west strip beside the probe, 1.02% on VSS (T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | release run R1, signoff |
-| clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met; top met (T21: 67.1 ps at 72 of 11,972 pins, the request queue's entries) | release run R1, signoff |
-| DRC and LVS | clean | DRC and LVS clean at every level (top: DRC on signoff's sample of 488 of 2,438 windows); signoff's routing check finds one M3 corner-spacing violation at the top (`_09096_` and `net26143` at 379.0, 233.1 um) where the detailed router's own check found none | release run R1, signoff |
+| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -15.5 ps (21 endpoints, TNS -104.2 ps, the band's stall copy into `u_bank0`); output setup -36.1 ps (`u_bank1`'s scan output to `scan_out[11]`); hold met at SS, -2.7 ps at TT, -8.4 ps at FF (13 endpoints, `idx_valid` into the probe and port 2's read select copies) (R1, the layout of T26: -53.9, -56.1, -23.0 and -20.3 ps; T13: -166 ps and -203 ps) | run T27 (flow of `f6c69d9`), signoff |
+| flat timing across the levels (func) | 0 ps or better | setup -65.5 ps at SS (76 endpoints, the stall copy into an SRAM address of `u_bank0`); hold -16.2 ps at FF (52 endpoints), -1.9 ps at SS (2) (R1: -55.9, -18.6 and -20.1 ps; T13: -224.6 and -202.9 ps) | run T27 against B7 and P9, `scripts/flat_timing.py` |
+| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps (R1); top 64.0 ps at SS at 3 of 2,412 port registers, the completion flops of ports 0 to 2 (56.9 ps at TT, 52.3 ps at FF; R1: 61.6 ps at 51); across the levels 2,199 of 9,062 register pairs over, the worst 222.8 ps (R1: 1,582, 183.5 ps) | R1 and run T27, signoff and `scripts/flat_timing.py` |
+| static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46% (R1); top 1.61% on VDD at the west strip beside the probe (R1: 1.64%, 1.02% on VSS; T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | R1 and run T27, signoff |
+| clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met (R1); top 46.1 ps (T21: 67.1 ps at 72 of 11,972 pins, the request queue's entries) | R1 and run T27, signoff |
+| DRC and LVS | clean | DRC and LVS clean at every level (top: DRC on signoff's sample of 488 of 2,438 windows); signoff's routing rules clean at the top in run T27 (R1, the layout of T26: one M3 corner-spacing violation at 379.0, 233.1 um that the detailed router's own check did not report) | R1 and run T27, signoff |
 | die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571, top 234,323 (T13: 231,115) | release run R1, signoff |
 | utilization of each partition | 56% | bank 55.9%, probe 55.1% | release run R1, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
@@ -44,8 +47,8 @@ reason.
 | mutants caught (bars 26 of 30 and 14 of 20) | | top 29/30 and 19/20, bank 30/30 and 19/20, probe 28/30 and 19/20 | release run R1, signoff |
 | line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | release run R1, signoff |
 | cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 9,166, probe 30,742, top 25,111 synthesized (run T21: 24,887) | release run R1; runs/13_kept_registers.rst |
-| global route overflow at the top | 0 | 0 | runs T17, T18, T21 to T26 |
-| detailed routing markers at the top | 0 | 0 after the detailed route and after the ECO's route (T18: 48 after all 64, the west strip's M6) | runs T21, T26, release run R1 |
+| global route overflow at the top | 0 | 0 | runs T17, T18, T21 to T27 |
+| detailed routing markers at the top | 0 | 0 after the detailed route and after the ECO's route (T18: 48 after all 64, the west strip's M6) | runs T21, T26, T27, release run R1 |
 
 ## Release 1.0
 
@@ -57,10 +60,11 @@ fresh clone of that commit with an empty build folder, from 13:08 to 18:40 (5 h 
   their netlists (17 of 17).
 - Not signed off: `ivf_engine`, SIGNOFF FAIL with 24 checks passed, its routing check failed (one M3
   corner-spacing violation) and its slack, clock and electrical checks open under `signoff/pending`. Its own
-  checks `flat_timing` and `shift_ivf_engine_ff` fail as listed under "Open items".
+  checks `flat_timing` and `shift_ivf_engine_ff` failed (runs/26_release_run.rst).
 - `make handoff` wrote and read back every view of every level.
-- The layouts are those of runs B7, P9 and T26, so the figures of this README are those of run R1; they were
-  compared line by line with the run's reports.
+- The layouts are those of runs B7, P9 and T26, so the figures of this section are those of run R1; they were
+  compared line by line with the run's reports. The top's figures elsewhere in this README are those of run T27,
+  which came after the release.
 
 ## Using it
 
@@ -121,63 +125,49 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 ## Open items and known weaknesses
 
 The partitions are closed at their fixed outlines (runs B7 and P9, built again in release run R1 and signed off
-there). The top is routed at the fixed outline with its ECO (run T26, built again in release run R1), and signoff's
-full run on it fails as below. The figures are those of run R1, whose top is T26's layout; the flow after the
-release (commits `04357bf` and `9acefb2`) has not yet been routed.
+there). The top is routed at the fixed outline with its ECO; the figures below are those of run T27 (the flow of
+`f6c69d9`, built by `make` against the partitions of R1), signed off in full, unless a line names another run.
+The three ECO steps written from T27's reports (commits `b678600`, `41683c6` and `2110787`) were tried on T27's
+routed database up to legalizing only (runs/28_top_run_t27.rst).
 
-- **Top setup (run T26, signoff):** -53.9 ps at SS over 43 endpoints (TNS -601.6 ps; T21: -119.0 ps over 406,
-  -13.35 ns). The output gates of each port now take their enable from a gate of their own at the ready pin
-  (placed by the tree stage, `flow/ivf_engine/ready_cells.tcl`), which met every gate enable. The misses left are
-  the readies into the read select copies of ports 1 and 2 (-51.6 ps over 26 and -20.2 ps in the flow after the
-  ECO; +38.7 ps before it at the worst copy): the ECO's hold loop judged each buffer at a copy without the wire in
-  front of it (48.0 ps where that wire made 61.2 ps, runs/25_top_causes_and_tree_target.rst), and the copies stand
-  45 um from the logic that drives them; then the queue head's slot into a gate enable
-  (-11.0 ps) and `qry_valid` into the probe (-10.3 ps). Output setup: two of `u_bank1`'s scan outputs cross the die
-  to the south-west pins (-56.1 ps, 5% of the period outside; T21: -11.6 ps); the worst read +6.4 ps before the
-  ECO, whose electrical repair put a BUFx2 in front of its 160 um wire (see ECO below).
-- **Top hold (run T26, signoff):** -23.0 ps at SS over 2 endpoints, -21.3 ps at TT over 8, -20.3 ps at FF over 22
-  (TNS -132.9 ps): the readies into port 2's read select copies, whose setup one more delay buffer would break
-  (the ECO's loop leaves them), `idx_valid` into the probe (-11.6 ps in the flow; its setup is -0.4 ps, and the
-  probe's pin asks for 195.6 ps of hold after its clock pin at SS, a window that the top alone cannot give: the
-  probe's own input budget has to change), and three scan hops in the stream stations (-9.3 ps at FF, the same as
-  the shift-mode check below).
-- **Top clock tree:** the registers' mean clock at SS is 1,057 ps (T26, tree stage), and every port path loses
-  about a tenth of that insertion to the 5% derates. The balance raises every branch to the 99th percentile of the
-  sinks, and in T26 two subtrees set it some 150 ps after the rest: the south-west corner beside the clock pin,
-  clocked through about 1,000 um of tree wire, and port 3's slice 5 output gates, on a branch of the tree's west
-  half. The latter are also T26's port-skew miss (61.6 ps at SS, 51 of 2,412 port registers; met in T21). Since
-  commit `9acefb2` the tree stage hangs such subtrees on a node beside them and leaves them out of the target:
-  on T26's placement (trial T27d, tree stage and global route only) the target fell from 1,156.8 to 1,014.9 ps,
-  the registers' mean to 922.7 ps at SS, and the global route read -29.3 ps (TNS -186.6 ps) against T26's
-  -56.3 ps (-340.9 ps) (runs/25_top_causes_and_tree_target.rst). Not yet routed. Clock slew at TT is met (run
-  T26; T21: 67.1 ps at 72 pins, before the ICGx5 copies).
-- **Top IR drop (run T26, signoff), met:** 1.64% on VDD (11.5 mV, at the west strip beside the probe) against 2%, with
-  the strip's M6 strap pieces removed only beside the probe's pins; 1.02% on VSS. Met; the margin at the strip is
-  small.
-- **Top signal slew (run T26, signoff):** 498.5 ps against 320 ps at 12 pins at SS (T21: 417.3 ps at 59 pins), the
-  worst at `wire32424/A`. Each is the input of a buffer that a BUFx2 of the ECO's electrical repair drives across
-  110 to 180 um (see ECO below).
-- **ECO:** the ECO destroys every signal wire and routes the whole top again (3,852 s in T26), because the router
+- **Top setup (run T27, signoff):** -15.5 ps at SS over 21 endpoints (TNS -104.2 ps; R1: -53.9 ps over 43). The
+  band's stall copy into `u_bank0`'s stall pin (-15.5 ps), the probe's `res_valid` into the request queue's
+  `room_q` (-9.0 ps), `u_scheduler.rst_q` into four gate copies (-8.9 ps) and the output gates' enables of ports 0
+  and 3 from the stations' freeze registers (-5.1 ps and less); none is traced to a fix yet. Output setup -36.1 ps
+  at `scan_out[11]`: `u_bank1`'s scan output crosses the die through nine repeaters, two of them 6 um apart and then
+  142 um of bare wire. The ECO now spreads such runs evenly along their wire (`respace_repeaters`).
+- **Top hold (run T27, signoff):** met at SS; -2.7 ps at TT (one endpoint) and -8.4 ps at FF over 13 (TNS -41.8 ps).
+  `idx_valid` into the probe leads: the top's side has only the port buffer, and the probe's pin asks more hold
+  than the top's window gives, so the probe's own input budget has to change (runs/27_probe_valid_budgets.rst).
+  Then `tbl2_ready` into port 2's read select copies (-4.1 ps), whose pins have no setup left for a buffer while the
+  OA211 ahead of them takes the ready on an input of its own; the ECO's hold loop now buffers back along the hold
+  path there (`mend_hold`). Port 3's slice 5 gate copies -1.5 ps.
+- **Top clock tree:** the tree stage hangs late subtrees on a node beside them and leaves them out of the balance's
+  target (commit `9acefb2`), which took the registers' mean clock at SS from 1,057 ps (T26) to 860.5 ps (T27,
+  signoff) and met the port skew of port 3's output registers. Port skew still fails at 64.0 ps at SS (56.9 ps at
+  TT, 52.3 ps at FF) at the completion flops of ports 0 to 2, which share a free-clock cluster in the band at the
+  tail of the tree's spread (0.924 ns against the port registers' mean of 0.8605 ns); not traced further. Clock
+  slew at TT 46.1 ps, met.
+- **Top IR drop (run T27, signoff), met:** 1.61% on VDD (at the west strip beside the probe) against 2%, with the
+  strip's M6 strap pieces removed only beside the probe's pins. The margin at the strip is small.
+- **Top signal slew (run T27, signoff):** 479.6 ps against 320 ps at 5 pins at SS (R1: 498.5 ps at 12). The worst
+  two are repair buffers that the legalizer took from inside the probe's outline to the 1.6 um strip of rows at the
+  die's west edge, each driving 110 to 150 um (R1's `wire32424` was the same case); the ECO now moves such cells to
+  the nearest row first (`clear_partitions`). The other three are on a bank's scan run.
+- **ECO:** the ECO destroys every signal wire and routes the whole top again (2,400 s in T27), because the router
   reports markers on the wires of a routed database that it reads back (runs/22_top_eco_trials.rst). Its stock hold
-  repair ends with `RSZ-0064`. Run T26's first ECO let that repair buffer `tbl1_ready`'s cone (-144.9 ps); the ready
-  cones' nets are now kept from it (runs/24_top_ready_at_pin.rst). In T26 its repairs timed the nets that they
-  made or changed without their wire (`EST-0027`, wire load models, next to the extracted SPEF), which left the 12
-  slew pins, the scan-output miss and the read select copies' buffers above. Since commit `04357bf` they take the
-  placement estimate for those nets (on T26's routed database the scan output's new repeater is then a BUFx16f,
-  +10.7 ps); not yet run through the ECO's route.
-- **Top routing check (release run R1, signoff):** one M3 corner-spacing violation between `_09096_` and
-  `net26143` at (379.0, 233.1) um, which the detailed router's own check of the ECO's route did not report; not
-  traced. The release commit had no pending row for it, so signoff's routing check failed there; `signoff/pending`
-  lists it since.
-- **Met at the top (release run R1, full signoff):** DRC (signoff's sample of 488 of 2,438 windows), LVS, IR drop,
-  clock slew, power, the equivalence, gate-level simulation, bench, coverage and mutant checks, a buffer at every
-  port and the rtl pairing, and the crossings check.
-- **Top's own checks (release run R1, as on run T26):** floorplan, scan chains, SLVT share (0.6%), four-state, the scan-shift simulation
-  and the shift-mode scan-input check at SS pass. The shift check at FF fails at -9.3 ps (3 scan hops in the stream
-  stations; T21: -9.8 ps over 6), and flat timing fails with setup -55.9 ps at SS, hold -18.6 ps at FF and -20.1 ps
-  at SS, and 1,582 of 9,062 register pairs across the boundaries outside the port-skew window (worst 183.5 ps,
-  `gen_band[0].u_stall_copy.stall` to `u_bank0`'s read gate). doc/budgets.rst gives the margin of each partition
-  interface in run R1.
+  repair ends with `RSZ-0064`, and its own loop mends the rest with the setup checked. Since commit `04357bf` its
+  repairs time the nets that they make on the placement estimate (T26's `EST-0027`); nets that keep their routes
+  keep their extracted parasitics, so a moved repeater is timed on its old wire until the route.
+- **Met at the top (run T27, full signoff):** DRC (signoff's sample of 488 of 2,438 windows), LVS, routing rules
+  (R1's M3 corner-spacing violation, on T26's layout, was not traced and does not recur), IR drop, clock slew,
+  power, the equivalence, gate-level simulation, bench, coverage and mutant checks, a buffer at every port, the rtl
+  pairing and the crossings check.
+- **Top's own checks (run T27):** floorplan, scan chains, SLVT share, four-state, the scan-shift simulation and the
+  shift-mode scan-input check at SS and FF pass. Flat timing fails with setup -65.5 ps at SS (the stall copy into an
+  SRAM address inside `u_bank0`), hold -16.2 ps at FF and -1.9 ps at SS, and 2,199 of 9,062 register pairs across
+  the boundaries outside the port-skew window (worst 222.8 ps, `gen_band[0].u_stall_copy.stall` to `u_bank0`'s read
+  gate; R1: 1,582). doc/budgets.rst gives the margin of each partition interface in run R1.
 - **Machine time:** release run R1's `make signoff` took 5 h 31 min from an empty build folder: the partitions side by
   side in 94 minutes (the probe's detailed route 4,473 s), the top's build in 118 minutes (detailed route 2,757 s
   at 21.7 GB, ECO 2,767 s at 23.5 GB) with the partitions' signoff beside it, the top's signoff in 86 minutes and
@@ -232,8 +222,8 @@ release (commits `04357bf` and `9acefb2`) has not yet been routed.
     equivalent. `ivf_probe_terms.sv:241` (part of the term unit's busy flag) is not: it moves every term write
     three cycles later, which changes the stream at the ports, but the specification gives the start of the term
     phase by dot word and no cycle count from a port, so the bench has no figure to hold it to.
-- **Own checks:** on the bank and the probe every check of the project's own passes (release run R1). The top's own misses of run R1
-  (`flat_timing`, `shift_ivf_engine_ff`) stand in `signoff/pending` under keys without a colon. The slew at every pin of the clock trees, at every corner and mode, is measured by signoff's electrical
+- **Own checks:** on the bank and the probe every check of the project's own passes (release run R1). The top's own miss of run T27
+  (`flat_timing`) stands in `signoff/pending` under a key without a colon. The slew at every pin of the clock trees, at every corner and mode, is measured by signoff's electrical
   check on the final layout; the SDC sets no separate limit on clock paths, so the project adds no check of its
   own there.
 - **Sizes:** the bank is 9,166 cells against its planned 20,000 and the probe 30,742 against 20,000 (synthesis,
