@@ -138,7 +138,10 @@ routed database up to legalizing only (runs/28_top_run_t27.rst).
   142 um of bare wire. The ECO now spreads such runs evenly along their wire (`respace_repeaters`).
 - **Top hold (run T27, signoff):** met at SS; -2.7 ps at TT (one endpoint) and -8.4 ps at FF over 13 (TNS -41.8 ps).
   `idx_valid` into the probe leads: the top's side has only the port buffer, and the probe's pin asks more hold
-  than the top's window gives, so the probe's own input budget has to change (runs/27_probe_valid_budgets.rst).
+  than the top's window gives, so the probe's own input budget has to change. Run P10 (branch `p10`, not merged)
+  gives the probe's valid pins the top's clock derates in their budgets and meets them with gate copies beside the
+  intake's registers, but fails the probe's signoff on a term-unit path (-0.7 ps) and on port skew (54.4 ps), and
+  the top has not been built against its views (runs/27_probe_valid_budgets.rst).
   Then `tbl2_ready` into port 2's read select copies (-4.1 ps), whose pins have no setup left for a buffer while the
   OA211 ahead of them takes the ready on an input of its own; the ECO's hold loop now buffers back along the hold
   path there (`mend_hold`). Port 3's slice 5 gate copies -1.5 ps.
