@@ -100,3 +100,51 @@ estimates for the new nets, four threads); none of the three has been through a 
   its wire, after the electrical repair (``41683c6``).
 - ``clear_partitions`` moves each cell that the repairs leave inside a partition's outline to the nearest row at
   least 10 um long before legalizing (``2110787``); in the trial none is left on the west strip.
+
+Run T27e, the ECO of commit 41683c6 on T27's routed database
+-------------------------------------------------------------
+
+Run T27e is T27's build with its ECO and the stages after it run again by ``make`` at commit ``41683c6`` (the hold
+loop back along the hold path with a 10 ps setup floor, and the repeater runs spread evenly), from T27's routed
+database, and signed off in full the same way. ``clear_partitions`` (``2110787``) came after it and is not in it.
+The ECO took 2,746 s; its route ended with 0 markers.
+
+.. code-block:: text
+
+   after:  ss  setup -12.5 ps  TNS -134.4 ps  hold  17.5 ps;  ff  setup 149.6 ps  hold  -7.9 ps  TNS -7.9 ps
+   repair_design: 638 cells added; repair_hold: 1377 cells added; mend_hold: 110 cells added
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (signoff)
+     - T27
+     - T27e
+   * - setup at SS
+     - -15.5 ps, 21 endpoints, TNS -104.2 ps
+     - -12.9 ps, 16 endpoints, TNS -140.3 ps
+   * - output setup at SS
+     - -36.1 ps (``scan_out[11]``)
+     - -1.2 ps (``scan_out[19]``); ``scan_out[11]`` +24.3 ps
+   * - hold at SS / TT / FF
+     - +12.5 / -2.7 / -8.4 ps (13 endpoints at FF)
+     - +17.4 / -2.3 / -8.3 ps (``idx_valid`` alone at TT and FF)
+   * - signal slew at SS
+     - 479.6 ps at 5 pins
+     - 486.2 ps at 5 pins (the same two repair buffers on the west strip)
+   * - port skew at SS
+     - 64.0 ps, 3 port registers
+     - 62.6 ps, the same 3
+   * - DRC, LVS, routing rules, IR, clock slew
+     - clean, clean, clean, 1.61%, 46.1 ps
+     - clean, clean, clean, 1.61%, 46.2 ps
+
+Signoff's routing and slack checks also flag pending rows with nothing under them (T27e's checkout predates the
+rows' update for T27). The respaced scan run gained 60 ps. Hold is left only at ``idx_valid``. The price is setup
+at port 2's read select copies (-9.4 to -12.9 ps at 12 copies, met in T27): the hold loop's buffer went between the
+AO21 and the OA211 that drives the copies, where the ready's hold path and its setup path still run together, and
+the 10 ps of setup that the loop kept there before the route became -12.9 ps after it. The copies' window
+(the ready's input budget, launched from the reference register with no pessimism removal against the copies'
+clock) is narrower than the ECO's accuracy before the route; the ECO alone does not close both sides there.
+The other setup misses are T27's: the stall copy into ``u_bank0`` (-12.5 ps), ``res_valid`` into ``room_q``
+(-9.2 ps) and output gate enables from the stations' freeze registers (-6.1 ps and less).

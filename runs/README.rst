@@ -510,6 +510,17 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0
      - 0 after the detailed route (2,180 s) and the ECO's route; signoff's DRC sample, LVS and routing rules clean
      - 234,323 (die)
+   * - T27e
+     - ivf_engine
+     - 41683c6 (the ECO's hold loop back along the hold path, repeater runs spread), ECO and later stages by
+       ``make`` on T27's routed database
+     - signoff, full (SIGNOFF FAIL)
+     - -12.9 (signoff; port 2's read select copies), output -1.2
+     - -141.5 (signoff)
+     - +17.4 at SS, -8.3 at FF (signoff; ``idx_valid`` alone)
+     - 0
+     - 0 after the ECO's route; signoff's DRC sample, LVS and routing rules clean
+     - 234,323 (die)
    * - R1
      - ivf_bank
      - 4c7bbc5 (release 1.0), ``make signoff`` from a clean checkout; the layout of B7
