@@ -15,7 +15,8 @@ function checks pass. After the release, run T27 (the flow of `f6c69d9`: the tre
 on the placement estimate, from the causes traced on T26) was routed and signed off in full: SIGNOFF FAIL, with
 setup -15.5 ps over 21 endpoints, output setup -36.1 ps at one scan output, hold met at SS and -8.4 ps at FF,
 slew over the limit at 5 pins and port skew 64.0 ps at 3 port registers, and every other check passed, the
-routing rules included (runs/28_top_run_t27.rst). The RTL was
+routing rules included. Run T27e, T27 with the ECO of commit `41683c6`, left hold only at `idx_valid` (-8.3 ps at FF) and
+output setup at -1.2 ps, with setup -12.9 ps over 16 endpoints (runs/28_top_run_t27.rst). The RTL was
 frozen at commit `cab3391` and re-opened for the changes listed in the specification ("RTL freeze"), each with its
 reason.
 
@@ -34,7 +35,7 @@ reason.
 | `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run; `make latency` in release run R1 |
 | setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | release run R1 (layout of B7), signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | release run R1 (layout of P9), signoff |
-| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -15.5 ps (21 endpoints, TNS -104.2 ps, the band's stall copy into `u_bank0`); output setup -36.1 ps (`u_bank1`'s scan output to `scan_out[11]`); hold met at SS, -2.7 ps at TT, -8.4 ps at FF (13 endpoints, `idx_valid` into the probe and port 2's read select copies) (R1, the layout of T26: -53.9, -56.1, -23.0 and -20.3 ps; T13: -166 ps and -203 ps) | run T27 (flow of `f6c69d9`), signoff |
+| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -12.9 ps (16 endpoints, TNS -140.3 ps, port 2's read select copies and the band's stall copy into `u_bank0`); output setup -1.2 ps (`u_bank3`'s scan output to `scan_out[19]`); hold met at SS, -2.3 ps at TT and -8.3 ps at FF, `idx_valid` into the probe alone (T27: -15.5, -36.1, -2.7 and -8.4 ps over 13; R1, the layout of T26: -53.9, -56.1, -23.0 and -20.3 ps) | run T27e (ECO of `41683c6`), signoff |
 | flat timing across the levels (func) | 0 ps or better | setup -65.5 ps at SS (76 endpoints, the stall copy into an SRAM address of `u_bank0`); hold -16.2 ps at FF (52 endpoints), -1.9 ps at SS (2) (R1: -55.9, -18.6 and -20.1 ps; T13: -224.6 and -202.9 ps) | run T27 against B7 and P9, `scripts/flat_timing.py` |
 | port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps (R1); top 64.0 ps at SS at 3 of 2,412 port registers, the completion flops of ports 0 to 2 (56.9 ps at TT, 52.3 ps at FF; R1: 61.6 ps at 51); across the levels 2,199 of 9,062 register pairs over, the worst 222.8 ps (R1: 1,582, 183.5 ps) | R1 and run T27, signoff and `scripts/flat_timing.py` |
 | static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46% (R1); top 1.61% on VDD at the west strip beside the probe (R1: 1.64%, 1.02% on VSS; T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | R1 and run T27, signoff |
@@ -130,21 +131,20 @@ there). The top is routed at the fixed outline with its ECO; the figures below a
 The three ECO steps written from T27's reports (commits `b678600`, `41683c6` and `2110787`) were tried on T27's
 routed database up to legalizing only (runs/28_top_run_t27.rst).
 
-- **Top setup (run T27, signoff):** -15.5 ps at SS over 21 endpoints (TNS -104.2 ps; R1: -53.9 ps over 43). The
-  band's stall copy into `u_bank0`'s stall pin (-15.5 ps), the probe's `res_valid` into the request queue's
-  `room_q` (-9.0 ps), `u_scheduler.rst_q` into four gate copies (-8.9 ps) and the output gates' enables of ports 0
-  and 3 from the stations' freeze registers (-5.1 ps and less); none is traced to a fix yet. Output setup -36.1 ps
-  at `scan_out[11]`: `u_bank1`'s scan output crosses the die through nine repeaters, two of them 6 um apart and then
-  142 um of bare wire. The ECO now spreads such runs evenly along their wire (`respace_repeaters`).
-- **Top hold (run T27, signoff):** met at SS; -2.7 ps at TT (one endpoint) and -8.4 ps at FF over 13 (TNS -41.8 ps).
-  `idx_valid` into the probe leads: the top's side has only the port buffer, and the probe's pin asks more hold
-  than the top's window gives, so the probe's own input budget has to change. Run P10 (branch `p10`, not merged)
-  gives the probe's valid pins the top's clock derates in their budgets and meets them with gate copies beside the
-  intake's registers, but fails the probe's signoff on a term-unit path (-0.7 ps) and on port skew (54.4 ps), and
-  the top has not been built against its views (runs/27_probe_valid_budgets.rst).
-  Then `tbl2_ready` into port 2's read select copies (-4.1 ps), whose pins have no setup left for a buffer while the
-  OA211 ahead of them takes the ready on an input of its own; the ECO's hold loop now buffers back along the hold
-  path there (`mend_hold`). Port 3's slice 5 gate copies -1.5 ps.
+- **Top setup (run T27e, signoff):** -12.9 ps at SS over 16 endpoints (TNS -140.3 ps; T27: -15.5 ps over 21; R1:
+  -53.9 ps over 43). Port 2's read select copies lead (-9.4 to -12.9 ps at 12, met in T27): T27e's hold loop put a
+  buffer between the AO21 and the OA211 that drives them, where the ready's hold and setup paths still run together,
+  and the 10 ps of setup it kept there before the route did not last through it. The copies' window is narrower
+  than the ECO's accuracy before the route. Then the band's stall copy into `u_bank0`'s stall pin (-12.5 ps), the
+  probe's `res_valid` into the request queue's `room_q` (-9.2 ps) and output gate enables from the stations' freeze
+  registers (-6.1 ps and less); none is traced to a fix yet. Output setup -1.2 ps at `scan_out[19]`; the repeater
+  runs spread evenly took `scan_out[11]` from -36.1 ps (T27) to +24.3 ps.
+- **Top hold (run T27e, signoff):** met at SS; only `idx_valid` into the probe misses, -2.3 ps at TT and -8.3 ps at
+  FF (T27: -8.4 ps over 13, with port 2's read select copies). The top's side has only the port buffer, and the
+  probe's pin asks more hold than the top's window gives, so the probe's own input budget has to change. Run P10
+  (branch `p10`, not merged) gives the probe's valid pins the top's clock derates in their budgets and meets them
+  with gate copies beside the intake's registers, but fails the probe's signoff on a term-unit path (-0.7 ps) and on
+  port skew (54.4 ps), and the top has not been built against its views (runs/27_probe_valid_budgets.rst).
 - **Top clock tree:** the tree stage hangs late subtrees on a node beside them and leaves them out of the balance's
   target (commit `9acefb2`), which took the registers' mean clock at SS from 1,057 ps (T26) to 860.5 ps (T27,
   signoff) and met the port skew of port 3's output registers. Port skew still fails at 64.0 ps at SS (56.9 ps at
