@@ -106,7 +106,8 @@ Run T27e, the ECO of commit 41683c6 on T27's routed database
 
 Run T27e is T27's build with its ECO and the stages after it run again by ``make`` at commit ``41683c6`` (the hold
 loop back along the hold path with a 10 ps setup floor, and the repeater runs spread evenly), from T27's routed
-database, and signed off in full the same way. ``clear_partitions`` (``2110787``) came after it and is not in it.
+database, and signed off in full the same way, with the top's own checks and flat timing (every own check passes but flat
+timing; the hand-off views were not waited for). ``clear_partitions`` (``2110787``) came after it and is not in it.
 The ECO took 2,746 s; its route ended with 0 markers.
 
 .. code-block:: text
@@ -138,6 +139,9 @@ The ECO took 2,746 s; its route ended with 0 markers.
    * - DRC, LVS, routing rules, IR, clock slew
      - clean, clean, clean, 1.61%, 46.1 ps
      - clean, clean, clean, 1.61%, 46.2 ps
+   * - flat timing (func)
+     - setup -65.5 ps (76); hold -16.2 ps at FF (52); 2,199 pairs over the window
+     - setup -62.6 ps (74); hold -13.5 ps at FF (41), -1.0 ps at SS (2); 2,217 pairs
 
 Signoff's routing and slack checks also flag pending rows with nothing under them (T27e's checkout predates the
 rows' update for T27). The respaced scan run gained 60 ps. Hold is left only at ``idx_valid``. The price is setup

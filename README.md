@@ -36,7 +36,7 @@ reason.
 | setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | release run R1 (layout of B7), signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | release run R1 (layout of P9), signoff |
 | setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -12.9 ps (16 endpoints, TNS -140.3 ps, port 2's read select copies and the band's stall copy into `u_bank0`); output setup -1.2 ps (`u_bank3`'s scan output to `scan_out[19]`); hold met at SS, -2.3 ps at TT and -8.3 ps at FF, `idx_valid` into the probe alone (T27: -15.5, -36.1, -2.7 and -8.4 ps over 13; R1, the layout of T26: -53.9, -56.1, -23.0 and -20.3 ps) | run T27e (ECO of `41683c6`), signoff |
-| flat timing across the levels (func) | 0 ps or better | setup -65.5 ps at SS (76 endpoints, the stall copy into an SRAM address of `u_bank0`); hold -16.2 ps at FF (52 endpoints), -1.9 ps at SS (2) (R1: -55.9, -18.6 and -20.1 ps; T13: -224.6 and -202.9 ps) | run T27 against B7 and P9, `scripts/flat_timing.py` |
+| flat timing across the levels (func) | 0 ps or better | setup -62.6 ps at SS (74 endpoints, the stall copy into an SRAM address of `u_bank0`); hold -13.5 ps at FF (41 endpoints), -1.0 ps at SS (2) (T27: -65.5, -16.2 and -1.9 ps; R1: -55.9, -18.6 and -20.1 ps; T13: -224.6 and -202.9 ps) | run T27e against B7 and P9, `scripts/flat_timing.py` |
 | port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps (R1); top 64.0 ps at SS at 3 of 2,412 port registers, the completion flops of ports 0 to 2 (56.9 ps at TT, 52.3 ps at FF; R1: 61.6 ps at 51); across the levels 2,199 of 9,062 register pairs over, the worst 222.8 ps (R1: 1,582, 183.5 ps) | R1 and run T27, signoff and `scripts/flat_timing.py` |
 | static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46% (R1); top 1.61% on VDD at the west strip beside the probe (R1: 1.64%, 1.02% on VSS; T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | R1 and run T27, signoff |
 | clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met (R1); top 46.1 ps (T21: 67.1 ps at 72 of 11,972 pins, the request queue's entries) | R1 and run T27, signoff |
