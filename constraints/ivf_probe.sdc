@@ -38,16 +38,24 @@ set_input_delay {*}$at_clk -min 0 [get_ports enable]
 # QUERY AND INDEX INPUTS
 # These pins face the engine's west ports across the channel, so each budget is the engine's own plus 6% of the
 # period for the engine's port buffer and the channel wire.
-set query_in [get_ports {qry_data* qry_tag* qry_valid}]
+set query_in [get_ports {qry_data* qry_tag*}]
 set_input_delay {*}$at_clk -max [expr {0.46 * $clk_period}] $query_in
 set_input_delay {*}$at_clk -min 0 $query_in
+
+# The valid pins also carry the engine's 5% clock derates on its own tree, which the launching register and this
+# partition's clock pin do not share, because they reach the probe's gate enables and ready flops.
+set_input_delay {*}$at_clk -max [expr {0.51 * $clk_period}] [get_ports qry_valid]
+set_input_delay {*}$at_clk -min [expr {-0.04 * $clk_period}] [get_ports qry_valid]
 
 set_output_delay {*}$at_clk -max [expr {0.46 * $clk_period}] [get_ports qry_ready]
 set_output_delay {*}$at_clk -min 0 [get_ports qry_ready]
 
-set index_in [get_ports {idx_data* idx_addr* idx_valid}]
+set index_in [get_ports {idx_data* idx_addr*}]
 set_input_delay {*}$at_clk -max [expr {0.51 * $clk_period}] $index_in
 set_input_delay {*}$at_clk -min 0 $index_in
+
+set_input_delay {*}$at_clk -max [expr {0.56 * $clk_period}] [get_ports idx_valid]
+set_input_delay {*}$at_clk -min [expr {-0.04 * $clk_period}] [get_ports idx_valid]
 
 set_output_delay {*}$at_clk -max [expr {0.51 * $clk_period}] [get_ports idx_ready]
 set_output_delay {*}$at_clk -min 0 [get_ports idx_ready]

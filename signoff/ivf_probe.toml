@@ -39,12 +39,20 @@ name = ["enable"]
 input_pct = [0, 50]
 
 [[timing.port]]
-name = ["qry_data", "qry_tag", "qry_valid", "qry_ready"]
+name = ["qry_valid"]
+input_pct = [-4, 51]
+
+[[timing.port]]
+name = ["qry_data", "qry_tag", "qry_ready"]
 input_pct = [0, 46]
 output_pct = [0, 46]
 
 [[timing.port]]
-name = ["idx_data", "idx_addr", "idx_valid", "idx_ready"]
+name = ["idx_valid"]
+input_pct = [-4, 56]
+
+[[timing.port]]
+name = ["idx_data", "idx_addr", "idx_ready"]
 input_pct = [0, 51]
 output_pct = [0, 51]
 
