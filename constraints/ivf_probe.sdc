@@ -42,8 +42,8 @@ set query_in [get_ports {qry_data* qry_tag*}]
 set_input_delay {*}$at_clk -max [expr {0.46 * $clk_period}] $query_in
 set_input_delay {*}$at_clk -min 0 $query_in
 
-# The valid pins also carry the engine's 5% clock derates on its own tree, which the launching register and this
-# partition's clock pin do not share, because they reach the probe's gate enables and ready flops.
+# The valid pins get 5% more and a minimum of -4% for the engine's 5% derates on the part of its tree that its
+# launching register does not share with this partition's clock pin, which their short paths cannot absorb.
 set_input_delay {*}$at_clk -max [expr {0.51 * $clk_period}] [get_ports qry_valid]
 set_input_delay {*}$at_clk -min [expr {-0.04 * $clk_period}] [get_ports qry_valid]
 
