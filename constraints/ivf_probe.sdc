@@ -42,10 +42,12 @@ set query_in [get_ports {qry_data* qry_tag*}]
 set_input_delay {*}$at_clk -max [expr {0.46 * $clk_period}] $query_in
 set_input_delay {*}$at_clk -min 0 $query_in
 
-# The valid pins get 5% more and a minimum of -4% for the engine's 5% derates on the part of its tree that its
-# launching register does not share with this partition's clock pin, which their short paths cannot absorb.
+# The valid pins get 5% more and a minimum of -4% of the functional period for the engine's 5% derates on the
+# part of its tree that its launching register does not share with this partition's clock pin, which their short
+# paths cannot absorb. The minimum is a tree delay, so it stays at 36.4 ps in shift.
+set valid_early [expr {-0.04 * 909}]
 set_input_delay {*}$at_clk -max [expr {0.51 * $clk_period}] [get_ports qry_valid]
-set_input_delay {*}$at_clk -min [expr {-0.04 * $clk_period}] [get_ports qry_valid]
+set_input_delay {*}$at_clk -min $valid_early [get_ports qry_valid]
 
 set_output_delay {*}$at_clk -max [expr {0.46 * $clk_period}] [get_ports qry_ready]
 set_output_delay {*}$at_clk -min 0 [get_ports qry_ready]
@@ -55,7 +57,7 @@ set_input_delay {*}$at_clk -max [expr {0.51 * $clk_period}] $index_in
 set_input_delay {*}$at_clk -min 0 $index_in
 
 set_input_delay {*}$at_clk -max [expr {0.56 * $clk_period}] [get_ports idx_valid]
-set_input_delay {*}$at_clk -min [expr {-0.04 * $clk_period}] [get_ports idx_valid]
+set_input_delay {*}$at_clk -min $valid_early [get_ports idx_valid]
 
 set_output_delay {*}$at_clk -max [expr {0.51 * $clk_period}] [get_ports idx_ready]
 set_output_delay {*}$at_clk -min 0 [get_ports idx_ready]

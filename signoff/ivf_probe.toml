@@ -40,7 +40,7 @@ input_pct = [0, 50]
 
 [[timing.port]]
 name = ["qry_valid"]
-input_pct = [-4, 51]
+input_pct = [0, 51]
 
 [[timing.port]]
 name = ["qry_data", "qry_tag", "qry_ready"]
@@ -49,7 +49,7 @@ output_pct = [0, 46]
 
 [[timing.port]]
 name = ["idx_valid"]
-input_pct = [-4, 56]
+input_pct = [0, 56]
 
 [[timing.port]]
 name = ["idx_data", "idx_addr", "idx_ready"]
