@@ -32,7 +32,8 @@ The budget must lie between the outside need and 879 ps less the inside need, an
 period.
 The outside margin is the budget less the outside need, the inside margin is 879 ps less the budget and the inside
 need, and their sum is what flat timing should leave on that interface.
-Hold is checked at FF with a minimum external delay of zero on every port, so each side must meet hold on its own.
+Hold is checked at FF with a minimum external delay of zero on every port but the probe's two valid pins (see
+Probe), so each side must meet hold on its own.
 
 The rules follow the registers, not the figures of one layout, so they hold when a register moves:
 
@@ -239,6 +240,22 @@ directions.
      - port buffer, 75 um, five gates of index decoding
      - 268
      - 51%, 3 / 147
+   * - ``qry_valid``
+     - in
+     - as ``qry_*``, and the engine's derates on its own tree
+     - 450
+     - port buffer, 75 um, the query decoding and fan-out buffers to the intake's gate copies, enable setup, the
+       copy's clock ahead of the mean (run P10, signoff)
+     - 403
+     - 51%, 13 / 13; minimum -36.4 ps
+   * - ``idx_valid``
+     - in
+     - as ``idx_*``, and the engine's derates on its own tree
+     - 504
+     - port buffer, 75 um, the index decoding and fan-out buffers to the index gate's copies, enable setup, the
+       copy's clock ahead of the mean (run P10, signoff)
+     - 363
+     - 56%, 5 / 7; minimum -36.4 ps
    * - ``enable``
      - in
      - ``CTRL`` register in the south-west corner, 250 um on M6
@@ -284,9 +301,65 @@ directions.
 
 The outside margins of the query and index pins are rounding only, because the engine adds nothing to them but its
 buffer.
+
 ``query_beat`` and ``index_beat`` are the probe's registered query and index handshakes, one cycle late, for the
 engine's event counters.
 Their outside path is only the wire to the counters' register, so the results set the shared budget.
+
+Valid pins
+----------
+
+The two valid pins have budgets of their own.
+The engine times them from its reference register, about 1 ns down its tree at SS, and it clocks the probe's clock
+pin through the same tree, but most of that tree is not shared by the two.
+Its 5% derates therefore make the path longer at setup and shorter at hold than the probe's own timing sees, and the
+valid pins, which end on the intake's gate enables and ready flops a few gates inside, have no margin to absorb it.
+The data pins end on flops with over 150 ps of inside margin and keep their budgets.
+Release run R1 gives the difference at each pin as the probe's own slack less the engine's figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, check
+     - Probe (P9)
+     - Engine signoff
+     - Flat timing
+     - Difference (signoff, flat)
+   * - ``qry_valid``, setup at SS
+     - +13.1
+     - -12.5
+     - -21.0
+     - 25.6, 34.1
+   * - ``idx_valid``, setup at SS
+     - +31.0
+     - -0.5
+     - -11.7
+     - 31.5, 42.7
+   * - ``idx_valid``, hold at FF
+     - +17.0
+     - -12.7
+     - -18.6
+     - 29.7, 35.6
+
+The outside needs in the table above add the flat difference to the data pins' needs.
+We add 5% of the period (45.5 ps) to the maximum delay of both pins, and give both a minimum delay of -36.4 ps
+(4% of the period) in place of zero.
+The minimum is a delay of the engine's tree, so it does not scale with the shift clock as the other budgets do.
+If the probe meets these budgets with no slack to spare, the engine gains 32.4 ps at ``qry_valid``, 14.5 ps at
+``idx_valid`` setup and 19.4 ps at its hold over run R1, which leaves flat timing +11.4, +2.8 and +0.8 ps, and the
+engine's own signoff +19.9, +14.0 and +6.7 ps.
+The index pin's flat margins are smaller than the 10 ps we aim for, and the probe's own slack at that pin has to
+make up the rest.
+A budget of 57% and -5% on ``idx_valid`` would cover them, but it failed at the probe's global route (trial P10c,
+-21.8 ps into ``busy``), because the hold buffers that the wider window needs lie on the same short paths.
+At SS the hold difference is larger (57.1 ps in flat timing, -15.6 ps into ``u_intake.idx_ready_q``), and it is
+the probe's hold repair at FF, whose buffers are about twice as slow at SS, that covers it there.
+
+Run P10 met the new budgets with +12.9 ps at ``qry_valid`` and +6.8 ps at ``idx_valid`` (setup at SS, signoff), and
+``idx_valid`` keeps +41.7 ps of hold at FF and +103.0 ps at SS into ``u_intake.idx_ready_q``.
+Against run R1 that is 45.3 ps, 21.3 ps and 61.1 ps more inside the probe, so with the engine as in R1 we expect
+flat timing near +24, +10 and +42 ps at these pins.
+That is an estimate, because flat timing has not been run with P10.
 
 
 Margins in flat timing

@@ -540,6 +540,26 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0
      - 0 (signoff's DRC sample); one M3 corner-spacing violation in signoff's routing check
      - 234,323 (die)
+   * - P10f
+     - ivf_probe
+     - 30b43f8 with the trial's SDC, trial outside make on P9's placement (runs/27_probe_valid_budgets.rst)
+     - global route
+     - +9.9 (flow)
+     - 0
+     - +15.0 (flow)
+     - 0
+     - not run
+     - 12,170
+   * - P10
+     - ivf_probe
+     - 30b43f8, built by ``make`` from synthesis, ECO left out; signoff with the SDC of eccf643
+     - GDS, signoff in full: SIGNOFF FAIL (slack, clocks, record)
+     - -0.7 (signoff; valid pins +12.9 and +6.8 at 51% and 56%)
+     - -0.7
+     - +10.2 at FF (signoff)
+     - 0
+     - 0 (signoff's DRC)
+     - 12,208
 
 Records
 -------
@@ -583,3 +603,5 @@ Records
   T27d)
 - ``26_release_run.rst``: release run R1, ``make signoff`` from a clean checkout at commit ``4c7bbc5``, its stage
   times and verdicts, and its layouts against runs B7, P9 and T26
+- ``27_probe_valid_budgets.rst``: the probe's valid pins given the engine's clock derates in their budgets, the
+  intake's gate copies (trials P10a to P10f) and run P10 with its signoff
