@@ -51,8 +51,8 @@ Budgets
 -------
 
 ``qry_valid`` and ``idx_valid`` now have their own input delays: 51% and 56% of the period (5% over their groups'
-46% and 51%), and a minimum of -4% (-36.4 ps) in place of zero, in the SDC and in the signoff configuration.
-The data pins keep their budgets. The derivation is in the port budgets note (Probe). If the probe meets the new
+46% and 51%), in the SDC and in the signoff configuration, and a minimum of -36.4 ps (4% of the period) in place of
+zero. The data pins keep their budgets. The derivation is in the port budgets note (Probe). If the probe meets the new
 budgets with no slack to spare, flat timing keeps +11.4 ps at ``qry_valid``, but only +2.8 ps at ``idx_valid``
 setup and +0.8 ps at its hold. We tried 57% and -5% on ``idx_valid`` (P10c below) and went back.
 
@@ -182,11 +182,14 @@ The valid pins closed. The two new misses come with the new tree:
   probe has no ECO stage to repair it after the route.
 - The port-skew miss is ``u_dot.norm[18]``, a plain register 3.3 ps earlier than in P9, against a mean that rose by
   20.6 ps. The delay buffers in front of early copies compare each copy with the registers' mean, which they raise
-  themselves, so three rounds made 102 buffers where the trial on P9's placement made 33. Their lead limit or the
-  mean they are held to has to change; not tried.
-- The record check compares with R1's figures in ``runs/signoff.csv``: the 276 more excepted endpoints are the gate
-  copies' test-enable pins under the scan enables' bound, and the power is the copies and their buffers. The file
-  was not rewritten.
+  themselves, so three rounds made 102 buffers where the trial on P9's placement made 33.
+- A trial on P10's placed database (P10g, tree stage and global route) held the copies to the first round's mean
+  with a 25 ps lead limit: 58 delay buffers, global route +7.1 ps and hold +14.7 ps, but ``u_dot.norm[18]``'s lead
+  on the mean moved by only 2.7 ps in our own estimate (36.3 to 33.6 ps, mid-arrivals on global-route
+  parasitics), so that register needs its own branch moved, or the mean its copies' share.
+- The record check compares with R1's figures in ``runs/signoff.csv``. The 276 more excepted endpoints are twice
+  the 138 gate copies (not traced further), and of the 1.06 mW more power, 0.98 mW is clock power (2.50 to
+  3.47 mW), the copies and their delay buffers. The file was not rewritten.
 
 The probe's own checks as ``make signoff`` runs them (floorplan at 55.5%, scan chains, SLVT share 0.1%, four-state,
 scan shift, shift-mode scan inputs at SS and FF) and the latency bench on P10's netlist with B7's (9 cycles on
