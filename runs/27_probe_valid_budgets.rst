@@ -173,7 +173,7 @@ Every other check passed, DRC, LVS, routing, IR, equivalence, gate-level simulat
      - 0.46%, clean, clean
    * - signoff
      - SIGNOFF PASS
-     - SIGNOFF FAIL (slack, clocks, record)
+     - SIGNOFF FAIL (record; slack and clocks open under their pending rows)
 
 The valid pins closed. The two new misses come with the new tree:
 
@@ -190,6 +190,10 @@ The valid pins closed. The two new misses come with the new tree:
 - The record check compares with R1's figures in ``runs/signoff.csv``. The 276 more excepted endpoints are twice
   the 138 gate copies (not traced further), and of the 1.06 mW more power, 0.98 mW is clock power (2.50 to
   3.47 mW), the copies and their delay buffers. The file was not rewritten.
+
+With the two misses listed in ``signoff/pending``, a third run read::
+
+    SIGNOFF FAIL ivf_probe (not signed off): 25 passed; failed: record; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The probe's own checks as ``make signoff`` runs them (floorplan at 55.5%, scan chains, SLVT share 0.1%, four-state,
 scan shift, shift-mode scan inputs at SS and FF) and the latency bench on P10's netlist with B7's (9 cycles on

@@ -553,7 +553,7 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
    * - P10
      - ivf_probe
      - 30b43f8, built by ``make`` from synthesis, ECO left out; signoff with the SDC of eccf643
-     - GDS, signoff in full: SIGNOFF FAIL (slack, clocks, record)
+     - GDS, signoff in full: SIGNOFF FAIL (record; slack and clocks open)
      - -0.7 (signoff; valid pins +12.9 and +6.8 at 51% and 56%)
      - -0.7
      - +10.2 at FF (signoff)
