@@ -91,7 +91,8 @@ COMMON_TCL := flow/common.tcl flow/$(LEVEL)/config.mk
 # A level may bring its own clock-tree, global-route or ECO stage, which then
 # stamps only that stage.
 CTS_TCL := $(firstword $(wildcard flow/$(LEVEL)/cts.tcl) flow/cts.tcl)
-CTS_LEVEL_TCL := $(wildcard flow/$(LEVEL)/balance.tcl flow/$(LEVEL)/gate_clones.tcl flow/$(LEVEL)/tree_figures.tcl flow/$(LEVEL)/sram_branch.tcl flow/$(LEVEL)/port_cells.tcl flow/$(LEVEL)/ready_cells.tcl)
+CTS_LEVEL_TCL := $(wildcard flow/$(LEVEL)/balance.tcl flow/$(LEVEL)/gate_clones.tcl flow/$(LEVEL)/tree_figures.tcl flow/$(LEVEL)/sram_branch.tcl flow/$(LEVEL)/port_cells.tcl flow/$(LEVEL)/ready_cells.tcl \
+  flow/$(LEVEL)/hold_keep.tcl)
 GRT_TCL := $(firstword $(wildcard flow/$(LEVEL)/global_route.tcl) flow/global_route.tcl)
 ECO_TCL := $(firstword $(wildcard flow/$(LEVEL)/eco.tcl) flow/eco.tcl)
 ECO_LEVEL_TCL := $(wildcard flow/$(LEVEL)/eco_steps.tcl)
@@ -174,7 +175,7 @@ $(OUT)/4_cts.odb: $(OUT)/cts.stamp
 	$(MULTI_CORNER) $(OPENROAD) -log $(OUT)/logs/4_cts.log $(CTS_TCL)
 
 # ROUTING
-$(OUT)/global_route.stamp: $(OUT)/4_cts.odb $(GRT_TCL) $(COMMON_TCL) $(SDC) FORCE
+$(OUT)/global_route.stamp: $(OUT)/4_cts.odb $(GRT_TCL) $(wildcard flow/$(LEVEL)/hold_keep.tcl) $(COMMON_TCL) $(SDC) FORCE
 	$(write_stamp)
 
 $(OUT)/5_1_global_route.odb: $(OUT)/global_route.stamp
