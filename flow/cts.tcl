@@ -26,17 +26,6 @@ if {[file exists $sram_branch]} {
   }
 }
 
-# GATE COPIES
-# A level that brings its own gate copies has their nets left out of the
-# tree, so that each copy drives its registers directly.
-set gate_clones $flow_dir/$level/gate_clones.tcl
-if {[file exists $gate_clones]} {
-  source $gate_clones
-  estimate_parasitics -placement
-  repair_design
-  set_cts_config -skip_nets $gated_nets
-}
-
 # TREE
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
@@ -53,11 +42,6 @@ if {[file exists $sram_branch]} {
   source $sram_branch
 }
 
-set gate_balance $flow_dir/$level/balance.tcl
-if {[file exists $gate_balance]} {
-  source $gate_balance
-}
-
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival, so the SDC is
 # read again once the tree stands.
@@ -70,17 +54,7 @@ estimate_parasitics -placement
 # Hold is repaired with margin at the fast corner, since the SRAM inputs need
 # about 50 ps there and the flat timing reads a few picoseconds worse.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-# A level may keep some nets from the hold repair (the probe's enable cones).
-set hold_keep $flow_dir/$level/hold_keep.tcl
-set kept_nets {}
-if {[file exists $hold_keep]} {
-  source $hold_keep
-  set_dont_touch $kept_nets
-}
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
-if {[llength $kept_nets] > 0} {
-  unset_dont_touch $kept_nets
-}
 detailed_placement -max_displacement {3500 350}
 check_placement -verbose
 

@@ -22,17 +22,7 @@ global_route -start_incremental
 # 320), so the repair keeps 20% under the limit.
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
-# A level may keep some nets from the hold repair (the probe's enable cones).
-set hold_keep $flow_dir/$level/hold_keep.tcl
-set kept_nets {}
-if {[file exists $hold_keep]} {
-  source $hold_keep
-  set_dont_touch $kept_nets
-}
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
-if {[llength $kept_nets] > 0} {
-  unset_dont_touch $kept_nets
-}
 detailed_placement -max_displacement {3500 350}
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_incremental.rpt
 
