@@ -21,10 +21,14 @@ global_route -start_incremental
 # margin on global routes (run P8, one select net into 19 gates, 328 ps against
 # 320), so the repair keeps 20% under the limit.
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# The probe has no ECO stage, so the repair here carries the margins that the
+# detailed route takes: in run P11 the term unit's operand fan-out went from
+# over +10 ps here to -4.5 ps routed, and a result hold path at FF to -0.7 ps
+# behind a 15 ps margin.
+repair_timing -setup -setup_margin 25 -repair_tns 100
 source $flow_dir/ivf_probe/hold_keep.tcl
 set_dont_touch $kept_nets
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 unset_dont_touch $kept_nets
 detailed_placement -max_displacement {3500 350}
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_incremental.rpt
