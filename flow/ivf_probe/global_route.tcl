@@ -17,25 +17,17 @@ global_route \
 estimate_parasitics -global_routing
 refresh_constraints
 global_route -start_incremental
-
-# The valid pins' enable cones are kept from the repairs' buffering, and the
-# loads on them that miss hold get a buffer of their own first.
-source $flow_dir/ivf_probe/hold_keep.tcl
-set_dont_touch $kept_nets
-
 # Slews on extracted wires came out up to 2.4% over the limit behind a 10%
 # margin on global routes (run P8, one select net into 19 gates, 328 ps against
-# 320), so the repair keeps 20% under the limit. Nets of over 48 loads are
-# split as well: in runs P10 to P11b the term unit's read index reached the
-# multipliers through 63 and 81 loads on one net, whose wire the global route
-# put 35 ps short of the detailed route (over +25 ps here, -9.8 ps routed).
-set_max_fanout 48 [current_design]
+# 320), so the repair keeps 20% under the limit.
 repair_design -slew_margin 20
-
 # The probe has no ECO stage, so the repair here carries the margins that the
-# detailed route takes: in run P11 a result hold path at FF went to -0.7 ps
+# detailed route takes: in run P11 the term unit's operand fan-out went from
+# over +10 ps here to -4.5 ps routed, and a result hold path at FF to -0.7 ps
 # behind a 15 ps margin.
 repair_timing -setup -setup_margin 25 -repair_tns 100
+source $flow_dir/ivf_probe/hold_keep.tcl
+set_dont_touch $kept_nets
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 unset_dont_touch $kept_nets
 detailed_placement -max_displacement {3500 350}
