@@ -26,6 +26,33 @@ repair_design -slew_margin 20
 # over +10 ps here to -4.5 ps routed, and a result hold path at FF to -0.7 ps
 # behind a 15 ps margin.
 repair_timing -setup -setup_margin 25 -repair_tns 100
+
+# WEAK DRIVERS
+# Weak buffers on long or heavy nets lose most to the detailed route: in run
+# P11b the term unit's operand fan-out ran through a BUFx2 into 33 loads and
+# 24.5 fF and another into 17.6 fF of wire, over +25 ps here and -9.8 ps
+# routed. Every BUFx2 that drives over 15 fF on a path under 60 ps of setup
+# is sized up to a BUFx4 of its threshold voltage.
+set weak_count 0
+set ss_scene [sta::find_scene ss]
+foreach inst [get_cells *] {
+  set ref [get_property $inst ref_name]
+  if {![regexp {^BUFx2_ASAP7_75t_(R|L|SL)$} $ref -> vt]} {
+    continue
+  }
+  set output [get_pins [get_full_name $inst]/Y]
+  set net [get_nets -quiet -of_objects $output]
+  if {$net eq "" || [$net capacitance $ss_scene max] <= 15e-15} {
+    continue
+  }
+  set slack [get_property $output slack_max]
+  if {![string is double -strict $slack] || $slack >= 60.0} {
+    continue
+  }
+  replace_cell $inst BUFx4_ASAP7_75t_$vt
+  incr weak_count
+}
+utl::info FLW 69 "$weak_count weak buffers on heavy nets sized up"
 source $flow_dir/ivf_probe/hold_keep.tcl
 set_dont_touch $kept_nets
 repair_timing -hold -hold_margin 20 -max_buffer_percent 40
