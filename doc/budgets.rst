@@ -360,6 +360,8 @@ Run P10 met the new budgets with +12.9 ps at ``qry_valid`` and +6.8 ps at ``idx_
 Against run R1 that is 45.3 ps, 21.3 ps and 61.1 ps more inside the probe, so with the engine as in R1 we expect
 flat timing near +24, +10 and +42 ps at these pins.
 That is an estimate, because flat timing has not been run with P10.
+Run P11d, signed off, meets the budgets with +22.6 ps at ``qry_valid`` and +26.0 ps at ``idx_valid`` (setup at SS),
+and neither pin is among its five worst hold paths at FF (the worst is +10.8 ps).
 
 
 Margins in flat timing

@@ -34,16 +34,16 @@ ivf_engine,wire_length_um,1.34841e+06
 ivf_probe,bench_latency_cycles,9
 ivf_probe,bench_latency_spread_cycles,0
 ivf_probe,bench_query_cycles,1025
-ivf_probe,cell_area_um2,5388.07
+ivf_probe,cell_area_um2,5564.46
 ivf_probe,core_area_um2,21876.1
 ivf_probe,die_area_um2,22570.8
-ivf_probe,excepted_endpoints,66
+ivf_probe,excepted_endpoints,342
 ivf_probe,exceptions,5
-ivf_probe,hold_slack_ns,0.00898
+ivf_probe,hold_slack_ns,0.010834
 ivf_probe,max_delays_ns,5
 ivf_probe,period_ns,0.909
-ivf_probe,power_mw,47.0503
-ivf_probe,setup_slack_ns,0.013104
+ivf_probe,power_mw,48.1336
+ivf_probe,setup_slack_ns,0.010925
 ivf_probe,synth_cells,30742
-ivf_probe,timed_endpoints,27619
-ivf_probe,wire_length_um,318796
+ivf_probe,timed_endpoints,28033
+ivf_probe,wire_length_um,325690
