@@ -96,16 +96,17 @@ proc remove_hold_buffer {inst} {
 }
 
 # Each endpoint under the margin gets delay buffers one at a time, until its
-# hold slack reaches the margin. A buffer goes first at the endpoint's own pin
-# and, where that takes the setup slack through the pin under the same margin
-# (legalizing the stacked buffers cost up to 30 ps in a trial on run T27), at
-# the next cell input back along the endpoint's worst hold path, where the
-# hold path has left the setup path. In run T27 the table readies reached
-# port 2's read select copies through an OA211 whose other input carried the
-# setup path, so a buffer at the copies' D pins broke setup (-12.8 ps) while
-# one at the OA211's ready input left that path alone. Inputs fed from a port
-# keep the port buffer as their only driver, and pins of flops, gates and
-# partitions are passed over. The hold cells of the kit (HB1xp67 to HB4xp67)
+# hold slack reaches the margin. Each buffer goes at the cell input on the
+# endpoint's worst hold path (its own pin included) with the most setup slack,
+# and stays only if it gains at least 1 ps of hold and leaves that pin above
+# the setup margin; otherwise the next pin by setup slack is tried. Taking the
+# first pin back along the path that kept the margin went wrong in run T27e:
+# the table ready reaches port 2's read select copies through an OA211, and a
+# buffer went at its B input (hold -1.0 to -0.8 ps, 11.5 ps of setup there),
+# where the ready's setup path runs too, while its A1 input (the hold path's
+# own) had 90 to 114 ps; the copies then missed setup by up to 12.9 ps once
+# routed. Inputs fed from a port keep the port buffer as their only driver,
+# and pins of flops, gates and partitions are passed over. The hold cells of the kit (HB1xp67 to HB4xp67)
 # match the flow's dont-use list, so the smallest buffer of the slowest
 # threshold voltage serves as delay cell.
 proc hold_path_loads {pin} {
@@ -164,18 +165,23 @@ proc mend_hold {margin} {
         break
       }
       set placed ""
-      set note "no load pin on its hold path keeps the setup margin"
+      set note "no load pin on its hold path gains 1 ps and keeps the setup margin"
+      set ranked {}
       foreach load [hold_path_loads $pin] {
-        if {[get_property $load slack_max] <= $margin} {
-          continue
+        set setup [get_property $load slack_max]
+        if {$setup > $margin} {
+          lappend ranked [list $load $setup]
         }
+      }
+      foreach entry [lsort -real -decreasing -index 1 $ranked] {
+        set load [lindex $entry 0]
         lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
         set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name eco_hold -net_name eco_hold_net]
         set setup [get_property $load slack_max]
         set after [get_property $pin slack_min]
-        if {$setup <= $margin || $after <= $slack} {
+        if {$setup <= $margin || $after < $slack + 1.0} {
           remove_hold_buffer [sta::sta_to_db_inst $buffer]
           continue
         }
