@@ -50,6 +50,11 @@ count_added repair_design {
   repair_design -slew_margin 30 -cap_margin 30
 }
 
+# Port registers far from the mean clock arrival go to a leaf nearer it. The
+# step follows the electrical repair, whose first estimate the net-by-net
+# estimate needs (without it, est::estimate_parasitic_net crashed).
+rehang_port_registers 35 20 30 10 $hold_margin
+
 # Repeater runs on paths under the setup margin are spread along their wire.
 respace_repeaters 10
 

@@ -106,9 +106,9 @@ proc remove_hold_buffer {inst} {
 # where the ready's setup path runs too, while its A1 input (the hold path's
 # own) had 90 to 114 ps; the copies then missed setup by up to 12.9 ps once
 # routed. Inputs fed from a port keep the port buffer as their only driver,
-# and pins of flops, gates and partitions are passed over. The hold cells of the kit (HB1xp67 to HB4xp67)
-# match the flow's dont-use list, so the smallest buffer of the slowest
-# threshold voltage serves as delay cell.
+# and pins of flops, gates and partitions are passed over. The hold cells of
+# the kit (HB1xp67 to HB4xp67) match the flow's dont-use list, so the
+# smallest buffer of the slowest threshold voltage serves as delay cell.
 proc hold_path_loads {pin} {
   global block
   set path [find_timing_paths -to $pin -path_delay min]
@@ -622,4 +622,291 @@ proc eco_ready_cone_nets {} {
     }
   }
   return $nets
+}
+
+# PORT REGISTERS
+# Registers of clk that an input port reaches at D, or that reach an output
+# port, through logic alone: no register, clock gate, latch or partition on
+# the way. Clock nets are not followed.
+proc logic_cell {master} {
+  return [expr {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]}]
+}
+
+proc port_registers {} {
+  global block
+  set registers [dict create]
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend inputs $net
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend outputs $net
+    }
+  }
+
+  # Forward from the inputs
+  set seen [dict create]
+  while {[llength $inputs] > 0} {
+    set next {}
+    foreach net $inputs {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[logic_cell [$inst getMaster]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        } elseif {[string match {[DS][FD]F*} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+          dict set registers [$inst getName] $inst
+        }
+      }
+    }
+    set inputs $next
+  }
+
+  # Back from the outputs
+  set seen [dict create]
+  while {[llength $outputs] > 0} {
+    set next {}
+    foreach net $outputs {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[logic_cell [$inst getMaster]]} {
+          foreach in [$inst getITerms] {
+            if {[$in isInputSignal] && [$in getNet] ne "NULL" && ![[$in getNet] isSpecial]} {
+              lappend next [$in getNet]
+            }
+          }
+        } elseif {[string match {[DS][FD]F*} [[$inst getMaster] getName]]} {
+          dict set registers [$inst getName] $inst
+        }
+      }
+    }
+    set outputs $next
+  }
+
+  set found {}
+  dict for {name inst} $registers {
+    set clock [sta_pin [$inst findITerm CLK]]
+    if {[lsearch -exact [lmap c [get_property $clock clocks] {get_name $c}] clk] >= 0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc sta_name {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+# The nets that a register may move to: any net of clk that only buffers
+# lead to from the port (the free-clock clusters and the tree's own nets), or
+# the nets of gate copies that share its gate's enable.
+proc clock_leaf_key {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set up [[$inst findITerm A] getNet]
+      for {set depth 0} {$depth < 64 && $up ne "NULL"} {incr depth} {
+        if {[$up getSigType] ne "CLOCK"} {
+          return ""
+        }
+        foreach bterm [$up getBTerms] {
+          if {[$bterm getName] eq "clk"} {
+            return free
+          }
+        }
+        set driver ""
+        foreach upper [$up getITerms] {
+          if {[$upper isOutputSignal]} {
+            set driver [$upper getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          return ""
+        }
+        set up [[$driver findITerm A] getNet]
+      }
+      return ""
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set enable [[$inst findITerm ENA] getNet]
+      set scan [[$inst findITerm SE] getNet]
+      return [list gate [expr {$enable eq "NULL" ? "" : [$enable getName]}] [expr {$scan eq "NULL" ? "" : [$scan getName]}]]
+    }
+  }
+  return ""
+}
+
+# Worst setup and hold at a register's data pin and at its outputs.
+proc register_slacks {inst} {
+  set found {1e9 1e9 1e9 1e9}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || !($name eq "D" || [$iterm isOutputSignal])} {
+      continue
+    }
+    set pin [sta_pin $iterm]
+    set side [expr {$name eq "D" ? 0 : 2}]
+    lset found $side [expr {min([lindex $found $side], [get_property $pin slack_max])}]
+    incr side
+    lset found $side [expr {min([lindex $found $side], [get_property $pin slack_min])}]
+  }
+  return $found
+}
+
+# Signoff's measure of a clock arrival, midway between early and late, at SS.
+proc clock_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta_pin $iterm] vertices] 0]
+  set times [dict get [::clock_arrival::at_vertex $vertex rise] clk]
+  return [expr {[dict get $times ss] * 1e12}]
+}
+
+# PORT SKEW
+# Signoff holds the registers on port paths to within 5% of the period of
+# their mean clock arrival at every corner. The completion flops of ports 0
+# to 2 (table_done) sat on a free-clock cluster at the tail of the tree, 62
+# ps after the mean at SS in run T27e. Each port register more than far ps
+# from the mean is hung on another leaf of its own kind whose nearest clock
+# pin lies within reach um and whose arrival there is within near ps of the
+# mean, the closest to its own arrival first. The move stays only if the
+# register's setup and hold keep their margins (or do not drop where they
+# were under them). Both nets are estimated from placement for the check, and
+# stay so when the move is undone: the pin-by-pin difference to the extracted
+# net was 3.5 ps at the completion flops' cluster.
+proc rehang_port_registers {far near reach setup_margin hold_margin} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set registers [port_registers]
+  set arrivals {}
+  foreach inst $registers {
+    lappend arrivals [clock_arrival [$inst findITerm CLK]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  utl::info FLW 130 [format "%d port registers, mean clock arrival %.1f ps (%.1f to %.1f ps)" \
+    [llength $registers] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+  # Leaves by kind, with their clock pins
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set key [clock_leaf_key $net]
+    if {$key ne ""} {
+      dict lappend leaves $key $net
+    }
+  }
+
+  set moved 0
+  set left 0
+  foreach inst $registers arrival $arrivals {
+    if {abs($arrival - $mean) <= $far} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set old [$clock getNet]
+    set key [clock_leaf_key $old]
+    lassign [$clock getAvgXY] found x y
+    set candidates {}
+    set closest ""
+    if {$key ne "" && [dict exists $leaves $key]} {
+      foreach net [dict get $leaves $key] {
+        if {$net eq $old} {
+          continue
+        }
+        set nearest ""
+        set distance 1e30
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          lassign [$iterm getAvgXY] found px py
+          set d [expr {abs($px - $x) + abs($py - $y)}]
+          if {$d < $distance} {
+            set distance $d
+            set nearest $iterm
+          }
+        }
+        if {$nearest eq "" || $distance > $reach * $dbu} {
+          continue
+        }
+        set estimate [clock_arrival $nearest]
+        if {$closest eq "" || abs($estimate - $mean) < abs([lindex $closest 1] - $mean)} {
+          set closest [list [$net getName] $estimate]
+        }
+        if {abs($estimate - $mean) <= $near} {
+          lappend candidates [list $net $estimate [expr {abs($estimate - $arrival)}] [expr {double($distance) / $dbu}]]
+        }
+      }
+    }
+    lassign [register_slacks $inst] data_setup data_hold out_setup out_hold
+    set setup_before [expr {min($data_setup, $out_setup)}]
+    set hold_before [expr {min($data_hold, $out_hold)}]
+    set note "no leaf of its kind within $reach um"
+    if {$closest ne ""} {
+      set note [format "the leaf within %s um nearest the mean is %s at %.1f ps" $reach {*}$closest]
+    }
+    set placed ""
+    foreach candidate [lsort -real -index 2 $candidates] {
+      lassign $candidate net estimate shift distance
+      $clock disconnect
+      $clock connect $net
+      foreach n [list $old $net] {
+        est::estimate_parasitic_net [get_nets [sta_name [$n getName]]]
+      }
+      set now [clock_arrival $clock]
+      lassign [register_slacks $inst] data_setup data_hold out_setup out_hold
+      set setup [expr {min($data_setup, $out_setup)}]
+      set hold [expr {min($data_hold, $out_hold)}]
+      if {abs($now - $mean) <= $near
+          && $setup >= min($setup_before, $setup_margin) && $hold >= min($hold_before, $hold_margin)} {
+        set placed $net
+        break
+      }
+      set note [format "%s: arrival %.1f ps, setup %.1f ps, hold %.1f ps" [$net getName] $now $setup $hold]
+      $clock disconnect
+      $clock connect $old
+      foreach n [list $old $net] {
+        est::estimate_parasitic_net [get_nets [sta_name [$n getName]]]
+      }
+    }
+    if {$placed eq ""} {
+      incr left
+      utl::info FLW 131 [format "%s: arrival %.1f ps on %s, left (%s)" [$inst getName] $arrival [$old getName] $note]
+      continue
+    }
+    incr moved
+    utl::info FLW 132 [format "%s: arrival %.1f to %.1f ps, %s to %s (%.1f um), setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+      [$inst getName] $arrival $now [$old getName] [$placed getName] $distance $setup_before $setup $hold_before $hold]
+  }
+  utl::info FLW 133 "$moved port registers hung on a leaf nearer the mean arrival, $left left"
 }
