@@ -50,6 +50,13 @@ count_added repair_design {
   repair_design -slew_margin 30 -cap_margin 30
 }
 
+# Flops far from the load of a late output path move toward it.
+if {[move_far_flops 0.6 100] > 0} {
+  count_added far_flop_repair {
+    repair_design -slew_margin 30 -cap_margin 30
+  }
+}
+
 # Port registers far from the mean clock arrival go to a leaf nearer it. The
 # step follows the electrical repair, whose first estimate the net-by-net
 # estimate needs (without it, est::estimate_parasitic_net crashed).

@@ -765,6 +765,23 @@ proc clock_leaf_key {net} {
   return ""
 }
 
+proc nearest_clock_pin {net x y {skip ""}} {
+  set nearest ""
+  set distance 1e30
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $skip} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found px py
+    set d [expr {abs($px - $x) + abs($py - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $iterm
+    }
+  }
+  return [list $nearest $distance]
+}
+
 # Worst setup and hold at a register's data pin and at its outputs.
 proc register_slacks {inst} {
   set found {1e9 1e9 1e9 1e9}
@@ -843,19 +860,7 @@ proc rehang_port_registers {far near reach setup_margin hold_margin} {
         if {$net eq $old} {
           continue
         }
-        set nearest ""
-        set distance 1e30
-        foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          lassign [$iterm getAvgXY] found px py
-          set d [expr {abs($px - $x) + abs($py - $y)}]
-          if {$d < $distance} {
-            set distance $d
-            set nearest $iterm
-          }
-        }
+        lassign [nearest_clock_pin $net $x $y] nearest distance
         if {$nearest eq "" || $distance > $reach * $dbu} {
           continue
         }
@@ -909,4 +914,171 @@ proc rehang_port_registers {far near reach setup_margin hold_margin} {
       [$inst getName] $arrival $now [$old getName] [$placed getName] $distance $setup_before $setup $hold_before $hold]
   }
   utl::info FLW 133 "$moved port registers hung on a leaf nearer the mean arrival, $left left"
+}
+
+# FAR FLOPS
+# A flop whose output path misses setup while its data pin has slack to
+# spare can stand far from that path's load because of its other loads. In
+# run T27e the band's stall copy of bank 0 stood beside its own in-flight
+# registers and toward its stream station, whose freeze it drives, 246 um
+# from u_bank0's stall pin, which it reached through an inverter and two
+# repeaters (-12.5 ps at SS). Such a flop moves the given fraction of the way
+# toward the load, by reach um at most, when the path between them holds
+# only buffers and inverters and the data pin and the other loads keep twice
+# the miss and 20 ps. The inverters go along with the flop, the buffers are
+# taken out, and the clock pin goes to a net of its own kind within 30 um of
+# the new place whose arrival there comes closest to its own (the nearest
+# such net was a trunk net 600 ps early). The stall copy stops at 100 um,
+# because 148 um along no clock net of its kind lies within 38 um. The nets
+# are then estimated from placement, which needs the estimate that the
+# electrical repair makes first (est::estimate_parasitic_net crashed before
+# it), and the repair runs again on them.
+proc path_wire_cells {path inst} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input" || [get_ports -quiet [get_full_name $pin]] ne ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set cell [$iterm getInst]
+    if {$cell eq $inst} {
+      continue
+    }
+    lappend cells $cell
+  }
+  # The last input is the endpoint.
+  return [lrange $cells 0 end-1]
+}
+
+proc move_far_flops {fraction reach} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      set key [clock_leaf_key $net]
+      if {$key ne ""} {
+        dict lappend leaves $key $net
+      }
+    }
+  }
+  # Names first: the paths hold pins that the edits below destroy.
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set moved 0
+  set done [dict create]
+  foreach end_name $ends {
+    set end [get_pins -quiet $end_name]
+    if {$end eq ""} {
+      continue
+    }
+    set path [find_timing_paths -to $end -path_delay max]
+    set slack [get_property $path slack]
+    set start [get_property $path startpoint]
+    if {$slack >= 0 || [get_ports -quiet [get_full_name $start]] ne ""} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $start] getInst]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [dict exists $done [$inst getName]]} {
+      continue
+    }
+    dict set done [$inst getName] 1
+    set cells [path_wire_cells $path $inst]
+    set wire 1
+    foreach cell $cells {
+      if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+        set wire 0
+      }
+    }
+    if {!$wire} {
+      continue
+    }
+
+    # Spare at the data pin and at the other loads
+    set spare [get_property [sta_pin [$inst findITerm D]] slack_max]
+    set on_path [concat [list $inst] $cells]
+    foreach cell $on_path {
+      foreach out [$cell getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [port_loads [$out getNet]] {
+          if {[$load getInst] ni $on_path && [$load getInst] ne [[sta::sta_to_db_pin $end] getInst]} {
+            set spare [expr {min($spare, [get_property [sta_pin $load] slack_max])}]
+          }
+        }
+      }
+    }
+    if {$spare < 2 * (-$slack) + 20} {
+      utl::info FLW 134 [format "%s: setup %.1f ps to %s, %.1f ps to spare, left" [$inst getName] $slack $end_name $spare]
+      continue
+    }
+
+    # Toward the load
+    set arrival [clock_arrival [$inst findITerm CLK]]
+    lassign [$inst getLocation] fx fy
+    lassign [[sta::sta_to_db_pin $end] getAvgXY] found lx ly
+    set span [expr {abs($lx - $fx) + abs($ly - $fy)}]
+    set f $fraction
+    if {$f * $span > $reach * $dbu} {
+      set f [expr {$reach * $dbu / double($span)}]
+    }
+    set x [expr {int($fx + $f * ($lx - $fx))}]
+    set y [expr {int($fy + $f * ($ly - $fy))}]
+    $inst setLocation $x $y
+    set removed 0
+    foreach cell $cells {
+      if {[string match INV* [[$cell getMaster] getName]]} {
+        $cell setLocation $x $y
+      } else {
+        remove_hold_buffer $cell
+        incr removed
+      }
+    }
+
+    # Clock pin to the net of its kind, with a pin within 30 um of the new
+    # place, whose arrival there comes closest to its own
+    set clock [$inst findITerm CLK]
+    set old [$clock getNet]
+    set key [clock_leaf_key $old]
+    set best $old
+    set best_shift 0.0
+    if {$key ne "" && [dict exists $leaves $key]} {
+      set best_shift 1e30
+      foreach net [dict get $leaves $key] {
+        lassign [nearest_clock_pin $net $x $y $clock] nearest distance
+        if {$nearest ne "" && $distance <= 30 * $dbu} {
+          set shift [expr {[clock_arrival $nearest] - $arrival}]
+          if {abs($shift) < abs($best_shift)} {
+            set best $net
+            set best_shift $shift
+          }
+        }
+      }
+      if {$best eq $old} {
+        set best_shift 0.0
+      }
+    }
+    if {$best ne $old} {
+      $clock disconnect
+      $clock connect $best
+    }
+    foreach cell [concat [list $inst] $cells] {
+      foreach iterm [$cell getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          est::estimate_parasitic_net [get_nets [sta_name [[$iterm getNet] getName]]]
+        }
+      }
+    }
+    est::estimate_parasitic_net [get_nets [sta_name [$old getName]]]
+    incr moved
+    utl::info FLW 135 [format "%s: setup %.1f ps to %s, %.1f ps to spare, moved %.1f um, %d repeaters taken out, clock from %s to %s (%+.1f ps)" \
+      [$inst getName] $slack $end_name $spare [expr {(abs($x - $fx) + abs($y - $fy)) / double($dbu)}] $removed \
+      [$old getName] [$best getName] $best_shift]
+  }
+  utl::info FLW 136 "$moved flops moved toward the loads of their late paths"
+  return $moved
 }
