@@ -926,13 +926,24 @@ proc rehang_port_registers {far near reach setup_margin hold_margin} {
 # toward the load, by reach um at most, when the path between them holds
 # only buffers and inverters and the data pin and the other loads keep twice
 # the miss and 20 ps. The inverters go along with the flop, the buffers are
-# taken out, and the clock pin goes to a net of its own kind within 30 um of
-# the new place whose arrival there comes closest to its own (the nearest
-# such net was a trunk net 600 ps early). The stall copy stops at 100 um,
-# because 148 um along no clock net of its kind lies within 38 um. The nets
+# taken out, and the clock pin goes to a leaf of its own kind (a net that
+# clocks registers only) within 30 um of the new place whose arrival there
+# comes closest to its own. The nearest clock net was a trunk net 600 ps
+# early, and the tree net above the completion flops' cluster buffer put that
+# cluster 15 ps later in a trial. The stall copy stops at 100 um, because
+# 148 um along no clock net lies within 38 um. The nets
 # are then estimated from placement, which needs the estimate that the
 # electrical repair makes first (est::estimate_parasitic_net crashed before
 # it), and the repair runs again on them.
+proc register_leaf {net} {
+  foreach iterm [port_loads $net] {
+    if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc path_wire_cells {path inst} {
   set cells {}
   foreach point [get_property $path points] {
@@ -1050,7 +1061,7 @@ proc move_far_flops {fraction reach} {
       set best_shift 1e30
       foreach net [dict get $leaves $key] {
         lassign [nearest_clock_pin $net $x $y $clock] nearest distance
-        if {$nearest ne "" && $distance <= 30 * $dbu} {
+        if {$nearest ne "" && $distance <= 30 * $dbu && [register_leaf $net]} {
           set shift [expr {[clock_arrival $nearest] - $arrival}]
           if {abs($shift) < abs($best_shift)} {
             set best $net
