@@ -57,7 +57,7 @@ if {[move_far_flops 0.6 100] > 0} {
   }
 }
 
-# Port registers far from the mean clock arrival go to a leaf nearer it. The
+# Port registers far from the mean clock arrival go to a clock net nearer it. The
 # step follows the electrical repair, whose first estimate the net-by-net
 # estimate needs (without it, est::estimate_parasitic_net crashed).
 rehang_port_registers 35 20 30 10 $hold_margin

@@ -812,9 +812,11 @@ proc clock_arrival {iterm} {
 # their mean clock arrival at every corner. The completion flops of ports 0
 # to 2 (table_done) sat on a free-clock cluster at the tail of the tree, 62
 # ps after the mean at SS in run T27e. Each port register more than far ps
-# from the mean is hung on another leaf of its own kind whose nearest clock
-# pin lies within reach um and whose arrival there is within near ps of the
-# mean, the closest to its own arrival first. The move stays only if the
+# from the mean is hung on another clock net of its own kind whose nearest
+# clock pin lies within reach um and whose arrival there is within near ps of
+# the mean, the closest to its own arrival first. For a register of the free
+# clock that includes the tree's nets above the cluster buffers, since no
+# other cluster lies within 30 um of the completion flops. The move stays only if the
 # register's setup and hold keep their margins (or do not drop where they
 # were under them). Both nets are estimated from placement for the check, and
 # stay so when the move is undone: the pin-by-pin difference to the extracted
