@@ -816,11 +816,11 @@ proc clock_arrival {iterm} {
 # clock pin lies within reach um and whose arrival there is within near ps of
 # the mean, the closest to its own arrival first. For a register of the free
 # clock that includes the tree's nets above the cluster buffers, since no
-# other cluster lies within 30 um of the completion flops. The move stays only if the
-# register's setup and hold keep their margins (or do not drop where they
-# were under them). Both nets are estimated from placement for the check, and
-# stay so when the move is undone: the pin-by-pin difference to the extracted
-# net was 3.5 ps at the completion flops' cluster.
+# other cluster lies within 30 um of the completion flops. The move stays
+# only if the register's setup and hold keep their margins (or do not drop
+# where they were under them). Both nets are estimated from placement for the
+# check, and stay so when the move is undone: the pin-by-pin difference to
+# the extracted net was 3.5 ps at the completion flops' cluster.
 proc rehang_port_registers {far near reach setup_margin hold_margin} {
   global block
   set dbu [$block getDbUnitsPerMicron]
