@@ -915,7 +915,7 @@ proc rehang_port_registers {far near reach setup_margin hold_margin} {
     utl::info FLW 132 [format "%s: arrival %.1f to %.1f ps, %s to %s (%.1f um), setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
       [$inst getName] $arrival $now [$old getName] [$placed getName] $distance $setup_before $setup $hold_before $hold]
   }
-  utl::info FLW 133 "$moved port registers hung on a leaf nearer the mean arrival, $left left"
+  utl::info FLW 133 "$moved port registers hung on a clock net nearer the mean arrival, $left left"
 }
 
 # FAR FLOPS
