@@ -32,8 +32,6 @@ est::set_parasitics_src placement
 set snapshot [layout_snapshot]
 global_route -start_incremental
 
-# Flops that a ready reaches late move toward the logic that drives them.
-move_late_flops
 
 # No setup repair runs here. On run T19's routed database it stopped with
 # RSZ-0074 ("found route to 1 pins, expected 2", at the table ready's gates
@@ -50,9 +48,12 @@ count_added repair_design {
   repair_design -slew_margin 30 -cap_margin 30
 }
 
-# Flops far from the load of a late output path move toward it.
-if {[move_far_flops 0.6 100] > 0} {
-  count_added far_flop_repair {
+# Flops that a ready reaches late move toward the logic that drives them, and
+# flops far from the load of a late output path toward that load.
+set late_moved [move_late_flops 150]
+set far_moved [move_far_flops 0.6 100]
+if {$late_moved + $far_moved > 0} {
+  count_added moved_flop_repair {
     repair_design -slew_margin 30 -cap_margin 30
   }
 }

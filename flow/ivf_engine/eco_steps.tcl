@@ -288,14 +288,28 @@ proc detailed_route_markers {} {
 # where the placer put it beside its loads: in run T26 port 3's completion
 # flop stood 200 um from the ready's last gate (-56.3 ps into its D at global
 # route) with +203 ps on its output. Such a flop moves 60% of the way toward
-# the logic that drives its D, by 25 um at most: the register tree stays as
-# it is, and a flop moved 149 um took its clock leaf's wire along (the same
-# completion flop's output went from +203 to -75 ps, trial on run T26's
-# global route). The repair and the route that follow buffer the new wires.
-proc move_late_flops {} {
+# the logic that drives its D, by reach_um at most, and its clock pin goes to
+# a register leaf within 30 um of its new place, as for the far flops below:
+# moved 149 um on its own leaf, the same flop took that leaf's wire along and
+# its output went from +203 to -75 ps (trial on run T26's global route). In
+# run T28 the placer put port 3's completion flop three repeaters from the
+# ready's last gate (-91.2 ps at global route). The step runs after the
+# electrical repair, whose estimate the net-by-net estimate needs, and the
+# repair runs again on the moved flops' wires.
+proc move_late_flops {reach_um} {
   global block
   set moved 0
-  set reach [expr {25 * [$block getDbUnitsPerMicron]}]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      set key [clock_leaf_key $net]
+      if {$key ne ""} {
+        dict lappend leaves $key $net
+      }
+    }
+  }
   # Names first: the paths hold pins that the edits below destroy.
   set ends {}
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
@@ -321,7 +335,7 @@ proc move_late_flops {} {
         set spare [expr {min($spare, [get_property [get_pins "$name/[[$out getMTerm] getName]"] slack_max])}]
       }
     }
-    if {$spare < 2 * (-$slack) + 20} {
+    if {$spare < -$slack + 20} {
       utl::info FLW 122 "[$inst getName]: setup [format %.1f $slack] ps, outputs [format %.1f $spare] ps, left"
       continue
     }
@@ -352,6 +366,7 @@ proc move_late_flops {} {
     # driver and the flop's new place, so that no net is destroyed under the
     # incremental router and the timer.
     set source [$driver getInst]
+    set arrival [clock_arrival [$inst findITerm CLK]]
     lassign [$inst getLocation] fx fy
     set box [$source getBBox]
     set sx [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -371,12 +386,49 @@ proc move_late_flops {} {
       set f [expr {double($index) / ($count + 1)}]
       $buffer setLocation [expr {int($x + $f * ($sx - $x))}] [expr {int($y + $f * ($sy - $y))}]
     }
+
+    # Clock pin to a register leaf of its kind within 30 um of the new place
+    # whose arrival there comes closest to its own
+    set clock [$inst findITerm CLK]
+    set old [$clock getNet]
+    set key [clock_leaf_key $old]
+    set best $old
+    set best_shift 0.0
+    if {$key ne "" && [dict exists $leaves $key]} {
+      set best_shift 1e30
+      foreach net [dict get $leaves $key] {
+        lassign [nearest_clock_pin $net $x $y $clock] nearest distance
+        if {$nearest ne "" && $distance <= 30 * $dbu && [register_leaf $net]} {
+          set shift [expr {[clock_arrival $nearest] - $arrival}]
+          if {abs($shift) < abs($best_shift)} {
+            set best $net
+            set best_shift $shift
+          }
+        }
+      }
+      if {$best eq $old} {
+        set best_shift 0.0
+      }
+    }
+    if {$best ne $old} {
+      $clock disconnect
+      $clock connect $best
+    }
+    foreach cell [concat [list $inst] $chain] {
+      foreach pin [$cell getITerms] {
+        if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+          est::estimate_parasitic_net [get_nets [sta_name [[$pin getNet] getName]]]
+        }
+      }
+    }
+    est::estimate_parasitic_net [get_nets [sta_name [$old getName]]]
     incr moved
-    utl::info FLW 123 [format "%s: setup %.1f ps, outputs %.1f ps, moved %.1f um toward %s, %d buffers on the way" \
-      [$inst getName] $slack $spare [expr {(abs($x - $fx) + abs($y - $fy)) / double([$block getDbUnitsPerMicron])}] \
-      [$source getName] [llength $chain]]
+    utl::info FLW 123 [format "%s: setup %.1f ps, outputs %.1f ps, moved %.1f um toward %s, %d buffers on the way, clock from %s to %s (%+.1f ps)" \
+      [$inst getName] $slack $spare [expr {(abs($x - $fx) + abs($y - $fy)) / double($dbu)}] \
+      [$source getName] [llength $chain] [$old getName] [$best getName] $best_shift]
   }
   utl::info FLW 124 "$moved late flops moved toward their D drivers"
+  return $moved
 }
 
 # REPEATER SPACING
