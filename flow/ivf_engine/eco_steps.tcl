@@ -288,14 +288,15 @@ proc detailed_route_markers {} {
 # where the placer put it beside its loads: in run T26 port 3's completion
 # flop stood 200 um from the ready's last gate (-56.3 ps into its D at global
 # route) with +203 ps on its output. Such a flop moves 60% of the way toward
-# the logic that drives its D, by reach_um at most, and its clock pin goes to
-# a register leaf within 30 um of its new place, as for the far flops below:
-# moved 149 um on its own leaf, the same flop took that leaf's wire along and
-# its output went from +203 to -75 ps (trial on run T26's global route). In
-# run T28 the placer put port 3's completion flop three repeaters from the
-# ready's last gate (-91.2 ps at global route). The step runs after the
-# electrical repair, whose estimate the net-by-net estimate needs, and the
-# repair runs again on the moved flops' wires.
+# the logic that drives its D, by reach_um at most, when its clock pin can go
+# to a register leaf within 30 um of the new place, and by 25 um on its own
+# leaf otherwise. Moved 149 um on its own leaf, the same flop took that leaf's
+# wire along: its output went from +203 to -75 ps in a trial on run T26's
+# global route, and in run T28 port 3's completion flop, moved 149.7 um so
+# (-86.4 ps at its D before the ECO), ended at -102.5 ps on its output and
+# -64.9 ps of hold at its D. The step runs after the electrical repair, whose
+# estimate the net-by-net estimate needs, and the repair runs again on the
+# moved flops' wires.
 proc move_late_flops {reach_um} {
   global block
   set moved 0
@@ -371,32 +372,24 @@ proc move_late_flops {reach_um} {
     set box [$source getBBox]
     set sx [expr {([$box xMin] + [$box xMax]) / 2}]
     set sy [expr {([$box yMin] + [$box yMax]) / 2}]
-    set f 0.6
     set span [expr {abs($sx - $fx) + abs($sy - $fy)}]
-    if {$f * $span > $reach} {
-      set f [expr {double($reach) / $span}]
-    }
+    set f [expr {min(0.6, double($reach) / $span)}]
     set x [expr {int($fx + $f * ($sx - $fx))}]
     set y [expr {int($fy + $f * ($sy - $fy))}]
-    $inst setLocation $x $y
-    set count [llength $chain]
-    set index 0
-    foreach buffer $chain {
-      incr index
-      set f [expr {double($index) / ($count + 1)}]
-      $buffer setLocation [expr {int($x + $f * ($sx - $x))}] [expr {int($y + $f * ($sy - $y))}]
-    }
 
     # Clock pin to a register leaf of its kind within 30 um of the new place
-    # whose arrival there comes closest to its own
+    # whose arrival there comes closest to its own. Where there is none, the
+    # flop keeps its leaf and moves 25 um at most.
     set clock [$inst findITerm CLK]
     set old [$clock getNet]
     set key [clock_leaf_key $old]
     set best $old
-    set best_shift 0.0
+    set best_shift 1e30
     if {$key ne "" && [dict exists $leaves $key]} {
-      set best_shift 1e30
       foreach net [dict get $leaves $key] {
+        if {$net eq $old} {
+          continue
+        }
         lassign [nearest_clock_pin $net $x $y $clock] nearest distance
         if {$nearest ne "" && $distance <= 30 * $dbu && [register_leaf $net]} {
           set shift [expr {[clock_arrival $nearest] - $arrival}]
@@ -406,13 +399,23 @@ proc move_late_flops {reach_um} {
           }
         }
       }
-      if {$best eq $old} {
-        set best_shift 0.0
-      }
     }
-    if {$best ne $old} {
+    if {$best eq $old} {
+      set best_shift 0.0
+      set f [expr {min(0.6, 25.0 * $dbu / $span)}]
+      set x [expr {int($fx + $f * ($sx - $fx))}]
+      set y [expr {int($fy + $f * ($sy - $fy))}]
+    } else {
       $clock disconnect
       $clock connect $best
+    }
+    $inst setLocation $x $y
+    set count [llength $chain]
+    set index 0
+    foreach buffer $chain {
+      incr index
+      set f [expr {double($index) / ($count + 1)}]
+      $buffer setLocation [expr {int($x + $f * ($sx - $x))}] [expr {int($y + $f * ($sy - $y))}]
     }
     foreach cell [concat [list $inst] $chain] {
       foreach pin [$cell getITerms] {
