@@ -32,8 +32,6 @@ est::set_parasitics_src placement
 set snapshot [layout_snapshot]
 global_route -start_incremental
 
-# Flops that a ready reaches late move toward the logic that drives them.
-move_late_flops
 
 # No setup repair runs here. On run T19's routed database it stopped with
 # RSZ-0074 ("found route to 1 pins, expected 2", at the table ready's gates
@@ -49,6 +47,21 @@ move_late_flops
 count_added repair_design {
   repair_design -slew_margin 30 -cap_margin 30
 }
+
+# Flops that a ready reaches late move toward the logic that drives them, and
+# flops far from the load of a late output path toward that load.
+set late_moved [move_late_flops 150]
+set far_moved [move_far_flops 0.6 100]
+if {$late_moved + $far_moved > 0} {
+  count_added moved_flop_repair {
+    repair_design -slew_margin 30 -cap_margin 30
+  }
+}
+
+# Port registers far from the mean clock arrival go to a clock net nearer it. The
+# step follows the electrical repair, whose first estimate the net-by-net
+# estimate needs (without it, est::estimate_parasitic_net crashed).
+rehang_port_registers 35 20 30 10 $hold_margin
 
 # Repeater runs on paths under the setup margin are spread along their wire.
 respace_repeaters 10

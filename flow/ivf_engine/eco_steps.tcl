@@ -96,18 +96,19 @@ proc remove_hold_buffer {inst} {
 }
 
 # Each endpoint under the margin gets delay buffers one at a time, until its
-# hold slack reaches the margin. A buffer goes first at the endpoint's own pin
-# and, where that takes the setup slack through the pin under the same margin
-# (legalizing the stacked buffers cost up to 30 ps in a trial on run T27), at
-# the next cell input back along the endpoint's worst hold path, where the
-# hold path has left the setup path. In run T27 the table readies reached
-# port 2's read select copies through an OA211 whose other input carried the
-# setup path, so a buffer at the copies' D pins broke setup (-12.8 ps) while
-# one at the OA211's ready input left that path alone. Inputs fed from a port
-# keep the port buffer as their only driver, and pins of flops, gates and
-# partitions are passed over. The hold cells of the kit (HB1xp67 to HB4xp67)
-# match the flow's dont-use list, so the smallest buffer of the slowest
-# threshold voltage serves as delay cell.
+# hold slack reaches the margin. Each buffer goes at the cell input on the
+# endpoint's worst hold path (its own pin included) with the most setup slack,
+# and stays only if it gains at least 1 ps of hold and leaves that pin above
+# the setup margin; otherwise the next pin by setup slack is tried. Taking the
+# first pin back along the path that kept the margin went wrong in run T27e:
+# the table ready reaches port 2's read select copies through an OA211, and a
+# buffer went at its B input (hold -1.0 to -0.8 ps, 11.5 ps of setup there),
+# where the ready's setup path runs too, while its A1 input (the hold path's
+# own) had 90 to 114 ps; the copies then missed setup by up to 12.9 ps once
+# routed. Inputs fed from a port keep the port buffer as their only driver,
+# and pins of flops, gates and partitions are passed over. The hold cells of
+# the kit (HB1xp67 to HB4xp67) match the flow's dont-use list, so the
+# smallest buffer of the slowest threshold voltage serves as delay cell.
 proc hold_path_loads {pin} {
   global block
   set path [find_timing_paths -to $pin -path_delay min]
@@ -164,18 +165,23 @@ proc mend_hold {margin} {
         break
       }
       set placed ""
-      set note "no load pin on its hold path keeps the setup margin"
+      set note "no load pin on its hold path gains 1 ps and keeps the setup margin"
+      set ranked {}
       foreach load [hold_path_loads $pin] {
-        if {[get_property $load slack_max] <= $margin} {
-          continue
+        set setup [get_property $load slack_max]
+        if {$setup > $margin} {
+          lappend ranked [list $load $setup]
         }
+      }
+      foreach entry [lsort -real -decreasing -index 1 $ranked] {
+        set load [lindex $entry 0]
         lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
         set buffer [insert_buffer -buffer_cell $cell -load_pins $load \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name eco_hold -net_name eco_hold_net]
         set setup [get_property $load slack_max]
         set after [get_property $pin slack_min]
-        if {$setup <= $margin || $after <= $slack} {
+        if {$setup <= $margin || $after < $slack + 1.0} {
           remove_hold_buffer [sta::sta_to_db_inst $buffer]
           continue
         }
@@ -282,14 +288,29 @@ proc detailed_route_markers {} {
 # where the placer put it beside its loads: in run T26 port 3's completion
 # flop stood 200 um from the ready's last gate (-56.3 ps into its D at global
 # route) with +203 ps on its output. Such a flop moves 60% of the way toward
-# the logic that drives its D, by 25 um at most: the register tree stays as
-# it is, and a flop moved 149 um took its clock leaf's wire along (the same
-# completion flop's output went from +203 to -75 ps, trial on run T26's
-# global route). The repair and the route that follow buffer the new wires.
-proc move_late_flops {} {
+# the logic that drives its D, by reach_um at most, when its clock pin can go
+# to a register leaf within 30 um of the new place, and by 25 um on its own
+# leaf otherwise. Moved 149 um on its own leaf, the same flop took that leaf's
+# wire along: its output went from +203 to -75 ps in a trial on run T26's
+# global route, and in run T28 port 3's completion flop, moved 149.7 um so
+# (-86.4 ps at its D before the ECO), ended at -102.5 ps on its output and
+# -64.9 ps of hold at its D. The step runs after the electrical repair, whose
+# estimate the net-by-net estimate needs, and the repair runs again on the
+# moved flops' wires.
+proc move_late_flops {reach_um} {
   global block
   set moved 0
-  set reach [expr {25 * [$block getDbUnitsPerMicron]}]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      set key [clock_leaf_key $net]
+      if {$key ne ""} {
+        dict lappend leaves $key $net
+      }
+    }
+  }
   # Names first: the paths hold pins that the edits below destroy.
   set ends {}
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
@@ -315,7 +336,7 @@ proc move_late_flops {} {
         set spare [expr {min($spare, [get_property [get_pins "$name/[[$out getMTerm] getName]"] slack_max])}]
       }
     }
-    if {$spare < 2 * (-$slack) + 20} {
+    if {$spare < -$slack + 20} {
       utl::info FLW 122 "[$inst getName]: setup [format %.1f $slack] ps, outputs [format %.1f $spare] ps, left"
       continue
     }
@@ -346,17 +367,48 @@ proc move_late_flops {} {
     # driver and the flop's new place, so that no net is destroyed under the
     # incremental router and the timer.
     set source [$driver getInst]
+    set arrival [clock_arrival [$inst findITerm CLK]]
     lassign [$inst getLocation] fx fy
     set box [$source getBBox]
     set sx [expr {([$box xMin] + [$box xMax]) / 2}]
     set sy [expr {([$box yMin] + [$box yMax]) / 2}]
-    set f 0.6
     set span [expr {abs($sx - $fx) + abs($sy - $fy)}]
-    if {$f * $span > $reach} {
-      set f [expr {double($reach) / $span}]
-    }
+    set f [expr {min(0.6, double($reach) / $span)}]
     set x [expr {int($fx + $f * ($sx - $fx))}]
     set y [expr {int($fy + $f * ($sy - $fy))}]
+
+    # Clock pin to a register leaf of its kind within 30 um of the new place
+    # whose arrival there comes closest to its own. Where there is none, the
+    # flop keeps its leaf and moves 25 um at most.
+    set clock [$inst findITerm CLK]
+    set old [$clock getNet]
+    set key [clock_leaf_key $old]
+    set best $old
+    set best_shift 1e30
+    if {$key ne "" && [dict exists $leaves $key]} {
+      foreach net [dict get $leaves $key] {
+        if {$net eq $old} {
+          continue
+        }
+        lassign [nearest_clock_pin $net $x $y $clock] nearest distance
+        if {$nearest ne "" && $distance <= 30 * $dbu && [register_leaf $net]} {
+          set shift [expr {[clock_arrival $nearest] - $arrival}]
+          if {abs($shift) < abs($best_shift)} {
+            set best $net
+            set best_shift $shift
+          }
+        }
+      }
+    }
+    if {$best eq $old} {
+      set best_shift 0.0
+      set f [expr {min(0.6, 25.0 * $dbu / $span)}]
+      set x [expr {int($fx + $f * ($sx - $fx))}]
+      set y [expr {int($fy + $f * ($sy - $fy))}]
+    } else {
+      $clock disconnect
+      $clock connect $best
+    }
     $inst setLocation $x $y
     set count [llength $chain]
     set index 0
@@ -365,12 +417,21 @@ proc move_late_flops {} {
       set f [expr {double($index) / ($count + 1)}]
       $buffer setLocation [expr {int($x + $f * ($sx - $x))}] [expr {int($y + $f * ($sy - $y))}]
     }
+    foreach cell [concat [list $inst] $chain] {
+      foreach pin [$cell getITerms] {
+        if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+          est::estimate_parasitic_net [get_nets [sta_name [[$pin getNet] getName]]]
+        }
+      }
+    }
+    est::estimate_parasitic_net [get_nets [sta_name [$old getName]]]
     incr moved
-    utl::info FLW 123 [format "%s: setup %.1f ps, outputs %.1f ps, moved %.1f um toward %s, %d buffers on the way" \
-      [$inst getName] $slack $spare [expr {(abs($x - $fx) + abs($y - $fy)) / double([$block getDbUnitsPerMicron])}] \
-      [$source getName] [llength $chain]]
+    utl::info FLW 123 [format "%s: setup %.1f ps, outputs %.1f ps, moved %.1f um toward %s, %d buffers on the way, clock from %s to %s (%+.1f ps)" \
+      [$inst getName] $slack $spare [expr {(abs($x - $fx) + abs($y - $fy)) / double($dbu)}] \
+      [$source getName] [llength $chain] [$old getName] [$best getName] $best_shift]
   }
   utl::info FLW 124 "$moved late flops moved toward their D drivers"
+  return $moved
 }
 
 # REPEATER SPACING
@@ -616,4 +677,476 @@ proc eco_ready_cone_nets {} {
     }
   }
   return $nets
+}
+
+# PORT REGISTERS
+# Registers of clk that an input port reaches at D, or that reach an output
+# port, through logic alone: no register, clock gate, latch or partition on
+# the way. Clock nets are not followed.
+proc logic_cell {master} {
+  return [expr {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]}]
+}
+
+proc port_registers {} {
+  global block
+  set registers [dict create]
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend inputs $net
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend outputs $net
+    }
+  }
+
+  # Forward from the inputs
+  set seen [dict create]
+  while {[llength $inputs] > 0} {
+    set next {}
+    foreach net $inputs {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[logic_cell [$inst getMaster]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        } elseif {[string match {[DS][FD]F*} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+          dict set registers [$inst getName] $inst
+        }
+      }
+    }
+    set inputs $next
+  }
+
+  # Back from the outputs
+  set seen [dict create]
+  while {[llength $outputs] > 0} {
+    set next {}
+    foreach net $outputs {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[logic_cell [$inst getMaster]]} {
+          foreach in [$inst getITerms] {
+            if {[$in isInputSignal] && [$in getNet] ne "NULL" && ![[$in getNet] isSpecial]} {
+              lappend next [$in getNet]
+            }
+          }
+        } elseif {[string match {[DS][FD]F*} [[$inst getMaster] getName]]} {
+          dict set registers [$inst getName] $inst
+        }
+      }
+    }
+    set outputs $next
+  }
+
+  set found {}
+  dict for {name inst} $registers {
+    set clock [sta_pin [$inst findITerm CLK]]
+    if {[lsearch -exact [lmap c [get_property $clock clocks] {get_name $c}] clk] >= 0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc sta_name {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+# The nets that a register may move to: any net of clk that only buffers
+# lead to from the port (the free-clock clusters and the tree's own nets), or
+# the nets of gate copies that share its gate's enable.
+proc clock_leaf_key {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set up [[$inst findITerm A] getNet]
+      for {set depth 0} {$depth < 64 && $up ne "NULL"} {incr depth} {
+        if {[$up getSigType] ne "CLOCK"} {
+          return ""
+        }
+        foreach bterm [$up getBTerms] {
+          if {[$bterm getName] eq "clk"} {
+            return free
+          }
+        }
+        set driver ""
+        foreach upper [$up getITerms] {
+          if {[$upper isOutputSignal]} {
+            set driver [$upper getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          return ""
+        }
+        set up [[$driver findITerm A] getNet]
+      }
+      return ""
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set enable [[$inst findITerm ENA] getNet]
+      set scan [[$inst findITerm SE] getNet]
+      return [list gate [expr {$enable eq "NULL" ? "" : [$enable getName]}] [expr {$scan eq "NULL" ? "" : [$scan getName]}]]
+    }
+  }
+  return ""
+}
+
+proc nearest_clock_pin {net x y {skip ""}} {
+  set nearest ""
+  set distance 1e30
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $skip} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found px py
+    set d [expr {abs($px - $x) + abs($py - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $iterm
+    }
+  }
+  return [list $nearest $distance]
+}
+
+# Worst setup and hold at a register's data pin and at its outputs.
+proc register_slacks {inst} {
+  set found {1e9 1e9 1e9 1e9}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || !($name eq "D" || [$iterm isOutputSignal])} {
+      continue
+    }
+    set pin [sta_pin $iterm]
+    set side [expr {$name eq "D" ? 0 : 2}]
+    lset found $side [expr {min([lindex $found $side], [get_property $pin slack_max])}]
+    incr side
+    lset found $side [expr {min([lindex $found $side], [get_property $pin slack_min])}]
+  }
+  return $found
+}
+
+# Signoff's measure of a clock arrival, midway between early and late, at SS.
+proc clock_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta_pin $iterm] vertices] 0]
+  set times [dict get [::clock_arrival::at_vertex $vertex rise] clk]
+  return [expr {[dict get $times ss] * 1e12}]
+}
+
+# PORT SKEW
+# Signoff holds the registers on port paths to within 5% of the period of
+# their mean clock arrival at every corner. The completion flops of ports 0
+# to 2 (table_done) sat on a free-clock cluster at the tail of the tree, 62
+# ps after the mean at SS in run T27e. Each port register more than far ps
+# from the mean is hung on another clock net of its own kind whose nearest
+# clock pin lies within reach um and whose arrival there is within near ps of
+# the mean, the closest to its own arrival first. For a register of the free
+# clock that includes the tree's nets above the cluster buffers, since no
+# other cluster lies within 30 um of the completion flops. The move stays
+# only if the register's setup and hold keep their margins (or do not drop
+# where they were under them). Both nets are estimated from placement for the
+# check, and stay so when the move is undone: the pin-by-pin difference to
+# the extracted net was 3.5 ps at the completion flops' cluster.
+proc rehang_port_registers {far near reach setup_margin hold_margin} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set registers [port_registers]
+  set arrivals {}
+  foreach inst $registers {
+    lappend arrivals [clock_arrival [$inst findITerm CLK]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  utl::info FLW 130 [format "%d port registers, mean clock arrival %.1f ps (%.1f to %.1f ps)" \
+    [llength $registers] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+  # Leaves by kind, with their clock pins
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set key [clock_leaf_key $net]
+    if {$key ne ""} {
+      dict lappend leaves $key $net
+    }
+  }
+
+  set moved 0
+  set left 0
+  foreach inst $registers arrival $arrivals {
+    if {abs($arrival - $mean) <= $far} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set old [$clock getNet]
+    set key [clock_leaf_key $old]
+    lassign [$clock getAvgXY] found x y
+    set candidates {}
+    set closest ""
+    if {$key ne "" && [dict exists $leaves $key]} {
+      foreach net [dict get $leaves $key] {
+        if {$net eq $old} {
+          continue
+        }
+        lassign [nearest_clock_pin $net $x $y] nearest distance
+        if {$nearest eq "" || $distance > $reach * $dbu} {
+          continue
+        }
+        set estimate [clock_arrival $nearest]
+        if {$closest eq "" || abs($estimate - $mean) < abs([lindex $closest 1] - $mean)} {
+          set closest [list [$net getName] $estimate]
+        }
+        if {abs($estimate - $mean) <= $near} {
+          lappend candidates [list $net $estimate [expr {abs($estimate - $arrival)}] [expr {double($distance) / $dbu}]]
+        }
+      }
+    }
+    lassign [register_slacks $inst] data_setup data_hold out_setup out_hold
+    set setup_before [expr {min($data_setup, $out_setup)}]
+    set hold_before [expr {min($data_hold, $out_hold)}]
+    set note "no leaf of its kind within $reach um"
+    if {$closest ne ""} {
+      set note [format "the leaf within %s um nearest the mean is %s at %.1f ps" $reach {*}$closest]
+    }
+    set placed ""
+    foreach candidate [lsort -real -index 2 $candidates] {
+      lassign $candidate net estimate shift distance
+      $clock disconnect
+      $clock connect $net
+      foreach n [list $old $net] {
+        est::estimate_parasitic_net [get_nets [sta_name [$n getName]]]
+      }
+      set now [clock_arrival $clock]
+      lassign [register_slacks $inst] data_setup data_hold out_setup out_hold
+      set setup [expr {min($data_setup, $out_setup)}]
+      set hold [expr {min($data_hold, $out_hold)}]
+      if {abs($now - $mean) <= $near
+          && $setup >= min($setup_before, $setup_margin) && $hold >= min($hold_before, $hold_margin)} {
+        set placed $net
+        break
+      }
+      set note [format "%s: arrival %.1f ps, setup %.1f ps, hold %.1f ps" [$net getName] $now $setup $hold]
+      $clock disconnect
+      $clock connect $old
+      foreach n [list $old $net] {
+        est::estimate_parasitic_net [get_nets [sta_name [$n getName]]]
+      }
+    }
+    if {$placed eq ""} {
+      incr left
+      utl::info FLW 131 [format "%s: arrival %.1f ps on %s, left (%s)" [$inst getName] $arrival [$old getName] $note]
+      continue
+    }
+    incr moved
+    utl::info FLW 132 [format "%s: arrival %.1f to %.1f ps, %s to %s (%.1f um), setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+      [$inst getName] $arrival $now [$old getName] [$placed getName] $distance $setup_before $setup $hold_before $hold]
+  }
+  utl::info FLW 133 "$moved port registers hung on a clock net nearer the mean arrival, $left left"
+}
+
+# FAR FLOPS
+# A flop whose output path misses setup while its data pin has slack to
+# spare can stand far from that path's load because of its other loads. In
+# run T27e the band's stall copy of bank 0 stood beside its own in-flight
+# registers and toward its stream station, whose freeze it drives, 246 um
+# from u_bank0's stall pin, which it reached through an inverter and two
+# repeaters (-12.5 ps at SS). Such a flop moves the given fraction of the way
+# toward the load, by reach um at most, when the path between them holds
+# only buffers and inverters and the data pin and the other loads keep twice
+# the miss and 20 ps. The inverters go along with the flop, the buffers are
+# taken out, and the clock pin goes to a leaf of its own kind (a net that
+# clocks registers only) within 30 um of the new place whose arrival there
+# comes closest to its own. The nearest clock net was a trunk net 600 ps
+# early, and the tree net above the completion flops' cluster buffer put that
+# cluster 15 ps later in a trial. The stall copy stops at 100 um, because
+# 148 um along no clock net lies within 38 um. The nets
+# are then estimated from placement, which needs the estimate that the
+# electrical repair makes first (est::estimate_parasitic_net crashed before
+# it), and the repair runs again on them.
+proc register_leaf {net} {
+  foreach iterm [port_loads $net] {
+    if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc path_wire_cells {path inst} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input" || [get_ports -quiet [get_full_name $pin]] ne ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set cell [$iterm getInst]
+    if {$cell eq $inst} {
+      continue
+    }
+    lappend cells $cell
+  }
+  # The last input is the endpoint.
+  return [lrange $cells 0 end-1]
+}
+
+proc move_far_flops {fraction reach} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      set key [clock_leaf_key $net]
+      if {$key ne ""} {
+        dict lappend leaves $key $net
+      }
+    }
+  }
+  # Names first: the paths hold pins that the edits below destroy.
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set moved 0
+  set done [dict create]
+  foreach end_name $ends {
+    set end [get_pins -quiet $end_name]
+    if {$end eq ""} {
+      continue
+    }
+    set path [find_timing_paths -to $end -path_delay max]
+    set slack [get_property $path slack]
+    set start [get_property $path startpoint]
+    if {$slack >= 0 || [get_ports -quiet [get_full_name $start]] ne ""} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $start] getInst]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [dict exists $done [$inst getName]]} {
+      continue
+    }
+    dict set done [$inst getName] 1
+    set cells [path_wire_cells $path $inst]
+    set wire 1
+    foreach cell $cells {
+      if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+        set wire 0
+      }
+    }
+    if {!$wire} {
+      continue
+    }
+
+    # Spare at the data pin and at the other loads
+    set spare [get_property [sta_pin [$inst findITerm D]] slack_max]
+    set on_path [concat [list $inst] $cells]
+    foreach cell $on_path {
+      foreach out [$cell getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [port_loads [$out getNet]] {
+          if {[$load getInst] ni $on_path && [$load getInst] ne [[sta::sta_to_db_pin $end] getInst]} {
+            set spare [expr {min($spare, [get_property [sta_pin $load] slack_max])}]
+          }
+        }
+      }
+    }
+    if {$spare < 2 * (-$slack) + 20} {
+      utl::info FLW 134 [format "%s: setup %.1f ps to %s, %.1f ps to spare, left" [$inst getName] $slack $end_name $spare]
+      continue
+    }
+
+    # Toward the load
+    set arrival [clock_arrival [$inst findITerm CLK]]
+    lassign [$inst getLocation] fx fy
+    lassign [[sta::sta_to_db_pin $end] getAvgXY] found lx ly
+    set span [expr {abs($lx - $fx) + abs($ly - $fy)}]
+    set f $fraction
+    if {$f * $span > $reach * $dbu} {
+      set f [expr {$reach * $dbu / double($span)}]
+    }
+    set x [expr {int($fx + $f * ($lx - $fx))}]
+    set y [expr {int($fy + $f * ($ly - $fy))}]
+    $inst setLocation $x $y
+    set removed 0
+    foreach cell $cells {
+      if {[string match INV* [[$cell getMaster] getName]]} {
+        $cell setLocation $x $y
+      } else {
+        remove_hold_buffer $cell
+        incr removed
+      }
+    }
+
+    # Clock pin to the net of its kind, with a pin within 30 um of the new
+    # place, whose arrival there comes closest to its own
+    set clock [$inst findITerm CLK]
+    set old [$clock getNet]
+    set key [clock_leaf_key $old]
+    set best $old
+    set best_shift 0.0
+    if {$key ne "" && [dict exists $leaves $key]} {
+      set best_shift 1e30
+      foreach net [dict get $leaves $key] {
+        lassign [nearest_clock_pin $net $x $y $clock] nearest distance
+        if {$nearest ne "" && $distance <= 30 * $dbu && [register_leaf $net]} {
+          set shift [expr {[clock_arrival $nearest] - $arrival}]
+          if {abs($shift) < abs($best_shift)} {
+            set best $net
+            set best_shift $shift
+          }
+        }
+      }
+      if {$best eq $old} {
+        set best_shift 0.0
+      }
+    }
+    if {$best ne $old} {
+      $clock disconnect
+      $clock connect $best
+    }
+    foreach cell [concat [list $inst] $cells] {
+      foreach iterm [$cell getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          est::estimate_parasitic_net [get_nets [sta_name [[$iterm getNet] getName]]]
+        }
+      }
+    }
+    est::estimate_parasitic_net [get_nets [sta_name [$old getName]]]
+    incr moved
+    utl::info FLW 135 [format "%s: setup %.1f ps to %s, %.1f ps to spare, moved %.1f um, %d repeaters taken out, clock from %s to %s (%+.1f ps)" \
+      [$inst getName] $slack $end_name $spare [expr {(abs($x - $fx) + abs($y - $fy)) / double($dbu)}] $removed \
+      [$old getName] [$best getName] $best_shift]
+  }
+  utl::info FLW 136 "$moved flops moved toward the loads of their late paths"
+  return $moved
 }
