@@ -573,6 +573,58 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0
      - 0 (signoff's DRC)
      - 12,208
+   * - P11
+     - ivf_probe
+     - 772c91c (the tree stage's balance to the plain registers, early port registers delayed), ``make`` from
+       the placement
+     - GDS; signoff not run
+     - -4.5 (flow's final report; the term-unit operand fan-out)
+     - -4.5
+     - -0.7 at FF (flow's final report)
+     - 0
+     - 0
+     - 12,194
+   * - P11b
+     - ivf_probe
+     - e266347 (global-route repair margins 25 ps setup, 20 ps hold), ``make`` from the global route
+     - GDS, signoff in full: SIGNOFF FAIL (slack alone)
+     - -9.8 (signoff; the same term-unit path)
+     - -9.8
+     - +11.1 at FF (signoff)
+     - 0
+     - 0 (signoff's DRC)
+     - 12,308
+   * - P11c
+     - ivf_probe
+     - 94c8436 (nets of over 48 loads split at the global route), reverted
+     - global route, stopped (``ODB-0372``)
+     - -194.7 (global route, before the setup repair)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+   * - P11d
+     - ivf_probe
+     - 4181596 (weak buffers on heavy nets sized up at the global route), ``make`` from the global route
+     - GDS, signoff in full: SIGNOFF PASS
+     - +10.9 (signoff; valid pins +22.6 and +26.0 at 51% and 56%)
+     - 0
+     - +10.8 at FF (signoff)
+     - 0
+     - 0 (signoff's DRC)
+     - 12,308
+   * - T28
+     - ivf_engine
+     - ee41fa1 (the ECO steps of T27's trials), ``make`` from the floorplan against B7 and P11's views; signoff
+       against P11b's views
+     - signoff, full (SIGNOFF FAIL; LVS not judged, the GDS held P11's probe)
+     - -102.5 (signoff; the outputs of the completion flop that the ECO moved), output -15.4
+     - -516.7 (signoff)
+     - -64.8 at SS, -49.2 at FF (signoff; the same flop alone)
+     - 0
+     - 0 after the ECO's route
+     - 234,323 (die)
 
 Records
 -------
@@ -620,3 +672,7 @@ Records
   intake's gate copies (trials P10a to P10f) and run P10 with its signoff, on branch ``p10``
 - ``28_top_run_t27.rst``: run T27, the late subtrees and the ECO's wire model routed and signed off, what is left
   and the three ECO steps that follow from it
+- ``29_probe_runs_p11.rst``: runs P11 to P11d, the probe with the valid budgets, its gate copies held to the plain
+  registers, early port registers delayed and the term unit's weak buffers sized up, signed off
+- ``30_top_run_t28.rst``: run T28, the ECO steps of T27's trials routed against P11's views, signed off, and the
+  flop that its ECO moved too far

@@ -16,7 +16,12 @@ on the placement estimate, from the causes traced on T26) was routed and signed 
 setup -15.5 ps over 21 endpoints, output setup -36.1 ps at one scan output, hold met at SS and -8.4 ps at FF,
 slew over the limit at 5 pins and port skew 64.0 ps at 3 port registers, and every other check passed, the
 routing rules included. Run T27e, T27 with the ECO of commit `41683c6`, left hold only at `idx_valid` (-8.3 ps at FF) and
-output setup at -1.2 ps, with setup -12.9 ps over 16 endpoints (runs/28_top_run_t27.rst). The RTL was
+output setup at -1.2 ps, with setup -12.9 ps over 16 endpoints (runs/28_top_run_t27.rst). Run P11d (commit
+`4181596`) closes the probe again with the engine's clock derates in its valid pins' budgets: SIGNOFF PASS, setup
++10.9 ps, hold +10.8 ps, port skew 33.0 ps (runs/29_probe_runs_p11.rst). Run T28, the top built against P11's views
+with the ECO steps written from T27, closes the hold at `idx_valid` and port 2's read select copies and the signal
+slew, but one flop that its ECO moved 150 um on its own clock leaf left setup at -102.5 ps, hold at -64.9 ps, one
+clock pin at 309.6 ps of slew and port skew at 99.2 ps (runs/30_top_run_t28.rst). The RTL was
 frozen at commit `cab3391` and re-opened for the changes listed in the specification ("RTL freeze"), each with its
 reason.
 
@@ -24,7 +29,7 @@ reason.
 
 ![Routed bank, run B7](runs/ivf_bank_final.png)
 
-![Routed probe, run P9](runs/ivf_probe_final.png)
+![Routed probe, run P11d](runs/ivf_probe_final.png)
 
 ## Targets and results
 
@@ -34,17 +39,17 @@ reason.
 | `latency_cycles` (list request to first table beat) | at most 11 | 9; 9 on every bank and port with the partitions' final netlists, the farthest banks from the east edge (`u_bank0`, `u_bank2`) included | bench `latency` run; `make latency` in release run R1 (netlists of B7 and P9) |
 | `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run; `make latency` in release run R1 |
 | setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | release run R1 (layout of B7), signoff |
-| setup at SS and hold at FF, probe | 0 ps or better | met: setup +13.1 ps, hold +9.0 ps | release run R1 (layout of P9), signoff |
-| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -12.9 ps (16 endpoints, TNS -140.3 ps, port 2's read select copies and the band's stall copy into `u_bank0`); output setup -1.2 ps (`u_bank3`'s scan output to `scan_out[19]`); hold met at SS, -2.3 ps at TT and -8.3 ps at FF, `idx_valid` into the probe alone (T27: -15.5, -36.1, -2.7 and -8.4 ps over 13; R1, the layout of T26: -53.9, -56.1, -23.0 and -20.3 ps) | run T27e (ECO of `41683c6`), signoff |
-| flat timing across the levels (func) | 0 ps or better | setup -62.6 ps at SS (74 endpoints, the stall copy into an SRAM address of `u_bank0`); hold -13.5 ps at FF (41 endpoints), -1.0 ps at SS (2) (T27: -65.5, -16.2 and -1.9 ps; R1: -55.9, -18.6 and -20.1 ps; T13: -224.6 and -202.9 ps) | run T27e against B7 and P9, `scripts/flat_timing.py` |
-| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps, probe 31.5 ps (R1); top 64.0 ps at SS at 3 of 2,412 port registers, the completion flops of ports 0 to 2 (56.9 ps at TT, 52.3 ps at FF; R1: 61.6 ps at 51); across the levels 2,199 of 9,062 register pairs over, the worst 222.8 ps (R1: 1,582, 183.5 ps) | R1 and run T27, signoff and `scripts/flat_timing.py` |
+| setup at SS and hold at FF, probe | 0 ps or better | met: setup +10.9 ps, hold +10.8 ps, with the valid pins' budgets of 51% and 56% (R1, the layout of P9 at 46% and 51%: +13.1 and +9.0 ps) | run P11d, signoff |
+| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -12.9 ps (16 endpoints, TNS -140.3 ps, port 2's read select copies and the band's stall copy into `u_bank0`); output setup -1.2 ps (`u_bank3`'s scan output to `scan_out[19]`); hold met at SS, -2.3 ps at TT and -8.3 ps at FF, `idx_valid` into the probe alone (T27: -15.5, -36.1, -2.7 and -8.4 ps over 13; R1, the layout of T26: -53.9, -56.1, -23.0 and -20.3 ps). Run T28: setup -102.5 ps over 29, output setup -15.4 ps, hold -64.8 ps at SS and -49.2 ps at FF, all led by the completion flop that its ECO moved; `idx_valid` and port 2's read select copies met | run T27e (ECO of `41683c6`) and run T28, signoff |
+| flat timing across the levels (func) | 0 ps or better | setup -62.6 ps at SS (74 endpoints, the stall copy into an SRAM address of `u_bank0`); hold -13.5 ps at FF (41 endpoints), -1.0 ps at SS (2) (T28 against P11b: -102.5, -49.2 and -55.2 ps; T27: -65.5, -16.2 and -1.9 ps; R1: -55.9, -18.6 and -20.1 ps; T13: -224.6 and -202.9 ps) | run T27e against B7 and P9, run T28, `scripts/flat_timing.py` |
+| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps (R1), probe 33.0 ps (P11d; P10: 54.4 ps); top 62.6 ps at SS at 3 of 2,412 port registers in T27e, the completion flops of ports 0 to 2 (T28: 99.2 ps at 7, led by the moved completion flop of port 3; R1: 61.6 ps at 51); across the levels 2,217 of 9,062 register pairs over in T27e (T28: 3,842 of 9,065, worst 231.6 ps; R1: 1,582) | R1, runs P11d, T27e and T28, signoff and `scripts/flat_timing.py` |
 | static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46% (R1); top 1.61% on VDD at the west strip beside the probe (R1: 1.64%, 1.02% on VSS; T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | R1 and run T27, signoff |
-| clock slew at the registers' clock pins, TT | at most 60 ps | bank and probe met (R1); top 46.1 ps (T21: 67.1 ps at 72 of 11,972 pins, the request queue's entries) | R1 and run T27, signoff |
+| clock slew at the registers' clock pins, TT | at most 60 ps | bank met (R1), probe 55.1 ps (P11d); top 46.1 ps in T27 (T28: 309.6 ps at the moved completion flop alone; T21: 67.1 ps at 72 of 11,972 pins) | R1, runs P11d, T27 and T28, signoff |
 | DRC and LVS | clean | DRC and LVS clean at every level (top: DRC on signoff's sample of 488 of 2,438 windows); signoff's routing rules clean at the top in run T27 (R1, the layout of T26: one M3 corner-spacing violation at 379.0, 233.1 um that the detailed router's own check did not report) | R1 and run T27, signoff |
 | die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571, top 234,323 (T13: 231,115) | release run R1, signoff |
-| utilization of each partition | 56% | bank 55.9%, probe 55.1% | release run R1, `scripts/check_floorplan.py` |
+| utilization of each partition | 56% | bank 55.9% (R1), probe 55.9% (P11d) | release run R1 and run P11d, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
-| SLVT share | at most 25% | bank 0.0%, probe 0.1%, top 0.6% (routed) | release run R1, `scripts/vt_share.py` |
+| SLVT share | at most 25% | bank 0.0% (R1), probe 0.2% (P11d), top 0.6% (R1, routed) | release run R1 and run P11d, `scripts/vt_share.py` |
 | mutants caught (bars 26 of 30 and 14 of 20) | | top 29/30 and 19/20, bank 30/30 and 19/20, probe 28/30 and 19/20 | release run R1, signoff |
 | line and branch coverage | at least 90% | top 99.3% and 99.5%, probe 99.5% and 99.4%, bank 100% and 100% | release run R1, signoff |
 | cells (estimates) | bank 20,000, probe 20,000, top 14,000 | bank 9,166, probe 30,742, top 25,111 synthesized (run T21: 24,887) | release run R1; runs/13_kept_registers.rst |
@@ -125,11 +130,13 @@ platform of OpenROAD-flow-scripts where `$FLOW_HOME` points, and Python 3 with t
 
 ## Open items and known weaknesses
 
-The partitions are closed at their fixed outlines (runs B7 and P9, built again in release run R1 and signed off
-there). The top is routed at the fixed outline with its ECO; the figures below are those of run T27 (the flow of
-`f6c69d9`, built by `make` against the partitions of R1), signed off in full, unless a line names another run.
-The three ECO steps written from T27's reports (commits `b678600`, `41683c6` and `2110787`) were tried on T27's
-routed database up to legalizing only (runs/28_top_run_t27.rst).
+The partitions are closed at their fixed outlines: the bank by run B7 (built again in release run R1) and the probe
+by run P11d, with the valid pins' budgets of doc/budgets.rst (runs/29_probe_runs_p11.rst). The top is routed at the
+fixed outline with its ECO; the figures below are those of run T27 (the flow of `f6c69d9`, built by `make` against
+the partitions of R1), signed off in full, unless a line names another run. Run T28 (runs/30_top_run_t28.rst) is
+the latest top, built against P11's views with the ECO of `ee41fa1`, and signed off against P11b's (LVS not
+judged there, since its GDS held P11's probe); its misses come from one flop that its ECO moved 150 um on its own
+clock leaf and from its placement, and the ECO's fix for the move (`225e68f`) has not been routed.
 
 - **Top setup (run T27e, signoff):** -12.9 ps at SS over 16 endpoints (TNS -140.3 ps; T27: -15.5 ps over 21; R1:
   -53.9 ps over 43). Port 2's read select copies lead (-9.4 to -12.9 ps at 12, met in T27): T27e's hold loop put a
@@ -140,11 +147,13 @@ routed database up to legalizing only (runs/28_top_run_t27.rst).
   registers (-6.1 ps and less); none is traced to a fix yet. Output setup -1.2 ps at `scan_out[19]`; the repeater
   runs spread evenly took `scan_out[11]` from -36.1 ps (T27) to +24.3 ps.
 - **Top hold (run T27e, signoff):** met at SS; only `idx_valid` into the probe misses, -2.3 ps at TT and -8.3 ps at
-  FF (T27: -8.4 ps over 13, with port 2's read select copies). The top's side has only the port buffer, and the
-  probe's pin asks more hold than the top's window gives, so the probe's own input budget has to change. Run P10
-  (branch `p10`, not merged) gives the probe's valid pins the top's clock derates in their budgets and meets them
-  with gate copies beside the intake's registers, but fails the probe's signoff on a term-unit path (-0.7 ps) and on
-  port skew (54.4 ps), and the top has not been built against its views (runs/27_probe_valid_budgets.rst).
+  FF (T27: -8.4 ps over 13, with port 2's read select copies). The probe's valid pins now carry the top's clock
+  derates in their budgets (run P11d), and in run T28 `idx_valid` and the read select copies meet hold; T28's only
+  hold misses are at port 3's completion flop that its ECO moved (-64.8 ps at SS, -49.2 ps at FF).
+- **Top setup (run T28, signoff):** -102.5 ps over 29 endpoints, led by the moved completion flop's outputs; then
+  `u_scheduler.rst_q` into four gate copies' enables (-46.1 ps), placed apart against P11's views, and
+  `u_slot_tracker.free_q[0]` (-22.2 ps). The completion flop needs its place beside the ready's logic at the tree
+  stage, as the output gates' enables have; not done yet.
 - **Top clock tree:** the tree stage hangs late subtrees on a node beside them and leaves them out of the balance's
   target (commit `9acefb2`), which took the registers' mean clock at SS from 1,057 ps (T26) to 860.5 ps (T27,
   signoff) and met the port skew of port 3's output registers. Port skew still fails at 64.0 ps at SS (56.9 ps at
@@ -153,10 +162,9 @@ routed database up to legalizing only (runs/28_top_run_t27.rst).
   slew at TT 46.1 ps, met.
 - **Top IR drop (run T27, signoff), met:** 1.61% on VDD (at the west strip beside the probe) against 2%, with the
   strip's M6 strap pieces removed only beside the probe's pins. The margin at the strip is small.
-- **Top signal slew (run T27, signoff):** 479.6 ps against 320 ps at 5 pins at SS (R1: 498.5 ps at 12). The worst
-  two are repair buffers that the legalizer took from inside the probe's outline to the 1.6 um strip of rows at the
-  die's west edge, each driving 110 to 150 um (R1's `wire32424` was the same case); the ECO now moves such cells to
-  the nearest row first (`clear_partitions`). The other three are on a bank's scan run.
+- **Top signal slew:** met in run T28. In T27 it was 479.6 ps against 320 ps at 5 pins at SS (R1: 498.5 ps at 12),
+  repair buffers that the legalizer took from inside the probe's outline to the 1.6 um strip of rows at the die's
+  west edge; the ECO now moves such cells to the nearest row first (`clear_partitions`, 25 cells in T28).
 - **ECO:** the ECO destroys every signal wire and routes the whole top again (2,400 s in T27), because the router
   reports markers on the wires of a routed database that it reads back (runs/22_top_eco_trials.rst). Its stock hold
   repair ends with `RSZ-0064`, and its own loop mends the rest with the setup checked. Since commit `04357bf` its
@@ -225,12 +233,12 @@ routed database up to legalizing only (runs/28_top_run_t27.rst).
     equivalent. `ivf_probe_terms.sv:241` (part of the term unit's busy flag) is not: it moves every term write
     three cycles later, which changes the stream at the ports, but the specification gives the start of the term
     phase by dot word and no cycle count from a port, so the bench has no figure to hold it to.
-- **Own checks:** on the bank and the probe every check of the project's own passes (release run R1). The top's own miss of run T27
+- **Own checks:** on the bank (release run R1) and the probe (run P11d) every check of the project's own passes. The top's own miss of run T27
   (`flat_timing`) stands in `signoff/pending` under a key without a colon. The slew at every pin of the clock trees, at every corner and mode, is measured by signoff's electrical
   check on the final layout; the SDC sets no separate limit on clock paths, so the project adds no check of its
   own there.
 - **Sizes:** the bank is 9,166 cells against its planned 20,000 and the probe 30,742 against 20,000 (synthesis,
-  runs B7 and P9); the outlines are fixed, and utilization is 55.9% and 55.1%.
+  runs B7 and P11d); the outlines are fixed, and utilization is 55.9% and 55.9%.
 - **Coverage points left:** the `default` arm of the AHB slave's state machine and one line of the probe's dot unit.
 - **Hand-off views:** release run R1's `make signoff` wrote and read back every view of every level (33 views,
   build/handoff/manifest.csv). The kit's extraction rules hold one corner, so the SPEF of SS, TT and FF carry the
