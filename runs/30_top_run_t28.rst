@@ -7,11 +7,12 @@ with the three ECO steps tried on T27 (``mend_hold`` by setup slack, ``rehang_po
 ``move_far_flops``) and with ``clear_partitions`` and ``respace_repeaters`` routed together, and the first
 against a probe whose valid pins carry the engine's derates in their budgets.
 
-``signoff run signoff/ivf_engine.toml`` ran on it in full (1 h 28 min at eight jobs), followed by the top's own checks
+``signoff run signoff/ivf_engine.toml`` ran on it in full (1 h 20 min at eight jobs), followed by the top's own checks
 and flat timing. The probe's views in the build folder were those of P11b when signoff ran: P11b shares P11's tree
 and pins, and differs from it after the global route. The top's GDS still held P11's probe layout, so signoff's
-LVS stopped at the cell comparison (``ivf_probe is not drawn as in its library``) and did not trace the
-connections; that check is therefore not judged for T28. P11d, the probe now signed off, came after.
+LVS and DRC checks failed their cell comparison (``ivf_probe is not drawn as in its library``), and LVS did not
+trace the connections; LVS is therefore not judged for T28. DRC's rule windows found 0 violations. The levels check
+failed because P11b's own report says FAIL; P11d, the probe now signed off, came after.
 
 Stage figures
 -------------
@@ -89,15 +90,20 @@ Signoff, T27e against T28
    * - port skew at SS
      - 62.6 ps at 3 port registers
      - 99.2 ps at 7 (the moved completion flop leads; 1 at TT and FF)
-   * - LVS
-     - clean
-     - not judged (the GDS held P11's probe, the views P11b's)
+   * - LVS, DRC
+     - clean, clean
+     - LVS not judged (the GDS held P11's probe, the views P11b's); DRC's windows 0 violations
+   * - routing rules, IR drop (VDD), power
+     - clean, 1.61%, 324.8 mW
+     - clean, 1.69%, 325.9 mW
    * - flat timing (func, against B7 and P11b)
      - setup -62.6 ps; hold -13.5 ps at FF; 2,217 of 9,062 pairs over the window
      - setup -102.5 ps (69 endpoints); hold -49.2 ps at FF (38), -55.2 ps at SS (1); 3,842 of 9,065 pairs, worst
        231.6 ps (the band's stall copy into ``u_bank0``'s read gate)
 
-Signoff flags the six slew rows of ``signoff/pending`` as holding nothing, and they go. The top's own checks
+Signoff flags the six slew rows of ``signoff/pending`` as holding nothing, and they go. Its record check compares
+with release run R1's figures in ``runs/signoff.csv``, which T28 did not rewrite, and fails on setup, hold and the
+excepted endpoints (2,034 against 2,048). The top's own checks
 (floorplan, chains, SLVT share, four-state, scan shift, shift-mode scan inputs at SS and FF) pass; flat timing fails.
 
 What T28 shows
@@ -112,3 +118,5 @@ What T28 shows
   beside the ready's logic, as the output gates' enables already have.
 - The probe's insertion rose by 21.4 ps with its gate copies, and the pairs over the port-skew window in flat timing
   rose from 2,217 to 3,842.
+
+The layout picture of T28 is ``runs/ivf_engine_t28.png``; the README keeps T27's as the top's.

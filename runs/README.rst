@@ -623,7 +623,7 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - -516.7 (signoff)
      - -64.8 at SS, -49.2 at FF (signoff; the same flop alone)
      - 0
-     - 0 after the ECO's route
+     - 0 after the ECO's route; signoff's DRC windows and routing rules clean
      - 234,323 (die)
 
 Records
