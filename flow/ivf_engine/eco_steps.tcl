@@ -377,15 +377,16 @@ proc move_late_flops {reach_um} {
     set x [expr {int($fx + $f * ($sx - $fx))}]
     set y [expr {int($fy + $f * ($sy - $fy))}]
 
-    # Clock pin to a register leaf of its kind within 30 um of the new place
-    # whose arrival there comes closest to its own. Where there is none, the
-    # flop keeps its leaf and moves 25 um at most.
+    # A move of over 25 um takes the clock pin to a register leaf of its kind
+    # within 30 um of the new place whose arrival there comes closest to its
+    # own. Where there is none, the flop keeps its leaf and moves 25 um at most.
     set clock [$inst findITerm CLK]
     set old [$clock getNet]
     set key [clock_leaf_key $old]
     set best $old
     set best_shift 1e30
-    if {$key ne "" && [dict exists $leaves $key]} {
+    set far [expr {abs($x - $fx) + abs($y - $fy) > 25.0 * $dbu}]
+    if {$far && $key ne "" && [dict exists $leaves $key]} {
       foreach net [dict get $leaves $key] {
         if {$net eq $old} {
           continue
