@@ -119,4 +119,19 @@ What T28 shows
 - The probe's insertion rose by 21.4 ps with its gate copies, and the pairs over the port-skew window in flat timing
   rose from 2,217 to 3,842.
 
+A trial of the ECO of commit ``5255bb1`` (the move beyond 25 um only onto a register leaf near the new place, and a
+flop moved 25 um or less keeping its leaf) on T28's routed database, up to legalizing with the new nets on the
+placement estimate, moved port 3's completion flop 25 um on its own leaf and read:
+
+.. code-block:: text
+
+   TRIAL legal ss max worst -53.6 tns -193.5
+   TRIAL legal ff min worst 5.9 tns 0.0
+   TRIAL legal ss min worst 12.2 tns 0.0
+   TDONE legal port 3 clock clkfree_36_net arrival 917.1 setup -6.3 hold 99.9
+
+The worst paths left there are ``u_scheduler.rst_q`` into the gate copies ``_32214__clone3`` to ``_32214__clone8``
+(-53.6 to -11.2 ps), then ``room_q`` (-8.3 ps), the completion flop (-6.3 ps) and ``u_slot_tracker.free_q[0]``
+(-5.9 ps). That ECO has not been routed.
+
 The layout picture of T28 is ``runs/ivf_engine_t28.png``; the README keeps T27's as the top's.
