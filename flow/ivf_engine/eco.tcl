@@ -44,27 +44,35 @@ global_route -start_incremental
 # follows is done afresh: in run T21, 59 signal pins ended over the slew limit
 # (417 ps against 320 ps at SS) after a repair that had met it, so it works to
 # 30% under the limits.
+set kept [keep_setup_nets 10 0.8]
 count_added repair_design {
   repair_design -slew_margin 30 -cap_margin 30
 }
+if {[llength $kept] > 0} { unset_dont_touch $kept }
 
 # Flops that a ready reaches late move toward the logic that drives them, and
 # flops far from the load of a late output path toward that load.
 set late_moved [move_late_flops 150]
 set far_moved [move_far_flops 0.6 100]
 if {$late_moved + $far_moved > 0} {
+  set kept [keep_setup_nets 10 0.8]
   count_added moved_flop_repair {
     repair_design -slew_margin 30 -cap_margin 30
   }
+  if {[llength $kept] > 0} { unset_dont_touch $kept }
 }
 
 # Port registers far from the mean clock arrival go to a clock net nearer it. The
 # step follows the electrical repair, whose first estimate the net-by-net
 # estimate needs (without it, est::estimate_parasitic_net crashed).
 rehang_port_registers 35 20 30 10 $hold_margin
+rehang_early_gates 40 30 30 10 $hold_margin
 
 # Repeater runs on paths under the setup margin are spread along their wire.
 respace_repeaters 10
+
+# Weak cells on the late paths take a larger size of their own.
+size_up_late_cells 10 45 $hold_margin
 
 # The stock hold repair inserts some 470 buffers on run T20's database and
 # then stops a few endpoints short of the margin with RSZ-0064. Its closing

@@ -426,6 +426,7 @@ proc move_late_flops {reach_um} {
       }
     }
     est::estimate_parasitic_net [get_nets [sta_name [$old getName]]]
+    lappend ::moved_cells {*}[lmap cell [concat [list $inst] $chain] {$cell getName}]
     incr moved
     utl::info FLW 123 [format "%s: setup %.1f ps, outputs %.1f ps, moved %.1f um toward %s, %d buffers on the way, clock from %s to %s (%+.1f ps)" \
       [$inst getName] $slack $spare [expr {(abs($x - $fx) + abs($y - $fy)) / double($dbu)}] \
@@ -1143,6 +1144,7 @@ proc move_far_flops {fraction reach} {
       }
     }
     est::estimate_parasitic_net [get_nets [sta_name [$old getName]]]
+    lappend ::moved_cells {*}[lmap cell [concat [list $inst] $cells] {$cell getName}]
     incr moved
     utl::info FLW 135 [format "%s: setup %.1f ps to %s, %.1f ps to spare, moved %.1f um, %d repeaters taken out, clock from %s to %s (%+.1f ps)" \
       [$inst getName] $slack $end_name $spare [expr {(abs($x - $fx) + abs($y - $fy)) / double($dbu)}] $removed \
@@ -1150,4 +1152,390 @@ proc move_far_flops {fraction reach} {
   }
   utl::info FLW 136 "$moved flops moved toward the loads of their late paths"
   return $moved
+}
+
+# NETS KEPT FROM THE ELECTRICAL REPAIR
+# The electrical repair works to 30% under the slew and load limits, so it
+# buffers nets that meet the limits. On run T28's routed database it put a
+# wire repeater (BUFx16f) beside the driver of the list-fetch enable, whose
+# 40 loads (72 fF) it shared with eight gate copies' enables, ahead of the
+# five farthest; the far copy's enable then arrived 34 ps later (-19.4 to
+# -53.6 ps at SS), although its slew had been 233.8 ps against 320 ps. A net
+# on a path under the setup margin whose slew at each load pin stays under
+# the given fraction of the limit is kept from the repair, unless it reaches
+# a cell that an ECO step moved (move_late_flops left port 3's completion flop
+# at -86.4 ps in a trial when its nets were kept, -6.3 ps once repaired).
+set moved_cells {}
+set gate_delays 0
+
+proc keep_setup_nets {margin fraction} {
+  set limit [sta::max_slew_check_limit]
+  set nets [dict create]
+  set skipped 0
+  set moved_nets [dict create]
+  foreach name $::moved_cells {
+    set cell [[ord::get_db_block] findInst $name]
+    if {$cell eq "NULL"} {
+      continue
+    }
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set moved_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input" || [get_ports -quiet [get_full_name $pin]] ne ""} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {CLOCK POWER GROUND}} {
+        continue
+      }
+      if {[dict exists $moved_nets [[$iterm getNet] getName]]} {
+        continue
+      }
+      set net [get_nets -quiet [sta_name [[$iterm getNet] getName]]]
+      if {$net eq "" || [dict exists $nets [get_full_name $net]]} {
+        continue
+      }
+      set worst 0.0
+      foreach load [get_pins -quiet -of_objects $net -filter direction==input] {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+      if {$worst <= $fraction * $limit} {
+        dict set nets [get_full_name $net] $net
+      } else {
+        incr skipped
+      }
+    }
+  }
+  set kept [dict values $nets]
+  if {[llength $kept] > 0} {
+    set_dont_touch $kept
+  }
+  utl::info FLW 137 [format "%d nets on paths under the %s ps setup margin kept from the electrical repair (%d left to it, slew over %.0f ps)" \
+    [llength $kept] $margin $skipped [expr {$fraction * $limit}]]
+  return $kept
+}
+
+# GATES OF EARLY PORT REGISTERS
+# A port register on a gate copy's leaf can only go to a leaf of the same
+# enable (rehang_port_registers), and on run T28's database no such leaf lay
+# within 30 um of four list-fetch data registers on _32214__clone8's leaf,
+# 50.7 ps before the mean, alone in the north-west corner. The copy's own
+# clock pin then moves to a net of the free clock within reach whose arrival
+# there brings every port register on the copy's leaf to within near ps of
+# the mean, the shift closest to the one that centres them first. The
+# copy's enable gains the shift in setup and loses it in hold, the registers
+# behind it gain it at their data pins and lose it at their outputs; the move
+# stays only if the worst setup and hold among them keep their margins (or
+# do not drop where they were under them).
+proc gate_slacks {gate} {
+  set setup 1e9
+  set hold 1e9
+  set enable [sta_pin [$gate findITerm ENA]]
+  set setup [expr {min($setup, [get_property $enable slack_max])}]
+  set hold [expr {min($hold, [get_property $enable slack_min])}]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lassign [register_slacks $inst] data_setup data_hold out_setup out_hold
+      set setup [expr {min($setup, $data_setup, $out_setup)}]
+      set hold [expr {min($hold, $data_hold, $out_hold)}]
+    }
+  }
+  return [list $setup $hold]
+}
+
+# Where no net within reach serves, one or two buffers (BUFx2) in front of
+# the copy's clock pin delay it, if that brings its port registers inside.
+proc delay_gate_clock {gate ports mean near setup_before hold_before setup_margin hold_margin} {
+  global block
+  set clock [$gate findITerm CLK]
+  set old [$clock getNet]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  lassign [$gate getLocation] x y
+  set buffers {}
+  set upstream $old
+  for {set count 1} {$count <= 2} {incr count} {
+    incr ::gate_delays
+    set buffer [odb::dbInst_create $block $master eco_gatedelay_$::gate_delays]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "[$buffer getName]_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $clock disconnect
+    $clock connect $net
+    lappend buffers $buffer
+    set upstream $net
+    foreach n [list $old $net] {
+      est::estimate_parasitic_net [get_nets [sta_name [$n getName]]]
+    }
+    if {$count > 1} {
+      est::estimate_parasitic_net [get_nets [sta_name [[[lindex $buffers 0] findITerm Y] getNet] getName]]]
+    }
+    lassign [gate_slacks $gate] setup hold
+    set inside 1
+    foreach inst $ports {
+      if {abs([clock_arrival [$inst findITerm CLK]] - $mean) > $near} {
+        set inside 0
+      }
+    }
+    if {$inside && $setup >= min($setup_before, $setup_margin) && $hold >= min($hold_before, $hold_margin)} {
+      return $net
+    }
+  }
+  # Undone
+  $clock disconnect
+  $clock connect $old
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  est::estimate_parasitic_net [get_nets [sta_name [$old getName]]]
+  return ""
+}
+
+proc rehang_early_gates {far near reach setup_margin hold_margin} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set registers [port_registers]
+  set arrival_of [dict create]
+  foreach inst $registers {
+    dict set arrival_of [$inst getName] [clock_arrival [$inst findITerm CLK]]
+  }
+  set all [dict values $arrival_of]
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+
+  # Gate copies with a port register over far from the mean on their leaf
+  set gates [dict create]
+  foreach inst $registers {
+    if {abs([dict get $arrival_of [$inst getName]] - $mean) <= $far} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        dict set gates [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set free {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [clock_leaf_key $net] eq "free"} {
+      lappend free $net
+    }
+  }
+
+  set moved 0
+  dict for {name gate} $gates {
+    set ports {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [dict exists $arrival_of [$inst getName]]} {
+        lappend ports $inst
+      }
+    }
+    set lo -1e9
+    set hi 1e9
+    set sum 0.0
+    foreach inst $ports {
+      set a [dict get $arrival_of [$inst getName]]
+      set lo [expr {max($lo, $mean - $near - $a)}]
+      set hi [expr {min($hi, $mean + $near - $a)}]
+      set sum [expr {$sum + $a}]
+    }
+    set target [expr {$mean - $sum / [llength $ports]}]
+    set clock [$gate findITerm CLK]
+    set old [$clock getNet]
+    set start [clock_arrival $clock]
+    lassign [$clock getAvgXY] found x y
+    lassign [gate_slacks $gate] setup_before hold_before
+    set candidates {}
+    if {$lo <= $hi} {
+      foreach net $free {
+        if {$net eq $old} {
+          continue
+        }
+        lassign [nearest_clock_pin $net $x $y] nearest distance
+        if {$nearest eq "" || $distance > $reach * $dbu} {
+          continue
+        }
+        set shift [expr {[clock_arrival $nearest] - $start}]
+        if {$shift >= $lo && $shift <= $hi} {
+          lappend candidates [list $net [expr {abs($shift - $target)}] [expr {double($distance) / $dbu}]]
+        }
+      }
+    }
+    set note [format "%d candidate nets within %s um for a shift of %.1f to %.1f ps" [llength $candidates] $reach $lo $hi]
+    set placed ""
+    foreach candidate [lsort -real -index 1 $candidates] {
+      lassign $candidate net off distance
+      $clock disconnect
+      $clock connect $net
+      foreach n [list $old $net] {
+        est::estimate_parasitic_net [get_nets [sta_name [$n getName]]]
+      }
+      set now [clock_arrival $clock]
+      lassign [gate_slacks $gate] setup hold
+      set inside 1
+      foreach inst $ports {
+        if {abs([clock_arrival [$inst findITerm CLK]] - $mean) > $near} {
+          set inside 0
+        }
+      }
+      if {$inside && $setup >= min($setup_before, $setup_margin) && $hold >= min($hold_before, $hold_margin)} {
+        set placed $net
+        break
+      }
+      set note [format "%s: shift %+.1f ps, setup %.1f ps, hold %.1f ps, port registers %s" \
+        [$net getName] [expr {$now - $start}] $setup $hold [expr {$inside ? "inside" : "outside"}]]
+      $clock disconnect
+      $clock connect $old
+      foreach n [list $old $net] {
+        est::estimate_parasitic_net [get_nets [sta_name [$n getName]]]
+      }
+    }
+    if {$placed eq "" && $lo <= $hi} {
+      set placed [delay_gate_clock $gate $ports $mean $near $setup_before $hold_before $setup_margin $hold_margin]
+      if {$placed ne ""} {
+        set now [clock_arrival $clock]
+        lassign [gate_slacks $gate] setup hold
+        set distance 0.0
+      }
+    }
+    if {$placed eq ""} {
+      utl::info FLW 138 [format "%s: %d port registers, clock %.1f ps on %s, left (%s)" $name [llength $ports] $start [$old getName] $note]
+      continue
+    }
+    incr moved
+    utl::info FLW 139 [format "%s: %d port registers, clock %.1f to %.1f ps, %s to %s (%.1f um), setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+      $name [llength $ports] $start $now [$old getName] [$placed getName] $distance $setup_before $setup $hold_before $hold]
+  }
+  utl::info FLW 140 [format "%d of %d gate copies with port registers over %s ps from the mean (%.1f ps) hung on another clock net" \
+    $moved [dict size $gates] $far $mean]
+  return $moved
+}
+
+# LATE CELL SIZES
+# No setup repair runs on the routed database (see the ECO script). Some late
+# paths go through cells too weak for their load: on run T28's, u_bank3's
+# read_done reached u_slot_tracker.free_q[0] through a BUFx3 driving 24.9 fF
+# (83.4 ps) and an INVx1 (83.8 ps), -22.2 ps at signoff. Each cell on a path
+# under the setup margin whose stage (cell and wire to the next pin) takes
+# more than min_stage ps is tried at the larger drive strengths of its own
+# function and threshold voltage; the size that gives its endpoint the most
+# setup stays, if that gain is 1 ps or more, the total negative slack does not
+# grow and the hold at its output keeps the margin (or does not drop where it
+# was under it).
+proc drive_strength {name} {
+  if {![regexp {x(p?)(\d+)f?_ASAP7} $name all point digits]} {
+    return -1
+  }
+  return [expr {$point eq "p" ? double("0.$digits") : double($digits)}]
+}
+
+proc larger_sizes {master} {
+  set name [$master getName]
+  if {![regexp {^([A-Za-z0-9]+)x(p?\d+f?)_(ASAP7_75t_[RLS]L?)$} $name all base strength vt]} {
+    return {}
+  }
+  set own [drive_strength $name]
+  set found [dict create]
+  foreach cell [get_lib_cells -quiet "*/${base}x*_${vt}"] {
+    set cand [get_name $cell]
+    # The flow's dont-use list (set_flow_dont_use): no fractional strengths
+    if {![regexp "^${base}x(\\d+f?)_${vt}\$" $cand] || [string match *x1p* $cand]} {
+      continue
+    }
+    if {[[ord::get_db] findMaster $cand] eq "NULL" || [drive_strength $cand] <= $own} {
+      continue
+    }
+    dict set found $cand [drive_strength $cand]
+  }
+  set pairs {}
+  dict for {cand strength} $found {
+    lappend pairs [list $cand $strength]
+  }
+  return [lmap pair [lsort -real -index 1 $pairs] {lindex $pair 0}]
+}
+
+proc size_up_late_cells {margin min_stage hold_margin} {
+  global block
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set sized 0
+  set tried [dict create]
+  foreach end_name $ends {
+    set end [get_pins -quiet $end_name]
+    if {$end eq ""} {
+      set end [get_ports -quiet $end_name]
+    }
+    if {$end eq ""} {
+      continue
+    }
+    set path [find_timing_paths -to $end -path_delay max]
+    if {[get_property $path slack] >= $margin} {
+      continue
+    }
+    # Output pins of logic cells with their stage delay
+    set points [get_property $path points]
+    set stages {}
+    for {set i 1} {$i + 1 < [llength $points]} {incr i} {
+      set pin [get_property [lindex $points $i] pin]
+      if {[get_property $pin direction] ne "output" || [get_ports -quiet [get_full_name $pin]] ne ""} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![logic_cell [$inst getMaster]] || [dict exists $tried [$inst getName]]} {
+        continue
+      }
+      set stage [expr {[get_property [lindex $points [expr {$i + 1}]] arrival] - [get_property [lindex $points [expr {$i - 1}]] arrival]}]
+      if {$stage > $min_stage} {
+        lappend stages [list $inst [$iterm getMTerm] $stage]
+      }
+    }
+    foreach entry [lsort -real -decreasing -index 2 $stages] {
+      lassign $entry inst mterm stage
+      dict set tried [$inst getName] 1
+      set out [get_pins "[sta_name [$inst getName]]/[$mterm getName]"]
+      set own [[$inst getMaster] getName]
+      set before [get_property $end slack_max]
+      set tns_before [sta::total_negative_slack_cmd max]
+      set hold_before [get_property $out slack_min]
+      set best $own
+      set best_slack $before
+      foreach cand [larger_sizes [$inst getMaster]] {
+        replace_cell [get_cells [sta_name [$inst getName]]] [lindex [get_lib_cells */$cand] 0]
+        set now [get_property $end slack_max]
+        if {$now >= $best_slack + 1.0 && [sta::total_negative_slack_cmd max] >= $tns_before - 1e-14
+            && [get_property $out slack_min] >= min($hold_before, $hold_margin)} {
+          set best $cand
+          set best_slack $now
+        }
+      }
+      replace_cell [get_cells [sta_name [$inst getName]]] [lindex [get_lib_cells */$best] 0]
+      if {$best ne $own} {
+        incr sized
+        utl::info FLW 141 [format "%s: %s to %s (stage %.1f ps), %s %.1f to %.1f ps" \
+          [$inst getName] $own $best $stage $end_name $before $best_slack]
+      }
+    }
+  }
+  utl::info FLW 142 "$sized cells on paths under the $margin ps setup margin sized up"
+  return $sized
 }
