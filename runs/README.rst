@@ -625,6 +625,17 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0
      - 0 after the ECO's route; signoff's DRC windows and routing rules clean
      - 234,323 (die)
+   * - T28b
+     - ivf_engine
+     - 52338d6 (ECO: nets kept from the electrical repair, gate copies re-hung or delayed, weak cells sized up) on
+       T28's routed database, against B7 and P11d; run by a script, not ``make``
+     - GDS; signoff's timing groups (the full run stopped by the out-of-memory killer after the function checks)
+     - -7.1 (signoff), output -36.3 (``scan_out[10]``)
+     - -16.0 (signoff)
+     - +10.4 at SS, +5.0 at FF (signoff)
+     - 0
+     - 0 after the ECO's route; signoff's DRC not run
+     - 234,323 (die)
 
 Records
 -------
@@ -676,3 +687,6 @@ Records
   registers, early port registers delayed and the term unit's weak buffers sized up, signed off
 - ``30_top_run_t28.rst``: run T28, the ECO steps of T27's trials routed against P11's views, signed off, and the
   flop that its ECO moved too far
+- ``31_top_run_t28b.rst``: run T28b, T28's routed database with an ECO that keeps met nets from the electrical
+  repair, re-hangs or delays the gate copies of early port registers and sizes up weak cells, its trials and its
+  signoff
