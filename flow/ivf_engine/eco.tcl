@@ -71,11 +71,8 @@ rehang_early_gates 40 30 30 10 $hold_margin
 # Repeater runs on paths under the setup margin are spread along their wire.
 respace_repeaters 10
 
-# Weak cells on the late paths take a larger size of their own. The margin is
-# wider than the others: on run T28b, endpoints that the placement estimate
-# read at -3.8 to +13.3 ps after legalizing were -7.1 to -5.8 ps once routed
-# (u_request_queue.room_q, an output gate copy of port 2).
-size_up_late_cells 25 40 $hold_margin
+# Weak cells on the late paths take a larger size of their own.
+size_up_late_cells 10 45 $hold_margin
 
 # The stock hold repair inserts some 470 buffers on run T20's database and
 # then stops a few endpoints short of the margin with RSZ-0064. Its closing
