@@ -140,6 +140,28 @@ What T28b shows
   setup within 7.1 ps inside the top; the flow's final figures equal signoff's.
 - The estimate that the ECO steps use is optimistic by 10 to 66 ps on some routed paths: ``room_q`` -3.8 to -7.1 ps,
   the output gate copy +13.3 to -5.8 ps, ``scan_out[10]`` +30.0 to -36.3 ps. Run T29 sizes on paths under 25 ps
-  (commit ``548a79d``) for margin; a long gap beside a partition
+  (commit ``548a79d``) for margin (see run T29 below); a long gap beside a partition
   needs a repeater plan of its own or a wider wire, which no ECO step gives yet.
 - The layout picture is ``runs/ivf_engine_t28b.png``.
+
+Run T29, stopped
+----------------
+
+Run T29 was the top built by ``make LEVEL=ivf_engine gds image`` at twelve threads from synthesis, against B7 and
+P11d (whose stamps ``make`` found unchanged), with T28b's ECO and, from the ECO stage on, commit ``548a79d``
+(weak cells sized up on paths under 25 ps with stages over 40 ps). Its placement against P11d's views came out
+differently from T28's:
+
+.. code-block:: text
+
+   tree stage: the registers' mean clock at SS 916.6 ps, the probe's registers +34.7 ps from it (T28: 936.7, +9.4)
+   global route: setup -107.3 ps, hold -86.9 ps (T28: -91.2, -122.9)
+   detailed route: 2,453 s, 22.0 GB
+   ECO before: ss setup -92.1 TNS -2,580.7 hold -154.8; ff hold -93.2 TNS -6,577.0 (T28b: -87.1 / -834.1 / -104.6 / -91.3)
+
+Its ECO added 219 hold buffers in the stock repair and 130 in ``mend_hold`` (2 endpoints left under the margin),
+sized up 30 cells and changed 4,925 nets (T28b: 3,463); its global route ended with congestion (``GRT-0115``), and
+the detailed router went from 217,892 violations after its first iteration to 78,393 after its eighth (T28b's
+reached 0). The run was stopped there, at 1 h 54 min into the ECO, as not converging; nothing after the ECO
+exists for it. Which of the extra repairs crowded the route was not traced. Commit ``548a79d`` is reverted
+(``a54c96d``), so the ECO in the repository is T28b's, the one that routed clean.

@@ -636,6 +636,16 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0
      - 0 after the ECO's route; signoff's DRC not run
      - 234,323 (die)
+   * - T29
+     - ivf_engine
+     - 52338d6 with 548a79d (weak cells sized on paths under 25 ps), ``make`` from synthesis against B7 and P11d
+     - ECO's detailed route, stopped (78,393 violations after eight iterations)
+     - -107.3 (global route), -92.1 (before the ECO)
+     - -2,580.7 (before the ECO)
+     - -93.2 at FF (before the ECO)
+     - congestion (``GRT-0115``) in the ECO's global route
+     - not reached
+     - 234,323 (die)
 
 Records
 -------
@@ -689,4 +699,4 @@ Records
   flop that its ECO moved too far
 - ``31_top_run_t28b.rst``: run T28b, T28's routed database with an ECO that keeps met nets from the electrical
   repair, re-hangs or delays the gate copies of early port registers and sizes up weak cells, its trials and its
-  signoff
+  signoff; run T29, the same built by ``make`` against P11d, stopped in its ECO's route
