@@ -126,6 +126,31 @@ goals and record were not run on T28b.
 
 Signoff also flags the nine pending rows of hold, clock slew and port skew as holding nothing.
 
+Signoff in full, alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ivf_engine.toml --record`` ran again on T28b with nothing else on the machine (eight jobs,
+14:53 to 16:15, 1 h 22 min):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 2167 s
+   PASS  placement    4 of 4 items passed, 2181 s
+   PASS  grid         7 of 7 items passed, 2318 s
+   PASS  macros       11 of 11 items passed, 2542 s
+   OPEN  slack        34 of 36 items passed, 2713 s
+   PASS  power        4 of 4 items passed, 2851 s
+   PASS  clocks       16 of 16 items passed, 3886 s
+   PASS  ir           2 of 2 items passed, 4462 s
+   PASS  drc          3 of 3 items passed, 4763 s
+   PASS  routing      6 of 6 items passed, 4913 s
+   SIGNOFF OPEN ivf_engine (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The two open items of ``slack`` are the pending rows above (setup -7.1 ps, output setup -36.3 ps). IR drop 1.61% on
+VDD and 1.02% on VSS; DRC on signoff's sample of 488 of the die's 2,438 windows. The function and logic checks
+(size, structure, design, equiv, rtl, bench, coverage, crossings, gatesim, mutants) pass as in the first run. The
+figures were recorded in ``runs/signoff.csv``.
+
 The top's own checks (floorplan, chains, SLVT share, four-state, scan shift, shift-mode scan inputs at SS and FF)
 pass on T28b. Flat timing against B7 and P11d: hold met at SS and FF in both modes (+20.3 and +5.0 ps; T28: -55.2
 and -49.2 ps); setup -38.3 ps at SS over 27 endpoints (TNS -514.3 ps), all the band's stall copy of bank 0 into

@@ -629,12 +629,13 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - ivf_engine
      - 52338d6 (ECO: nets kept from the electrical repair, gate copies re-hung or delayed, weak cells sized up) on
        T28's routed database, against B7 and P11d; run by a script, not ``make``
-     - GDS; signoff's timing groups (the full run stopped by the out-of-memory killer after the function checks)
+     - GDS; signoff, full (SIGNOFF OPEN, 27 passed, open: slack; the first full run was stopped by the
+       out-of-memory killer, the second ran alone)
      - -7.1 (signoff), output -36.3 (``scan_out[10]``)
      - -16.0 (signoff)
      - +10.4 at SS, +5.0 at FF (signoff)
      - 0
-     - 0 after the ECO's route; signoff's DRC not run
+     - 0 after the ECO's route; signoff's DRC windows and routing rules clean
      - 234,323 (die)
    * - T29
      - ivf_engine

@@ -18,19 +18,19 @@ ivf_bank,wire_length_um,224890
 ivf_engine,bench_latency_cycles,9
 ivf_engine,bench_latency_spread_cycles,0
 ivf_engine,bench_query_cycles,1025
-ivf_engine,cell_area_um2,7680.35
+ivf_engine,cell_area_um2,7702
 ivf_engine,core_area_um2,232231
 ivf_engine,die_area_um2,234323
-ivf_engine,excepted_endpoints,2048
+ivf_engine,excepted_endpoints,2034
 ivf_engine,exceptions,13
-ivf_engine,hold_slack_ns,-0.022994
+ivf_engine,hold_slack_ns,0.004971
 ivf_engine,max_delays_ns,18.409
 ivf_engine,period_ns,0.909
-ivf_engine,power_mw,324.732
-ivf_engine,setup_slack_ns,-0.056144
+ivf_engine,power_mw,325.834
+ivf_engine,setup_slack_ns,-0.036348
 ivf_engine,synth_cells,25111
-ivf_engine,timed_endpoints,61544
-ivf_engine,wire_length_um,1.34841e+06
+ivf_engine,timed_endpoints,61523
+ivf_engine,wire_length_um,1.34809e+06
 ivf_probe,bench_latency_cycles,9
 ivf_probe,bench_latency_spread_cycles,0
 ivf_probe,bench_query_cycles,1025

@@ -24,7 +24,8 @@ slew, but one flop that its ECO moved 150 um on its own clock leaf left setup at
 clock pin at 309.6 ps of slew and port skew at 99.2 ps (runs/30_top_run_t28.rst). Run T28b, T28's routed
 database with the ECO of `52338d6` against P11d's views, meets hold, clock slew, signal slew and port skew at every
 corner in signoff's timing groups, and leaves setup at -7.1 ps over 3 endpoints and output setup at -36.3 ps at
-`scan_out[10]`; its layout and deck checks were not run (runs/31_top_run_t28b.rst). Run T29, the same flow built by
+`scan_out[10]`; signoff's full run on it passes every other check, DRC, LVS, IR (1.61%) and the routing rules
+included (SIGNOFF OPEN, 27 passed, open: slack) (runs/31_top_run_t28b.rst). Run T29, the same flow built by
 `make` against P11d, was stopped when its ECO's route did not converge. The RTL was
 frozen at commit `cab3391` and re-opened for the changes listed in the specification ("RTL freeze"), each with its
 reason.
@@ -44,12 +45,12 @@ reason.
 | `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run; `make latency` in release run R1 |
 | setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | release run R1 (layout of B7), signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +10.9 ps, hold +10.8 ps, with the valid pins' budgets of 51% and 56% (R1, the layout of P9 at 46% and 51%: +13.1 and +9.0 ps) | run P11d, signoff |
-| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -7.1 ps (3 endpoints, TNS -16.0 ps: `u_probe`'s `res_valid` into `room_q`, an output gate copy of port 2, port 3's completion flop); output setup -36.3 ps (`u_bank1`'s scan output to `scan_out[10]`, a 164 um repeater gap); hold met at SS, TT and FF in both modes (+10.4, +11.8 and +5.0 ps) (T27e: -12.9, -1.2 and -8.3 ps at FF; T28: -102.5, -15.4 and -49.2 ps; R1, the layout of T26: -53.9, -56.1 and -20.3 ps) | run T28b, signoff's timing groups (T27e and T28: full signoff) |
+| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -7.1 ps (3 endpoints, TNS -16.0 ps: `u_probe`'s `res_valid` into `room_q`, an output gate copy of port 2, port 3's completion flop); output setup -36.3 ps (`u_bank1`'s scan output to `scan_out[10]`, a 164 um repeater gap); hold met at SS, TT and FF in both modes (+10.4, +11.8 and +5.0 ps) (T27e: -12.9, -1.2 and -8.3 ps at FF; T28: -102.5, -15.4 and -49.2 ps; R1, the layout of T26: -53.9, -56.1 and -20.3 ps) | run T28b, signoff (full) |
 | flat timing across the levels (func) | 0 ps or better | setup -38.3 ps at SS (27 endpoints, the stall copy into `u_bank0`'s SRAM addresses); hold met at SS and FF in both modes (T27e: -62.6 and -13.5 ps; T28: -102.5 and -49.2 ps; R1: -55.9 and -18.6 ps; T13: -224.6 and -202.9 ps) | run T28b against B7 and P11d, `scripts/flat_timing.py` |
 | port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps (R1), probe 33.0 ps (P11d; P10: 54.4 ps); top 40.5 ps at SS, 35.1 at TT, 35.0 at FF, 0 of 2,412 port registers over (T28b; T27e: 62.6 ps at 3; R1: 61.6 ps at 51); across the levels 3,844 of 9,065 register pairs over in T28b, worst 233.4 ps (T27e: 2,217 of 9,062; R1: 1,582) | R1, runs P11d and T28b, signoff and `scripts/flat_timing.py` |
-| static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46% (R1); top 1.61% on VDD at the west strip beside the probe (R1: 1.64%, 1.02% on VSS; T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | R1 and run T27, signoff |
+| static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46% (R1); top 1.61% on VDD at the west strip beside the probe, 1.02% on VSS (T28b; R1: 1.64%, 1.02% on VSS; T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | R1 and runs T27 and T28b, signoff |
 | clock slew at the registers' clock pins, TT | at most 60 ps | bank met (R1), probe 55.1 ps (P11d); top 48.9 ps in T28b (T28: 309.6 ps at one moved flop; T21: 67.1 ps at 72 of 11,972 pins) | R1, runs P11d and T28b, signoff |
-| DRC and LVS | clean | DRC and LVS clean at every level (top: DRC on signoff's sample of 488 of 2,438 windows); signoff's routing rules clean at the top in run T27 (R1, the layout of T26: one M3 corner-spacing violation at 379.0, 233.1 um that the detailed router's own check did not report) | R1 and run T27, signoff |
+| DRC and LVS | clean | DRC and LVS clean at every level (top: DRC on signoff's sample of 488 of 2,438 windows); signoff's routing rules clean at the top in runs T27 and T28b (R1, the layout of T26: one M3 corner-spacing violation at 379.0, 233.1 um that the detailed router's own check did not report) | R1 and runs T27 and T28b, signoff |
 | die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571, top 234,323 (T13: 231,115) | release run R1, signoff |
 | utilization of each partition | 56% | bank 55.9% (R1), probe 55.9% (P11d) | release run R1 and run P11d, `scripts/check_floorplan.py` |
 | plain channels between partitions | at most 10 um | 5.1 and 5.6 um | doc/floorplan.rst |
@@ -146,10 +147,10 @@ clock leaf and from its placement, and the ECO's fix for the move (`225e68f`) ha
   `52338d6`: hold, clock slew, signal slew and port skew met at every corner; setup -7.1 ps over 3 endpoints
   (`room_q` behind `u_probe`'s `res_valid`, an output gate copy of port 2, port 3's completion flop) and output setup
   -36.3 ps at `scan_out[10]`, whose last repeater gap of 164 um the ECO's placement estimate read at +30.0 ps. The
-  ECO's estimate was 3 to 66 ps optimistic on these paths. Signoff's full run on T28b was stopped by the
-  out-of-memory killer after its function and logic checks (all passed) while run T29's route ran beside it, and
-  its layout and deck checks (placement, grid, routing, power, IR, DRC, LVS), crossings, levels and record were not
-  run on T28b. T28b was run by a script on T28's database, not by `make`; run T29, `make` against P11d with the same
+  ECO's estimate was 3 to 66 ps optimistic on these paths. Signoff's full run on T28b, alone at eight jobs
+  (1 h 22 min): SIGNOFF OPEN, 27 passed, open: slack (the two rows above); LVS, DRC (488 of 2,438 windows), the
+  routing rules, IR (1.61% on VDD, 1.02% on VSS), placement, grid, macros, power, clocks, crossings and levels pass.
+  T28b was run by a script on T28's database, not by `make`; run T29, `make` against P11d with the same
   ECO and a wider sizing margin (`548a79d`, since reverted), placed differently (setup -92.1 ps, hold TNS -6.6 ns at
   FF before its ECO), and its ECO's route did not converge (78,393 violations after eight iterations) and was
   stopped. So `make` does not yet give a top as good as T28b.
