@@ -278,9 +278,23 @@ set other_arrivals [lsort -real $other_arrivals]
 set late_goal [lindex $other_arrivals [expr {int(0.99 * ([llength $other_arrivals] - 1))}]]
 set late_limit [expr {$late_goal + 20.0}]
 utl::info FLW 86 [format "the other sinks' 99th percentile: %.1f ps" $late_goal]
+# A candidate drives only tree cells. Run T29 hung six subtrees on leaf nets
+# of the free clock (clkfree_35, 36, 41, 45): the balance below raises a
+# branch by its latest sink, which was then the hung subtree's, so the
+# leaves' own registers stayed 70 to 99 ps before the registers' mean
+# (port 3's ring and stall registers on clkfree_45 among them).
+proc drives_only_tree_cells {net} {
+  foreach iterm [net_loads $net] {
+    if {![is_tree_cell [$iterm getInst]] || [[$iterm getMTerm] getName] ni {A CLK}} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set late_candidates {}
 foreach net [subtree_nets $late_root_net] {
-  if {[dict exists $excluded [$net getName]]} {
+  if {[dict exists $excluded [$net getName]] || ![drives_only_tree_cells $net]} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -322,20 +336,27 @@ foreach root $roots {
 }
 
 # A subtree of the port stages' registers lands at the goal, since their
-# clocks are held to the port registers' mean. Any other lands 40 ps after
-# it: the south-west corner's counters end paths from every port stage across
-# the die (table_done into tables_q: -50 ps at global route with the corner
-# at the goal in trials T27a and T27b), which the old branch had clocked
-# 42 ps after the registers' mean at global route (run T26), while the
-# corner's enable register, which starts paths into the band's gate enables,
-# kept +28.3 ps there after routing.
+# clocks are held to the port registers' mean. One with the counters' registers
+# lands 40 ps after it: the south-west corner's counters end paths from every
+# port stage across the die (table_done into tables_q: -50 ps at global route
+# with the corner at the goal in trials T27a and T27b), which the old branch
+# had clocked 42 ps after the registers' mean at global route (run T26), while
+# the corner's enable register, which starts paths into the band's gate
+# enables, kept +28.3 ps there after routing. Any other lands at the goal: in
+# run T29 the 40 ps went to all 19 hung subtrees, and some 300 registers of
+# the band's gate copies came 40 to 78 ps after the mean.
 proc late_offset {root} {
+  set counters 0
   foreach iterm [all_sinks [[tree_output $root] getNet]] {
-    if {[string match *u_port_stage* [[$iterm getInst] getName]]} {
+    set name [[$iterm getInst] getName]
+    if {[string match *u_port_stage* $name]} {
       return 0.0
     }
+    if {[string match u_counters.* $name]} {
+      set counters 1
+    }
   }
-  return 40.0
+  return [expr {$counters ? 40.0 : 0.0}]
 }
 
 set delays {}
@@ -461,51 +482,83 @@ proc tree_nets {net} {
   return $nets
 }
 
+# The balance's delay buffers are no taps: a BUFx4 that takes a feed's wire
+# and repeater on top of its own branch slows both (run T30's first tree: the
+# probe's tap on clkdelay_1626633, 224 um away, landed 49.7 ps after its
+# estimate).
 set candidates {}
 foreach net [tree_nets $root_net] {
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
+  if {$driver ne "NULL" && ![string match clkdelay_* [[$driver getInst] getName]]} {
     lappend candidates [list $net [$driver getInst]]
   }
 }
 
-set taps {}
-foreach pin $partition_pins {
+# A pin whose best tap within 150 um still leaves its registers over 10 ps
+# after the mean at SS looks again within 300 um: in run T29 the probe's pin
+# came 34.7 ps late on its best near node, and a late partition clock costs
+# hold on every path from the top into it. A late miss costs four times an
+# early one, since the delay buffers below make up an early tap and nothing
+# makes up a late one. Offset is what the last hang of the pin missed its
+# estimate by.
+proc best_tap {pin range {offset 0.0} {skip ""}} {
+  global candidates corners partition_insertion register_means
   set leaf [[[$pin getNet] getFirstOutput] getInst]
   set master [[$pin getInst] getMaster]
   set pin_arrivals [corner_arrivals [sta_pin $pin]]
   set leaf_arrivals [corner_arrivals [sta_pin [$leaf findITerm A]]]
   set best ""
   set best_cost 1e30
+  set best_miss 0.0
   foreach candidate $candidates {
     lassign $candidate net driver
+    if {$driver eq $skip} {
+      continue
+    }
     set distance [manhattan_um $driver $leaf]
-    if {$distance > $tap_range} {
+    if {$distance > $range} {
       continue
     }
     set node_arrivals [corner_arrivals [sta_pin [$driver findITerm Y]]]
     set repeaters [expr {max(0, int(ceil($distance / 60.0)) - 1)}]
     set cost [expr {0.1 * $distance}]
+    set ss_miss 0.0
     foreach name $corners {
       set insertion [dict get $partition_insertion [$master getName] $name]
       set leaf_delay [expr {[dict get $pin_arrivals $name] - [dict get $leaf_arrivals $name]}]
       set miss [expr {[dict get $node_arrivals $name] + (1 + $repeaters) * $leaf_delay + $insertion \
-        - [dict get $register_means $name]}]
-      set cost [expr {$cost + abs($miss)}]
+        - [dict get $register_means $name] + $offset}]
+      set cost [expr {$cost + ($miss > 0 ? 4.0 * $miss : -$miss)}]
+      if {$name eq "ss"} {
+        set ss_miss $miss
+      }
     }
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $candidate
+      set best_miss $ss_miss
     }
   }
-  if {$best eq ""} {
-    utl::warn FLW 78 "[[$pin getInst] getName]: no clock tree node within $tap_range um of its feed driver"
-    continue
-  }
-  dict set taps $leaf $best
+  return [list $best $best_miss]
 }
+
+proc choose_tap {pin {offset 0.0} {skip ""}} {
+  global tap_range
+  lassign [best_tap $pin $tap_range $offset $skip] best miss
+  if {$best eq "" || $miss > 10.0} {
+    lassign [best_tap $pin [expr {2 * $tap_range}] $offset $skip] wider wider_miss
+    if {$wider ne "" && ($best eq "" || $wider_miss < $miss)} {
+      utl::info FLW 87 [format "%s: tap within %.0f um lands %+.1f ps, within %.0f um %+.1f ps" \
+        [[$pin getInst] getName] $tap_range $miss [expr {2 * $tap_range}] $wider_miss]
+      set best $wider
+      set miss $wider_miss
+    }
+  }
+  return [list $best $miss]
+}
+
 # A tap farther than 60 um gets repeaters of the feed's own kind on the way.
-dict for {leaf candidate} $taps {
+proc hang_tap {leaf candidate suffix} {
   lassign $candidate net driver
   set distance [manhattan_um $driver $leaf]
   set repeaters [expr {max(0, int(ceil($distance / 60.0)) - 1)}]
@@ -515,12 +568,54 @@ dict for {leaf candidate} $taps {
     set fraction [expr {double($step) / ($repeaters + 1)}]
     set x [ord::dbu_to_microns [expr {int($x0 + ($x1 - $x0) * $fraction)}]]
     set y [ord::dbu_to_microns [expr {int($y0 + ($y1 - $y0) * $fraction)}]]
-    set net [feed_buffer [$leaf getName]_tap$step $x $y $net]
+    set net [feed_buffer [$leaf getName]_${suffix}$step $x $y $net]
   }
   set input [$leaf findITerm A]
   $input disconnect
   $input connect $net
   utl::info FLW 79 [format "%s hung on %s, %.0f um away, %d repeaters" [$leaf getName] [$driver getName] $distance $repeaters]
+}
+
+proc pin_miss {pin} {
+  global partition_insertion
+  set master [[$pin getInst] getMaster]
+  set mean [dict get [register_means] ss]
+  set arrival [dict get [corner_arrivals [sta_pin $pin]] ss]
+  return [expr {$arrival + [dict get $partition_insertion [$master getName] ss] - $mean}]
+}
+
+set taps {}
+set estimates {}
+foreach pin $partition_pins {
+  set leaf [[[$pin getNet] getFirstOutput] getInst]
+  lassign [choose_tap $pin] best miss
+  if {$best eq ""} {
+    utl::warn FLW 78 "[[$pin getInst] getName]: no clock tree node within [expr {2 * $tap_range}] um of its feed driver"
+    continue
+  }
+  hang_tap $leaf $best tap
+  dict set taps $pin $best
+  dict set estimates $pin $miss
+}
+legalize_clock_cells
+estimate_parasitics -placement
+
+# A pin that lands over 10 ps later than its tap's estimate is hung once more,
+# with every candidate's estimate moved by that error.
+dict for {pin candidate} $taps {
+  set actual [pin_miss $pin]
+  set error [expr {$actual - [dict get $estimates $pin]}]
+  if {$actual <= 10.0 || $error <= 10.0} {
+    continue
+  }
+  set leaf [[[$pin getNet] getFirstOutput] getInst]
+  lassign [choose_tap $pin $error [lindex $candidate 1]] best miss
+  if {$best ne "" && $miss < $actual} {
+    utl::info FLW 88 [format "%s: landed %+.1f ps against %+.1f ps estimated; hung again to land %+.1f ps" \
+      [[$pin getInst] getName] $actual [dict get $estimates $pin] $miss]
+    # the leaf's current input net is a feed of the first hang
+    hang_tap $leaf $best retap
+  }
 }
 legalize_clock_cells
 
