@@ -68,8 +68,11 @@ if {$late_moved + $far_moved > 0} {
 rehang_port_registers 35 20 30 10 $hold_margin
 rehang_early_gates 40 30 30 10 $hold_margin
 
-# Repeater runs on paths under the setup margin are spread along their wire.
-respace_repeaters 10
+# Repeater runs on paths under the setup margin are spread along their wire,
+# and those on output paths under 70 ps: the placement estimate read
+# scan_out[10] at +30.0 ps where run T28b's route gave -36.3 ps, with a gap
+# of 164 um between two of its nine repeaters past u_bank2's corner.
+respace_repeaters 10 70
 
 # Weak cells on the late paths take a larger size of their own.
 size_up_late_cells 10 45 $hold_margin

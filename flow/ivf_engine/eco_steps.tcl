@@ -466,12 +466,19 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc respace_repeaters {margin} {
+proc respace_repeaters {margin {port_margin 0}} {
   global block
   set dbu [$block getDbUnitsPerMicron]
   set runs {}
   set seen [dict create]
-  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+  # Each query's paths are read before the next query, which frees them (a
+  # second find_timing_paths ahead of the first's points crashed the timer).
+  set queries [list [list -slack_max $margin]]
+  if {$port_margin > $margin} {
+    lappend queries [list -to [all_outputs] -slack_max $port_margin]
+  }
+  foreach query $queries {
+  foreach path [find_timing_paths -path_delay max {*}$query -group_path_count 1000 -endpoint_path_count 1] {
     set run {}
     foreach point [concat [get_property $path points] {{}}] {
       set buffer ""
@@ -497,6 +504,7 @@ proc respace_repeaters {margin} {
       }
       set run {}
     }
+  }
   }
 
   set moved 0
