@@ -647,6 +647,17 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - congestion (``GRT-0115``) in the ECO's global route
      - not reached
      - 234,323 (die)
+   * - T30
+     - ivf_engine
+     - 5f61746 (tree: late subtrees off register leaves, partition taps; ECO: output repeater runs respaced),
+       ``make`` from the tree stage on T29's placement, against B7 and P11d
+     - GDS; signoff, full (SIGNOFF FAIL, 25 passed; failed: slack, clocks, electrical)
+     - -68.0 (signoff), output -1.8 (``scan_out[11]``)
+     - -211.1 (signoff)
+     - -7.3 at TT, -14.0 at FF (signoff, one endpoint)
+     - 0
+     - 0 after the ECO's route; signoff's DRC windows and routing rules clean
+     - 234,323 (die)
 
 Records
 -------
@@ -701,3 +712,5 @@ Records
 - ``31_top_run_t28b.rst``: run T28b, T28's routed database with an ECO that keeps met nets from the electrical
   repair, re-hangs or delays the gate copies of early port registers and sizes up weak cells, its trials and its
   signoff; run T29, the same built by ``make`` against P11d, stopped in its ECO's route
+- ``32_top_run_t30.rst``: run T30, the tree stage's late subtrees and partition taps mended from T29's tree, built
+  by ``make``, routed and signed off, and the causes of its misses
