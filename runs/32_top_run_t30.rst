@@ -154,6 +154,30 @@ Signoff
 
 The figures went to the run's own copy of ``runs/signoff.csv``; the repository's keeps T28b's, the best top.
 
+Own checks and flat timing
+--------------------------
+
+The top's own checks pass on T30: floorplan, chains, SLVT share, four-state, scan shift, the shift-mode scan-input
+check at SS and at FF. Flat timing against B7 and P11d fails:
+
+.. code-block:: text
+
+   FAIL  setup func ss: WNS -93.36 ps, TNS -2877.42 ps, 80 failing endpoints
+   FAIL  hold func ff: WNS -12.27 ps, TNS -12.61 ps, 2 failing endpoints
+   FAIL  hold shift ff: WNS -12.27 ps, TNS -12.61 ps, 2 failing endpoints
+   FAIL  port_skew: 2829 of 9063 pairs over 45.5 ps at ss, ff, worst 253.7 ps,
+         gen_band[0].u_stall_copy.stall$_SDFF_PP0_/CLK -> u_bank0/u_lanes.u_read_gate.u_icg/CLK
+
+- Setup: the band's stall copy of bank 0 into ``u_bank0``'s SRAM addresses (-93.4 ps; T28b: -38.3 ps over 27).
+  This is the flop that ``move_far_flops`` moved 100 um toward ``u_bank0``'s stall pin on its own leaf; the move
+  was judged against the stall pin's budget at the top, and the path goes on inside the bank to the macros, which
+  the top's timing does not see. Why the flat figure is worse than T28b's was not traced.
+- Hold at FF: ``tbl2_ready`` into port 2's ``ring_count[0]`` (-12.3 ps, as in signoff) and ``idx_data[219]`` into
+  the probe's ``cross_data[475]`` (-0.3 ps).
+- Port skew across the levels: 2,829 of 9,063 pairs over the window (T28b: 3,844 of 9,065). By direction: the
+  probe's registers into the top's, with the probe's register later, 1,614; ``u_bank2`` into the top, the top's
+  register later, 593; ``u_bank0`` into the top, 269; the rest under 100 each.
+
 Causes read on T30 after signoff
 --------------------------------
 

@@ -51,8 +51,8 @@ reason.
 | setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | release run R1 (layout of B7), signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +10.9 ps, hold +10.8 ps, with the valid pins' budgets of 51% and 56% (R1, the layout of P9 at 46% and 51%: +13.1 and +9.0 ps) | run P11d, signoff |
 | setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -7.1 ps (3 endpoints, TNS -16.0 ps: `u_probe`'s `res_valid` into `room_q`, an output gate copy of port 2, port 3's completion flop); output setup -36.3 ps (`u_bank1`'s scan output to `scan_out[10]`, a 164 um repeater gap); hold met at SS, TT and FF in both modes (+10.4, +11.8 and +5.0 ps) (T30, built by `make`: -68.0, -1.8 and -14.0 ps at FF; T27e: -12.9, -1.2 and -8.3 ps at FF; T28: -102.5, -15.4 and -49.2 ps; R1, the layout of T26: -53.9, -56.1 and -20.3 ps) | runs T28b and T30, signoff (full) |
-| flat timing across the levels (func) | 0 ps or better | setup -38.3 ps at SS (27 endpoints, the stall copy into `u_bank0`'s SRAM addresses); hold met at SS and FF in both modes (T27e: -62.6 and -13.5 ps; T28: -102.5 and -49.2 ps; R1: -55.9 and -18.6 ps; T13: -224.6 and -202.9 ps) | run T28b against B7 and P11d, `scripts/flat_timing.py` |
-| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps (R1), probe 33.0 ps (P11d; P10: 54.4 ps); top 40.5 ps at SS, 35.1 at TT, 35.0 at FF, 0 of 2,412 port registers over (T28b; T30: 55.1 ps at 2; T27e: 62.6 ps at 3; R1: 61.6 ps at 51); across the levels 3,844 of 9,065 register pairs over in T28b, worst 233.4 ps (T27e: 2,217 of 9,062; R1: 1,582) | R1, runs P11d and T28b, signoff and `scripts/flat_timing.py` |
+| flat timing across the levels (func) | 0 ps or better | setup -38.3 ps at SS (27 endpoints, the stall copy into `u_bank0`'s SRAM addresses); hold met at SS and FF in both modes (T30, built by `make`: -93.4 ps and -12.3 ps at FF; T27e: -62.6 and -13.5 ps; T28: -102.5 and -49.2 ps; R1: -55.9 and -18.6 ps; T13: -224.6 and -202.9 ps) | run T28b against B7 and P11d, `scripts/flat_timing.py` |
+| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps (R1), probe 33.0 ps (P11d; P10: 54.4 ps); top 40.5 ps at SS, 35.1 at TT, 35.0 at FF, 0 of 2,412 port registers over (T28b; T30: 55.1 ps at 2; T27e: 62.6 ps at 3; R1: 61.6 ps at 51); across the levels 3,844 of 9,065 register pairs over in T28b, worst 233.4 ps (T30: 2,829 of 9,063, worst 253.7 ps; T27e: 2,217 of 9,062; R1: 1,582) | R1, runs P11d and T28b, signoff and `scripts/flat_timing.py` |
 | static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46% (R1); top 1.61% on VDD at the west strip beside the probe, 1.02% on VSS (T28b; R1: 1.64%, 1.02% on VSS; T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | R1 and runs T27 and T28b, signoff |
 | clock slew at the registers' clock pins, TT | at most 60 ps | bank met (R1), probe 55.1 ps (P11d); top 48.9 ps in T28b (T30: 109.2 ps at 15 pins on one moved flop's leaf; T28: 309.6 ps at one moved flop; T21: 67.1 ps at 72 of 11,972 pins) | R1, runs P11d and T28b, signoff |
 | DRC and LVS | clean | DRC and LVS clean at every level (top: DRC on signoff's sample of 488 of 2,438 windows); signoff's routing rules clean at the top in runs T27 and T28b (R1, the layout of T26: one M3 corner-spacing violation at 379.0, 233.1 um that the detailed router's own check did not report) | R1 and runs T27 and T28b, signoff |
