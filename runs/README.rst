@@ -713,4 +713,4 @@ Records
   repair, re-hangs or delays the gate copies of early port registers and sizes up weak cells, its trials and its
   signoff; run T29, the same built by ``make`` against P11d, stopped in its ECO's route
 - ``32_top_run_t30.rst``: run T30, the tree stage's late subtrees and partition taps mended from T29's tree, built
-  by ``make``, routed and signed off, and the causes of its misses
+  by ``make``, routed and run through signoff (FAIL), and the causes of its misses

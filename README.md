@@ -27,9 +27,9 @@ corner in signoff's timing groups, and leaves setup at -7.1 ps over 3 endpoints 
 `scan_out[10]`; signoff's full run on it passes every other check, DRC, LVS, IR (1.61%) and the routing rules
 included (SIGNOFF OPEN, 27 passed, open: slack) (runs/31_top_run_t28b.rst). Run T29, the same flow built by
 `make` against P11d, was stopped when its ECO's route did not converge. Run T30, `make` with the tree stage's
-late subtrees kept off register leaves and its partition taps mended, routes clean and is signed off in full:
+late subtrees kept off register leaves and its partition taps mended, routes clean and went through signoff in full:
 SIGNOFF FAIL, 25 passed, with setup -68.0 ps over 8 endpoints, output setup -1.8 ps, hold -14.0 ps at one endpoint
-at FF, signal slew at 2 pins, clock slew at 15 pins and port skew at 2 registers open (runs/32_top_run_t30.rst). The RTL was
+at FF, signal slew at 2 pins, clock slew at 15 pins and port skew at 2 registers failing (runs/32_top_run_t30.rst). The RTL was
 frozen at commit `cab3391` and re-opened for the changes listed in the specification ("RTL freeze"), each with its
 reason.
 
