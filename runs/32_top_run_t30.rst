@@ -195,8 +195,11 @@ Causes read on T30 after signoff
   the estimate) and kept it on its leaf ``clkfree_37``, since no free-clock leaf lies within 30 um of the new place;
   the leaf's wire followed it. A trial that held such a move to 25 um, as ``move_late_flops`` does since
   ``225e68f``, cleared the long leaf but left ``u_bank0/stall`` at -114.5 ps on the estimate, -41.0 ps after
-  ``size_up_late_cells`` (T30: -13.1 ps), so it was not kept. The flop needs a clock of its own at the new place
-  (a leaf buffer fed from its leaf's parent), not written yet.
+  ``size_up_late_cells`` (T30: -13.1 ps), so it was not kept. A second trial (branch ``run-t31``, not merged) gave
+  the moved flop a leaf buffer of its leaf's kind at the new place, fed from the old leaf driver's input: on the
+  estimate the flop's clock slew was 15.8 ps and ``u_bank0/stall`` -0.6 ps after sizing, but its clock came 44.9 ps
+  later, which widens the cross-level skew of the stall copy's pairs into ``u_bank0`` (already the worst of flat
+  timing's pairs), so it is not merged either; a tap nearer the clock's mean arrival is the next try.
 - **Port skew at SS** (55.1 ps against 45.5 ps at 2 of 2,412 port registers, ``stall_count[31]`` at 911.2 ps
   against the mean 856.2 ps): the counters' port registers sit in the subtrees that land 40 ps after the goal
   (``late_offset``, kept for the counters by ``ea253a3``); the offset and the port-skew window pull against each
