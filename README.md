@@ -168,7 +168,8 @@ clock leaf and from its placement, and the ECO's fix for the move (`225e68f`) ha
   ps), output setup -1.8 ps, hold -7.3/-14.0 ps at TT/FF at port 2's `ring_count[0]`; signal slew 471.5 ps at two
   repeaters that the ECO's legalizing moved 103.5 um across the probe out of the full channel beside it; clock slew
   109.2 ps at TT on the leaf of the band's stall copy, which `move_far_flops` moved 100 um on its own leaf (holding
-  it to 25 um left `u_bank0`'s stall pin at -41.0 ps on the estimate, so that was not kept); port skew 55.1 ps at
+  it to 25 um left `u_bank0`'s stall pin at -41.0 ps on the estimate, and a leaf buffer of its own clocked it 44.9 ps
+  later; neither was kept); port skew 55.1 ps at
   the counters' `stall_count[31]`, in the subtree that lands 40 ps late. Each cause is traced in the record; none of
   their fixes is written yet. The completion flops' place beside their ready cones at the tree stage is the
   recurring step left (T28, T28b, T30).
