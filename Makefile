@@ -91,7 +91,7 @@ COMMON_TCL := flow/common.tcl flow/$(LEVEL)/config.mk
 # A level may bring its own clock-tree, global-route or ECO stage, which then
 # stamps only that stage.
 CTS_TCL := $(firstword $(wildcard flow/$(LEVEL)/cts.tcl) flow/cts.tcl)
-CTS_LEVEL_TCL := $(wildcard flow/$(LEVEL)/balance.tcl flow/$(LEVEL)/gate_clones.tcl flow/$(LEVEL)/tree_figures.tcl flow/$(LEVEL)/sram_branch.tcl flow/$(LEVEL)/port_cells.tcl flow/$(LEVEL)/ready_cells.tcl \
+CTS_LEVEL_TCL := $(wildcard flow/$(LEVEL)/balance.tcl flow/$(LEVEL)/gate_clones.tcl flow/$(LEVEL)/tree_figures.tcl flow/$(LEVEL)/sram_branch.tcl flow/$(LEVEL)/port_cells.tcl flow/$(LEVEL)/ready_cells.tcl flow/$(LEVEL)/flop_places.tcl \
   flow/$(LEVEL)/hold_keep.tcl)
 GRT_TCL := $(firstword $(wildcard flow/$(LEVEL)/global_route.tcl) flow/global_route.tcl)
 ECO_TCL := $(firstword $(wildcard flow/$(LEVEL)/eco.tcl) flow/eco.tcl)

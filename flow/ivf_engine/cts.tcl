@@ -17,6 +17,8 @@ source $flow_dir/ivf_engine/port_cells.tcl
 step_done "port cells"
 source $flow_dir/ivf_engine/ready_cells.tcl
 step_done "ready cells"
+source $flow_dir/ivf_engine/flop_places.tcl
+step_done "flop places"
 
 set block [ord::get_db_block]
 set db [ord::get_db]

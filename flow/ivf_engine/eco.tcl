@@ -47,7 +47,7 @@ global_route -start_incremental
 set kept [keep_setup_nets 10 0.8]
 count_added repair_design {
   repair_design -slew_margin 30 -cap_margin 30
-}
+} 1
 if {[llength $kept] > 0} { unset_dont_touch $kept }
 
 # Flops that a ready reaches late move toward the logic that drives them, and
@@ -58,7 +58,7 @@ if {$late_moved + $far_moved > 0} {
   set kept [keep_setup_nets 10 0.8]
   count_added moved_flop_repair {
     repair_design -slew_margin 30 -cap_margin 30
-  }
+  } 1
   if {[llength $kept] > 0} { unset_dont_touch $kept }
 }
 
@@ -117,10 +117,18 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set placed_before [dict create]
+foreach name $electrical_added {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    dict set placed_before $name [$inst getLocation]
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+drop_far_repeaters $placed_before 20
 check_placement -verbose
 
 # ROUTE

@@ -29,12 +29,62 @@ proc extracted_timing {name} {
 }
 
 set inserted {}
+set electrical_added {}
 
-proc count_added {step script} {
-  global block inserted
+# With record set, the names of the cells that the step adds are kept in
+# electrical_added, for drop_far_repeaters.
+proc count_added {step script {record 0}} {
+  global block inserted electrical_added
   set before [llength [$block getInsts]]
+  if {$record} {
+    set names [dict create]
+    foreach inst [$block getInsts] {
+      dict set names [$inst getName] 1
+    }
+  }
   uplevel 1 $script
   lappend inserted $step [expr {[llength [$block getInsts]] - $before}]
+  if {$record} {
+    foreach inst [$block getInsts] {
+      if {![dict exists $names [$inst getName]]} {
+        lappend electrical_added [$inst getName]
+      }
+    }
+  }
+}
+
+# REPEATERS WITH NO ROOM AT THEIR PLACE
+# The electrical repair places its repeaters on the wire, also in a channel
+# between partitions that has no free site. In run T30 it put two BUFx12f in
+# the 5 um channel between the probe and u_bank2, at (104.2, 144.9), and
+# the legalizing moved them 103.5 um west across the probe to the strip at
+# the die's edge, so lf_data[20] to [22] ran there and back (471.5 ps of
+# slew against 320 ps at signoff, where the nets had read 208.8 and
+# 181.9 ps before the ECO, on extracted parasitics). A repeater of the
+# electrical repair that the legalizing moves over limit_um from where the
+# repair put it is taken out again, and its loads go back to its input net.
+# before: a dict of cell name to its place before the legalizing.
+proc drop_far_repeaters {before limit_um} {
+  global block electrical_added
+  set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
+  set dropped 0
+  foreach name $electrical_added {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![dict exists $before $name] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [dict get $before $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance > $limit} {
+      utl::info FLW 144 [format "%s: legalized %.1f um from where the electrical repair put it (%.1f, %.1f), taken out" \
+        $name [ord::dbu_to_microns $distance] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0]]
+      remove_hold_buffer $inst
+      incr dropped
+    }
+  }
+  utl::info FLW 144 "$dropped repeaters of the electrical repair taken out, legalized over $limit_um um away"
+  return $dropped
 }
 
 # HOLD
@@ -1106,19 +1156,13 @@ proc move_far_flops {fraction reach} {
     }
     set x [expr {int($fx + $f * ($lx - $fx))}]
     set y [expr {int($fy + $f * ($ly - $fy))}]
-    $inst setLocation $x $y
-    set removed 0
-    foreach cell $cells {
-      if {[string match INV* [[$cell getMaster] getName]]} {
-        $cell setLocation $x $y
-      } else {
-        remove_hold_buffer $cell
-        incr removed
-      }
-    }
 
     # Clock pin to the net of its kind, with a pin within 30 um of the new
-    # place, whose arrival there comes closest to its own
+    # place, whose arrival there comes closest to its own. Where there is
+    # none, the flop keeps its leaf and moves 25 um at most, as in
+    # move_late_flops: in run T30 band 0's stall copy moved 100 um on its
+    # old leaf, whose wire then gave 109.2 ps of clock slew at TT (limit
+    # 60 ps) and clocked it late into u_bank0's stall pin.
     set clock [$inst findITerm CLK]
     set old [$clock getNet]
     set key [clock_leaf_key $old]
@@ -1140,6 +1184,22 @@ proc move_far_flops {fraction reach} {
         set best_shift 0.0
       }
     }
+    if {$best eq $old && abs($x - $fx) + abs($y - $fy) > 25 * $dbu} {
+      set f [expr {25.0 * $dbu / double($span)}]
+      set x [expr {int($fx + $f * ($lx - $fx))}]
+      set y [expr {int($fy + $f * ($ly - $fy))}]
+    }
+    $inst setLocation $x $y
+    set removed 0
+    foreach cell $cells {
+      if {[string match INV* [[$cell getMaster] getName]]} {
+        $cell setLocation $x $y
+      } else {
+        remove_hold_buffer $cell
+        incr removed
+      }
+    }
+
     if {$best ne $old} {
       $clock disconnect
       $clock connect $best
