@@ -143,6 +143,12 @@ repair buffers each long port wire from its register or gate
 them: moving the list fetch's and the AHB slave's output registers into the
 corners beside their pins widened the register tree and delayed every
 register's clock by 140 ps at SS (runs/21_top_routed_at_fixed_outline.rst).
+The one exception is each port's completion flop (``table_done``), whose D
+comes from the port's ready in half the period and whose output reaches the
+counters and the scheduler in the south-west in a whole one. The placer put it
+beside its loads, 250 um from the ready's logic (run T30), so the tree stage
+moves it halfway between the last cell of the ready's cone and the middle of
+its loads (``flow/ivf_engine/flop_places.tcl``, runs/33_top_run_t31.rst).
 
 The table ports were first split into halves (``tbl0`` and ``tbl1`` north,
 ``tbl2`` and ``tbl3`` south), and the placer put every table pin within

@@ -658,6 +658,18 @@ the global router's, DRC the detailed router's markers, and signoff's DRC deck w
      - 0
      - 0 after the ECO's route; signoff's DRC windows and routing rules clean
      - 234,323 (die)
+   * - T31
+     - ivf_engine
+     - a673975 (tree: completion flops halfway between ready cone and loads; ECO: far repair repeaters taken out,
+       far-flop moves held to 25 um without a near leaf), ``make`` from the tree stage on T30's placement, against B7
+       and P11d
+     - GDS; signoff, full (SIGNOFF FAIL, 25 passed; failed: slack, clocks, electrical (stale pending rows only))
+     - -31.5 (signoff), output -11.4 (``scan_out[11]``)
+     - -234.5 (signoff)
+     - -23.6 at SS, -25.2 at TT, -26.1 at FF (signoff, port 2's ``ring_count[0]``)
+     - 0
+     - 0 after the ECO's route; signoff's DRC windows and routing rules clean
+     - 234,323 (die)
 
 Records
 -------
@@ -714,3 +726,6 @@ Records
   signoff; run T29, the same built by ``make`` against P11d, stopped in its ECO's route
 - ``32_top_run_t30.rst``: run T30, the tree stage's late subtrees and partition taps mended from T29's tree, built
   by ``make``, routed and run through signoff (FAIL), and the causes of its misses
+- ``33_top_run_t31.rst``: run T31, the completion flops placed at the tree stage and the ECO's far repeaters and
+  moves held in, built by ``make`` and run through signoff (FAIL), its trials, and the three attempts behind each
+  miss left open

@@ -11,10 +11,11 @@
 # T30. Each now stands halfway between the last cell of its D cone and the
 # middle of its functional loads, so that both ends share the wire; one
 # whose D wire that would shorten by less than 20 um stays. On T30's
-# placement the tree stage then read +13.7, +16.7, +13.4 and +28.4 ps at
-# the four D pins and +88.2 ps or more at their outputs. The single-load
-# repeaters and inverters on the D wire are spread evenly along the new
-# wire; the tree stage's repair buffers the rest. The step runs before the
+# placement the tree stage of run T31 then read -8.6, +13.6, +15.0 and
+# +19.3 ps at the four D pins and +94.6 ps or more at their outputs (its
+# global route read port 0's D at -52.8 ps again: runs/33_top_run_t31.rst).
+# The single-load repeaters and inverters on the D wire are spread evenly
+# along the new wire; the tree stage's repair buffers the rest. The step runs before the
 # gate copies and the free-register clusters, which then take the flops at
 # their new places. Needs the port_* procedures of port_cells.tcl.
 # The same move for the bands' stall copies (toward their banks' stall pins

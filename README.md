@@ -29,13 +29,20 @@ included (SIGNOFF OPEN, 27 passed, open: slack) (runs/31_top_run_t28b.rst). Run 
 `make` against P11d, was stopped when its ECO's route did not converge. Run T30, `make` with the tree stage's
 late subtrees kept off register leaves and its partition taps mended, routes clean and went through signoff in full:
 SIGNOFF FAIL, 25 passed, with setup -68.0 ps over 8 endpoints, output setup -1.8 ps, hold -14.0 ps at one endpoint
-at FF, signal slew at 2 pins, clock slew at 15 pins and port skew at 2 registers failing (runs/32_top_run_t30.rst). The RTL was
+at FF, signal slew at 2 pins, clock slew at 15 pins and port skew at 2 registers failing (runs/32_top_run_t30.rst). Run T31,
+`make` with each port's completion flop placed halfway between its ready cone and its loads at the tree stage (commit
+`a673975`), meets signal slew and port skew and its completion flops' inputs, and leaves setup -31.5 ps over 17
+endpoints, output setup -11.4 ps, hold -23.6 ps at SS and -26.1 ps at FF at port 2's `ring_count[0]` and clock slew
+73.7 ps at TT at 14 pins: SIGNOFF FAIL, 25 passed (runs/33_top_run_t31.rst). The top's remaining misses have each
+outlasted three different attempts at their cause and stay open in `signoff/pending` with their best figures. The RTL was
 frozen at commit `cab3391` and re-opened for the changes listed in the specification ("RTL freeze"), each with its
 reason.
 
 ![Routed top, run T28b](runs/ivf_engine_t28b.png)
 
 ![Routed top, run T30 (make)](runs/ivf_engine_t30.png)
+
+![Routed top, run T31 (make)](runs/ivf_engine_t31.png)
 
 ![Routed bank, run B7](runs/ivf_bank_final.png)
 
@@ -50,11 +57,11 @@ reason.
 | `latency_spread_cycles` over the four banks | 0 | 0; 0 with the final netlists | bench `latency` run; `make latency` in release run R1 |
 | setup at SS and hold at FF, bank (909 ps, 5% OCV, extracted) | 0 ps or better | met: setup +51.2 ps, hold +10.0 ps (B5: -95.3 and -17.9) | release run R1 (layout of B7), signoff |
 | setup at SS and hold at FF, probe | 0 ps or better | met: setup +10.9 ps, hold +10.8 ps, with the valid pins' budgets of 51% and 56% (R1, the layout of P9 at 46% and 51%: +13.1 and +9.0 ps) | run P11d, signoff |
-| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -7.1 ps (3 endpoints, TNS -16.0 ps: `u_probe`'s `res_valid` into `room_q`, an output gate copy of port 2, port 3's completion flop); output setup -36.3 ps (`u_bank1`'s scan output to `scan_out[10]`, a 164 um repeater gap); hold met at SS, TT and FF in both modes (+10.4, +11.8 and +5.0 ps) (T30, built by `make`: -68.0, -1.8 and -14.0 ps at FF; T27e: -12.9, -1.2 and -8.3 ps at FF; T28: -102.5, -15.4 and -49.2 ps; R1, the layout of T26: -53.9, -56.1 and -20.3 ps) | runs T28b and T30, signoff (full) |
-| flat timing across the levels (func) | 0 ps or better | setup -38.3 ps at SS (27 endpoints, the stall copy into `u_bank0`'s SRAM addresses); hold met at SS and FF in both modes (T30, built by `make`: -93.4 ps and -12.3 ps at FF; T27e: -62.6 and -13.5 ps; T28: -102.5 and -49.2 ps; R1: -55.9 and -18.6 ps; T13: -224.6 and -202.9 ps) | run T28b against B7 and P11d, `scripts/flat_timing.py` |
-| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps (R1), probe 33.0 ps (P11d; P10: 54.4 ps); top 40.5 ps at SS, 35.1 at TT, 35.0 at FF, 0 of 2,412 port registers over (T28b; T30: 55.1 ps at 2; T27e: 62.6 ps at 3; R1: 61.6 ps at 51); across the levels 3,844 of 9,065 register pairs over in T28b, worst 233.4 ps (T30: 2,829 of 9,063, worst 253.7 ps; T27e: 2,217 of 9,062; R1: 1,582) | R1, runs P11d and T28b, signoff and `scripts/flat_timing.py` |
+| setup at SS and hold at FF, top (partitions by their views) | 0 ps or better | setup -7.1 ps (3 endpoints, TNS -16.0 ps: `u_probe`'s `res_valid` into `room_q`, an output gate copy of port 2, port 3's completion flop); output setup -36.3 ps (`u_bank1`'s scan output to `scan_out[10]`, a 164 um repeater gap); hold met at SS, TT and FF in both modes (+10.4, +11.8 and +5.0 ps) (T31, built by `make`: setup -31.5 ps over 17, output setup -11.4 ps, hold -23.6 ps at SS and -26.1 ps at FF; T30, `make`: -68.0, -1.8 and -14.0 ps at FF; T27e: -12.9, -1.2 and -8.3 ps at FF; T28: -102.5, -15.4 and -49.2 ps; R1, the layout of T26: -53.9, -56.1 and -20.3 ps) | runs T28b, T30 and T31, signoff (full) |
+| flat timing across the levels (func) | 0 ps or better | setup -33.2 ps at SS (38 endpoints, `scan_in[11]` into `u_bank1`'s first scan register; T31, built by `make`, with hold -22.0 ps at FF and -23.5 ps at SS at port 2's `ring_count[0]` and 1,685 of 9,063 cross-level pairs over the port-skew window); T28b: setup -38.3 ps at SS (27 endpoints, the stall copy into `u_bank0`'s SRAM addresses), hold met at SS and FF in both modes, 3,844 pairs over (T30, built by `make`: -93.4 ps and -12.3 ps at FF; T27e: -62.6 and -13.5 ps; T28: -102.5 and -49.2 ps; R1: -55.9 and -18.6 ps; T13: -224.6 and -202.9 ps) | runs T31 and T28b against B7 and P11d, `scripts/flat_timing.py` |
+| port skew at port registers (5% of the period) | at most 45.5 ps | bank 24.9 ps (R1), probe 33.0 ps (P11d; P10: 54.4 ps); top 40.5 ps at SS, 35.1 at TT, 35.0 at FF, 0 of 2,412 port registers over (T28b; met in T31, built by `make`; T30: 55.1 ps at 2; T27e: 62.6 ps at 3; R1: 61.6 ps at 51); across the levels 3,844 of 9,065 register pairs over in T28b, worst 233.4 ps (T30: 2,829 of 9,063, worst 253.7 ps; T27e: 2,217 of 9,062; R1: 1,582) | R1, runs P11d and T28b, signoff and `scripts/flat_timing.py` |
 | static IR drop | bank and probe 1%, top 2% | bank 0.23%, probe 0.46% (R1); top 1.61% on VDD at the west strip beside the probe, 1.02% on VSS (T28b; R1: 1.64%, 1.02% on VSS; T21, with every M6 strap piece beside the probe removed: 3.35%; T13: 14.09%) | R1 and runs T27 and T28b, signoff |
-| clock slew at the registers' clock pins, TT | at most 60 ps | bank met (R1), probe 55.1 ps (P11d); top 48.9 ps in T28b (T30: 109.2 ps at 15 pins on one moved flop's leaf; T28: 309.6 ps at one moved flop; T21: 67.1 ps at 72 of 11,972 pins) | R1, runs P11d and T28b, signoff |
+| clock slew at the registers' clock pins, TT | at most 60 ps | bank met (R1), probe 55.1 ps (P11d); top 48.9 ps in T28b (T31, built by `make`: 73.7 ps at 14 pins behind one gate of 24 registers; T30: 109.2 ps at 15 pins on one moved flop's leaf; T28: 309.6 ps at one moved flop; T21: 67.1 ps at 72 of 11,972 pins) | R1, runs P11d and T28b, signoff |
 | DRC and LVS | clean | DRC and LVS clean at every level (top: DRC on signoff's sample of 488 of 2,438 windows); signoff's routing rules clean at the top in runs T27 and T28b (R1, the layout of T26: one M3 corner-spacing violation at 379.0, 233.1 um that the detailed router's own check did not report) | R1 and runs T27 and T28b, signoff |
 | die area (fixed outlines) | bank 30,160 to 30,465 um2, probe 22,450 to 22,676, top 233,195 to 235,539 | bank 30,284, probe 22,571, top 234,323 (T13: 231,115) | release run R1, signoff |
 | utilization of each partition | 56% | bank 55.9% (R1), probe 55.9% (P11d) | release run R1 and run P11d, `scripts/check_floorplan.py` |
@@ -159,6 +166,20 @@ clock leaf and from its placement, and the ECO's fix for the move (`225e68f`) ha
   ECO and a wider sizing margin (`548a79d`, since reverted), placed differently (setup -92.1 ps, hold TNS -6.6 ns at
   FF before its ECO), and its ECO's route did not converge (78,393 violations after eight iterations) and was
   stopped. So `make` does not yet give a top as good as T28b.
+- **Top, run T31 (`make`, signoff in full, runs/33_top_run_t31.rst):** T30's placement with the completion flops
+  placed halfway between their ready cones and their loads at the tree stage (`flow/ivf_engine/flop_places.tcl`),
+  the ECO's far repair repeaters taken out and its far-flop moves held to 25 um without a near leaf (`a673975`).
+  Tree stage -27.9 ps (T30: -94.9), detailed and ECO routes 0 markers. SIGNOFF FAIL, 25 passed (DRC, LVS, IR,
+  routing rules pass; signal slew and port skew met): setup -31.5 ps over 17 endpoints (port 1's output gate copies
+  behind port 0's `station_freeze[3]` through weak cells, not traced; port 0's completion flop into the counters
+  after the ECO's `move_late_flops` moved it 114 um more onto a leaf 53.5 ps later; the list fetch's gate copies;
+  `room_q`), output setup -11.4 ps at `scan_out[11]`, hold -23.6 ps at SS and -26.1 ps at FF at port 2's
+  `ring_count[0]` (the ECO's hold loop stopped after one buffer, not traced), clock slew 73.7 ps at TT at 14
+  registers behind one gate copy of 24 (no slew bound on the gate clusters). Two trials after it (the late-flop
+  move held to what the D needs; repeaters on the moved D wires) were not kept; see the record. Its own checks pass
+  but flat timing (setup -33.2 ps, hold -22.0 ps at FF, 1,685 of 9,063 cross-level pairs over the window). These misses
+  have each outlasted three different attempts at their cause (T28b, T30, T31; flat timing's cross-level port
+  skew T21 to T31), and `signoff/pending` keeps them with their best figures.
 - **Top, run T30 (`make`, signoff in full, runs/32_top_run_t30.rst):** T29's placement with the tree stage of
   `ea253a3` (late subtrees hung only on nets that drive tree cells, the 40 ps offset only for the counters'
   subtree, partition taps that avoid a late landing) and the ECO of `5f61746` (output repeater runs respaced):
