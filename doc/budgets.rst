@@ -538,9 +538,6 @@ No select or ring lies between that flop and the pin.
 The ``tbl*_ready`` paths end on the port stage's select flops and clock-gate enables.
 Every term that the ready steers is formed from registers for both of its values, and the ready is the last select
 in front of each flop or enable.
-Before the ready was made the last select, a placement of the top with the RTL of this closure read -88 ps from
-``tbl3_ready`` through nine levels of logic to a read select.
-That figure is an estimate from a placement, not a sign-off figure, and the top has not been placed since the change.
 A gate enable's clock arrives ahead of its registers by the gate's own branch, which the top's tree keeps small by
 copying each gate for every cluster of its registers, and the margin must cover that lead.
 Both figures in the table are estimates from the figures above.

@@ -5,10 +5,18 @@ Design review
 Before any design work the plan was reviewed against the requirements by working concrete cases through it,
 and only faults with a failing case were kept.
 R1 to R14 come from that review, and S1 to S5 from a second reading of the plan.
-C1 to C6 come from a later review of the changes made during RTL work and closure (``read_done`` after the last
-word, the extra freeze, the port ring and its registered outputs, the event outputs, the AHB start-up rule, the
-bank write register and the placement of clock gates), given only the requirements, the specification and the
-interface.
+C1 to C6 come from a later review of the changes made during RTL work and the first part of the closure
+(``read_done`` after the last word, the extra freeze, the port ring and its registered outputs, the event outputs,
+the AHB start-up rule, the bank write register and the placement of clock gates), given only the requirements, the
+specification and the interface.
+Of the rows of the specification's "RTL freeze", the review covered the first two, and the next two are its fixes
+for C1 and C6.
+It did not cover the other rows: the registers kept through synthesis with the shorter command tag, and the six
+changes made after it (the table ready as the port stage's last select, the slot tracker's completion in two steps,
+the port selects by target with their per-slice target copies on the free clock, the band outputs' early reset and
+the request queue's registered head).
+These keep the levels, pipeline, memories, ports, floorplan and clock gates of the plan, so they do not change its
+architecture and did not call for the same review.
 Every fix below is part of the specification and stands in the RTL as written there.
 The last column names the testbench run or the flow and sign-off run that shows it.
 

@@ -425,6 +425,10 @@ is written one macro word a cycle and ``idx_ready`` stays low meanwhile.
      - entries ``32w+16h`` to ``32w+16h+15`` of ``X(l,·)``, entry ``32w+16h+n`` in bits ``[16n+15:16n]``
      - 2
 
+When beats of different regions follow each other, the earlier beat's row gives the spacing.
+Once a beat is written, with the probe idle and ``CTRL.ENABLE`` set, a beat whose ``idx_valid`` rises in cycle ``v``
+is accepted in cycle ``v+1``.
+
 A cross-term word is sent as two beats.
 The half-0 beat is held and writes nothing by itself.
 The next half-1 beat writes the 512-bit word {half 1, held half 0} to table beat ``w`` of list ``l`` in bank
@@ -481,7 +485,8 @@ Bank pins
    * - ``cmd_taken``
      - out
      - 1
-     - high for one cycle, in the cycle after the command enters the read sequencer
+     - high for one cycle, in the cycle after the read sequencer takes the command (``c+1`` for ``cmd_valid`` in
+       cycle ``c`` at an idle bank)
    * - ``read_done``
      - out
      - 1
@@ -506,7 +511,7 @@ Bank pins
    * - ``out_last``
      - out
      - 1
-     - high on beat 15, only with ``out_valid``
+     - high on beat 15; carries meaning only with ``out_valid``
    * - ``out_port``, ``out_tag``, ``out_dist``
      - out
      - 2, 16, 32
@@ -736,6 +741,8 @@ after the core units leave it, gets ERROR.
 One sampled at the second edge may get either response, and one sampled at the third edge or later is served.
 Every access sampled later than six ``clk`` cycles and three ``hclk`` cycles after ``rst_n`` rises is therefore
 served.
+These rules hold for every access except one that the slave keeps through a fabric reset or samples in its first
+three cycles out of reset, which follows the rule below.
 ``ID`` reads normally during a core reset.
 
 The AHB slave leaves reset on the second or third ``hclk`` edge after ``hresetn`` rises.
@@ -743,9 +750,11 @@ Its ``hreadyout`` is low from the first ``hclk`` edge after ``hresetn`` falls to
 reset, unlike the usual AHB-Lite reset value.
 A transfer to the engine whose address phase completes before the slave leaves reset, on the ``hready`` of another
 slave, is kept by the slave.
-Its data phase takes wait states until the slave leaves reset, and it is then served like any other transfer.
-A core register access in the first three cycles after the slave leaves reset waits for its synchronizers, and is
-then served normally.
+Its data phase takes wait states until the slave leaves reset, and the slave then starts it.
+The slave's synchronizers settle on the third ``hclk`` edge after it leaves reset.
+A kept core register access, and one sampled in the first three cycles after the slave leaves reset, waits for
+them.
+It then gets ERROR if the fabric still sees the core in reset, and is otherwise served normally.
 
 We assume that ``hresetn`` is the reset of the bus itself:
 
@@ -798,11 +807,14 @@ Where requests meet
      - The order is free per word.
        Each beat carries its word as read at that time.
        A beat read before the write carries the old word, and one read after it the new word.
+       At 16 lanes each half of a word is read on its own, so this holds for each half (entries ``32w+16h`` to
+       ``32w+16h+15``).
    * - Query-term write to a slot still being read
      - Never.
        The probe writes a slot only after every table of the query that last used it has been read.
    * - AHB access during a core reset
-     - ERROR for every core register, including an access already waiting when the reset arrives.
+     - ERROR for every core register as given in `Resets at the ports`_, including an access already waiting when
+       the reset arrives.
        An access that the core took three or more ``clk`` cycles before its units enter reset completes with
        OKAY, and a read returns the value of before the reset.
        An access taken in the last two ``clk`` cycles before the units enter reset ends with either OKAY or ERROR.
@@ -812,7 +824,7 @@ Where requests meet
    * - AHB access during a fabric reset
      - None while ``hresetn`` is low, because the bus is in reset with the slave.
        A transfer whose address phase completes after ``hresetn`` rises but before the slave leaves reset is kept
-       and served when the slave leaves reset (see `Resets at the ports`_).
+       and answered after the slave leaves reset (see `Resets at the ports`_).
        If ``hresetn`` falls again before the slave leaves reset, the kept transfer is dropped, nothing is served
        for it and no register changes.
    * - ``CTRL.ENABLE`` cleared while work is in flight

@@ -56,11 +56,39 @@ The closure re-opened the RTL for the changes below, each with the report or rev
        command tag no longer holds bits that copy the list and bank.
      - Synthesis merged equal registers, so 144 register names and 25 partition inputs did not follow the RTL in
        signoff's rtl check of run T13.
+   * - Every term that a table ready steers in its port stage is formed from registers for both values of the
+       ready, and the ready is the last select in front of each flop and gate enable (see "Backpressure").
+     - A placement of the top with the RTL of the changes above read -88 ps from ``tbl3_ready`` through nine levels
+       of logic to a read select.
+       The figure is the flow's estimate at placement, and no run record holds it.
+   * - The slot tracker forms its completion from the reads of a cycle decoded one-hot, the ring entries of a port
+       stage open for every pushed beat, the port selects take data, tag and distance by the stations' targets
+       alone, and the stations' targets and the write bus's enables clear on their reset input, a cycle early.
+     - In the signoff timing of run T20 at SS, ``u_bank1/read_done`` reached the slot tracker's counts at
+       -112.4 ps, the table readies reached 270 gate enables of the ring entries at -104 ps, each station's reset
+       copy reached every ``output_n`` at -69 ps, and the write bus's reset copy reached a bank's write gate at
+       -90 ps.
+   * - The slot tracker counts the reads of a cycle one cycle later, and its completion compares them, as
+       thresholds, with the reads still needed.
+     - At the global route of run T21 (flow estimate) ``read_done`` still reached the term count at -78.5 ps and
+       the read count at -74.9 ps.
+   * - Each stream station keeps a copy of its targets for each of the nine 64-bit slices of the port selects,
+       and synthesis keeps the ready's candidate terms as nets, so the ready stays the last select (see "Top",
+       "Crossbar and ports").
+     - At the global route of run T21 (flow estimate) a station's target reached the 561 selects of a port through
+       four levels of weak buffers (402 ps, -37.9 ps into ``output_n``), and synthesis had folded ``tbl_ready``
+       into four levels in front of a read select (-43.1 ps) and six in front of the output gate enables
+       (-63.9 ps).
    * - The request queue holds the head's bank and slot in flops of its own, which the issue decision reads (see
        "Top", "Request queue").
      - In the signoff timing of run T20 at SS, ``u_request_queue.read_select[24]`` reached a gate enable of the
        list-fetch register through the 32:1 head select and ``issue`` at -51.7 ps, and ``read_select[4]`` at
        -14.2 ps.
+   * - The target copies run on the free clock and hold through a term of their own input while their station is
+       frozen.
+     - At the global route of run T22 the 144 copies stood one by one across the east strip on their stations'
+       gated clocks in the band, and two clock nets of 115 and 157 um moved the tree's balance target from 1,099
+       to 1,160 ps.
 
 
 Arithmetic and number formats
@@ -228,10 +256,11 @@ cycles, with ``out_valid`` high for one cycle in two.
 The tag, the distance and the 2-bit scan port travel with every beat.
 
 The command register is never frozen.
-A command that arrives while the read sequencer is busy or frozen waits there.
-The sequencer takes it in the cycle of the previous table's last read, so back-to-back tables in one bank follow
-each other without a gap.
-The bank pulses ``cmd_taken`` in the cycle after the command enters the sequencer.
+An idle read sequencer that is not frozen takes a command in the cycle of its ``cmd_valid``.
+A command that arrives while the sequencer is busy or frozen waits in the command register, and the sequencer takes
+it in the cycle of the previous table's last read, so back-to-back tables in one bank follow each other without a
+gap.
+The bank pulses ``cmd_taken`` in the cycle after the sequencer takes the command.
 It pulses ``read_done``, with the slot, when the table's last word moves from the fetch stage into the read data
 registers.
 With ``cmd_valid`` at the pin in cycle ``c`` and no stall or write, that is cycle ``c+18`` at 32 lanes and
@@ -303,8 +332,8 @@ Scheduler
    The head's bank and slot come from the queue's registered copy, so the issue depends on flops through a few
    gates only.
    The issue pops the queue and marks the bank and the port busy.
-   A bank stays busy until its ``cmd_taken``, and a port until its table is done (see "Interface", section
-   "List-fetch request").
+   A bank stays busy up to and including the cycle of its ``cmd_taken``, and a port until its table is done (see
+   "Interface", section "List-fetch request").
    The command register follows the list-fetch register every cycle, so ``lf_ready`` reaches only a valid flop.
    After the ``lf`` handshake the command goes to the bank through the command station in the band.
 
